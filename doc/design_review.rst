@@ -1,0 +1,157 @@
+=========================
+Gaylord-CMU design review
+=========================
+
+1. Findings
+===========
+
+Before design work the architecture was reviewed by reviewers who had no part in
+it and had only the requirements and the architecture. They worked concrete
+cases through it and recomputed its budgets, and reported only faults that they
+could show with a failing case (R1 to R8). A second review of the same
+architecture found three more cases (S1 to S3). The architecture was fixed as
+shown, and Gaylord-CMU specification and Gaylord-CMU interface describe the
+fixed design.
+
+Each finding is listed below with the run that covers it. A run named
+``test=...`` is a testbench run selected by that plusarg, and the other runs are
+stages of the flow. Results are recorded in ``runs/``, and a row is closed only
+when its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Three atoms in a row with floor(x) = 7 each send 48 contributions to the
+       x neighbor. Where the two lane groups overlap they offer eight per cycle
+       against one x packet per cycle, the lanes stall, and the middle atom
+       takes 28 cycles. A next-box atom on the normal rhythm after a box-end
+       reached 33.
+     - high
+     - Every wait moves before acceptance. Admission checks each cycle's demand
+       per neighbor and the queue room, and after a box-end or flush
+       ``atom_ready`` stays low until the new atom can meet 24 cycles.
+     - ``test=r1_floor7`` (the case in x, y and z, back-to-back boxes, a flush
+       in traffic) and ``test=workload``. Both fail on any latency above 24.
+   * - R2
+     - One home credit is free, and home 0 and home 1 each hold a packet. Both
+       ports pick home in one cycle, and two packets leave on one credit.
+     - high
+     - A second home pick in one cycle needs a second credit, and the count
+       moves by the number of picks.
+     - ``test=r2_credits``, a router model granting 1 to 3 credits per
+       destination with random return delays, asserting that outstanding
+       packets never exceed the limit.
+   * - R3
+     - Home has 16 credits, 12 packets at the router and 4 picked in the drain
+       when a core reset arrives. Clearing the counter lets the 12 returns
+       raise it to 28. Keeping it without the 4 refunds loses 4 credits per
+       reset.
+     - high
+     - Credit state and credit inputs are outside the core reset, packets that
+       a reset removes from the drain never count, and only a reset of both
+       domains clears the state.
+     - ``test=r3_core_reset``, a core reset at every cycle offset of a home
+       burst with credits returning, then a check of outstanding against the
+       limit and that traffic resumes.
+   * - R4
+     - The last atom of a box has z = 13.0 and box-end. It is dropped whole,
+       its flag is lost, and up to 24 contributions stay in open packets.
+     - high
+     - A dropped atom passes down the pipeline with no contributions and keeps
+       its box flags.
+     - ``test=r4_drop_box_end``, box-end on atoms at 13.0 in each dimension, a
+       one-atom box at 15.99 and a control box ending at 12.99. Every partial
+       packet must be padded and DROP_COUNT must rise by one.
+   * - R5
+     - A core reset clears the held data of a counter read whose acknowledge is
+       already in the clk_cfg synchronizer, so ``cfg_ack`` completes with zero
+       or mixed bits. Separately, ``atom_ready`` falls one edge after the
+       synchronized reset, so an atom is taken in the first reset cycle and
+       lost.
+     - high
+     - The crossing's acknowledge and held data are outside the core reset, an
+       access waits while the core is in reset, and ``atom_ready`` is gated by
+       the synchronized reset.
+     - ``test=r5_reset_sweep``, a core reset at every clk_core offset of a
+       register read and of an atom transfer.
+   * - R6
+     - A clock spine fed from the west edge puts the intake registers about
+       50 ps early and the packet registers about 115 ps late against the mean,
+       where 47 ps is allowed. The stage budget of 780 ps left out about 23 ps
+       of derate on unshared clock paths.
+     - medium
+     - A trunk to the middle of the strip feeds a balanced spine, and stages
+       are planned to 720 ps.
+     - Clock tree stage, with the port-register arrival against the mean at SS
+       and FF. Sign-off timing of the lane-to-far-slice and
+       home-SRAM-to-packet-register paths.
+   * - R7
+     - Counted from the architecture's own buses, 830 to 930 signals cross
+       channel 1 on M6 against 1,312 tracks, or about 980 after derating.
+     - medium
+     - Slices compute rank and count from the broadcast destinations, one read
+       bus runs over the south band, and configuration traffic to the drain is
+       narrow, which leaves about 600 signals.
+     - Global route of the first placed database, with no overflow over the
+       bank.
+   * - R8
+     - A channel with two slices needs about 590 um2 of cells, 71% of the rows
+       of a 14 um channel with 2 um keep-outs, crowded beside the 37 um span of
+       write-data pins.
+     - medium
+     - Channels that hold two slices are about 18 um wide.
+     - Global placement with density per channel, and global route with
+       congestion per channel.
+   * - S1
+     - The x queue holds 252 packets and has no credits. An atom that completes
+       4 x packets is admitted, filling the room exactly. A box-end atom with no
+       x contribution follows, and its padding hands the partial x packet to a
+       full queue.
+     - high
+     - Admission counts each slice's partial packet as one more queue entry,
+       COMMITTED_D + n_D + 3 <= 4 x capacity.
+     - ``test=flush_full_queue``, a queue exactly full at a padding.
+   * - S2
+     - After a configuration reset alone, software repeats its credit-init
+       writes. With the init write setting a counter, the router is
+       over-credited by the packets it already holds.
+     - high
+     - The write sets a limit, and the block keeps an outstanding count per
+       destination, so a repeated write is harmless.
+     - ``test=cfg_reset_credit``, a repeated CREDIT_LIMIT write after a
+       configuration reset alone, in traffic.
+   * - S3
+     - With 6 or 7 lanes one group offers 6 or 7 contributions per cycle. An
+       atom at floor (8, 0, 0) sends all 64 to the x neighbor, never fits one
+       packet per cycle, and blocks the atom port forever.
+     - high
+     - The lane count is fixed at 8, in two groups of four, so one atom alone
+       never exceeds four contributions per neighbor per cycle.
+     - ``test=one_neighbor``, atoms with every point in one neighbor, each
+       admitted and written within 22 cycles.
+
+The reviews also worked the following and found them sound: weights up to
+43,691, the unreachable saturation, rounding on worked atoms, the index split at
+0, 7.99, 8.0, 12.99, 13.0 and 15.99, the 9-bit local index, the home share of
+54% and its need for two credit channels, slot and tail arithmetic with the
+same-cycle hand-off, the outline of about 430 by 88 um, the pin counts per edge,
+the SRAM read path, the port budgets, static IR drop with M9 straps at 20 um or
+less, and scan chains kept within one clock domain.
+
+2. Later changes
+================
+
+A later change to the architecture (a unit, the lane count, the queue or credit
+scheme, the clocking, the reset behavior, the floorplan or a rule at the ports)
+gets the same review before it is built. Reviewers who had no part in the change
+get the requirements and the changed specification, work concrete cases through
+it and recompute the budgets that it touches. Each fault that they can show is
+added to the table above with its severity, fix and covering run, and the
+specification and the interface are updated before the RTL.

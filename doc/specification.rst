@@ -1,0 +1,670 @@
+=========================
+Gaylord-CMU specification
+=========================
+
+1. Design
+=========
+
+Gaylord-CMU is the atom-to-mesh charge-mapping unit of the molecular dynamics
+node ASIC. It spreads the charge of each atom of a home box onto the 4x4x4 mesh
+points around it with cubic B-spline weights, and ships the 64 contributions as
+128-bit packets to the home node or to one of its seven plus-side neighbors. Each
+node chip places two instances, one for each half of its particle store.
+
+The block is hardened on ASAP7 as one flat macro (level and top module ``cmu``)
+of about 50,000 placed cells and ten ``fakeram_256x128`` SRAMs. It closes at
+943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). Data flows one way along the
+long axis of the strip::
+
+    atom port (north) -> intake -> spline unit -> 8 lanes -> ownership split
+      -> packing register file -> 10 queue SRAMs -> drain -> 2 packet ports (south)
+
+An atom gives 64 contributions of 32 bits, which is 16 packets. At the target
+rate of one atom every 8 cycles the block ships two packets per cycle, the full
+rate of its two packet ports, so the output side has no spare bandwidth. The
+throughput must be at least 95% of that rate on a uniformly filled box without
+back-pressure. An atom's last contribution must reach the register file no more
+than 24 cycles after the atom is accepted.
+
+Ports, registers, formats and transfer rules are specified in Gaylord-CMU
+interface.
+
+2. Function
+===========
+
+The atom word, the contribution and the packet are defined in Gaylord-CMU
+interface, section 3. The arithmetic below is exact, and the reference model
+follows it bit for bit.
+
+2.1 Weights
+-----------
+
+For one dimension let F be the 16 fraction bits of the position (0 to 65535),
+f = F / 2^16, and let the integer part be floor. Offset i (0 to 3) applies to
+mesh index floor + i with the cubic B-spline weight::
+
+    w0 = (1 - f)^3 / 6
+    w1 = (3f^3 - 6f^2 + 4) / 6
+    w2 = (-3f^3 + 3f^2 + 3f + 1) / 6
+    w3 = f^3 / 6
+
+Each weight is a 16-bit unsigned fraction W_i = floor(w_i * 2^16 + 1/2), rounded
+from the exact rational value to nearest with ties up. The weights are not
+renormalized, so their sum can differ from 2^16 (it is 65,537 at F = 0). In
+integer form, with N_i = 6 * 2^48 * w_i::
+
+    N0 = (2^16 - F)^3
+    N1 = 3F^3 - 6 * 2^16 * F^2 + 4 * 2^48
+    N2 = -3F^3 + 3 * 2^16 * F^2 + 3 * 2^32 * F + 2^48
+    N3 = F^3
+    W_i = floor((N_i + 3 * 2^32) / (6 * 2^32))
+
+The largest weight is 43,691 (W1 at F = 0).
+
+2.2 Products
+------------
+
+rne(v, s) denotes v / 2^s rounded to the nearest integer, with a tie going to the
+even integer. With the charge q as a 24-bit two's-complement integer::
+
+    QW_i   = rne(q * Wx_i, 16)             signed, fits in 24 bits
+    WYZ_jk = rne(Wy_j * Wz_k, 16)          unsigned, fits in 16 bits
+    V_ijk  = sat23(rne(QW_i * WYZ_jk, 16))
+
+sat23 clamps to the range -2^22 to 2^22 - 1. It can't be reached from legal
+inputs. The largest magnitude is at q = -2^23 with every weight at 43,691, where
+QW = -5,592,448, WYZ = 29,128 and V = -2,485,608, against a limit of 4,194,303.
+The saturation branch and its mutants are therefore excluded from coverage, with
+this bound as the reason.
+
+2.3 Ownership and index
+-----------------------
+
+Point (i, j, k) has mesh indexes gx = floor(x) + i, gy = floor(y) + j and
+gz = floor(z) + k. A node owns indexes 0 to 7 in each dimension, and an index of
+8 or more belongs to the plus-side neighbor in that dimension. The plus-side bits
+px = (gx >= 8), py = (gy >= 8) and pz = (gz >= 8) select the destination, and the
+local indexes are lx = gx - 8px, ly = gy - 8py and lz = gz - 8pz. The 9-bit local
+index of the contribution is lx + 8ly + 64lz.
+
+Every one of the 64 points gives a contribution, including points whose value is
+zero. The number of contributions of an atom to a destination therefore depends
+only on its integer positions. In one dimension with integer position p, the
+count on the home side is max(0, min(4, 8 - p)) and the rest go to the plus side.
+n_D, the atom's count for destination D, is the product of the three
+one-dimension counts on the sides that D names.
+
+2.4 Out-of-range atoms
+----------------------
+
+An atom whose integer position is 13 or more in any dimension would reach index
+16, which no node owns. It is accepted, dropped whole and counted in DROP_COUNT.
+A dropped atom passes down the pipeline as an atom with no contributions and
+keeps its box flags, so a box-end on it still closes the box. It is spaced like
+any other atom by rule (a) of section 4.3.
+
+3. Units
+========
+
+Each unit is one module in ``rtl/``. The units are listed below with their cell
+estimates, which the first synthesis replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 44 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells
+   * - Intake
+     - ``cmu_intake``
+     - input register, range check, box flags, ``atom_ready``
+     - in spline
+   * - Spline unit
+     - ``cmu_spline``
+     - weights for x, y and z, q*wx and wy*wz products
+     - 11,000
+   * - Sequencer
+     - ``cmu_sequencer``
+     - stencil order, lane groups, admission
+     - in lanes
+   * - Lane
+     - ``cmu_lane`` (8)
+     - q*wx*wy*wz, rounding, saturation
+     - 16,000
+   * - Split
+     - ``cmu_split``
+     - index and destination of each point, broadcast register
+     - 17,000 with slices
+   * - Register-file slice
+     - ``cmu_rf_slice`` (8)
+     - rank and count, two open packets, tail, hand-off
+     - in split
+   * - Queue
+     - ``cmu_queue`` (10), ``cmu_home_select``
+     - SRAM pointers and level, home queue choice
+     - 6,000 with drain
+   * - Drain
+     - ``cmu_drain``
+     - queue arbiter, credits, packet ports
+     - in queues
+   * - Register port
+     - ``cmu_cfg``, ``cmu_cfg_port``, ``cmu_cfg_regs``
+     - handshake, crossing, register map, counters, flush
+     - small
+   * - Wrappers
+     - ``cmu_sram``, ``cmu_clock_gate``, ``cmu_sync``
+     - SRAM, clock gate and synchronizer cells
+     -
+
+4. Pipeline
+===========
+
+4.1 Lane groups and stencil order
+---------------------------------
+
+The block has eight lanes in two groups of four (lanes 0 to 3 form group 0,
+lanes 4 to 7 group 1). Accepted atoms alternate between the groups, and each
+group spreads one atom over 16 traversal cycles (t = 0 to 15). Acceptances are at
+least 8 cycles apart, so one atom enters every 8 cycles and the shared q*wx
+multiplier and the four wy*wz multipliers of the spline unit never serve both
+groups at once. In traversal cycle t, lane l of the group takes the point::
+
+    i = t div 4        (x offset)
+    j = l              (y offset)
+    k = t mod 4        (z offset)
+
+Two groups are used because a neighbor queue takes one packet, four
+contributions, per cycle. An atom with floor(x) = 7 and floor(y), floor(z) of 4
+or less sends 48 contributions to the x neighbor. One group of four lanes never
+exceeds that rate by itself, and the admission rule of section 4.3 limits the
+two groups together.
+
+4.2 Latency
+-----------
+
+Edges are counted from E0, the clock edge at which ``atom_valid`` and
+``atom_ready`` are both high and the intake register loads. The spline unit
+forms the weights at E1 to E3 and delivers four product beats at E4 to E7
+(beat b carries QW_b and the four WYZ values of z offset k = b). The group keeps
+them for its traversal. For traversal cycle t the lane product register loads at
+E(5+t), the broadcast register (rounded and saturated value, index, destination)
+at E(6+t), and the register file is written at E(7+t).
+
+The latency to the last register-file write adds up as follows.
+
+======================================================= ======
+Step                                                    Cycles
+======================================================= ======
+Weights (f^2, f^3, polynomial, rounding), E1 to E3      3
+First products, E4                                      1
+Traversal of one group, lane products E5 to E20         16
+Rounding, saturation, index and destination, E21        1
+Register-file write, E22                                1
+Total, against a limit of 24                            22
+======================================================= ======
+
+Every wait happens before acceptance, so the lanes and the slices never stall and
+every atom takes exactly 22 cycles. The two spare cycles are kept for a unit that
+needs a second pipeline stage. Every multiplier must close in one cycle at SS.
+Booth-recoded trees with a fast final adder are expected to do so, and the first
+synthesis measures them.
+
+4.3 Admission
+-------------
+
+``atom_ready`` is a register. It is computed in cycle c-1 for an acceptance in
+cycle c, from the atom held on the port, which must stay stable while
+``atom_valid`` is high and ``atom_ready`` is low. Because the computation looks at
+the word of an earlier cycle, ``atom_ready`` is never high in the first cycle in
+which a new atom is offered. An atom is admitted only when all of the following
+hold.
+
+a. At least 8 cycles have passed since the last acceptance.
+b. The atom's traversal fits beside the atom in flight. For an atom accepted d
+   cycles after the one in flight (8 <= d <= 15), every neighbor destination D
+   and every traversal cycle t from 0 to 15 - d must satisfy
+   demand_new(t, D) + demand_old(t + d, D) <= 4, where demand(t, D) is the number
+   of the group's four points in cycle t that belong to D. A neighbor slice
+   therefore completes at most one packet per cycle. Home takes up to eight
+   contributions and two packets per cycle and has no such term.
+c. Every queue has room (section 6.2).
+d. The atom's writes do not pass a padding. After a box-end atom or a flush, the
+   first register-file write of a later atom (its E7) must come after the padding
+   cycle.
+e. The core is not in reset. ``atom_ready`` is also gated by the synchronized
+   core reset itself, so it is low in the first cycle of a reset.
+
+With these rules the lanes never stall, and a full queue under router
+back-pressure holds ``atom_ready`` low instead of stopping the pipeline.
+
+5. Register-file slices
+=======================
+
+The packing register file is distributed as one slice per destination, each
+beside its queue SRAMs. A slice holds eight 32-bit slots, which are two open
+packets, and a 3-bit tail T. In every cycle the lanes whose broadcast point
+belongs to the slice get a rank r (0 to n-1 in lane order 0 to 7), and the lane
+of rank r writes ring position (T + r) mod 8. The tail advances by the count n. Each slice
+computes rank and count from the eight broadcast destinations itself, which
+keeps these signals off the wires over the SRAM bank.
+
+The open packet starts at T with its two low bits cleared. A packet whose four
+slots are full is handed to an output register in the same cycle, taking old
+slot contents for positions below T and lane values above, so its slots can be
+refilled at once. Up to two packets complete in one cycle (n <= 8, occupancy
+<= 3). The home slice has two hand-off registers. A neighbor slice has one, and
+rule (b) keeps it to one packet per cycle. Without the same-cycle hand-off home
+could not take eight contributions per cycle after a misaligned cycle, and the
+rate would fall to about 75% (planning estimate).
+
+On a pad command a slice with occupancy above zero hands off its open packet with
+zero in the empty slots and returns to occupancy zero. A slice with occupancy
+zero hands off nothing, so a packet never holds padding alone.
+
+Rank, tail update and slot write are single-cycle. The register file stays in
+standard-cell flops and has no multicycle or false path. Its report gives the
+cell area and the worst setup slack at SS for three port groups: write (paths
+ending at slot and tail flops), read (paths ending at the hand-off registers) and
+queue write (hand-off registers to the SRAM inputs).
+
+6. Queues and drain
+===================
+
+6.1 Queues
+----------
+
+Each SRAM is one queue of 256 packets. The queues are numbered as below, and the
+numbers are used by QUEUE_LEVEL.
+
+===== ============= ================ ========
+Queue Destination   Code             Capacity
+===== ============= ================ ========
+0-2   home          0                511 over three SRAMs
+3     x             1                256
+4     y             2                256
+5     z             4                256
+6     xy            3                256
+7     xz            5                256
+8     yz            6                256
+9     xyz           7                256
+===== ============= ================ ========
+
+A slice's hand-off register is written into its SRAM in the next cycle. Home
+packets go round-robin over queues 0, 1 and 2, skipping a full one, and two home
+packets in one cycle go to two different queues. A queue write takes priority
+over a read of the same SRAM. The drain never picks a queue that is written in
+that cycle, which it knows from the hand-off registers at the start of the cycle.
+
+6.2 Queue room
+--------------
+
+For each destination D the sequencer keeps COMMITTED_D, in contributions. It
+rises by n_D when an atom is admitted, is rounded up to a multiple of 4 when a
+padding closes the slice's partial packet, and falls by 4 for each packet read
+out of the queue. An atom is admitted only if, for every destination::
+
+    COMMITTED_D + n_D + 3 <= 4 * CAPACITY_D
+
+The term 3 reserves the queue entry that a later padding of the partial packet
+needs. Home is held to 511 packets so that at most one home SRAM can be full and
+two home packets per cycle always find two places. The check may use the counts
+of the cycle before acceptance. Reads only lower them, no admission falls between,
+and a padding raises a count by at most 3, which the rounding to whole packets
+absorbs.
+
+6.3 Drain
+---------
+
+In each cycle port 0, then port 1, picks the next queue after its own last pick,
+in round-robin order over the ten queues, that holds a packet, is not written in
+that cycle, is not taken by the other port, and whose destination holds a credit.
+A pick in cycle c reads the SRAM at E(c+1), and the read data passes an AND-OR
+chain through the channels into the port register at E(c+2). ``pktN_valid``,
+``pktN_dest`` and ``pktN_data`` are register outputs, and each packet is on the
+port for one cycle.
+
+Round-robin over the ten queues rather than over the eight destinations is used
+because home carries 54% of the traffic, and the destination order gave about 85%
+of the target rate (planning estimate). Packets to one neighbor leave in order.
+Home packets may leave out of order across its three queues.
+
+6.4 Credits
+-----------
+
+For each destination the block keeps LIMIT_D (written through CREDIT_LIMIT) and
+OUTSTANDING_D, the packets presented on a packet port less the credits returned.
+A queue of destination D may be picked only while::
+
+    OUTSTANDING_D + PICKED_D + picks_D <= LIMIT_D
+
+PICKED_D counts packets picked and not yet presented, and picks_D is the number of
+picks to D in the cycle. When both ports pick home, port 1 therefore needs a
+second home credit. A core reset clears PICKED_D, so packets that it removes from
+the drain never count. A credit return that would take OUTSTANDING_D below zero
+is ignored and counted in CREDIT_ERRORS. Because the limit is a level and not a
+count, repeating a CREDIT_LIMIT write is harmless.
+
+7. Padding
+==========
+
+A box-end atom closes the box. Every partial packet of the box is padded and
+handed to its queue in the cycle after the box's last register-file write (E23
+of the box-end atom when it is the last one accepted). A flush command from the
+register port does the same for the atoms accepted before the request reaches
+the core, without closing the box. With no atom in flight the padding follows at
+once. A flush and a box-end that cover the same atoms give one padding, and a
+second padding of a slice already padded hands off nothing.
+
+8. Clocks and resets
+====================
+
+8.1 Clocks
+----------
+
+The block has two clocks, listed below with their SDC names.
+
+=========== ====================== ======= ================= ================
+Clock       func                   shift   Setup uncertainty Hold uncertainty
+=========== ====================== ======= ================= ================
+clk_core    943 ps                 10 ns   28 ps             8 ps
+clk_cfg     5.0 ns, asynchronous   10 ns   28 ps             8 ps
+=========== ====================== ======= ================= ================
+
+Every register of the core domain, the register map included, is on clk_core.
+clk_cfg runs only the port side of the register-port crossing.
+
+8.2 Crossings
+-------------
+
+The register port reaches the core through a handshake crossing. The request
+and the acknowledge each pass a two-flop synchronizer (``cmu_sync``), and the
+request fields and the read data are held beside them. Counters are sampled in
+the core domain when the request arrives. The port side forwards a new request
+only after the acknowledge of the previous one has fallen, so an acknowledge left
+over from a request cut short by a configuration reset is never taken for a new
+one. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+one clk_core period and released from hold with ``set_false_path -hold``. Clock
+groups are not used, so that every crossing stays timed.
+
+8.3 Resets
+----------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low. Each passes a plain two-flop
+synchronizer on its own clock, and all logic uses a synchronous reset from it,
+because ASAP7 has no scan flop with an asynchronous reset. A reset must be held
+for at least 4 cycles of its clock with that clock running. The domain enters
+reset at the second or third rising edge after the pin falls and leaves it at the
+second or third edge after the pin rises. The configuration reset also passes a
+second synchronizer on clk_core, and a reset of both domains is one in which the
+two synchronized resets are asserted in the same clk_core cycle.
+
+The effect of each reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - Core alone
+     - Empties the intake, spline unit, lanes, slices, hand-off registers, queue
+       pointers and drain, and drops both ``pktN_valid``. Clears COMMITTED,
+       PICKED, the flush request and the counters of the core reset class.
+       ``atom_ready`` is low from the first reset cycle. Credit limits, outstanding
+       counts and the crossing's acknowledge and held data are kept.
+   * - Configuration alone
+     - Returns the port side of the crossing to idle with ``cfg_ack`` low. Every
+       register of the map is kept, and the core goes on with the values it holds.
+   * - Both
+     - Everything above, and also clears the registers outside the core reset.
+
+The registers outside the core reset are cleared only by a reset of both
+domains. They are listed below with the reason for each.
+
+=================================== ============================================
+Register                            Reason
+=================================== ============================================
+CREDIT_LIMIT, CREDIT_OUTSTANDING    the router keeps its packets and returns
+                                    their credits through a core reset
+Credit input registers              returns during a core reset must count
+CREDIT_ERRORS                       follows the credit state
+Crossing acknowledge and held data  a read acknowledged before a core reset
+                                    returns the value sampled before it
+=================================== ============================================
+
+The reset synchronizers have no reset, and ID is a constant.
+
+9. Modes and scan
+=================
+
+There are two modes. In ``func`` the scan enable is held at 0 by case analysis.
+In ``shift`` it is held at 1, and both clocks run at 100 MHz from the tester.
+Every flop is a scan flop. Clock gates are ``ICGx*`` cells behind
+``cmu_clock_gate``, with SE tied to ``scan_en``. Chains 0 to 14 hold clk_core
+flops and chain 15 holds the clk_cfg flops, so no chain crosses a clock domain
+and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+The SRAMs are not on the chains.
+
+The design has no multicycle path and no false path within one clock.
+
+10. Memories
+============
+
+All ten queues use ``fakeram_256x128`` from the ASAP7 platform, 16.72 um by
+84.0 um, with every signal pin on its left edge on M4 (read data in the south
+half, write data over 37 um above it, address and controls near the north end)
+and supply stripes on M4. Its Liberty is typical only, so sign-off applies a 10%
+derate, and every SRAM timing figure here is an estimate. The derated
+clock-to-output is about 240 ps, and setup and hold are about 55 ps (estimate).
+Each SRAM sits behind ``cmu_sram``. The project's behavioral model returns an
+unknown word after a cycle without chip enable, so the drain never uses read
+data that it did not request in the previous cycle. The SRAMs have no GDS, so DRC
+and LVS treat them as black boxes.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The core is a strip of about 5:1, with the particle store to the north and the
+router to the south. Its size comes from the area at the starting utilization of
+53% (standard cells, taps and macros over the core), which is fixed at RTL freeze::
+
+    SRAMs            10 x 16.72 x 84.0 um             14,045 um2
+    Standard cells   50,000 x 0.12 um2                 6,000 um2 (estimate)
+    Core             20,045 / 0.53                    37,800 um2
+    Height           84.0 um SRAM + 4 to 6 um band    88 to 90 um
+    Length           37,800 / 88                       430 um, 4.9 : 1
+
+The height is a whole number of 0.27 um rows, 326 rows (88.02 um) to 333 rows
+(89.91 um).
+
+11.2 Regions
+------------
+
+The SRAMs are never rotated, so each stands as a column across nearly the whole
+height, flush with the north core edge. This leaves a band of rows along the
+south edge. Regions follow the data flow from west to east as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Region
+     - Contents
+     - Pins
+   * - West end
+     - clock and reset entry, ``cmu_cfg``, synchronizers
+     - clocks, resets, ``cfg_*``, ``scan_*`` on the west edge
+   * - Intake and spline
+     - ``cmu_intake``, ``cmu_spline``
+     - ``atom_*`` on the north edge, centered above the intake
+   * - Lanes
+     - ``cmu_sequencer``, 8 x ``cmu_lane``, ``cmu_split``
+     -
+   * - SRAM bank
+     - five SRAM pairs, with the slices and queue logic in the channels
+     -
+   * - East end
+     - ``cmu_drain`` arbiter, credit counters, port registers
+     - ``pkt*``, ``crd*`` on the south edge at the east end
+
+The pin counts are 98 on the north edge, 272 on the south edge and 112 on the
+west edge.
+
+11.3 SRAM pairs and channels
+----------------------------
+
+The two SRAMs of a pair face each other across a channel, the west one mirrored
+about the vertical axis (MY) so that its pins face east. The pairs are placed in
+the order below, so that the busiest traffic has the shortest wires.
+
+==== ============= ============= ============================== =========
+Pair West SRAM     East SRAM     Channel contents               Width
+==== ============= ============= ============================== =========
+1    home 0        home 1        home slice, queues 0 and 1     >= 14 um
+2    home 2        x             x slice, queues 2 and 3        >= 14 um
+3    y             z             y and z slices and queues      about 18 um
+4    xy            xz            xy and xz slices and queues    about 18 um
+5    yz            xyz           yz and xyz slices and queues   about 18 um
+==== ============= ============= ============================== =========
+
+A channel is at least 14 um wide because narrower rows beside a macro get no tap
+cells. A channel with two slices holds about 590 um2 of cells (estimate). With a
+2 um keep-out on each side, a 14 um channel would be 590 / (10 x 84) = 70% full
+and crowded beside the 37 um span of write-data pins, while 18 um gives
+590 / (14 x 84) = 50%, close to the starting utilization. The first synthesis
+sets the width of channel 1 from the home slice's measured area at the same
+density. The bank is about 10 x 16.72 + 2 x 14 + 3 x 18 = 249 um long, which
+leaves about 180 um for the west end, the intake, the spline unit, the lanes and
+the east end.
+
+11.4 Routing over the bank
+--------------------------
+
+Signals route on M2 to M7 only. Over the SRAMs only M6 carries signals along the
+strip, because M1 to M4 are blocked and M5 and M7 run across it. The M6 budget
+over one SRAM is derived as follows::
+
+    M6 tracks, 84.0 um / 0.064 um pitch    1,312
+    After a 25% global-route reduction       984
+
+The signals that cross the bank on M6 are listed below.
+
+========================================================== =========
+Bus                                                        Signals
+========================================================== =========
+Lane broadcast, 8 x (23 value, 9 index, 3 destination, 1)  288
+One read bus (128 data, 3 destination, 1 valid)            132
+Home write port, channel 1 to home 2                       138
+Queue status and grants                                    about 40
+Total                                                      about 600
+========================================================== =========
+
+This leaves about 380 tracks for the landings of the SRAM supply stacks and the
+clock spine. The second read bus runs over the rows of the south band, and the
+traffic between ``cmu_cfg`` and the drain is kept narrow. A central register file
+would send 1,280 write bits and 1,280 read bits across the bank instead, which is
+why the file is distributed. Each read bus is an AND-OR chain through the
+channels toward the east end.
+
+11.5 Clock structure
+--------------------
+
+The clock enters at the west edge and runs on a trunk to the middle of the strip,
+where a buffered spine on M6 and M7 with a double-width rule feeds both halves.
+The tree is built below the spine's taps. A spine fed from the west end would
+cost about 165 ps from the intake registers to the packet registers, putting them
+about 50 ps early and 115 ps late against the mean. Sign-off allows registers on
+port paths 47 ps (5% of the period) from the mean arrival. The SRAM clock pins
+are balanced with the register tree and not on a separate macro tree. They may be
+set early with respect to the registers that launch into them, because the SRAM
+inputs need about 55 ps of hold at every corner (estimate) and the read path
+gains from it.
+
+12. Power grid and threshold voltage
+====================================
+
+The grid uses M1 and M2 rails along the rows and straps on M8 and M9. The M9
+straps are the block's supply pins, at a pitch of 20 um or less. The rails and
+the SRAMs' M4 supply stripes are reached by via stacks from the M8 and M9 straps.
+Static IR drop must be at most 2% per rail (12.6 mV at 0.63 V) with each SRAM
+taken as 3 mW (4.8 mA, 48 mA for the bank). The limit applies to this macro from
+its M9 supply pins.
+
+Cells may use LVT and RVT freely. SLVT cells must be at most 32% of the cells.
+
+13. Budgets
+===========
+
+13.1 Stage budget
+-----------------
+
+A register-to-register stage leaves about 720 ps of logic and wire at SS with
+RVT flops. The flop figures come from the kit's SS Liberty for ``SDFHx1`` at
+40 ps clock slew and about 3 fF load::
+
+    Period                                            943 ps
+    Setup uncertainty                                 -28
+    5% derate on unshared clock paths, cross-strip    -23   (estimate, 300 ps tree)
+    Clock-to-output 105 ps and setup 35 ps, RVT       -140
+    Remaining                                         752
+    Less 5% derate on the data path                   716   (752 / 1.05)
+
+With LVT flops (77 ps and 28 ps) the same sum gives about 750 ps. The critical
+loops are the register-file slice (tail, slot decode, slot mux) fed by the lane
+broadcast across up to 250 um, and the drain's SRAM read through the AND-OR chain
+to the port registers. The read path leaves about (943 - 28 - 23 - 240 - 35) /
+1.05 = 588 ps for the chain and the port multiplexer (estimate, resting on the
+SRAM's typical model).
+
+13.2 Port paths
+---------------
+
+The port budgets of Gaylord-CMU interface, section 1, count from the mean clock
+arrival and leave the following time inside the block.
+
+==================================== ===========================================
+Path                                 Time inside the block
+==================================== ===========================================
+``atom_data`` to the ready register  943 - 28 - 380 = 535 ps, about 475 ps of
+                                     logic after setup and derate
+``atom_ready`` register to pin       535 ps
+Port register to ``pktN_*`` pin      943 - 28 - 425 = 490 ps
+``crdN_*`` pin to register           490 ps
+``cfg_*`` on clk_cfg                 5000 - 28 - 2000 = 2972 ps
+==================================== ===========================================
+
+13.3 Area
+---------
+
+The area budget below is an estimate that the first synthesis replaces.
+
+============================================ ==============
+Item                                         Area
+============================================ ==============
+10 SRAMs                                     14,045 um2
+About 50,000 standard cells at 0.12 um2      6,000 um2
+Core at 53%                                  37,800 um2
+============================================ ==============
+
+13.4 Throughput
+---------------
+
+The testbench's sustained workload is a box of at least 2,000 atoms placed
+uniformly in [0, 8) in each dimension, with the atom source always valid and
+credits never limiting. It prints ``FIGURE throughput_pct`` as 100 times the atom
+count times 8, divided by the cycles from the first acceptance to the last packet
+of the box on the ports. The limit is 95 at least. The admission rule is expected
+to cost about 0.5% of the rate (planning estimate).
+
+14. Sign-off status
+===================
+
+Figures measured on the design come from the runs recorded in ``runs/``, and
+each names its run where it is quoted. The figures above that are marked as
+estimates are planning values that such a run has not yet replaced. RTL freeze
+has not been declared yet, so the outline is not yet among the locked limits.
