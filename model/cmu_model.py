@@ -165,6 +165,11 @@ LATENCY_LIMIT = 24
 THROUGHPUT_TARGET = 95.0
 RESET_EDGES = 4
 NEIGHBOR_RATE = 4
+PACKET_SLOTS = 4
+SLICE_SLOTS = 8
+EXCESS_LIMIT = SLICE_SLOTS - PACKET_SLOTS
+EXCESS_WINDOW = TRAVERSAL - ATOM_INTERVAL
+PAD_SETTLE = 1
 QUEUES = 10
 QUEUE_PACKETS = 256
 QUEUE_DEST = (0, 0, 0, 1, 2, 4, 3, 5, 6, 7)
@@ -215,10 +220,16 @@ class CycleModel:
         self.epoch_last_write = {}
         self.pads = deque()
         self.committed = [0] * DESTINATIONS
+        self.excess = [0] * DESTINATIONS
+        self.excess_next = [0] * DESTINATIONS
+        self.excess_used = [0] * DESTINATIONS
+        self.excess_checks = {}
 
         # register file slices
         self.open = [[] for _ in range(DESTINATIONS)]
+        self.waiting = [None] * DESTINATIONS
         self.handoff = [[] for _ in range(DESTINATIONS)]
+        self.words = [[] for _ in range(DESTINATIONS)]
 
         # queues, drain and credits
         self.queues = [deque() for _ in range(QUEUES)]
@@ -233,7 +244,8 @@ class CycleModel:
         # results
         self.holds = dict.fromkeys(RULES, 0)
         self.lost = 0
-        self.lane_stalls = {"slice": 0, "pad": 0}
+        self.slice_peak = [0] * DESTINATIONS
+        self.overflows = 0
         self.full_blocks = 0
         self.errors = []
         self.port_log = []
@@ -247,7 +259,8 @@ class CycleModel:
 
     def run(self, max_edges=None):
         if max_edges is None:
-            max_edges = 200 * len(self.atoms) + 10000
+            slowest = max(self.credit_delay) + 1
+            max_edges = (200 + 16 * slowest // max(1, min(self.limit))) * len(self.atoms) + 10000
         while not self.drained():
             if self.edge >= max_edges:
                 self.errors.append(f"not drained after {max_edges} cycles")
@@ -260,6 +273,7 @@ class CycleModel:
         return (self.next_atom == len(self.atoms)
                 and not any(self.groups) and not self.pads
                 and not any(self.open) and not any(self.handoff)
+                and self.waiting == [None] * DESTINATIONS
                 and not any(self.queues) and self.read_stage == [None, None])
 
     def step(self):
@@ -279,7 +293,9 @@ class CycleModel:
             self.outstanding[dest] -= 1
 
         self.lane_writes(e)
-        self.fire_pads(e)
+        pad = self.fire_pads(e)
+        for dest in range(DESTINATIONS):
+            self.slice_write(e, dest, self.words[dest], pad)
         self.edge += 1
 
     # --------------------------------------------------------------------------
@@ -299,6 +315,8 @@ class CycleModel:
         self.epoch_open[self.epoch] = self.epoch_open.get(self.epoch, 0) + 1
         for dest in range(DESTINATIONS):
             self.committed[dest] += atom.count[dest]
+        self.excess_checks[e + WRITE_OFFSET] = self.excess_used
+        self.excess = list(self.excess_next)
         for t in range(TRAVERSAL):
             self.groups[group].append((index, t, e + WRITE_OFFSET + t))
         if atom.box_end:
@@ -309,12 +327,19 @@ class CycleModel:
         predicted = e + 1
         if self.epoch_last_accept is not None:
             predicted = max(predicted, self.epoch_last_accept + WRITE_OFFSET + TRAVERSAL)
+        if self.pads:
+            predicted = max(predicted, self.pads[-1].predicted)
         self.pads.append(Pad(self.epoch, e, predicted))
         self.epoch += 1
         self.epoch_last_accept = None
 
     def admission(self, n, committed):
         # atom_ready for edge n, registered at edge n-1 from the state before it
+        shift = None if self.last_accept is None else n - self.last_accept
+        older = self.atoms[self.next_atom - 1].demand if self.next_atom else None
+        excess = self.excess_used = list(self.excess)
+        if shift is not None and shift >= ATOM_INTERVAL:
+            self.advance_excess(older, shift)
         if self.next_atom >= len(self.atoms):
             return False
         atom = self.atoms[self.next_atom]
@@ -324,15 +349,11 @@ class CycleModel:
         if self.last_accept is not None and n - self.last_accept < ATOM_INTERVAL:
             failed.add("a")
 
-        # b) neighbor rate beside the atom in flight
-        if self.last_accept is not None and "b" not in self.omit:
-            older = self.atoms[self.next_atom - 1].demand
-            shift = n - self.last_accept
-            for t in range(max(0, TRAVERSAL - shift)):
-                if any(atom.demand[t][dest] + older[t + shift][dest] > NEIGHBOR_RATE
-                       for dest in range(1, DESTINATIONS)):
-                    failed.add("b")
-                    break
+        # b) neighbor slice excess beside the atom in flight
+        for dest in range(1, DESTINATIONS):
+            fits, self.excess_next[dest] = excess_window(atom.demand, older, shift, dest, excess[dest])
+            if not fits and "b" not in self.omit:
+                failed.add("b")
 
         # c) queue room
         if "c" not in self.omit:
@@ -340,9 +361,9 @@ class CycleModel:
                    for dest in range(DESTINATIONS)):
                 failed.add("c")
 
-        # d) padding pending
+        # d) padding pending, and its padded packet may wait in its slice one more cycle
         if "d" not in self.omit:
-            if any(n + WRITE_OFFSET <= pad.predicted for pad in self.pads):
+            if any(n + WRITE_OFFSET <= pad.predicted + PAD_SETTLE for pad in self.pads):
                 failed.add("d")
 
         # e) core reset
@@ -357,46 +378,38 @@ class CycleModel:
                 self.holds[rule] += 1
         return not failed
 
+    def advance_excess(self, older, shift):
+        # Drain by the atom in flight's write just before the next candidate window.
+        for dest in range(1, DESTINATIONS):
+            demand = older[shift][dest] if shift < TRAVERSAL else 0
+            self.excess[dest] = max(self.excess[dest] + demand - NEIGHBOR_RATE, 0)
+
     # --------------------------------------------------------------------------
     # Lanes and register file slices
     # --------------------------------------------------------------------------
 
     def lane_writes(self, e):
-        due = [group for group in (0, 1)
-               if self.groups[group] and self.groups[group][0][2] <= e]
-        due.sort(key=lambda group: self.accept_edge[self.groups[group][0][0]])
-
-        # older atom first, a group that does not fit waits
-        free = [HANDOFF_PACKETS[dest] - len(self.handoff[dest]) for dest in range(DESTINATIONS)]
-        load = [0] * DESTINATIONS
-        writers = []
-        for group in due:
-            index, t, _ = self.groups[group][0]
-            if self.pads and self.pads[0].epoch < self.epoch_of[index]:
-                self.lane_stalls["pad"] += 1
-                continue
-            demand = self.atoms[index].demand[t]
-            if any((len(self.open[dest]) + load[dest] + demand[dest]) // 4 > free[dest]
-                   for dest in range(DESTINATIONS)):
-                self.lane_stalls["slice"] += 1
-                continue
-            writers.append(group)
-            for dest in range(DESTINATIONS):
-                load[dest] += demand[dest]
+        # bound used at admission against the slice at the window start
+        for dest, bound in enumerate(self.excess_checks.pop(e, [])):
+            stored = PACKET_SLOTS * (self.waiting[dest] is not None) + len(self.open[dest])
+            if dest and max(stored - (PACKET_SLOTS - 1), 0) > bound:
+                self.errors.append(f"edge {e}: slice {dest} excess {stored - 3} above bound {bound}")
 
         # slot order is lane order 0..7
-        for group in sorted(writers):
+        self.words = [[] for _ in range(DESTINATIONS)]
+        for group in (0, 1):
+            if not self.groups[group] or self.groups[group][0][2] > e:
+                continue
             index, t, _ = self.groups[group].popleft()
             atom = self.atoms[index]
+            if self.pads and self.pads[0].epoch < self.epoch_of[index]:
+                self.errors.append(f"edge {e}: atom {index} writes before the padding of its box")
             for point in range(t * GROUP_LANES, (t + 1) * GROUP_LANES):
                 if atom.dropped:
                     break
                 dest, local, value = atom.points[point]
-                self.open[dest].append((contribution_word(local, value), index, point))
+                self.words[dest].append((contribution_word(local, value), index, point))
                 self.write_order[dest].append((index, point))
-                if len(self.open[dest]) == 4:
-                    self.handoff[dest].append((dest, tuple(self.open[dest])))
-                    self.open[dest] = []
             if t == TRAVERSAL - 1:
                 self.last_write[index] = e
                 epoch = self.epoch_of[index]
@@ -404,22 +417,50 @@ class CycleModel:
                 self.epoch_last_write[epoch] = e
 
     def fire_pads(self, e):
+        fired = False
         while self.pads:
             pad = self.pads[0]
             if e <= pad.boundary or self.epoch_open.get(pad.epoch, 0):
-                return
+                break
             if self.epoch_last_write.get(pad.epoch, -1) >= e:
-                return
-            if any(self.open[dest] and len(self.handoff[dest]) >= HANDOFF_PACKETS[dest]
-                   for dest in range(DESTINATIONS)):
-                return
+                break
+            if e > pad.predicted:
+                self.errors.append(f"edge {e}: padding later than its predicted edge {pad.predicted}")
             self.pads.popleft()
-            for dest in range(DESTINATIONS):
-                if self.open[dest]:
-                    self.committed[dest] += 4 - len(self.open[dest])
-                    slots = self.open[dest] + [PAD] * (4 - len(self.open[dest]))
-                    self.handoff[dest].append((dest, tuple(slots)))
-                    self.open[dest] = []
+            fired = True
+        return fired
+
+    def slice_write(self, e, dest, words, pad):
+        # A waiting packet leaves first, so a neighbor slice hands off one packet a cycle.
+        if self.waiting[dest] is not None and len(self.handoff[dest]) < HANDOFF_PACKETS[dest]:
+            self.handoff[dest].append(self.waiting[dest])
+            self.waiting[dest] = None
+
+        for word in words:
+            self.open[dest].append(word)
+            if len(self.open[dest]) == PACKET_SLOTS:
+                self.complete(e, dest, self.open[dest])
+                self.open[dest] = []
+
+        # padded packet completes like any other and may wait
+        if pad and self.open[dest]:
+            self.committed[dest] += PACKET_SLOTS - len(self.open[dest])
+            self.complete(e, dest, self.open[dest] + [PAD] * (PACKET_SLOTS - len(self.open[dest])))
+            self.open[dest] = []
+
+        stored = PACKET_SLOTS * (self.waiting[dest] is not None) + len(self.open[dest])
+        self.slice_peak[dest] = max(self.slice_peak[dest], stored)
+
+    def complete(self, e, dest, slots):
+        packet = (dest, tuple(slots))
+        if len(self.handoff[dest]) < HANDOFF_PACKETS[dest]:
+            self.handoff[dest].append(packet)
+        elif dest and self.waiting[dest] is None:
+            self.waiting[dest] = packet
+        else:
+            self.overflows += 1
+            self.errors.append(f"edge {e}: slice {dest} overflows its {SLICE_SLOTS} slots")
+            self.handoff[dest].append(packet)
 
     # --------------------------------------------------------------------------
     # Queues, drain and packet ports
@@ -526,8 +567,8 @@ class CycleModel:
         for index, latency in self.latency.items():
             if latency > LATENCY_LIMIT:
                 self.errors.append(f"atom {index} latency {latency} above {LATENCY_LIMIT}")
-        if sum(self.lane_stalls.values()):
-            self.errors.append(f"lanes stalled after acceptance {self.lane_stalls}")
+        if max(self.slice_peak[1:]) > SLICE_SLOTS - 1:
+            self.errors.append(f"neighbor slice stored {max(self.slice_peak[1:])} contributions")
         if self.full_blocks:
             self.errors.append(f"{self.full_blocks} handoff cycles blocked by a full queue")
         missing = 0
@@ -540,6 +581,29 @@ class CycleModel:
         for dest in range(1, DESTINATIONS):
             if self.read_order[dest] != self.write_order[dest]:
                 self.errors.append(f"destination {dest} packets out of order")
+
+
+def excess_window(demand, older, shift, dest, excess):
+    """Bound on a neighbor slice's excess over the next atom's first eight cycles.
+
+    The excess is the stored count above one partial packet, and it must stay
+    within EXCESS_LIMIT. A cycle in which both atoms write adds the overlap
+    excess (the two per-cycle counts less four), a cycle in which neither
+    writes empties it, and a cycle with one writer is taken to leave it as it
+    is. The bound carried in from the atom in flight counts only until the
+    first empty cycle.
+    """
+    fits = True
+    level = excess
+    for t in range(EXCESS_WINDOW):
+        new = demand[t][dest]
+        old = older[shift + t][dest] if older is not None and shift + t < TRAVERSAL else 0
+        if new and old:
+            level += max(new + old - NEIGHBOR_RATE, 0)
+            fits &= level <= EXCESS_LIMIT
+        elif not new and not old:
+            level = 0
+    return fits, min(level, EXCESS_LIMIT)
 
 
 # ==============================================================================
@@ -596,6 +660,29 @@ def latency_workloads(rng):
     limits = [rng.randint(1, 3) for _ in range(DESTINATIONS)]
     workloads.append(("backpressure", uniform_box(800, rng),
                       {"credit_limits": limits, "credit_delay": (1, 40)}))
+
+    # runs at floor 7 toward each neighbor, then mixed over the plus-side corner
+    for dest in range(1, DESTINATIONS):
+        name = "".join(axis for bit, axis in enumerate("xyz") if dest >> bit & 1)
+        positions = []
+        for _ in range(200):
+            positions.append([7 + rng.random() if dest >> bit & 1 else 4 * rng.random()
+                              for bit in range(3)])
+        workloads.append((f"floor7_{name}", box(positions), {}))
+    corner = [[5 + 3 * rng.random() for _ in range(3)] for _ in range(2000)]
+    workloads.append(("corner", box(corner), {}))
+    wide = [[13 * rng.random() for _ in range(3)] for _ in range(2000)]
+    workloads.append(("wide", box(wide), {}))
+
+    # half of the atoms at floor 7 toward a random neighbor, in short runs
+    mixed = []
+    for _ in range(3000):
+        if rng.random() < 0.5:
+            dest = rng.randrange(1, DESTINATIONS)
+            mixed.append([7 + rng.random() if dest >> bit & 1 else 4 * rng.random() for bit in range(3)])
+        else:
+            mixed.append([8 * rng.random() for _ in range(3)])
+    workloads.append(("mixed", box(mixed), {}))
     return workloads
 
 
@@ -714,7 +801,8 @@ def print_run(model):
     print(f"lost_cycles {model.lost}")
     for rule in RULES:
         print(f"hold_rule_{rule} {model.holds[rule]}")
-    print(f"lane_stalls {sum(model.lane_stalls.values())}")
+    print(f"slice_peak {max(model.slice_peak[1:])}")
+    print(f"slice_overflows {model.overflows}")
 
 
 def main():
@@ -725,6 +813,7 @@ def main():
     parser.add_argument("--vectors", metavar="PATH", help="write the worked vectors")
     parser.add_argument("--atoms", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, default=1, help="run this many seeds from --seed")
     parser.add_argument("--omit-rule", action="append", default=[], choices=("b", "c", "d"),
                         help="leave an admission rule out, to see the checks fail")
     args = parser.parse_args()
@@ -735,12 +824,15 @@ def main():
         failed |= check_arithmetic()
 
     if args.throughput:
-        rng = random.Random(args.seed)
-        model = CycleModel(uniform_box(args.atoms, rng), seed=args.seed, omit=omit).run()
-        print_run(model)
-        failed |= model.throughput < THROUGHPUT_TARGET or bool(model.errors)
-        for error in model.errors[:10]:
-            print(f"error {error}")
+        for seed in range(args.seed, args.seed + args.seeds):
+            rng = random.Random(seed)
+            model = CycleModel(uniform_box(args.atoms, rng), seed=seed, omit=omit).run()
+            print(f"atoms {args.atoms}")
+            print(f"seed {seed}")
+            print_run(model)
+            failed |= model.throughput < THROUGHPUT_TARGET or bool(model.errors)
+            for error in model.errors[:10]:
+                print(f"error {error}")
 
     if args.latency:
         rng = random.Random(args.seed)
@@ -751,7 +843,7 @@ def main():
             print(f"{name:13s} atoms {len(words):4d}  latency_max {model.latency_max:3d}  "
                   f"largest_gap {max(gaps, default=0):3d}  "
                   + "  ".join(f"hold_{rule} {model.holds[rule]:5d}" for rule in "bcd")
-                  + f"  lane_stalls {sum(model.lane_stalls.values())}  {result}")
+                  + f"  slice_peak {max(model.slice_peak[1:])}  {result}")
             for error in model.errors[:5]:
                 print(f"  error {error}")
             failed |= bool(model.errors)
