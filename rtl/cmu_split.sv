@@ -1,0 +1,74 @@
+// ----------------------------------------------------------------------------
+// cmu_split.sv : point ownership, local index and lane broadcast
+// ----------------------------------------------------------------------------
+
+module cmu_split (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic [1:0]   point_valid,
+  input  logic [3:0]   point_dx,
+  input  logic [3:0]   point_dz,
+  input  logic [7:0]   point_floor_x,
+  input  logic [7:0]   point_floor_y,
+  input  logic [7:0]   point_floor_z,
+  input  logic [183:0] lane_value,
+
+  output logic [7:0]   bc_valid,
+  output logic [23:0]  bc_dest,
+  output logic [71:0]  bc_index,
+  output logic [183:0] bc_value
+);
+
+  // Lane l of a group has y offset l % 4. An index of 8 or more belongs to
+  // the plus-side neighbor, so bit 3 of each index is a destination bit and
+  // the low three bits are the local index.
+  logic [3:0] index_x [8];
+  logic [3:0] index_y [8];
+  logic [3:0] index_z [8];
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      index_x[l] = point_floor_x[4*(l / 4) +: 4] + {2'd0, point_dx[2*(l / 4) +: 2]};
+      index_y[l] = point_floor_y[4*(l / 4) +: 4] + 4'(l % 4);
+      index_z[l] = point_floor_z[4*(l / 4) +: 4] + {2'd0, point_dz[2*(l / 4) +: 2]};
+    end
+  end
+
+  // Broadcast valid
+  always_ff @(posedge clk) begin
+    if (reset)
+      bc_valid <= 8'd0;
+    else
+      bc_valid <= {{4{point_valid[1]}}, {4{point_valid[0]}}};
+  end
+
+  // Broadcast data, loaded only for a group with points
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    logic         group_clk;
+    logic [11:0]  dest;
+    logic [35:0]  index;
+    logic [91:0]  value;
+
+    cmu_clock_gate broadcast_gate (
+      .clk       (clk),
+      .enable    (point_valid[g]),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int j = 0; j < 4; j++) begin
+        dest[3*j +: 3]   <= {index_z[4*g+j][3], index_y[4*g+j][3], index_x[4*g+j][3]};
+        index[9*j +: 9]  <= {index_z[4*g+j][2:0], index_y[4*g+j][2:0], index_x[4*g+j][2:0]};
+        value[23*j +: 23] <= lane_value[23*(4*g+j) +: 23];
+      end
+    end
+
+    assign bc_dest[12*g +: 12]  = dest;
+    assign bc_index[36*g +: 36] = index;
+    assign bc_value[92*g +: 92] = value;
+  end
+
+endmodule
