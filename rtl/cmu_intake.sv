@@ -50,18 +50,21 @@ module cmu_intake (
   // --------------------------------------------------------------------------
 
   // An atom that is valid and not taken must stay on the port. The sequencer
-  // decides admission from a profile of the port that is two registers deep,
-  // which is that of the held atom once it has waited two cycles.
+  // decides admission from the port through three registers, which describe
+  // the held atom once it has waited three cycles.
   logic held;
   logic settled;
+  logic profiled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held    <= 1'b0;
-      settled <= 1'b0;
+      held     <= 1'b0;
+      settled  <= 1'b0;
+      profiled <= 1'b0;
     end else begin
-      held    <= atom_valid & ~accept;
-      settled <= held & atom_valid & ~accept;
+      held     <= atom_valid & ~accept;
+      settled  <= held & atom_valid & ~accept;
+      profiled <= settled & atom_valid & ~accept;
     end
   end
 
@@ -70,7 +73,7 @@ module cmu_intake (
   // --------------------------------------------------------------------------
 
   // Ready is decided a cycle ahead, so an atom is taken no earlier than its
-  // fourth cycle on the port. The synchronized reset also gates the output,
+  // fifth cycle on the port. The synchronized reset also gates the output,
   // so that no atom is taken in the first reset cycle.
   logic ready;
 
@@ -78,7 +81,7 @@ module cmu_intake (
     if (reset)
       ready <= 1'b0;
     else
-      ready <= settled & atom_valid & ~accept & admit;
+      ready <= profiled & atom_valid & ~accept & admit;
   end
 
   assign atom_ready = ready & ~reset;

@@ -106,6 +106,8 @@ module cmu_rf_slice #(
 
   logic [2:0] tail;
   logic [1:0] occupancy;
+  logic       waiting;
+  logic       pad_close;
 
   assign occupancy = tail[1:0];
 
@@ -125,22 +127,24 @@ module cmu_rf_slice #(
   end
 
   // A slot loads when more lanes hit than its rank, which keeps the rank
-  // adders out of the clock gate enable.
+  // adders out of the clock gate enable. A padded packet that has to wait
+  // loads zero into its empty slots, because no lane hits in a pad cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      slot_load[p] = at_least[want[p]];
+      slot_load[p] = at_least[want[p]] | waiting & pad_close & (1'(p / 4) == tail[2]) & (2'(p) >= occupancy);
       slot_next[p] = 32'd0;
       for (int l = 0; l < 8; l++)
         slot_next[p] = slot_next[p] | ({32{select[p][l]}} & word[l]);
     end
   end
 
-  // Slot registers. The last slot of a packet completes it and is handed off
-  // in the same cycle, so slots 3 and 7 hold nothing.
+  // Slot registers. The last slot of a home packet completes it and is handed
+  // off in the same cycle, so home slots 3 and 7 hold nothing. A neighbor
+  // slice keeps all eight for its waiting packet.
   logic [31:0] slot [8];
 
   for (genvar p = 0; p < 8; p++) begin : g_slot
-    if (p % 4 == 3) begin : g_pass
+    if (PACKETS == 2 && p % 4 == 3) begin : g_pass
       assign slot[p] = 32'd0;
     end else begin : g_store
       logic        slot_clk;
@@ -166,10 +170,11 @@ module cmu_rf_slice #(
   // --------------------------------------------------------------------------
 
   logic       open_full;
-  logic       pad_close;
+  logic       next_full;
   logic       open_close;
 
   assign open_full  = at_least[3'd3 - {1'b0, occupancy}];
+  assign next_full  = at_least[3'd7 - {1'b0, occupancy}];
   assign pad_close  = pad & (occupancy != 2'd0);
   assign open_close = open_full | pad_close;
 
@@ -209,11 +214,10 @@ module cmu_rf_slice #(
 
   if (PACKETS == 2) begin : g_home
     // Handoff register h carries the packet of slots 4h to 4h+3
-    logic       next_full;
     logic [1:0] half_close;
     logic [1:0] handoff_clk;
 
-    assign next_full     = at_least[3'd7 - {1'b0, occupancy}];
+    assign waiting       = 1'b0;
     assign half_close[0] = tail[2] ? next_full : open_close;
     assign half_close[1] = tail[2] ? open_close : next_full;
 
@@ -241,26 +245,40 @@ module cmu_rf_slice #(
       assign handoff_data[128*h +: 128] = packet;
     end
   end else begin : g_neighbor
-    // A neighbor slice takes at most four contributions a cycle, so only the
-    // open packet can complete.
-    logic handoff_clk;
+    // A neighbor hands off one packet a cycle. A second packet completed in
+    // the same cycle waits in the half opposite the open packet, and leaves
+    // first in the next cycle with its slots as stored. Admission keeps the
+    // slice within eight slots.
+    logic         handoff_load;
+    logic         handoff_clk;
+    logic [127:0] half_slot [2];
+
+    assign handoff_load = waiting | open_close;
+    assign half_slot[0] = {slot[3], slot[2], slot[1], slot[0]};
+    assign half_slot[1] = {slot[7], slot[6], slot[5], slot[4]};
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (reset) begin
+        waiting       <= 1'b0;
         handoff_valid <= 1'b0;
-      else
-        handoff_valid <= open_close;
+      end else begin
+        waiting       <= waiting ? open_close : next_full;
+        handoff_valid <= handoff_load;
+      end
     end
 
     cmu_clock_gate handoff_gate (
       .clk       (clk),
-      .enable    (open_close),
+      .enable    (handoff_load),
       .scan_en   (scan_en),
       .gated_clk (handoff_clk)
     );
 
     always_ff @(posedge handoff_clk) begin
-      handoff_data <= tail[2] ? half_word[1] : half_word[0];
+      if (tail[2])
+        handoff_data <= waiting ? half_slot[0] : half_word[1];
+      else
+        handoff_data <= waiting ? half_slot[1] : half_word[0];
     end
   end
 

@@ -73,6 +73,38 @@ module cmu_sequencer (
     return 7'(points_x) * 7'(points_y) * 7'(points_z);
   endfunction
 
+  // Excess added by a run of both-cycles, from its thermometer count and
+  // the overlap per cycle, and the room that it leaves. Both are tables,
+  // valid while the run is within the limit.
+  function automatic logic [2:0] level_of (input logic [4:0] count, input logic [2:0] overlap);
+    case (overlap)
+      3'd0:    return 3'd0;
+      3'd1:    return count[3] ? 3'd4 : count[2] ? 3'd3 : count[1] ? 3'd2 : count[0] ? 3'd1 : 3'd0;
+      3'd2:    return count[1] ? 3'd4 : count[0] ? 3'd2 : 3'd0;
+      3'd3:    return count[0] ? 3'd3 : 3'd0;
+      default: return count[0] ? 3'd4 : 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] room_of (input logic [4:0] count, input logic [2:0] overlap);
+    case (overlap)
+      3'd0:    return 3'd4;
+      3'd1:    return count[3] ? 3'd0 : count[2] ? 3'd1 : count[1] ? 3'd2 : count[0] ? 3'd3 : 3'd4;
+      3'd2:    return count[1] ? 3'd0 : count[0] ? 3'd2 : 3'd4;
+      3'd3:    return count[0] ? 3'd1 : 3'd4;
+      default: return count[0] ? 3'd0 : 3'd4;
+    endcase
+  endfunction
+
+  function automatic logic over_limit (input logic [4:0] count, input logic [2:0] overlap);
+    case (overlap)
+      3'd0:    return 1'b0;
+      3'd1:    return count[4];
+      3'd2:    return count[2];
+      default: return count[1];
+    endcase
+  endfunction
+
   // Queue of each neighbor destination
   function automatic int queue_of (input int dest);
     case (dest)
@@ -114,11 +146,11 @@ module cmu_sequencer (
   // Profile of the held atom
   // --------------------------------------------------------------------------
 
-  // Registered every cycle from the port in two steps, the counts of
-  // offsets below index 8 and then the contributions per destination, so
-  // that neither step follows the port input delay with a long path.
-  // Admission is decided from the second step. At acceptance it describes
-  // the atom taken, because an atom that is not taken stays on the port.
+  // Registered every cycle from the port, first the counts of offsets below
+  // index 8 and then the contributions per destination, so that neither step
+  // follows the port input delay with a long path. At acceptance the second
+  // step describes the atom taken, because an atom that is not taken stays
+  // on the port.
   logic [2:0] sample_lower_x;
   logic [2:0] sample_lower_y;
   logic [2:0] sample_lower_z;
@@ -144,14 +176,19 @@ module cmu_sequencer (
 
   // Offset i of a dimension is on the plus side when i reaches the count
   // below index 8
+  logic [1:0] sample_cross_x;
+  logic [3:0] sample_cross_z;
   logic [3:0] held_cross_x;
   logic [3:0] held_cross_z;
   logic [2:0] held_upper_y;
 
   always_comb begin
+    for (int i = 0; i < 2; i++)
+      sample_cross_x[i] = sample_lower_x <= 3'(i);
     for (int i = 0; i < 4; i++) begin
-      held_cross_x[i] = held_lower_x <= 3'(i);
-      held_cross_z[i] = held_lower_z <= 3'(i);
+      sample_cross_z[i] = sample_lower_z <= 3'(i);
+      held_cross_x[i]   = held_lower_x <= 3'(i);
+      held_cross_z[i]   = held_lower_z <= 3'(i);
     end
     held_upper_y = 3'd4 - held_lower_y;
   end
@@ -178,48 +215,146 @@ module cmu_sequencer (
   end
 
   // --------------------------------------------------------------------------
-  // Neighbor demand against the atom in flight
+  // Neighbor slice excess
   // --------------------------------------------------------------------------
 
-  // Both groups cover four y offsets in a cycle, so two atoms can only meet
-  // on a destination in a cycle where their x and z sides agree. There the
-  // sum of their lanes on one y side decides, and the lower y side counts
-  // only when x or z is on the plus side, because home takes eight.
-  logic [3:0] upper_sum;
-  logic       upper_over;
-  logic       lower_over;
+  // A neighbor slice holds one partial packet and may keep one completed
+  // packet for a cycle. The excess of a slice is its stored count above
+  // three. Admission keeps a bound on it through the first eight traversal
+  // cycles of the waiting atom, which are the cycles that overlap the atom
+  // in flight. Traversal cycle t of an atom accepted at shift s after the
+  // last one meets cycle t + s of that atom.
+  //
+  // The decision for acceptance at edge n takes three registers. The window
+  // stage at edge n-3 marks the cycles where both atoms or neither write,
+  // the summary stage at edge n-2 reduces them to a bound on the excess
+  // carried in, and ready at edge n-1 compares the bound with the excess.
+  // Only the excess changes while an atom waits, and the shift moves on by
+  // one each cycle, so every stage works for the shift of its own target
+  // edge.
+  logic [6:0] fit;
 
-  assign upper_sum  = {1'b0, held_upper_y} + {1'b0, last_upper_y};
-  assign upper_over = upper_sum > 4'd4;
-  assign lower_over = upper_sum < 4'd4;
+  for (genvar d = 1; d < 8; d++) begin : g_excess
+    localparam bit PLUS_X = (d % 2) == 1;
+    localparam bit PLUS_Y = ((d / 2) % 2) == 1;
+    localparam bit PLUS_Z = d >= 4;
 
-  // The next acceptance can come two edges from now, so traversal cycle t of
-  // the new atom meets cycle age + 2 + t of the last one.
-  logic [2:0] shift;
-  logic [7:0] clash;
-  logic       conflict;
+    // Contributions per traversal cycle when the x and z offsets match
+    logic [2:0] new_rows;
+    logic [2:0] old_rows;
+    logic [3:0] rows_sum;
 
-  assign shift = age[2:0] - 3'd6;
+    assign new_rows = PLUS_Y ? 3'd4 - sample_lower_y : sample_lower_y;
+    assign old_rows = PLUS_Y ? last_upper_y : 3'd4 - last_upper_y;
+    assign rows_sum = {1'b0, new_rows} + {1'b0, old_rows};
 
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      logic [2:0] offset;
-      logic       overlap;
-      logic       old_x;
-      logic       old_z;
-      logic       new_x;
-      logic       new_z;
-      offset   = shift + 3'(t);
-      overlap  = ({1'b0, age} + 6'(t)) <= 6'd13;
-      old_x    = offset[2] ? last_cross_x[1] : last_cross_x[0];
-      old_z    = last_cross_z[offset[1:0]];
-      new_x    = held_cross_x[t / 4];
-      new_z    = held_cross_z[t % 4];
-      clash[t] = overlap & (old_x == new_x) & (old_z == new_z) & (upper_over | lower_over & (new_x | new_z));
+    // Window stage, for the shift age + 4
+    logic [7:0] next_both;
+    logic [7:0] next_none;
+    logic [2:0] next_overlap;
+
+    always_comb begin
+      next_overlap = (rows_sum > 4'd4) ? 3'(rows_sum - 4'd4) : 3'd0;
+      for (int t = 0; t < 8; t++) begin
+        logic [5:0] ahead;
+        logic       new_write;
+        logic       old_write;
+        ahead        = {1'b0, age} + 6'(t) + 6'd4;
+        new_write    = sample_kept & (new_rows != 3'd0) & (sample_cross_x[t / 4] == PLUS_X) & (sample_cross_z[t % 4] == PLUS_Z);
+        old_write    = last_kept & (old_rows != 3'd0) & (ahead <= 6'd15) & (last_cross_x[ahead[2]] == PLUS_X) & (last_cross_z[ahead[1:0]] == PLUS_Z);
+        next_both[t] = new_write & old_write;
+        next_none[t] = ~new_write & ~old_write;
+      end
+    end
+
+    logic [7:0] both;
+    logic [7:0] none;
+    logic [2:0] overlap;
+
+    always_ff @(posedge clk) begin
+      both    <= next_both;
+      none    <= next_none;
+      overlap <= next_overlap;
+    end
+
+    // Summary stage. A cycle where both atoms write adds the overlap, a
+    // cycle where neither writes empties the slice, and a cycle with one
+    // writer leaves the excess as it is. Both-cycles are counted per segment
+    // between empty cycles in thermometer code, so that each cycle of the
+    // window costs one gate level, and the overlap is applied at the end.
+    logic [4:0] first;
+    logic [4:0] later;
+    logic [4:0] most;
+    logic       next_emptied;
+
+    always_comb begin
+      first        = 5'd0;
+      later        = 5'd0;
+      most         = 5'd0;
+      next_emptied = 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        if (none[t]) begin
+          next_emptied = 1'b1;
+          later        = 5'd0;
+        end else if (both[t] && !next_emptied) begin
+          first = {first[3:0], 1'b1};
+        end else if (both[t]) begin
+          later = {later[3:0], 1'b1};
+        end
+        most = most | later;
+      end
+    end
+
+    logic [2:0] next_allow;
+    logic       next_blocked;
+    logic [2:0] next_level;
+
+    assign next_blocked = over_limit(first, overlap) | over_limit(most, overlap);
+    assign next_allow   = room_of(first, overlap);
+    assign next_level   = level_of(next_emptied ? later : first, overlap);
+
+    logic [2:0] allow;
+    logic       blocked;
+    logic       emptied;
+    logic [2:0] level;
+
+    always_ff @(posedge clk) begin
+      allow   <= next_allow;
+      blocked <= next_blocked;
+      emptied <= next_emptied;
+      level   <= next_level;
+    end
+
+    // Decision stage
+    logic [2:0] excess;
+    logic [2:0] candidate;
+
+    assign fit[d - 1] = ~blocked & (excess <= allow);
+
+    always_ff @(posedge clk) begin
+      candidate <= emptied ? level : excess + level;
+    end
+
+    // The register holds the excess bound for acceptance two edges ahead.
+    // While nothing is accepted, the atom in flight drains it by its own
+    // write at shift age + 2, one packet a cycle.
+    logic [5:0] drain_at;
+    logic       old_now;
+    logic [3:0] drained;
+
+    assign drain_at = {1'b0, age} + 6'd2;
+    assign old_now  = last_kept & (old_rows != 3'd0) & (drain_at <= 6'd15) & (last_cross_x[drain_at[2]] == PLUS_X) & (last_cross_z[drain_at[1:0]] == PLUS_Z);
+    assign drained  = {1'b0, excess} + (old_now ? {1'b0, old_rows} : 4'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        excess <= 3'd0;
+      else if (accept)
+        excess <= candidate;
+      else if (age >= 5'd6)
+        excess <= (drained > 4'd4) ? 3'(drained - 4'd4) : 3'd0;
     end
   end
-
-  assign conflict = last_kept & (|clash);
 
   // --------------------------------------------------------------------------
   // Queue room
@@ -273,7 +408,7 @@ module cmu_sequencer (
   // Admission
   // --------------------------------------------------------------------------
 
-  assign admit = (age >= 5'd6) & ~pad_pending & ~flush_request & (~held_kept | ~conflict & (&room));
+  assign admit = (age >= 5'd6) & ~pad_pending & ~flush_request & (&fit) & (~held_kept | (&room));
 
   // --------------------------------------------------------------------------
   // Padding

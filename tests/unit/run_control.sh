@@ -33,4 +33,27 @@ run rf_slice_tb tests/unit/rf_slice_tb.sv "$rtl/cmu_rf_slice.sv" "$rtl/cmu_clock
 run sequencer_tb tests/unit/sequencer_tb.sv "$rtl/cmu_intake.sv" "$rtl/cmu_sequencer.sv" "$rtl/cmu_split.sv" \
   "$rtl/cmu_rf_slice.sv" "$rtl/cmu_clock_gate.sv"
 
+# Acceptance edges against the reference model on uniform boxes
+python=${PYTHON:-python3}
+for seed in 1 2; do
+  for atoms in 2000 4000; do
+    name=schedule_${atoms}_$seed
+    if ! "$python" tests/unit/model_schedule.py --atoms $atoms --seed $seed --out "$build/$name" > "$build/$name.model.log" 2>&1; then
+      echo "$name: model failed"
+      status=1
+      continue
+    fi
+    count=$(awk '$1 == "count" {print $2}' "$build/$name.model.log")
+    tail=$(awk '$1 == "tail" {print $2}' "$build/$name.model.log")
+    if [ ! -x "$build/sequencer_tb/sequencer_tb" ] || [ -z "$count" ] || [ -z "$tail" ]; then
+      echo "$name: cannot run"
+      status=1
+      continue
+    fi
+    "$build/sequencer_tb/sequencer_tb" +schedule="$build/$name" +count=$count +tail=$tail > "$build/$name.log" 2>&1 || true
+    echo "$name: $(grep '^throughput_pct' "$build/$name.log") $(grep '^BENCH' "$build/$name.log" | tail -n 1)"
+    grep -q '^BENCH PASS' "$build/$name.log" || status=1
+  done
+done
+
 exit $status

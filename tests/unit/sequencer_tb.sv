@@ -224,6 +224,7 @@ module sequencer_tb;
     logic [95:0] data;
     int          first_write;
     int          last_write;
+    int          bound [8];
   } atom_t;
 
   atom_t flight [$];
@@ -238,6 +239,7 @@ module sequencer_tb;
   int pad_events = 0;
   int held_cycles = 0;
   int conflict_waits = 0;
+  int crowded_cycles = 0;
   int room_waits = 0;
   int worst_latency = 0;
   int ready_resets = 0;
@@ -250,7 +252,11 @@ module sequencer_tb;
   bit ref_busy;
   bit ref_held;
   bit ref_settled;
+  bit ref_profiled;
   int ref_committed [8];
+  int ref_excess    [8];
+  int ref_used      [8];
+  int ref_candidate [8];
   int next_id;
 
   function automatic int dest_of (input int fx, input int fy, input int fz, input int i, input int j, input int k);
@@ -296,23 +302,60 @@ module sequencer_tb;
     ref_busy    = 1'b0;
     ref_held    = 1'b0;
     ref_settled = 1'b0;
-    for (int d = 0; d < 8; d++)
+    ref_profiled = 1'b0;
+    for (int d = 0; d < 8; d++) begin
       ref_committed[d] = 0;
+      ref_excess[d]    = 0;
+      ref_used[d]      = 0;
+      ref_candidate[d] = 0;
+    end
   endtask
+
+  // Contributions of an atom in traversal cycle t, none for a dropped atom
+  function automatic int writes (input atom_t a, input bit valid, input int t, input int d);
+    if (!valid || !a.kept || t > 15)
+      return 0;
+    return demand(a, t, d);
+  endfunction
+
+  // Bound on a neighbor slice's excess (stored count above three) over the
+  // first eight traversal cycles of the candidate, which are the cycles
+  // that can overlap the last atom. A cycle where both atoms write adds the
+  // two counts less four, a cycle where neither writes empties the slice,
+  // and a cycle with one writer keeps the bound.
+  function automatic bit excess_fits (input atom_t candidate, input int shift, input int d, input int excess, output int level);
+    bit fits;
+    fits  = 1'b1;
+    level = excess;
+    for (int t = 0; t < 8; t++) begin
+      int now_new;
+      int now_old;
+      now_new = writes(candidate, 1'b1, t, d);
+      now_old = writes(last_atom, have_last, t + shift, d);
+      if (now_new > 0 && now_old > 0) begin
+        if (now_new + now_old > 4)
+          level += now_new + now_old - 4;
+        if (level > 4)
+          fits = 1'b0;
+      end else if (now_new == 0 && now_old == 0) begin
+        level = 0;
+      end
+    end
+    if (level > 4)
+      level = 4;
+    return fits;
+  endfunction
 
   // Admission as the specification states it, by enumeration of the points
   function automatic bit reference_admit (input atom_t candidate, output bit clash, output bit full);
     clash = 1'b0;
     full  = 1'b0;
-    if (candidate.kept && have_last && last_atom.kept) begin
-      for (int t = 0; t < 16; t++) begin
-        int later;
-        later = t + ref_age + 2;
-        if (later <= 15)
-          for (int d = 1; d < 8; d++)
-            if (demand(candidate, t, d) + demand(last_atom, later, d) > 4)
-              clash = 1'b1;
-      end
+    for (int d = 1; d < 8; d++) begin
+      int level;
+      if (!excess_fits(candidate, ref_age + 2, d, ref_excess[d], level))
+        clash = 1'b1;
+      ref_candidate[d] = level;
+      ref_used[d]      = ref_excess[d];
     end
     if (candidate.kept) begin
       for (int d = 0; d < 8; d++)
@@ -327,6 +370,7 @@ module sequencer_tb;
   // --------------------------------------------------------------------------
 
   logic [31:0]  open_words   [8][$];
+  logic [127:0] waiting      [8][$];
   int           packet_count [8];
   logic [1:0]   expect_valid [8];
   logic [127:0] expect_data  [8][2];
@@ -335,6 +379,8 @@ module sequencer_tb;
   int           packets = 0;
   int           most_home = 0;
   int           most_neighbor = 0;
+  int           most_stored = 0;
+  int           waiting_cycles = 0;
 
   function automatic int queue_of (input int d);
     case (d)
@@ -351,6 +397,7 @@ module sequencer_tb;
   task automatic queue_reset();
     for (int d = 0; d < 8; d++) begin
       open_words[d].delete();
+      waiting[d].delete();
       packet_count[d] = 0;
       expect_valid[d] = 2'b00;
     end
@@ -411,6 +458,16 @@ module sequencer_tb;
                             input logic [183:0] value, input bit pad_now);
     for (int d = 0; d < 8; d++)
       expect_valid[d] = 2'b00;
+
+    // A neighbor hands off one packet a cycle, a waiting one first
+    for (int d = 1; d < 8; d++) begin
+      if (waiting[d].size() > 0) begin
+        expect_valid[d][0] = 1'b1;
+        expect_data[d][0]  = waiting[d].pop_front();
+        waiting_cycles++;
+      end
+    end
+
     for (int l = 0; l < 8; l++)
       if (valid[l])
         open_words[dest[3*l +: 3]].push_back({index[9*l +: 9], value[23*l +: 23]});
@@ -419,24 +476,47 @@ module sequencer_tb;
         while (open_words[d].size() % 4 != 0)
           open_words[d].push_back(32'd0);
       while (open_words[d].size() >= 4) begin
-        int half;
         logic [127:0] packet;
         for (int s = 0; s < 4; s++)
           packet[32*s +: 32] = open_words[d].pop_front();
-        half = (d == 0) ? packet_count[d] % 2 : 0;
-        expect_valid[d][half] = 1'b1;
-        expect_data[d][half]  = packet;
         packet_count[d]++;
         packets++;
+        if (d == 0) begin
+          expect_valid[d][(packet_count[d] - 1) % 2] = 1'b1;
+          expect_data[d][(packet_count[d] - 1) % 2]  = packet;
+        end else if (!expect_valid[d][0]) begin
+          expect_valid[d][0] = 1'b1;
+          expect_data[d][0]  = packet;
+        end else begin
+          waiting[d].push_back(packet);
+        end
+      end
+
+      // Eight slots, at most one packet waiting
+      if (d != 0) begin
+        int stored;
+        stored = 4 * waiting[d].size() + open_words[d].size();
+        if (stored > most_stored)
+          most_stored = stored;
+        check(waiting[d].size() <= 1 && stored <= 7,
+              $sformatf("destination %0d slice stores %0d contributions with %0d packets waiting", d, stored, waiting[d].size()));
       end
     end
   endtask
+
+  // Stored count of a neighbor slice above one partial packet
+  function automatic int slice_excess (input int d);
+    int stored;
+    stored = 4 * waiting[d].size() + open_words[d].size();
+    return (stored > 3) ? stored - 3 : 0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Monitor, in the middle of every cycle
   // --------------------------------------------------------------------------
 
   bit   accepted_now;
+  int   accept_log [$];
   bit   owed;
   int   owed_upto;
   bit   reads_on = 1'b1;
@@ -560,7 +640,15 @@ module sequencer_tb;
       if (bc_valid[l] === 1'b1)
         neighbor_load[bc_dest[3*l +: 3]]++;
     for (int d = 1; d < 8; d++)
-      check(neighbor_load[d] <= 4, $sformatf("destination %0d takes %0d contributions in one cycle", d, neighbor_load[d]));
+      if (neighbor_load[d] > 4)
+        crowded_cycles++;
+
+    // The bound used at acceptance holds as the atom's first write arrives
+    for (int a = 0; a < flight.size(); a++)
+      if (cycle - flight[a].accepted == 7)
+        for (int d = 1; d < 8; d++)
+          check(slice_excess(d) <= flight[a].bound[d],
+                $sformatf("destination %0d excess %0d above the bound %0d of atom %0d", d, slice_excess(d), flight[a].bound[d], flight[a].id));
 
     // Pad order: every atom that the pad covers has written, no later one has
     if (pad === 1'b1) begin
@@ -571,7 +659,7 @@ module sequencer_tb;
           check(!flight[a].kept || flight[a].last_write >= 0 && flight[a].last_write <= cycle,
                 $sformatf("pad before the last write of atom %0d", flight[a].id));
         else
-          check(flight[a].first_write < 0 || flight[a].first_write > cycle + 1,
+          check(flight[a].first_write < 0 || flight[a].first_write > cycle + 2,
                 $sformatf("atom %0d writes before the pad", flight[a].id));
       end
       owed = 1'b0;
@@ -594,8 +682,24 @@ module sequencer_tb;
       reference_reset();
       owed = 1'b0;
     end else begin
+      int used [8];
+      int taken [8];
+      used      = ref_used;
+      taken     = ref_candidate;
       candidate = decode(atom_data);
       admit_now = reference_admit(candidate, clash, full);
+
+      // Excess bound two edges ahead, drained by the last atom one packet a cycle
+      for (int d = 1; d < 8; d++) begin
+        if (accepted_now) begin
+          ref_excess[d] = taken[d];
+        end else if (ref_age + 2 >= 8) begin
+          int drained;
+          drained = ref_excess[d] + writes(last_atom, have_last, ref_age + 2, d) - 4;
+          ref_excess[d] = (drained > 0) ? drained : 0;
+        end
+      end
+
       if (atom_valid && !accepted_now && ref_age >= 6 && !ref_pending && !flush_request) begin
         if (clash)
           conflict_waits++;
@@ -627,8 +731,9 @@ module sequencer_tb;
       ref_pad     = ref_pending && ref_age >= 21;
       ref_pending = (ref_pending || flush_request) && !ref_pad || accepted_now && candidate.box_end;
       ref_busy    = accepted_now || ref_age <= 20;
-      ref_ready   = ref_settled && atom_valid && !accepted_now && admit_now;
-      ref_settled = ref_held && atom_valid && !accepted_now;
+      ref_ready    = ref_profiled && atom_valid && !accepted_now && admit_now;
+      ref_profiled = ref_settled && atom_valid && !accepted_now;
+      ref_settled  = ref_held && atom_valid && !accepted_now;
       ref_held    = atom_valid && !accepted_now;
 
       if (accepted_now) begin
@@ -637,6 +742,8 @@ module sequencer_tb;
         candidate.group       = 1 - ref_group;
         candidate.first_write = -1;
         candidate.last_write  = -1;
+        candidate.bound       = used;
+        accept_log.push_back(cycle);
         ref_group   = candidate.group;
         ref_age     = 0;
         last_atom   = candidate;
@@ -777,10 +884,67 @@ module sequencer_tb;
       check(open_words[d].size() == 0, $sformatf("destination %0d keeps %0d contributions", d, open_words[d].size()));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Acceptance against the reference model's schedule
+  // --------------------------------------------------------------------------
+
+  // The model's atoms are driven with the source always valid, and every
+  // acceptance edge, counted from the first, must equal the model's. The
+  // cycles after the last acceptance are the model's own (tail).
+  logic [95:0] schedule_atoms [8192];
+  logic [31:0] schedule_edges [8192];
+
+  task automatic run_schedule (input string prefix, input int count, input int tail);
+    int first;
+    int late;
+    int early;
+    int shown;
+    int last;
+    int model_last;
+    real rtl_rate;
+    real model_rate;
+    $readmemh({prefix, ".atoms"}, schedule_atoms);
+    $readmemh({prefix, ".accepts"}, schedule_edges);
+    read_percent = 90;
+    for (int n = 0; n < count; n++)
+      source.push_back(schedule_atoms[n]);
+    wait_idle();
+    check(accept_log.size() == count, $sformatf("%0d of %0d atoms accepted", accept_log.size(), count));
+    late  = 0;
+    early = 0;
+    shown = 0;
+    first = accept_log[0];
+    for (int n = 0; n < count && n < accept_log.size(); n++) begin
+      int rtl_edge;
+      rtl_edge = accept_log[n] - first;
+      if (rtl_edge != int'(schedule_edges[n]) && shown < 5) begin
+        $display("atom %0d accepted at edge %0d, the model at %0d", n, rtl_edge, schedule_edges[n]);
+        shown++;
+      end
+      if (rtl_edge > int'(schedule_edges[n]))
+        late++;
+      if (rtl_edge < int'(schedule_edges[n]))
+        early++;
+    end
+    last       = accept_log[accept_log.size() - 1] - first;
+    model_last = schedule_edges[count - 1];
+    rtl_rate   = 100.0 * 8 * count / real'(last + tail);
+    model_rate = 100.0 * 8 * count / real'(model_last + tail);
+    $display("schedule: %0d atoms, %0d accepted later and %0d earlier than the model", count, late, early);
+    $display("throughput_pct rtl %0.2f model %0.2f", rtl_rate, model_rate);
+    $display("most stored in a neighbor slice %0d, waiting packets %0d, cycles with more than four to a neighbor %0d",
+             most_stored, waiting_cycles, crowded_cycles);
+    check(late == 0, "atoms accepted later than the model");
+    check(early == 0, "atoms accepted earlier than the model");
+  endtask
+
   initial begin
     int seed;
     int mark;
     int stuck;
+    string schedule;
+    int schedule_count;
+    int schedule_tail;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -793,6 +957,21 @@ module sequencer_tb;
     #0.2;
     reset = 1'b0;
     repeat (3) @(posedge clk);
+
+    if ($value$plusargs("schedule=%s", schedule)) begin
+      if (!$value$plusargs("count=%d", schedule_count))
+        schedule_count = 0;
+      if (!$value$plusargs("tail=%d", schedule_tail))
+        schedule_tail = 0;
+      check(schedule_count > 0 && schedule_count <= 8192, "no atom count for the schedule");
+      if (schedule_count > 0 && schedule_count <= 8192)
+        run_schedule(schedule, schedule_count, schedule_tail);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
 
     // Three atoms at floor 7 in x, then in y, then in z
     mark = conflict_waits;
@@ -890,6 +1069,10 @@ module sequencer_tb;
              accepted_count, dropped_count, latency_events, worst_latency, pad_events, packets);
     $display("held cycles %0d, neighbor rule %0d, queue room %0d, fullest home %0d, fullest neighbor %0d",
              held_cycles, conflict_waits, room_waits, most_home, most_neighbor);
+    $display("most stored in a neighbor slice %0d, waiting packets %0d, cycles with more than four to a neighbor %0d",
+             most_stored, waiting_cycles, crowded_cycles);
+    check(waiting_cycles > 0, "no neighbor packet waited");
+    check(crowded_cycles > 0, "no cycle sent more than four contributions to a neighbor");
     check(worst_latency == 22, "worst latency is not 22");
     check(room_waits > 0, "queue room never held an atom");
     check(ready_resets >= 3, "no reset met a cycle with ready high");
