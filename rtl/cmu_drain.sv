@@ -1,0 +1,358 @@
+// ----------------------------------------------------------------------------
+// cmu_drain.sv : queue arbiter, credits and packet ports
+// ----------------------------------------------------------------------------
+
+module cmu_drain (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         reset_both,
+  input  logic         scan_en,
+
+  // Queue status and picks
+  input  logic [9:0]   queue_empty,
+  input  logic [9:0]   queue_written,
+  input  logic [89:0]  queue_level,
+  output logic [9:0]   read_port0,
+  output logic [9:0]   read_port1,
+  output logic [9:0]   queue_read_valid,
+  output logic         queues_empty,
+
+  // Read buses from the queue chain
+  input  logic [127:0] chain_end0,
+  input  logic [127:0] chain_end1,
+
+  // Packet ports
+  output logic         pkt0_valid,
+  output logic [2:0]   pkt0_dest,
+  output logic [127:0] pkt0_data,
+  output logic         pkt1_valid,
+  output logic [2:0]   pkt1_dest,
+  output logic [127:0] pkt1_data,
+
+  // Credit returns
+  input  logic         crd0_valid,
+  input  logic [2:0]   crd0_dest,
+  input  logic         crd1_valid,
+  input  logic [2:0]   crd1_dest,
+  output logic [1:0]   credit_error,
+
+  // Register access
+  input  logic         reg_write,
+  input  logic [7:0]   reg_address,
+  input  logic [9:0]   reg_wdata,
+  output logic [9:0]   reg_rdata
+);
+
+  localparam logic [9:0] HOME_QUEUES = 10'b00_0000_0111;
+
+  // Destination of each queue
+  localparam logic [29:0] QUEUE_DEST = {3'd7, 3'd6, 3'd5, 3'd3, 3'd4, 3'd2, 3'd1, 3'd0, 3'd0, 3'd0};
+
+  // Queue in round-robin order after the last pick, the first (second = 0)
+  // or the second (second = 1) eligible one
+  function automatic logic [9:0] rank_select(input logic [9:0] eligible_in, input logic [9:0] after,
+                                             input logic second);
+    logic [9:0] ahead;
+    logic       one;
+    logic       two;
+    for (int q = 0; q < 10; q++) begin
+      ahead = '0;
+      for (int j = 0; j < 10; j++) begin
+        if (after[q]) begin
+          ahead[j] = eligible_in[j] & after[j] & (j < q);
+        end else begin
+          ahead[j] = eligible_in[j] & (after[j] | (j < q));
+        end
+      end
+      one = 1'b0;
+      two = 1'b0;
+      for (int j = 0; j < 10; j++) begin
+        two = two | (one & ahead[j]);
+        one = one | ahead[j];
+      end
+      rank_select[q] = eligible_in[q] & (second ? (one & ~two) : ~one);
+    end
+  endfunction
+
+  function automatic logic [9:0] above(input logic [9:0] onehot);
+    logic seen;
+    seen = 1'b0;
+    for (int q = 0; q < 10; q++) begin
+      above[q] = seen;
+      seen     = seen | onehot[q];
+    end
+  endfunction
+
+  function automatic logic [2:0] dest_of(input logic [9:0] onehot);
+    dest_of = '0;
+    for (int q = 0; q < 10; q++) begin
+      dest_of = dest_of | ({3{onehot[q]}} & QUEUE_DEST[3*q +: 3]);
+    end
+  endfunction
+
+  function automatic logic [9:0] dest_mask(input logic [2:0] d);
+    for (int q = 0; q < 10; q++) begin
+      dest_mask[q] = (QUEUE_DEST[3*q +: 3] == d);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Credit returns
+  // --------------------------------------------------------------------------
+
+  logic       return0_valid;
+  logic [2:0] return0_dest;
+  logic       return1_valid;
+  logic [2:0] return1_dest;
+
+  always_ff @(posedge clk) begin
+    if (reset_both) begin
+      return0_valid <= 1'b0;
+      return1_valid <= 1'b0;
+    end else begin
+      return0_valid <= crd0_valid;
+      return1_valid <= crd1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return0_dest <= crd0_dest;
+    return1_dest <= crd1_dest;
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit state per destination
+  // --------------------------------------------------------------------------
+
+  logic [9:0]       credit_limit [8];
+  logic [7:0][9:0]  limit_next;
+  logic [7:0][9:0]  outstanding;
+  logic [7:0][9:0]  outstanding_next;
+  logic [7:0]       limit_write;
+  logic [7:0]       limit_clk;
+  logic [7:0][1:0]  presented;
+  logic [7:0][1:0]  picked;
+  logic [7:0]       credit_one;
+  logic             home_credit_two;
+  logic             accept0;
+  logic             accept1;
+  logic [7:0][10:0] margin;
+  logic [7:0][2:0]  margin_above;
+  logic             margin_above_home;
+
+  logic       stage0_valid;
+  logic [2:0] stage0_dest;
+  logic       stage1_valid;
+  logic [2:0] stage1_dest;
+  logic [9:0] pick0;
+  logic [9:0] pick1;
+
+  // Limit registers
+  // Gated per destination. The both-domain reset also opens the gate.
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      limit_write[d] = reg_write & (reg_address == 8'h08 + 8'(d));
+      limit_next[d]  = reset_both ? 10'd0 : (limit_write[d] ? reg_wdata : credit_limit[d]);
+    end
+  end
+
+  for (genvar d = 0; d < 8; d++) begin : g_limit
+    cmu_clock_gate u_limit_gate (
+      .clk       (clk),
+      .enable    (limit_write[d] | reset_both),
+      .scan_en   (scan_en),
+      .gated_clk (limit_clk[d])
+    );
+
+    logic [9:0] limit;
+
+    always_ff @(posedge limit_clk[d]) begin
+      limit <= limit_next[d];
+    end
+
+    assign credit_limit[d] = limit;
+  end
+
+  // Returns accepted against the outstanding count
+  // A return that would take the count below zero is dropped and reported.
+  assign accept0 = return0_valid & (outstanding[return0_dest] != 10'd0);
+  assign accept1 = return1_valid & ((accept0 & (return1_dest == return0_dest)) ? (outstanding[return1_dest] > 10'd1)
+                                                                                : (outstanding[return1_dest] != 10'd0));
+
+  always_ff @(posedge clk) begin
+    if (reset_both) begin
+      credit_error <= '0;
+    end else begin
+      credit_error <= {return1_valid & ~accept1, return0_valid & ~accept0};
+    end
+  end
+
+  // Packets presented at the end of this cycle, and picked in it
+  // A core reset clears the stage, so its packets are never presented and
+  // never count as outstanding.
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      presented[d] = reset ? 2'd0 : 2'(stage0_valid & (stage0_dest == 3'(d))) + 2'(stage1_valid & (stage1_dest == 3'(d)));
+      picked[d]    = 2'(|(pick0 & dest_mask(3'(d)))) + 2'(|(pick1 & dest_mask(3'(d))));
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      outstanding_next[d] = outstanding[d] + 10'(presented[d])
+                          - 10'(accept0 & (return0_dest == 3'(d)))
+                          - 10'(accept1 & (return1_dest == 3'(d)));
+      margin[d]           = {1'b0, limit_next[d]} - {1'b0, outstanding_next[d]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_both) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding_next;
+    end
+  end
+
+  // Credit flags for the next cycle
+  // The margin leaves out this cycle's picks, so its compares run beside the
+  // pick, and the pick count only selects among them.
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      margin_above[d][0] = $signed(margin[d]) > 11'sd0;
+      margin_above[d][1] = $signed(margin[d]) > 11'sd1;
+      margin_above[d][2] = $signed(margin[d]) > 11'sd2;
+    end
+    margin_above_home = $signed(margin[0]) > 11'sd3;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 8; d++) begin
+      credit_one[d] <= margin_above[d][picked[d]];
+    end
+    home_credit_two <= (picked[0] == 2'd2) ? margin_above_home : margin_above[0][picked[0] + 2'd1];
+  end
+
+  // --------------------------------------------------------------------------
+  // Pick
+  // --------------------------------------------------------------------------
+
+  logic [9:0] eligible;
+  logic [9:0] after0;
+  logic [9:0] after1;
+  logic [9:0] first1;
+  logic [9:0] second1;
+  logic [9:0] first_other;
+  logic [9:0] span01;
+  logic [9:0] span10;
+  logic       conflict;
+  logic       port0_home;
+  logic       home_blocked;
+
+  always_comb begin
+    for (int q = 0; q < 10; q++) begin
+      eligible[q] = ~queue_empty[q] & ~queue_written[q] & credit_one[QUEUE_DEST[3*q +: 3]];
+    end
+  end
+
+  // Port 0: first eligible queue after its last pick
+  assign pick0 = rank_select(eligible, after0, 1'b0);
+
+  // Port 1 is formed beside port 0. Its first candidate equals port 0's pick
+  // exactly when one of the two round-robin spans between the last picks
+  // holds no eligible queue, and port 0 picks home exactly when the first
+  // eligible queue in its order is a home queue (home queues are the lowest).
+  assign first1      = rank_select(eligible, after1, 1'b0);
+  assign second1     = rank_select(eligible, after1, 1'b1);
+  assign first_other = rank_select(eligible & ~HOME_QUEUES, after1, 1'b0);
+
+  assign span01 = (|(after1 & ~after0)) ? (after0 | ~after1) : (after0 & ~after1);
+  assign span10 = (|(after0 & ~after1)) ? (after1 | ~after0) : (after1 & ~after0);
+
+  assign conflict   = ~|(eligible & span01) | ~|(eligible & span10);
+  assign port0_home = (|(eligible & after0)) ? |(eligible & after0 & HOME_QUEUES) : |(eligible & HOME_QUEUES);
+
+  // A second home packet in one cycle needs a second home credit.
+  assign home_blocked = port0_home & ~home_credit_two;
+
+  assign pick1 = home_blocked ? first_other : (conflict ? second1 : first1);
+
+  assign read_port0 = pick0;
+  assign read_port1 = pick1;
+
+  // Round-robin state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after0 <= '0;
+    end else if (|pick0) begin
+      after0 <= above(pick0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after1 <= '0;
+    end else if (|pick1) begin
+      after1 <= above(pick1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read stage and packet ports
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage0_valid     <= 1'b0;
+      stage1_valid     <= 1'b0;
+      queue_read_valid <= '0;
+    end else begin
+      stage0_valid     <= |pick0;
+      stage1_valid     <= |pick1;
+      queue_read_valid <= pick0 | pick1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage0_dest <= dest_of(pick0);
+    stage1_dest <= dest_of(pick1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pkt0_valid <= 1'b0;
+      pkt1_valid <= 1'b0;
+    end else begin
+      pkt0_valid <= stage0_valid;
+      pkt1_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pkt0_dest <= stage0_dest;
+    pkt1_dest <= stage1_dest;
+    pkt0_data <= chain_end0;
+    pkt1_data <= chain_end1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register read and status
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reg_address >= 8'h08 && reg_address < 8'h10) begin
+      reg_rdata <= credit_limit[reg_address[2:0]];
+    end else if (reg_address >= 8'h10 && reg_address < 8'h18) begin
+      reg_rdata <= outstanding[reg_address[2:0]];
+    end else if (reg_address >= 8'h18 && reg_address < 8'h22) begin
+      reg_rdata <= {1'b0, queue_level[9 * (reg_address - 8'h18) +: 9]};
+    end else begin
+      reg_rdata <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queues_empty <= &queue_empty;
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------------
+// cmu_queue.sv : packet queue on one SRAM, with read bus stage
+// ----------------------------------------------------------------------------
+
+module cmu_queue (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         write_valid,
+  input  logic [127:0] write_data,
+
+  input  logic [1:0]   read_port,
+  input  logic [127:0] chain_in0,
+  input  logic [127:0] chain_in1,
+  output logic [127:0] chain_out0,
+  output logic [127:0] chain_out1,
+
+  output logic         empty,
+  output logic         full,
+  output logic [8:0]   level
+);
+
+  logic         read_request;
+  logic [1:0]   read_select;
+  logic [127:0] read_data;
+  logic [7:0]   write_pointer;
+  logic [7:0]   read_pointer;
+  logic         level_one;
+  logic         level_almost_full;
+
+  assign read_request = read_port[0] | read_port[1];
+
+  // SRAM port
+  // The drain never picks a queue that is written in the same cycle, so the
+  // address mux follows the write alone and stays off the late pick path.
+  cmu_sram u_sram (
+    .clk          (clk),
+    .chip_enable  (write_valid | read_request),
+    .write_enable (write_valid),
+    .address      (write_valid ? write_pointer : read_pointer),
+    .write_data   (write_data),
+    .read_data    (read_data)
+  );
+
+  // Read bus stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_select <= '0;
+    end else begin
+      read_select <= read_port;
+    end
+  end
+
+  assign chain_out0 = chain_in0 | ({128{read_select[0]}} & read_data);
+  assign chain_out1 = chain_in1 | ({128{read_select[1]}} & read_data);
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+    end else if (write_valid) begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else if (read_request) begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  // Level and flags
+  assign level_one         = (level == 9'd1);
+  assign level_almost_full = (level == 9'd255);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level <= '0;
+    end else if (write_valid) begin
+      level <= level + 9'd1;
+    end else if (read_request) begin
+      level <= level - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty <= 1'b1;
+    end else if (write_valid) begin
+      empty <= 1'b0;
+    end else if (read_request) begin
+      empty <= level_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full <= 1'b0;
+    end else if (write_valid) begin
+      full <= level_almost_full;
+    end else if (read_request) begin
+      full <= 1'b0;
+    end
+  end
+
+endmodule

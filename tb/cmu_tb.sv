@@ -1,0 +1,947 @@
+// ----------------------------------------------------------------------------
+// cmu_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+module cmu_tb;
+  import cmu_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // clk_cfg runs at 5.0 ns from an offset start, so its edges drift across
+  // the clk_core cycle (5000/943 has no small common period).
+  localparam real CFG_PERIOD_NS = 5.0;
+  localparam real CFG_PHASE_NS  = 1.618;
+
+  real  period_ns = 0.943;
+  real  core_high_ns;
+  logic clk_core  = 1'b0;
+  logic clk_cfg   = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - core_high_ns) clk_core = 1'b1;
+      #(core_high_ns)             clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      #(CFG_PERIOD_NS / 2.0) clk_cfg = 1'b1;
+      #(CFG_PERIOD_NS / 2.0) clk_cfg = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Block under test
+  // ==========================================================================
+
+  logic         rst_core_n = 1'b0;
+  logic         rst_cfg_n  = 1'b0;
+  logic         atom_valid;
+  logic [95:0]  atom_data;
+  logic         atom_ready;
+  logic         pkt0_valid;
+  logic [2:0]   pkt0_dest;
+  logic [127:0] pkt0_data;
+  logic         pkt1_valid;
+  logic [2:0]   pkt1_dest;
+  logic [127:0] pkt1_data;
+  logic         crd0_valid;
+  logic [2:0]   crd0_dest;
+  logic         crd1_valid;
+  logic [2:0]   crd1_dest;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en    = 1'b0;
+  logic [15:0]  scan_in    = '0;
+  logic [15:0]  scan_out;
+
+  cmu dut (
+    .clk_core   (clk_core),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .atom_valid (atom_valid),
+    .atom_data  (atom_data),
+    .atom_ready (atom_ready),
+    .pkt0_valid (pkt0_valid),
+    .pkt0_dest  (pkt0_dest),
+    .pkt0_data  (pkt0_data),
+    .pkt1_valid (pkt1_valid),
+    .pkt1_dest  (pkt1_dest),
+    .pkt1_data  (pkt1_data),
+    .crd0_valid (crd0_valid),
+    .crd0_dest  (crd0_dest),
+    .crd1_valid (crd1_valid),
+    .crd1_dest  (crd1_dest),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Testbench components
+  // ==========================================================================
+
+  cmu_tb_source u_source (
+    .clk        (clk_core),
+    .atom_ready (atom_ready),
+    .atom_valid (atom_valid),
+    .atom_data  (atom_data)
+  );
+
+  cmu_tb_router u_router (
+    .clk        (clk_core),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .pkt0_valid (pkt0_valid),
+    .pkt0_dest  (pkt0_dest),
+    .pkt1_valid (pkt1_valid),
+    .pkt1_dest  (pkt1_dest),
+    .crd0_valid (crd0_valid),
+    .crd0_dest  (crd0_dest),
+    .crd1_valid (crd1_valid),
+    .crd1_dest  (crd1_dest)
+  );
+
+  cmu_tb_cfg u_cfg (
+    .clk        (clk_cfg),
+    .rst_n      (rst_cfg_n),
+    .rst_core_n (rst_core_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  cmu_tb_scoreboard u_scoreboard (
+    .clk        (clk_core),
+    .rst_core_n (rst_core_n),
+    .atom_valid (atom_valid),
+    .atom_ready (atom_ready),
+    .atom_data  (atom_data),
+    .pkt0_valid (pkt0_valid),
+    .pkt0_dest  (pkt0_dest),
+    .pkt0_data  (pkt0_data),
+    .pkt1_valid (pkt1_valid),
+    .pkt1_dest  (pkt1_dest),
+    .pkt1_data  (pkt1_data)
+  );
+
+  cmu_tb_monitor u_monitor (
+    .clk_core   (clk_core),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .atom_valid (atom_valid),
+    .atom_ready (atom_ready),
+    .pkt0_valid (pkt0_valid),
+    .pkt1_valid (pkt1_valid),
+    .cfg_ack    (cfg_ack)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string        test_name      = "workload";
+  int           seed           = 1;
+  string        worked_file    = "tests/cases/worked_atoms.txt";
+  int unsigned  watchdog_limit = 200_000;
+  int unsigned  credit_errors  = 0;
+  cmu_tb_random rng            = new(1);
+
+  // Watchdog, counted in core cycles
+  initial begin
+    repeat (8) @(posedge clk_core);
+    while (u_monitor.core_cycle < longint'(watchdog_limit))
+      @(posedge clk_core);
+    fail("watchdog", $sformatf("test %s still running after %0d core cycles", test_name,
+                               watchdog_limit));
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Reset pins change just after a falling edge of their clock, so that the
+  // synchronizers see a clean level at the next rising edge.
+  task automatic core_reset(int cycles);
+    @(negedge clk_core);
+    #0.1 rst_core_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    #0.1 rst_core_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    @(negedge clk_cfg);
+    #0.1 rst_cfg_n = 1'b0;
+    repeat (cycles) @(negedge clk_cfg);
+    #0.1 rst_cfg_n = 1'b1;
+  endtask
+
+  // Both domains at once: the only reset that clears the credit counters.
+  task automatic both_reset();
+    @(negedge clk_cfg);
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    u_router.clear();
+    credit_errors = 0;
+    repeat (8) @(negedge clk_cfg);
+    #0.1;
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    u_monitor.live = 1;
+  endtask
+
+  // ==========================================================================
+  // Credits and registers
+  // ==========================================================================
+
+  // Bits 31:10 of the write data carry noise, which every register ignores.
+  task automatic set_credits(int destination, int credits);
+    u_router.set_grant(destination, credits);
+    u_cfg.write(ADDR_CREDIT_LIMIT + 8'(destination), {22'(rng.next()), 10'(credits)});
+  endtask
+
+  task automatic set_all_credits(int credits);
+    for (int d = 0; d < DESTINATIONS; d++)
+      set_credits(d, credits);
+  endtask
+
+  // A return with no packet behind it, sent while the block is quiet.
+  task automatic extra_credit(int destination);
+    u_router.return_extra(destination);
+    credit_errors++;
+    repeat (4) @(negedge clk_core);
+  endtask
+
+  // LATENCY_MAX at or below the limit, above zero once an atom has been
+  // spread since the last clear, then cleared by a write.
+  task automatic check_latency(string label);
+    logic [31:0] latency;
+    u_cfg.read(ADDR_LATENCY_MAX, latency);
+    $display("LATENCY %-24s %0d cycles", label, latency);
+    if (latency > LATENCY_LIMIT)
+      fail("latency", $sformatf("%s: LATENCY_MAX %0d above %0d cycles", label, latency,
+                                LATENCY_LIMIT));
+    if (latency == 0 && u_scoreboard.atoms_since_clear > 0)
+      fail("latency", $sformatf("%s: LATENCY_MAX reads 0 after %0d atoms", label,
+                                u_scoreboard.atoms_since_clear));
+    u_cfg.write(ADDR_LATENCY_MAX, '0);
+    u_scoreboard.latency_cleared();
+    u_cfg.expect_read(ADDR_LATENCY_MAX, '0);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  function automatic void box_of_atoms(ref logic [95:0] atoms [$], input int count,
+                                       input int low, input int high);
+    atoms.delete();
+    repeat (count)
+      atoms.push_back(rng.atom(low, high));
+  endfunction
+
+  function automatic void box_of_mixed(ref logic [95:0] atoms [$], input int count);
+    atoms.delete();
+    repeat (count)
+      atoms.push_back(rng.mixed_atom());
+  endfunction
+
+  task automatic wait_accepted(int unsigned count);
+    while (u_scoreboard.atoms_accepted < count)
+      @(negedge clk_core);
+  endtask
+
+  function automatic bit quiet(bit credits_back);
+    return u_source.idle() && u_scoreboard.all_complete()
+        && (!credits_back || u_router.total_outstanding() == 0);
+  endfunction
+
+  // Wait for every padded segment to arrive and, by default, every credit to return.
+  task automatic wait_quiet(string label, int unsigned limit = 20_000, bit credits_back = 1);
+    int unsigned waited = 0;
+    while (!quiet(credits_back) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!quiet(credits_back)) begin
+      fail("traffic", $sformatf("%s: traffic stopped, %0d cycles without completion", label, limit));
+      if (!u_source.idle())
+        fail("traffic", $sformatf("%s: %0d atoms never taken", label, u_source.backlog.size()));
+      u_scoreboard.report_incomplete();
+      for (int d = 0; d < DESTINATIONS; d++)
+        if (u_router.outstanding[d] > 0)
+          note("traffic", $sformatf("destination %0d: %0d credits owed by the router", d,
+                                    u_router.outstanding[d]));
+    end
+    repeat (4) @(negedge clk_core);
+  endtask
+
+  // Flush with no atom on the port, so that its place in the atom stream is known.
+  task automatic flush(string label);
+    u_source.pause();
+    u_scoreboard.mark_flush();
+    u_cfg.write(ADDR_CONTROL, 32'h1);
+    u_source.resume();
+  endtask
+
+  // ==========================================================================
+  // End-of-run checks
+  // ==========================================================================
+
+  task automatic final_checks();
+    logic [31:0] value;
+    wait_quiet("end of run");
+    u_scoreboard.report_incomplete();
+
+    u_cfg.read(ADDR_STATUS, value);
+    if (value != 32'hC)
+      fail("final", $sformatf("STATUS 0x%08h when quiet: expected queues empty and ports idle only",
+                              value));
+    for (int q = 0; q < QUEUES; q++)
+      u_cfg.expect_read(ADDR_QUEUE_LEVEL + 8'(q), '0);
+    u_cfg.expect_read(ADDR_ATOM_COUNT,   u_scoreboard.atoms_accepted);
+    u_cfg.expect_read(ADDR_DROP_COUNT,   u_scoreboard.atoms_dropped);
+    u_cfg.expect_read(ADDR_BOX_COUNT,    u_scoreboard.boxes_ended);
+    u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.packets_presented);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d),       32'(u_router.grant[d]));
+      u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), 32'(u_router.outstanding[d]));
+    end
+    u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
+    check_latency("end of run");
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Uniform box of 2,048 atoms in [0, 8), source always valid, credits never limiting.
+  task automatic test_workload();
+    localparam int ATOMS = 2048;
+    logic [95:0] atoms [$];
+    int          segment;
+    longint      cycles;
+
+    set_all_credits(CREDIT_MAX);
+    u_router.delay_min = 4;
+    u_router.delay_max = 12;
+    box_of_atoms(atoms, ATOMS, 0, 8);
+    segment = u_scoreboard.current;
+    u_source.push_box(atoms);
+    wait_quiet("workload", 40_000);
+
+    cycles = u_scoreboard.span(segment);
+    $display("WORKLOAD %0d atoms, %0d cycles from first acceptance to last packet", ATOMS, cycles);
+    if (cycles > 0)
+      $display("FIGURE throughput_pct %0.2f", 100.0 * ATOMS * 8 / real'(cycles));
+    else
+      fail("workload", "no packet of the box was seen");
+  endtask
+
+  // Three atoms in a row at floor 7 in one dimension, back-to-back boxes, and
+  // flushes in traffic, each followed by a check of LATENCY_MAX.
+  task automatic test_directed();
+    logic [95:0] atoms [$];
+    real         case_position [3][3] = '{'{7.9, 0.1, 2.5}, '{7.5, 2.25, 3.0}, '{7.2, 1.0, 4.5}};
+    logic [19:0] position [3];
+    logic [31:0] value;
+
+    // Reset values and the register map
+    u_cfg.expect_read(ADDR_ID, ID_VALUE);
+    u_cfg.expect_read(ADDR_STATUS, 32'hC);
+    for (logic [7:0] address = ADDR_LATENCY_MAX; address <= ADDR_PACKET_COUNT; address++)
+      u_cfg.expect_read(address, '0);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), '0);
+      u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), '0);
+    end
+    for (int q = 0; q < QUEUES; q++)
+      u_cfg.expect_read(ADDR_QUEUE_LEVEL + 8'(q), '0);
+    u_cfg.expect_read(ADDR_CREDIT_ERRORS, '0);
+    u_cfg.write(8'h23, 32'hFFFF_FFFF);
+    u_cfg.write(8'hFF, 32'hA5A5_A5A5);
+    u_cfg.write(ADDR_ID, 32'h0);
+    u_cfg.expect_read(8'h23, '0);
+    u_cfg.expect_read(8'h80, '0);
+    u_cfg.expect_read(8'hFF, '0);
+    u_cfg.expect_read(ADDR_ID, ID_VALUE);
+    for (int d = 0; d < DESTINATIONS; d++)
+      set_credits(d, 40 + 7 * d);
+    for (int d = 0; d < DESTINATIONS; d++)
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), 32'(40 + 7 * d));
+    u_router.delay_min = 2;
+    u_router.delay_max = 10;
+
+    // Three atoms at floor 7 in x, then y, then z
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      atoms.delete();
+      for (int n = 0; n < 3; n++) begin
+        for (int d = 0; d < 3; d++)
+          position[(d + dimension) % 3] = mesh(case_position[n][d]);
+        atoms.push_back(make_atom(position[0], position[1], position[2], rng.charge()));
+      end
+      u_source.push_box(atoms);
+      wait_quiet("floor 7");
+      check_latency($sformatf("floor 7 in %s", dimension == 0 ? "x" : dimension == 1 ? "y" : "z"));
+    end
+
+    // Back-to-back boxes with the source always valid
+    for (int box = 0; box < 10; box++) begin
+      box_of_mixed(atoms, 1 + int'(rng.below(6)));
+      u_source.push_box(atoms);
+    end
+    wait_quiet("back-to-back boxes");
+    check_latency("back-to-back boxes");
+
+    // Flush in traffic, twice in one box, then a flush with nothing open
+    box_of_atoms(atoms, 60, 4, 9);
+    u_source.push_box(atoms);
+    wait_accepted(u_scoreboard.atoms_accepted + 17);
+    flush("flush 1");
+    wait_accepted(u_scoreboard.atoms_accepted + 9);
+    flush("flush 2");
+    u_cfg.read(ADDR_CONTROL, value);
+    wait_quiet("flush in traffic");
+    flush("idle flush");
+    wait_quiet("idle flush");
+    check_latency("flush in traffic");
+    u_cfg.expect_read(ADDR_CONTROL, '0);
+  endtask
+
+  // Router granting 1 to 3 credits per destination with random returns.
+  task automatic test_credits();
+    logic [95:0] atoms [$];
+    u_router.delay_min = 1;
+    u_router.delay_max = 14;
+    for (int d = 0; d < DESTINATIONS; d++)
+      set_credits(d, rng.range(1, 3));
+    set_credits(0, 1);
+    box_of_atoms(atoms, 24, 0, 5);
+    u_source.push_box(atoms);
+    set_credits(0, 2);
+    for (int box = 0; box < 4; box++) begin
+      box_of_mixed(atoms, 16);
+      u_source.push_box(atoms);
+    end
+    u_source.gap_percent = 10;
+    box_of_mixed(atoms, 20);
+    u_source.push_box(atoms);
+    wait_quiet("credits", 60_000);
+    for (int d = 0; d < DESTINATIONS; d++)
+      $display("CREDITS destination %0d grant %0d peak outstanding %0d", d, u_router.grant[d],
+               u_router.outstanding_peak[d]);
+  endtask
+
+  // Core reset alone at offsets across a home burst, credits returning through it.
+  task automatic test_core_reset();
+    int          offsets [] = '{0, 3, 6, 9, 13, 17, 22, 28, 35, 43, 52, 62, 73, 85, 98, 112};
+    logic [95:0] atoms [$];
+    int unsigned taken_before;
+
+    u_router.delay_min = 3;
+    u_router.delay_max = 24;
+    set_credits(0, 6);
+    for (int d = 1; d < DESTINATIONS; d++)
+      set_credits(d, 4);
+    foreach (offsets[n]) begin
+      box_of_atoms(atoms, 10, 0, 5);
+      taken_before = u_scoreboard.atoms_accepted;
+      u_source.push_box(atoms);
+      wait_accepted(taken_before + 1);
+      repeat (offsets[n]) @(negedge clk_core);
+      core_reset(4 + int'(rng.below(4)));
+      wait_quiet($sformatf("core reset at offset %0d", offsets[n]));
+    end
+    for (int d = 0; d < DESTINATIONS; d++)
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), 32'(u_router.grant[d]));
+    box_of_atoms(atoms, 12, 0, 5);
+    u_source.push_box(atoms);
+    box_of_mixed(atoms, 30);
+    u_source.push_box(atoms);
+  endtask
+
+  // Box-end on dropped atoms, one-atom dropped boxes, and a control box at 12.99.
+  task automatic test_box_end();
+    logic [95:0] atoms [$];
+    logic [95:0] atom;
+    logic [31:0] drops;
+    int unsigned expected_drops;
+
+    set_all_credits(64);
+    u_router.delay_min = 2;
+    u_router.delay_max = 9;
+    expected_drops = 0;
+
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      box_of_atoms(atoms, 9, 5, 8);
+      atom = rng.atom(0, 13);
+      atom[20*dimension +: 20] = mesh(13.0);
+      atoms.push_back(atom);
+      u_source.push_box(atoms);
+      wait_quiet("box-end at 13.0");
+      expected_drops++;
+      u_cfg.expect_read(ADDR_DROP_COUNT, expected_drops);
+    end
+
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      atoms.delete();
+      atom = rng.atom(0, 13);
+      atom[20*dimension +: 20] = mesh(15.99);
+      atoms.push_back(atom);
+      u_source.push_box(atoms);
+      wait_quiet("one-atom box at 15.99");
+      expected_drops++;
+      u_cfg.expect_read(ADDR_DROP_COUNT, expected_drops);
+    end
+
+    box_of_atoms(atoms, 9, 5, 8);
+    atoms.push_back(make_atom(mesh(12.99), mesh(12.99), mesh(12.99), rng.charge()));
+    u_source.push_box(atoms);
+    wait_quiet("control box at 12.99");
+    u_cfg.expect_read(ADDR_DROP_COUNT, expected_drops);
+
+    // A dropped atom inside a box
+    box_of_atoms(atoms, 8, 5, 8);
+    atom = rng.atom(0, 13);
+    atom[39:20] = mesh(14.5);
+    atoms.insert(4, atom);
+    u_source.push_box(atoms);
+    wait_quiet("dropped atom inside a box");
+    expected_drops++;
+    u_cfg.expect_read(ADDR_DROP_COUNT, expected_drops);
+    u_cfg.expect_read(ADDR_BOX_COUNT, u_scoreboard.boxes_ended);
+  endtask
+
+  // Core reset swept over a register read and over an atom transfer.
+  task automatic test_reset_sweep();
+    logic [95:0] atoms [$];
+    logic [31:0] value;
+    logic [7:0]  address;
+    logic [31:0] sampled;
+    int          kind;
+
+    set_all_credits(32);
+    set_credits(5, 32'h2A7);
+    u_router.delay_min = 2;
+    u_router.delay_max = 12;
+
+    // An acknowledged read returns the value sampled before the reset, or
+    // waits for the reset to end. CREDIT_LIMIT and ID are kept through it.
+    for (int offset = 0; offset < 48; offset++) begin
+      kind = offset % 3;
+      if (kind == 2) begin
+        box_of_atoms(atoms, 2 + int'(rng.below(3)), 4, 9);
+        u_source.push_box(atoms);
+        wait_quiet("atoms before a read");
+      end
+      address = (kind == 0) ? ADDR_CREDIT_LIMIT + 8'd5 : (kind == 1) ? ADDR_ID : ADDR_ATOM_COUNT;
+      sampled = u_scoreboard.atoms_accepted;
+      fork
+        u_cfg.read(address, value);
+        begin
+          wait (cfg_req);
+          repeat (offset) @(negedge clk_core);
+          core_reset(4 + offset % 4);
+        end
+      join
+      case (kind)
+        0: if (value[9:0] != 10'h2A7)
+             fail("reset sweep", $sformatf("offset %0d: CREDIT_LIMIT[5] read 0x%08h", offset, value));
+        1: if (value != ID_VALUE)
+             fail("reset sweep", $sformatf("offset %0d: ID read 0x%08h", offset, value));
+        default:
+          if (value != sampled && value != 0)
+            fail("reset sweep", $sformatf("offset %0d: ATOM_COUNT read %0d, expected %0d or 0",
+                                          offset, value, sampled));
+      endcase
+      wait_quiet("read sweep");
+    end
+
+    // Reset pin falling from three cycles before to nine after the atom is offered
+    for (int offset = 0; offset < 13; offset++) begin
+      box_of_atoms(atoms, 2, 5, 8);
+      u_source.push_box(atoms);
+      repeat (offset) @(negedge clk_core);
+      core_reset(4 + offset % 3);
+      wait_quiet("atom sweep");
+    end
+    box_of_mixed(atoms, 24);
+    u_source.push_box(atoms);
+  endtask
+
+  // Each reset alone in mid-traffic, then an access on every port in the first cycle after it.
+  task automatic test_reset_alone();
+    logic [95:0] atoms [$];
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          completed;
+
+    set_all_credits(16);
+    u_router.delay_min = 2;
+    u_router.delay_max = 20;
+    for (int box = 0; box < 3; box++) begin
+      box_of_mixed(atoms, 40);
+      u_source.push_box(atoms);
+    end
+
+    // Core reset alone
+    wait_accepted(12);
+    core_reset(6);
+    u_cfg.expect_read(ADDR_ID, ID_VALUE);
+    u_cfg.expect_read(ADDR_CREDIT_LIMIT, 32'd16);
+    wait_accepted(15);
+
+    // Configuration reset alone, with a read cut short
+    fork
+      u_cfg.access(0, ADDR_ATOM_COUNT, '0, unused, completed);
+      begin
+        repeat (2) @(posedge clk_cfg);
+        cfg_reset(6);
+      end
+    join
+    u_cfg.expect_read(ADDR_ID, ID_VALUE);
+    for (int d = 0; d < DESTINATIONS; d++)
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), 32'd16);
+    wait_quiet("resets alone");
+    u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.atoms_accepted);
+
+    // Reset of both domains clears the credit counters
+    // Reset of both domains clears the credit counters and ignores returns
+    extra_credit(2);
+    u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
+    fork
+      both_reset();
+      begin
+        repeat (6) @(negedge clk_core);
+        u_router.return_extra(4);
+      end
+    join
+    credit_errors = 0;
+    repeat (6) @(negedge clk_core);
+    extra_credit(6);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), '0);
+      u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), '0);
+    end
+    u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
+    set_all_credits(8);
+    box_of_mixed(atoms, 30);
+    u_source.push_box(atoms);
+  endtask
+
+  // Queue exactly full at a pad: the x neighbor gets no credits back until then.
+  // 21 atoms of 48 x contributions, 7 of 4 and one of 1 make 1,037 words, which
+  // pad to 260 packets: 4 on credit and 256 held in the x queue.
+  task automatic fill_x_queue(string label, bit end_box);
+    localparam int X_CREDITS = 4;
+    logic [95:0] atoms [$];
+    logic [95:0] last;
+    logic [31:0] level;
+    int unsigned taken_before;
+    int unsigned waited;
+
+    set_credits(1, X_CREDITS);
+    u_router.withheld[1] = 1'b1;
+    atoms.delete();
+    repeat (21)
+      atoms.push_back(make_atom(rng.position(7, 8), rng.position(1, 5), rng.position(1, 5),
+                                rng.charge()));
+    repeat (7)
+      atoms.push_back(make_atom(rng.position(5, 6), rng.position(7, 8), rng.position(4, 5),
+                                rng.charge()));
+    last = make_atom(rng.position(5, 6), rng.position(7, 8), rng.position(7, 8), rng.charge());
+    atoms.push_back(last);
+    taken_before = u_scoreboard.atoms_accepted;
+    if (end_box)
+      u_source.push_box(atoms);
+    else begin
+      atoms[0][ATOM_BOX_START] = 1'b1;
+      foreach (atoms[n])
+        u_source.push(atoms[n]);
+    end
+
+    waited = 0;
+    while (u_scoreboard.atoms_accepted < taken_before + 29 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_scoreboard.atoms_accepted < taken_before + 29) begin
+      note(label, $sformatf("%0d of 29 atoms taken with the x queue held",
+                            u_scoreboard.atoms_accepted - taken_before));
+      u_router.withheld[1] = 1'b0;
+    end
+    if (!end_box)
+      flush(label);
+    repeat (80) @(negedge clk_core);
+    u_cfg.read(ADDR_QUEUE_LEVEL + 8'd3, level);
+    $display("QUEUE %s: x queue level %0d with %0d atoms taken", label, level[8:0],
+             u_scoreboard.atoms_accepted - taken_before);
+    if (u_scoreboard.atoms_accepted == taken_before + 29 && level[8:0] != 9'd256)
+      fail(label, $sformatf("x queue level %0d at the pad, expected exactly 256", level[8:0]));
+    u_router.withheld[1] = 1'b0;
+    wait_quiet(label);
+  endtask
+
+  task automatic test_queue_full();
+    logic [95:0] atoms [$];
+    set_all_credits(512);
+    u_router.delay_min = 2;
+    u_router.delay_max = 8;
+    fill_x_queue("full at box-end", 1);
+    set_credits(1, 512);
+    fill_x_queue("full at flush", 0);
+    set_credits(1, 512);
+    box_of_atoms(atoms, 10, 5, 8);
+    atoms[$][ATOM_BOX_END] = 1'b1;
+    foreach (atoms[n])
+      u_source.push(atoms[n]);
+  endtask
+
+  // Credit-init written again after a configuration reset alone, and once in traffic.
+  task automatic test_credit_reinit();
+    localparam int CREDITS = 3;
+    logic [95:0] atoms [$];
+
+    set_all_credits(CREDITS);
+    u_router.delay_min = 10;
+    u_router.delay_max = 40;
+    for (int box = 0; box < 3; box++) begin
+      box_of_mixed(atoms, 30);
+      u_source.push_box(atoms);
+    end
+    wait_accepted(10);
+    cfg_reset(5);
+    set_all_credits(CREDITS);
+    for (int d = 0; d < DESTINATIONS; d++)
+      u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), CREDITS);
+    wait_accepted(40);
+    set_all_credits(CREDITS);
+    wait_quiet("credit reinit", 40_000);
+    for (int d = 0; d < DESTINATIONS; d++)
+      $display("CREDITS destination %0d grant %0d peak outstanding %0d", d, u_router.grant[d],
+               u_router.outstanding_peak[d]);
+  endtask
+
+  // Random boxes, flushes, gaps and credits, with counters read at quiet points.
+  task automatic test_random();
+    logic [95:0] atoms [$];
+    logic [31:0] value;
+
+    u_router.delay_min = rng.range(1, 4);
+    u_router.delay_max = u_router.delay_min + rng.range(0, 30);
+    for (int d = 0; d < DESTINATIONS; d++)
+      set_credits(d, rng.chance(20) ? CREDIT_MAX : rng.range(1, 12));
+    for (int box = 0; box < 12; box++) begin
+      u_source.gap_percent = rng.chance(50) ? 0 : rng.range(1, 40);
+      box_of_mixed(atoms, rng.range(1, 40));
+      u_source.push_box(atoms);
+      if (rng.chance(30)) begin
+        wait_accepted(u_scoreboard.atoms_accepted + rng.range(1, 8));
+        flush("random flush");
+      end
+      if (rng.chance(40)) begin
+        wait_quiet("random box");
+        u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.atoms_accepted);
+        u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.packets_presented);
+        if (rng.chance(50))
+          extra_credit(int'(rng.below(DESTINATIONS)));
+        set_credits(int'(rng.below(DESTINATIONS)), rng.range(1, 12));
+      end
+    end
+  endtask
+
+  // Atoms of the reference file as one box, checked against its contributions.
+  task automatic test_worked();
+    int          file;
+    int          line_number;
+    int          fields;
+    int          atoms_read;
+    int          destination;
+    int          local_index;
+    int          value;
+    int          mismatches;
+    string       line;
+    logic [95:0] atom;
+    logic [95:0] plain;
+    logic [95:0] atoms [$];
+    logic [2:0]  own_destination [POINTS];
+    logic [31:0] own_word [POINTS];
+    int          expected [bit [34:0]];
+    bit          new_atom;
+
+    file = $fopen(worked_file, "r");
+    if (file == 0) begin
+      fail("worked", $sformatf("cannot open %s", worked_file));
+      return;
+    end
+
+    // Parse, and compare each atom's contributions with the arithmetic
+    line_number = 0;
+    atoms_read  = 0;
+    mismatches  = 0;
+    new_atom    = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n")
+        continue;
+      if (line.getc(0) == "A") begin
+        if (atoms_read > 0)
+          mismatches += compare_atom(atom, expected);
+        fields = $sscanf(line, "A %h", atom);
+        if (fields != 1) begin
+          fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
+          continue;
+        end
+        expected.delete();
+        atoms_read++;
+        plain                 = atom;
+        plain[ATOM_BOX_START] = 1'b0;
+        plain[ATOM_BOX_END]   = 1'b0;
+        new_atom              = !u_scoreboard.reference_first.exists($sformatf("%024h", plain));
+        if (new_atom) begin
+          atoms.push_back(plain);
+          u_scoreboard.add_reference_atom(plain);
+        end
+      end else if (line.getc(0) == "C" && atoms_read > 0) begin
+        fields = $sscanf(line, "C %d %d %d", destination, local_index, value);
+        if (fields != 3 || destination < 0 || destination > 7 || local_index < 0
+            || local_index > 511 || value < -(1 << 22) || value >= (1 << 22)) begin
+          fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
+          continue;
+        end
+        expected[{3'(destination), 9'(local_index), 23'(value)}]++;
+        if (new_atom)
+          u_scoreboard.add_reference(plain, 3'(destination), {9'(local_index), 23'(value)});
+      end else begin
+        fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
+      end
+    end
+    $fclose(file);
+    if (atoms_read > 0)
+      mismatches += compare_atom(atom, expected);
+    $display("WORKED %0d atoms read from %s, %0d differ from the arithmetic", atoms_read,
+             worked_file, mismatches);
+    if (atoms_read == 0) begin
+      fail("worked", $sformatf("no atoms in %s", worked_file));
+      return;
+    end
+
+    // Send them as one box against the file's contributions
+    set_all_credits(128);
+    u_router.delay_min = 2;
+    u_router.delay_max = 10;
+    u_scoreboard.use_reference = 1;
+    u_source.push_box(atoms);
+    wait_quiet("worked atoms");
+  endtask
+
+  // Own contributions of one atom against the file's, as multisets.
+  function automatic int compare_atom(logic [95:0] atom, int expected [bit [34:0]]);
+    logic [2:0]  destination [POINTS];
+    logic [31:0] word [POINTS];
+    bit [34:0]   entry;
+    int          left [bit [34:0]];
+    bit          dropped;
+    left    = expected;
+    dropped = atom_contributions(atom, destination, word);
+    if (!dropped) begin
+      for (int p = 0; p < POINTS; p++) begin
+        entry = {destination[p], word[p]};
+        if (left.exists(entry) && left[entry] > 0)
+          left[entry]--;
+        else begin
+          fail("worked", $sformatf("atom %024h: point %0d gives destination %0d index %0d value %0d, not in the file",
+                                   atom, p, destination[p], word[p][31:23],
+                                   signed'(word[p][22:0])));
+          return 1;
+        end
+      end
+    end
+    foreach (left[e])
+      if (left[e] != 0) begin
+        fail("worked", $sformatf("atom %024h: the file holds destination %0d index %0d value %0d %0d more times",
+                                 atom, e[34:32], e[31:23], signed'(e[22:0]), left[e]));
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("worked=%s", worked_file));
+    rng.reseed(seed);
+    u_source.rng.reseed(seed * 7 + 1);
+    u_router.rng.reseed(seed * 7 + 2);
+    u_cfg.rng.reseed(seed * 7 + 3);
+    case (test_name)
+      "workload":      watchdog_limit = 60_000;
+      "credits":       watchdog_limit = 80_000;
+      default:         watchdog_limit = 50_000;
+    endcase
+    $display("RUN test=%s seed=%0d clk_core %0.3f ns clk_cfg %0.3f ns", test_name, seed, period_ns,
+             CFG_PERIOD_NS);
+
+    both_reset();
+    u_router.live     = 1;
+    u_scoreboard.live = 1;
+    u_cfg.live        = 1;
+
+    case (test_name)
+      "workload":      test_workload();
+      "directed":      test_directed();
+      "credits":       test_credits();
+      "core_reset":    test_core_reset();
+      "box_end":       test_box_end();
+      "reset_sweep":   test_reset_sweep();
+      "reset_alone":   test_reset_alone();
+      "queue_full":    test_queue_full();
+      "credit_reinit": test_credit_reinit();
+      "random":        test_random();
+      "worked":        test_worked();
+      default:         fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+
+    $display("REGISTER slowest access %0d cycles of clk_cfg", u_cfg.slowest);
+    $display("END test=%s seed=%0d: %0d packets, %0d padded, %0d core cycles, %0d errors",
+             test_name, seed, u_scoreboard.packets_total, u_scoreboard.partial_packets,
+             u_monitor.core_cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
