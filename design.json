@@ -4,6 +4,8 @@
     "rtl/cmu_sync.sv",
     "rtl/cmu_clock_gate.sv",
     "rtl/cmu_sram.sv",
+    "rtl/cmu_booth_encoder.sv",
+    "rtl/cmu_prefix_adder.sv",
     "rtl/cmu_multiplier.sv",
     "rtl/cmu_lane.sv",
     "rtl/cmu_spline.sv",
@@ -21,17 +23,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_cfg",  "period_ns": 5.0,   "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cmu_tb",
     "files": [
       "tb/cmu_tb_pkg.sv",
+      "tb/cmu_tb_expected_pkg.sv",
       "tb/cmu_tb_source.sv",
       "tb/cmu_tb_router.sv",
       "tb/cmu_tb_cfg.sv",
@@ -40,7 +59,9 @@
       "tb/cmu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/worked_atoms.txt"],
+    "data": [
+      "tests/cases/worked_atoms.txt"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -58,12 +79,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cmu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/cmu_func.sdc", "constraints/cmu_shift.sdc"]
+    "sdc": [
+      "constraints/cmu_func.sdc",
+      "constraints/cmu_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -136,9 +136,18 @@ module cmu_drain (
   logic             home_credit_two;
   logic             accept0;
   logic             accept1;
+  logic [7:0]       outstanding_one;
+  logic [7:0]       outstanding_two;
+  logic [7:0]       returned0;
+  logic [7:0]       returned1;
+  logic [7:0]       accepted0;
+  logic [7:0]       accepted1;
+  logic [7:0]       limit_recent;
   logic [7:0][10:0] margin;
-  logic [7:0][2:0]  margin_above;
-  logic             margin_above_home;
+  logic [7:0][2:0]  committed;
+  logic [7:0][7:0]  margin_above;
+  logic [7:0][2:0]  credit_choice;
+  logic [2:0]       home_choice;
 
   logic       stage0_valid;
   logic [2:0] stage0_dest;
@@ -175,9 +184,19 @@ module cmu_drain (
 
   // Returns accepted against the outstanding count
   // A return that would take the count below zero is dropped and reported.
-  assign accept0 = return0_valid & (outstanding[return0_dest] != 10'd0);
-  assign accept1 = return1_valid & ((accept0 & (return1_dest == return0_dest)) ? (outstanding[return1_dest] > 10'd1)
-                                                                                : (outstanding[return1_dest] != 10'd0));
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      outstanding_one[d] = outstanding[d] != 10'd0;
+      outstanding_two[d] = outstanding[d] > 10'd1;
+      returned0[d]       = return0_valid & (return0_dest == 3'(d));
+      returned1[d]       = return1_valid & (return1_dest == 3'(d));
+      accepted0[d]       = returned0[d] & outstanding_one[d];
+      accepted1[d]       = returned1[d] & (returned0[d] ? outstanding_two[d] : outstanding_one[d]);
+    end
+  end
+
+  assign accept0 = |accepted0;
+  assign accept1 = |accepted1;
 
   always_ff @(posedge clk) begin
     if (reset_both) begin
@@ -192,7 +211,8 @@ module cmu_drain (
   // never count as outstanding.
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      presented[d] = reset ? 2'd0 : 2'(stage0_valid & (stage0_dest == 3'(d))) + 2'(stage1_valid & (stage1_dest == 3'(d)));
+      presented[d] = 2'(stage0_valid & (stage0_dest == 3'(d))) + 2'(stage1_valid & (stage1_dest == 3'(d)));
+      presented[d] = reset ? 2'd0 : presented[d];
       picked[d]    = 2'(|(pick0 & dest_mask(3'(d)))) + 2'(|(pick1 & dest_mask(3'(d))));
     end
   end
@@ -200,9 +220,7 @@ module cmu_drain (
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       outstanding_next[d] = outstanding[d] + 10'(presented[d])
-                          - 10'(accept0 & (return0_dest == 3'(d)))
-                          - 10'(accept1 & (return1_dest == 3'(d)));
-      margin[d]           = {1'b0, limit_next[d]} - {1'b0, outstanding_next[d]};
+                          - 10'(accepted0[d]) - 10'(accepted1[d]);
     end
   end
 
@@ -215,22 +233,42 @@ module cmu_drain (
   end
 
   // Credit flags for the next cycle
-  // The margin leaves out this cycle's picks, so its compares run beside the
-  // pick, and the pick count only selects among them.
+  // The margin is a cycle old, so the flags leave out the returns of the last
+  // two cycles and take off every packet that it does not count: those on the
+  // ports, in the read stage and picked now. Only the pick count waits for
+  // the pick. A limit write holds the destination's flags low for two cycles
+  // until the margin has the new limit.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 8; d++) begin
+      margin[d] <= {1'b0, credit_limit[d]} - {1'b0, outstanding[d]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    limit_recent <= limit_write;
+  end
+
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      margin_above[d][0] = $signed(margin[d]) > 11'sd0;
-      margin_above[d][1] = $signed(margin[d]) > 11'sd1;
-      margin_above[d][2] = $signed(margin[d]) > 11'sd2;
+      committed[d] = 3'(pkt0_valid & (pkt0_dest == 3'(d))) + 3'(pkt1_valid & (pkt1_dest == 3'(d)))
+                   + 3'(stage0_valid & (stage0_dest == 3'(d))) + 3'(stage1_valid & (stage1_dest == 3'(d)));
+      for (int j = 0; j < 8; j++) begin
+        margin_above[d][j] = $signed(margin[d]) > $signed(11'(j));
+      end
+      for (int p = 0; p < 3; p++) begin
+        credit_choice[d][p] = margin_above[d][committed[d] + 3'(p)] & ~limit_write[d] & ~limit_recent[d];
+      end
     end
-    margin_above_home = $signed(margin[0]) > 11'sd3;
+    for (int p = 0; p < 3; p++) begin
+      home_choice[p] = margin_above[0][committed[0] + 3'(p) + 3'd1] & ~limit_write[0] & ~limit_recent[0];
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 8; d++) begin
-      credit_one[d] <= margin_above[d][picked[d]];
+      credit_one[d] <= credit_choice[d][picked[d]];
     end
-    home_credit_two <= (picked[0] == 2'd2) ? margin_above_home : margin_above[0][picked[0] + 2'd1];
+    home_credit_two <= home_choice[picked[0]];
   end
 
   // --------------------------------------------------------------------------
@@ -280,7 +318,7 @@ module cmu_drain (
   assign read_port0 = pick0;
   assign read_port1 = pick1;
 
-  // Round-robin state
+  // Queues after each port's last pick
   always_ff @(posedge clk) begin
     if (reset) begin
       after0 <= '0;

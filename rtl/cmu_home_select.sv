@@ -31,7 +31,7 @@ module cmu_home_select (
     step = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
-  // First two queues in round-robin order, open or not
+  // Open flags of the first two queues in round-robin order
   always_comb begin
     case (pointer)
       2'd1:    order_open = {~queue_full[2], ~queue_full[1]};

@@ -3,6 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module cmu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import cmu_tb_pkg::*;
 
   // ==========================================================================
@@ -185,7 +188,8 @@ module cmu_tb;
   // ==========================================================================
 
   // Reset pins change just after a falling edge of their clock, so that the
-  // synchronizers see a clean level at the next rising edge.
+  // synchronizers see a clean level at the next rising edge. Both pins
+  // together follow clk_core, whose reset window the monitor checks closest.
   task automatic core_reset(int cycles);
     @(negedge clk_core);
     #0.1 rst_core_n = 1'b0;
@@ -202,13 +206,14 @@ module cmu_tb;
 
   // Both domains at once: the only reset that clears the credit counters.
   task automatic both_reset();
-    @(negedge clk_cfg);
+    @(negedge clk_core);
     #0.1;
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
     u_router.clear();
     credit_errors = 0;
     repeat (8) @(negedge clk_cfg);
+    @(negedge clk_core);
     #0.1;
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
@@ -230,10 +235,15 @@ module cmu_tb;
       set_credits(d, credits);
   endtask
 
-  // A return with no packet behind it, sent while the block is quiet.
+  // A return with no packet behind it, sent while the block is quiet, and
+  // at times a second one in the same cycle.
   task automatic extra_credit(int destination);
     u_router.return_extra(destination);
     credit_errors++;
+    if (rng.chance(50)) begin
+      u_router.return_extra(rng.chance(50) ? destination : int'(rng.below(DESTINATIONS)));
+      credit_errors++;
+    end
     repeat (4) @(negedge clk_core);
   endtask
 
@@ -246,11 +256,11 @@ module cmu_tb;
     if (latency > LATENCY_LIMIT)
       fail("latency", $sformatf("%s: LATENCY_MAX %0d above %0d cycles", label, latency,
                                 LATENCY_LIMIT));
-    if (latency == 0 && u_scoreboard.atoms_since_clear > 0)
+    if (latency == 0 && u_scoreboard.expected.atoms_since_clear > 0)
       fail("latency", $sformatf("%s: LATENCY_MAX reads 0 after %0d atoms", label,
-                                u_scoreboard.atoms_since_clear));
+                                u_scoreboard.expected.atoms_since_clear));
     u_cfg.write(ADDR_LATENCY_MAX, '0);
-    u_scoreboard.latency_cleared();
+    u_scoreboard.expected.atoms_since_clear = 0;
     u_cfg.expect_read(ADDR_LATENCY_MAX, '0);
   endtask
 
@@ -271,28 +281,34 @@ module cmu_tb;
       atoms.push_back(rng.mixed_atom());
   endfunction
 
-  task automatic wait_accepted(int unsigned count);
-    while (u_scoreboard.atoms_accepted < count)
-      @(negedge clk_core);
-  endtask
-
-  function automatic bit quiet(bit credits_back);
-    return u_source.idle() && u_scoreboard.all_complete()
-        && (!credits_back || u_router.total_outstanding() == 0);
-  endfunction
-
-  // Wait for every padded segment to arrive and, by default, every credit to return.
-  task automatic wait_quiet(string label, int unsigned limit = 20_000, bit credits_back = 1);
+  task automatic wait_accepted(int unsigned count, int unsigned limit = 20_000);
     int unsigned waited = 0;
-    while (!quiet(credits_back) && waited < limit) begin
+    while (u_scoreboard.expected.atoms_accepted < count && waited < limit) begin
       @(negedge clk_core);
       waited++;
     end
-    if (!quiet(credits_back)) begin
+    if (u_scoreboard.expected.atoms_accepted < count)
+      fail("traffic", $sformatf("%0d atoms taken after %0d cycles, waiting for %0d",
+                                u_scoreboard.expected.atoms_accepted, limit, count));
+  endtask
+
+  function automatic bit quiet();
+    return u_source.idle() && u_scoreboard.expected.all_complete()
+        && u_router.total_outstanding() == 0;
+  endfunction
+
+  // Wait for every padded segment to arrive and every credit to return.
+  task automatic wait_quiet(string label, int unsigned limit = 20_000);
+    int unsigned waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!quiet()) begin
       fail("traffic", $sformatf("%s: traffic stopped, %0d cycles without completion", label, limit));
       if (!u_source.idle())
         fail("traffic", $sformatf("%s: %0d atoms never taken", label, u_source.backlog.size()));
-      u_scoreboard.report_incomplete();
+      u_scoreboard.expected.report_incomplete();
       for (int d = 0; d < DESTINATIONS; d++)
         if (u_router.outstanding[d] > 0)
           note("traffic", $sformatf("destination %0d: %0d credits owed by the router", d,
@@ -302,11 +318,64 @@ module cmu_tb;
   endtask
 
   // Flush with no atom on the port, so that its place in the atom stream is known.
-  task automatic flush(string label);
+  task automatic flush();
     u_source.pause();
-    u_scoreboard.mark_flush();
+    u_scoreboard.expected.close_segment();
     u_cfg.write(ADDR_CONTROL, 32'h1);
     u_source.resume();
+  endtask
+
+  // Flush while atoms stream. Every atom that can meet the flush is a home
+  // atom of 64 words, so that either side of it gives the same packets.
+  task automatic flush_streaming(string label);
+    logic [95:0] atoms [$];
+    logic [95:0] home [$];
+    logic [95:0] tail [$];
+    int unsigned start;
+    box_of_mixed(atoms, 10);
+    box_of_atoms(home, 24, 0, 5);
+    box_of_mixed(tail, 10);
+    atoms = {atoms, home, tail};
+    start = u_scoreboard.expected.atoms_accepted;
+    u_source.push_box(atoms);
+    wait_accepted(start + 11);
+    u_scoreboard.expected.pad_inside();
+    u_cfg.write(ADDR_CONTROL, 32'h1);
+    if (u_scoreboard.expected.atoms_accepted > start + 34)
+      fail(label, "an atom after the home run was taken before the flush was acknowledged");
+  endtask
+
+  // Counters read in traffic lie between the bench's counts before and after the access.
+  task automatic read_in_traffic();
+    logic [31:0] value;
+    int unsigned low;
+    int unsigned q;
+    int unsigned d;
+
+    low = u_scoreboard.expected.atoms_accepted;
+    u_cfg.read(ADDR_ATOM_COUNT, value);
+    if (value < low || value > u_scoreboard.expected.atoms_accepted)
+      fail("traffic read", $sformatf("ATOM_COUNT %0d outside %0d to %0d", value, low,
+                                     u_scoreboard.expected.atoms_accepted));
+    low = u_scoreboard.expected.packets_presented;
+    u_cfg.read(ADDR_PACKET_COUNT, value);
+    if (value < low || value > u_scoreboard.expected.packets_presented)
+      fail("traffic read", $sformatf("PACKET_COUNT %0d outside %0d to %0d", value, low,
+                                     u_scoreboard.expected.packets_presented));
+    low = u_scoreboard.expected.atoms_dropped;
+    u_cfg.read(ADDR_DROP_COUNT, value);
+    if (value < low || value > u_scoreboard.expected.atoms_dropped)
+      fail("traffic read", $sformatf("DROP_COUNT %0d outside %0d to %0d", value, low,
+                                     u_scoreboard.expected.atoms_dropped));
+    q = rng.below(QUEUES);
+    u_cfg.read(ADDR_QUEUE_LEVEL + 8'(q), value);
+    if (value > 256)
+      fail("traffic read", $sformatf("QUEUE_LEVEL[%0d] reads %0d", q, value));
+    d = rng.below(DESTINATIONS);
+    u_cfg.read(ADDR_CREDIT_OUTSTANDING + 8'(d), value);
+    if (value > 32'(u_router.grant[d]))
+      fail("traffic read", $sformatf("CREDIT_OUTSTANDING[%0d] reads %0d against a grant of %0d", d,
+                                     value, u_router.grant[d]));
   endtask
 
   // ==========================================================================
@@ -316,7 +385,7 @@ module cmu_tb;
   task automatic final_checks();
     logic [31:0] value;
     wait_quiet("end of run");
-    u_scoreboard.report_incomplete();
+    u_scoreboard.expected.report_incomplete();
 
     u_cfg.read(ADDR_STATUS, value);
     if (value != 32'hC)
@@ -324,10 +393,10 @@ module cmu_tb;
                               value));
     for (int q = 0; q < QUEUES; q++)
       u_cfg.expect_read(ADDR_QUEUE_LEVEL + 8'(q), '0);
-    u_cfg.expect_read(ADDR_ATOM_COUNT,   u_scoreboard.atoms_accepted);
-    u_cfg.expect_read(ADDR_DROP_COUNT,   u_scoreboard.atoms_dropped);
-    u_cfg.expect_read(ADDR_BOX_COUNT,    u_scoreboard.boxes_ended);
-    u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.packets_presented);
+    u_cfg.expect_read(ADDR_ATOM_COUNT,   u_scoreboard.expected.atoms_accepted);
+    u_cfg.expect_read(ADDR_DROP_COUNT,   u_scoreboard.expected.atoms_dropped);
+    u_cfg.expect_read(ADDR_BOX_COUNT,    u_scoreboard.expected.boxes_ended);
+    u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.expected.packets_presented);
     for (int d = 0; d < DESTINATIONS; d++) begin
       u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d),       32'(u_router.grant[d]));
       u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), 32'(u_router.outstanding[d]));
@@ -351,11 +420,11 @@ module cmu_tb;
     u_router.delay_min = 4;
     u_router.delay_max = 12;
     box_of_atoms(atoms, ATOMS, 0, 8);
-    segment = u_scoreboard.current;
+    segment = u_scoreboard.expected.current;
     u_source.push_box(atoms);
     wait_quiet("workload", 40_000);
 
-    cycles = u_scoreboard.span(segment);
+    cycles = u_scoreboard.expected.span(segment);
     $display("WORKLOAD %0d atoms, %0d cycles from first acceptance to last packet", ATOMS, cycles);
     if (cycles > 0)
       $display("FIGURE throughput_pct %0.2f", 100.0 * ATOMS * 8 / real'(cycles));
@@ -370,6 +439,7 @@ module cmu_tb;
     real         case_position [3][3] = '{'{7.9, 0.1, 2.5}, '{7.5, 2.25, 3.0}, '{7.2, 1.0, 4.5}};
     logic [19:0] position [3];
     logic [31:0] value;
+    logic [1:0]  seen;
 
     // Reset values and the register map
     u_cfg.expect_read(ADDR_ID, ID_VALUE);
@@ -390,6 +460,21 @@ module cmu_tb;
     u_cfg.expect_read(8'h80, '0);
     u_cfg.expect_read(8'hFF, '0);
     u_cfg.expect_read(ADDR_ID, ID_VALUE);
+
+    // Unowed credit returns on both channels in one cycle, then on each alone
+    u_router.return_extra(3);
+    u_router.return_extra(3);
+    credit_errors += 2;
+    repeat (3) @(negedge clk_core);
+    u_router.return_extra(0);
+    u_router.return_extra(7);
+    credit_errors += 2;
+    repeat (3) @(negedge clk_core);
+    extra_credit(5);
+    u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
+    for (int d = 0; d < DESTINATIONS; d++)
+      u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), '0);
+
     for (int d = 0; d < DESTINATIONS; d++)
       set_credits(d, 40 + 7 * d);
     for (int d = 0; d < DESTINATIONS; d++)
@@ -418,17 +503,40 @@ module cmu_tb;
     wait_quiet("back-to-back boxes");
     check_latency("back-to-back boxes");
 
+    // One-atom boxes back to back keep an atom in flight and a box-end
+    // padding pending for all but a few cycles of each box, so a read in the
+    // stream may fall in a gap, but not every one of eight.
+    for (int box = 0; box < 60; box++) begin
+      box_of_atoms(atoms, 1, 4, 9);
+      u_source.push_box(atoms);
+    end
+    wait_accepted(u_scoreboard.expected.atoms_accepted + 4);
+    seen = '0;
+    repeat (8) begin
+      u_cfg.read(ADDR_STATUS, value);
+      seen = seen | value[1:0];
+    end
+    if (seen != 2'b11)
+      fail("status", $sformatf("STATUS bits 1:0 seen as 0x%0h over eight reads in a stream of one-atom boxes",
+                               seen));
+    wait_quiet("one-atom boxes");
+
     // Flush in traffic, twice in one box, then a flush with nothing open
     box_of_atoms(atoms, 60, 4, 9);
     u_source.push_box(atoms);
-    wait_accepted(u_scoreboard.atoms_accepted + 17);
-    flush("flush 1");
-    wait_accepted(u_scoreboard.atoms_accepted + 9);
-    flush("flush 2");
-    u_cfg.read(ADDR_CONTROL, value);
+    wait_accepted(u_scoreboard.expected.atoms_accepted + 5);
+    u_cfg.read(ADDR_STATUS, value);
+    if (!value[STATUS_IN_FLIGHT] || value[STATUS_QUEUES_EMPTY] && value[STATUS_PORTS_IDLE])
+      fail("status", $sformatf("STATUS 0x%08h in a stream of atoms", value));
+    wait_accepted(u_scoreboard.expected.atoms_accepted + 12);
+    flush();
+    wait_accepted(u_scoreboard.expected.atoms_accepted + 9);
+    flush();
     wait_quiet("flush in traffic");
-    flush("idle flush");
+    flush();
     wait_quiet("idle flush");
+    flush_streaming("flush while atoms stream");
+    wait_quiet("flush while atoms stream");
     check_latency("flush in traffic");
     u_cfg.expect_read(ADDR_CONTROL, '0);
   endtask
@@ -470,7 +578,7 @@ module cmu_tb;
       set_credits(d, 4);
     foreach (offsets[n]) begin
       box_of_atoms(atoms, 10, 0, 5);
-      taken_before = u_scoreboard.atoms_accepted;
+      taken_before = u_scoreboard.expected.atoms_accepted;
       u_source.push_box(atoms);
       wait_accepted(taken_before + 1);
       repeat (offsets[n]) @(negedge clk_core);
@@ -489,7 +597,6 @@ module cmu_tb;
   task automatic test_box_end();
     logic [95:0] atoms [$];
     logic [95:0] atom;
-    logic [31:0] drops;
     int unsigned expected_drops;
 
     set_all_credits(64);
@@ -534,7 +641,7 @@ module cmu_tb;
     wait_quiet("dropped atom inside a box");
     expected_drops++;
     u_cfg.expect_read(ADDR_DROP_COUNT, expected_drops);
-    u_cfg.expect_read(ADDR_BOX_COUNT, u_scoreboard.boxes_ended);
+    u_cfg.expect_read(ADDR_BOX_COUNT, u_scoreboard.expected.boxes_ended);
   endtask
 
   // Core reset swept over a register read and over an atom transfer.
@@ -552,7 +659,7 @@ module cmu_tb;
 
     // An acknowledged read returns the value sampled before the reset, or
     // waits for the reset to end. CREDIT_LIMIT and ID are kept through it.
-    for (int offset = 0; offset < 48; offset++) begin
+    for (int offset = 0; offset < 64; offset++) begin
       kind = offset % 3;
       if (kind == 2) begin
         box_of_atoms(atoms, 2 + int'(rng.below(3)), 4, 9);
@@ -560,7 +667,7 @@ module cmu_tb;
         wait_quiet("atoms before a read");
       end
       address = (kind == 0) ? ADDR_CREDIT_LIMIT + 8'd5 : (kind == 1) ? ADDR_ID : ADDR_ATOM_COUNT;
-      sampled = u_scoreboard.atoms_accepted;
+      sampled = u_scoreboard.expected.atoms_accepted;
       fork
         u_cfg.read(address, value);
         begin
@@ -570,7 +677,7 @@ module cmu_tb;
         end
       join
       case (kind)
-        0: if (value[9:0] != 10'h2A7)
+        0: if (value != 32'h2A7)
              fail("reset sweep", $sformatf("offset %0d: CREDIT_LIMIT[5] read 0x%08h", offset, value));
         1: if (value != ID_VALUE)
              fail("reset sweep", $sformatf("offset %0d: ID read 0x%08h", offset, value));
@@ -597,7 +704,6 @@ module cmu_tb;
   // Each reset alone in mid-traffic, then an access on every port in the first cycle after it.
   task automatic test_reset_alone();
     logic [95:0] atoms [$];
-    logic [31:0] value;
     logic [31:0] unused;
     bit          completed;
 
@@ -628,9 +734,8 @@ module cmu_tb;
     for (int d = 0; d < DESTINATIONS; d++)
       u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), 32'd16);
     wait_quiet("resets alone");
-    u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.atoms_accepted);
+    u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.expected.atoms_accepted);
 
-    // Reset of both domains clears the credit counters
     // Reset of both domains clears the credit counters and ignores returns
     extra_credit(2);
     u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
@@ -662,6 +767,7 @@ module cmu_tb;
     logic [95:0] atoms [$];
     logic [95:0] last;
     logic [31:0] level;
+    logic [31:0] status;
     int unsigned taken_before;
     int unsigned waited;
 
@@ -676,7 +782,7 @@ module cmu_tb;
                                 rng.charge()));
     last = make_atom(rng.position(5, 6), rng.position(7, 8), rng.position(7, 8), rng.charge());
     atoms.push_back(last);
-    taken_before = u_scoreboard.atoms_accepted;
+    taken_before = u_scoreboard.expected.atoms_accepted;
     if (end_box)
       u_source.push_box(atoms);
     else begin
@@ -686,29 +792,76 @@ module cmu_tb;
     end
 
     waited = 0;
-    while (u_scoreboard.atoms_accepted < taken_before + 29 && waited < 4000) begin
+    while (u_scoreboard.expected.atoms_accepted < taken_before + 29 && waited < 4000) begin
       @(negedge clk_core);
       waited++;
     end
-    if (u_scoreboard.atoms_accepted < taken_before + 29) begin
+    if (u_scoreboard.expected.atoms_accepted < taken_before + 29) begin
       note(label, $sformatf("%0d of 29 atoms taken with the x queue held",
-                            u_scoreboard.atoms_accepted - taken_before));
+                            u_scoreboard.expected.atoms_accepted - taken_before));
       u_router.withheld[1] = 1'b0;
     end
     if (!end_box)
-      flush(label);
+      flush();
     repeat (80) @(negedge clk_core);
     u_cfg.read(ADDR_QUEUE_LEVEL + 8'd3, level);
-    $display("QUEUE %s: x queue level %0d with %0d atoms taken", label, level[8:0],
-             u_scoreboard.atoms_accepted - taken_before);
-    if (u_scoreboard.atoms_accepted == taken_before + 29 && level[8:0] != 9'd256)
-      fail(label, $sformatf("x queue level %0d at the pad, expected exactly 256", level[8:0]));
+    u_cfg.read(ADDR_STATUS, status);
+    $display("QUEUE %s: x queue level %0d, STATUS 0x%0h, with %0d atoms taken", label, level,
+             status, u_scoreboard.expected.atoms_accepted - taken_before);
+    if (u_scoreboard.expected.atoms_accepted == taken_before + 29 && level != 32'd256)
+      fail(label, $sformatf("x queue level %0d at the pad, expected exactly 256", level));
+    if (status != 32'h8)
+      fail(label, $sformatf("STATUS 0x%08h with only the x queue held, expected ports idle only",
+                            status));
     u_router.withheld[1] = 1'b0;
     wait_quiet(label);
   endtask
 
+  // Every destination held at two credits: each queue level and outstanding
+  // count settles to the packets formed less those sent.
+  task automatic hold_all_queues();
+    localparam int HELD_CREDITS = 2;
+    int          queue_of [DESTINATIONS] = '{0, 3, 4, 6, 5, 7, 8, 9};
+    logic [95:0] atoms [$];
+    logic [31:0] level;
+    int          segment;
+    int          due;
+    int          home_level;
+
+    set_all_credits(HELD_CREDITS);
+    u_router.withheld = '1;
+    box_of_atoms(atoms, 14, 5, 8);
+    segment = u_scoreboard.expected.current;
+    u_source.push_box(atoms);
+    u_source.wait_idle();
+    repeat (120) @(negedge clk_core);
+
+    home_level = 0;
+    for (int q = 0; q < 3; q++) begin
+      u_cfg.read(ADDR_QUEUE_LEVEL + 8'(q), level);
+      home_level += int'(level);
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      due = u_scoreboard.expected.packets_due[u_scoreboard.expected.key(segment, 3'(d))];
+      if (d == 0)
+        level = 32'(home_level);
+      else
+        u_cfg.read(ADDR_QUEUE_LEVEL + 8'(queue_of[d]), level);
+      if (int'(level) != due - HELD_CREDITS)
+        fail("held queues", $sformatf("destination %0d: queue level %0d, expected %0d of %0d",
+                                      d, level, due - HELD_CREDITS, due));
+      u_cfg.expect_read(ADDR_CREDIT_OUTSTANDING + 8'(d), HELD_CREDITS);
+    end
+    u_cfg.read(ADDR_STATUS, level);
+    if (level != 32'h8)
+      fail("held queues", $sformatf("STATUS 0x%08h with every queue held", level));
+    u_router.withheld = '0;
+    wait_quiet("held queues");
+  endtask
+
   task automatic test_queue_full();
     logic [95:0] atoms [$];
+    hold_all_queues();
     set_all_credits(512);
     u_router.delay_min = 2;
     u_router.delay_max = 8;
@@ -750,7 +903,6 @@ module cmu_tb;
   // Random boxes, flushes, gaps and credits, with counters read at quiet points.
   task automatic test_random();
     logic [95:0] atoms [$];
-    logic [31:0] value;
 
     u_router.delay_min = rng.range(1, 4);
     u_router.delay_max = u_router.delay_min + rng.range(0, 30);
@@ -760,14 +912,17 @@ module cmu_tb;
       u_source.gap_percent = rng.chance(50) ? 0 : rng.range(1, 40);
       box_of_mixed(atoms, rng.range(1, 40));
       u_source.push_box(atoms);
-      if (rng.chance(30)) begin
-        wait_accepted(u_scoreboard.atoms_accepted + rng.range(1, 8));
-        flush("random flush");
+      if (rng.chance(30) && u_source.backlog.size() > 1) begin
+        wait_accepted(u_scoreboard.expected.atoms_accepted
+                      + rng.range(1, u_source.backlog.size() - 1));
+        flush();
       end
+      if (rng.chance(50))
+        read_in_traffic();
       if (rng.chance(40)) begin
         wait_quiet("random box");
-        u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.atoms_accepted);
-        u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.packets_presented);
+        u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.expected.atoms_accepted);
+        u_cfg.expect_read(ADDR_PACKET_COUNT, u_scoreboard.expected.packets_presented);
         if (rng.chance(50))
           extra_credit(int'(rng.below(DESTINATIONS)));
         set_credits(int'(rng.below(DESTINATIONS)), rng.range(1, 12));
@@ -777,119 +932,16 @@ module cmu_tb;
 
   // Atoms of the reference file as one box, checked against its contributions.
   task automatic test_worked();
-    int          file;
-    int          line_number;
-    int          fields;
-    int          atoms_read;
-    int          destination;
-    int          local_index;
-    int          value;
-    int          mismatches;
-    string       line;
-    logic [95:0] atom;
-    logic [95:0] plain;
     logic [95:0] atoms [$];
-    logic [2:0]  own_destination [POINTS];
-    logic [31:0] own_word [POINTS];
-    int          expected [bit [34:0]];
-    bit          new_atom;
-
-    file = $fopen(worked_file, "r");
-    if (file == 0) begin
-      fail("worked", $sformatf("cannot open %s", worked_file));
+    if (u_scoreboard.expected.load_reference(worked_file, atoms) == 0)
       return;
-    end
-
-    // Parse, and compare each atom's contributions with the arithmetic
-    line_number = 0;
-    atoms_read  = 0;
-    mismatches  = 0;
-    new_atom    = 0;
-    while ($fgets(line, file) > 0) begin
-      line_number++;
-      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n")
-        continue;
-      if (line.getc(0) == "A") begin
-        if (atoms_read > 0)
-          mismatches += compare_atom(atom, expected);
-        fields = $sscanf(line, "A %h", atom);
-        if (fields != 1) begin
-          fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
-          continue;
-        end
-        expected.delete();
-        atoms_read++;
-        plain                 = atom;
-        plain[ATOM_BOX_START] = 1'b0;
-        plain[ATOM_BOX_END]   = 1'b0;
-        new_atom              = !u_scoreboard.reference_first.exists($sformatf("%024h", plain));
-        if (new_atom) begin
-          atoms.push_back(plain);
-          u_scoreboard.add_reference_atom(plain);
-        end
-      end else if (line.getc(0) == "C" && atoms_read > 0) begin
-        fields = $sscanf(line, "C %d %d %d", destination, local_index, value);
-        if (fields != 3 || destination < 0 || destination > 7 || local_index < 0
-            || local_index > 511 || value < -(1 << 22) || value >= (1 << 22)) begin
-          fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
-          continue;
-        end
-        expected[{3'(destination), 9'(local_index), 23'(value)}]++;
-        if (new_atom)
-          u_scoreboard.add_reference(plain, 3'(destination), {9'(local_index), 23'(value)});
-      end else begin
-        fail("worked", $sformatf("%s line %0d unparsed: %s", worked_file, line_number, line));
-      end
-    end
-    $fclose(file);
-    if (atoms_read > 0)
-      mismatches += compare_atom(atom, expected);
-    $display("WORKED %0d atoms read from %s, %0d differ from the arithmetic", atoms_read,
-             worked_file, mismatches);
-    if (atoms_read == 0) begin
-      fail("worked", $sformatf("no atoms in %s", worked_file));
-      return;
-    end
-
-    // Send them as one box against the file's contributions
     set_all_credits(128);
     u_router.delay_min = 2;
     u_router.delay_max = 10;
-    u_scoreboard.use_reference = 1;
+    u_scoreboard.expected.use_reference = 1;
     u_source.push_box(atoms);
     wait_quiet("worked atoms");
   endtask
-
-  // Own contributions of one atom against the file's, as multisets.
-  function automatic int compare_atom(logic [95:0] atom, int expected [bit [34:0]]);
-    logic [2:0]  destination [POINTS];
-    logic [31:0] word [POINTS];
-    bit [34:0]   entry;
-    int          left [bit [34:0]];
-    bit          dropped;
-    left    = expected;
-    dropped = atom_contributions(atom, destination, word);
-    if (!dropped) begin
-      for (int p = 0; p < POINTS; p++) begin
-        entry = {destination[p], word[p]};
-        if (left.exists(entry) && left[entry] > 0)
-          left[entry]--;
-        else begin
-          fail("worked", $sformatf("atom %024h: point %0d gives destination %0d index %0d value %0d, not in the file",
-                                   atom, p, destination[p], word[p][31:23],
-                                   signed'(word[p][22:0])));
-          return 1;
-        end
-      end
-    end
-    foreach (left[e])
-      if (left[e] != 0) begin
-        fail("worked", $sformatf("atom %024h: the file holds destination %0d index %0d value %0d %0d more times",
-                                 atom, e[34:32], e[31:23], signed'(e[22:0]), left[e]));
-        return 1;
-      end
-    return 0;
-  endfunction
 
   // ==========================================================================
   // Main sequence
@@ -900,10 +952,10 @@ module cmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("worked=%s", worked_file));
-    rng.reseed(seed);
-    u_source.rng.reseed(seed * 7 + 1);
-    u_router.rng.reseed(seed * 7 + 2);
-    u_cfg.rng.reseed(seed * 7 + 3);
+    rng.reseed(64'(seed));
+    u_source.rng.reseed(64'(seed) * 7 + 1);
+    u_router.rng.reseed(64'(seed) * 7 + 2);
+    u_cfg.rng.reseed(64'(seed) * 7 + 3);
     case (test_name)
       "workload":      watchdog_limit = 60_000;
       "credits":       watchdog_limit = 80_000;
@@ -913,6 +965,7 @@ module cmu_tb;
              CFG_PERIOD_NS);
 
     both_reset();
+    @(negedge clk_core);
     u_router.live     = 1;
     u_scoreboard.live = 1;
     u_cfg.live        = 1;
@@ -934,9 +987,10 @@ module cmu_tb;
     final_checks();
 
     $display("REGISTER slowest access %0d cycles of clk_cfg", u_cfg.slowest);
-    $display("END test=%s seed=%0d: %0d packets, %0d padded, %0d core cycles, %0d errors",
-             test_name, seed, u_scoreboard.packets_total, u_scoreboard.partial_packets,
-             u_monitor.core_cycle, error_count);
+    $display("END test=%s seed=%0d: %0d packets, %0d padded, %0d core resets, %0d words lost to them, %0d core cycles, %0d errors",
+             test_name, seed, u_scoreboard.expected.packets_total,
+             u_scoreboard.expected.partial_packets, u_scoreboard.expected.core_resets,
+             u_scoreboard.expected.words_lost, u_monitor.core_cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -16,47 +16,49 @@ module cmu_tb_monitor
   input  logic cfg_ack
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ==========================================================================
   // Reset windows
   // ==========================================================================
 
-  // A domain enters reset at the second or third rising edge after its pin
-  // falls and leaves it at the second or third edge after the pin rises. The
-  // stage models below mark the cycles that are in reset in either case.
+  // The pins change half a cycle before a rising edge, so the first flop of
+  // each two-flop synchronizer takes the new level at the next edge. The
+  // domain is then in reset from the second edge after the pin falls until
+  // the second edge after it rises.
   bit     live        = 0;
-  bit     core_stage [1:4];
-  bit     cfg_stage [1:4];
+  bit     core_stage [1:3];
+  bit     cfg_stage [1:3];
   longint core_cycle  = 0;
 
   initial begin
-    for (int n = 1; n <= 4; n++) begin
+    for (int n = 1; n <= 3; n++) begin
       core_stage[n] = 0;
       cfg_stage[n]  = 0;
     end
   end
 
   function automatic bit core_in_reset();
-    return core_stage[2] && core_stage[3];
+    return core_stage[2];
   endfunction
 
   // Registered outputs are cleared from the second cycle in reset.
   function automatic bit core_cleared();
-    return core_stage[2] && core_stage[4];
+    return core_stage[2] && core_stage[3];
   endfunction
 
   function automatic bit cfg_cleared();
-    return cfg_stage[2] && cfg_stage[4];
+    return cfg_stage[2] && cfg_stage[3];
   endfunction
 
   always @(posedge clk_core) begin
-    core_stage[4] <= core_stage[3];
     core_stage[3] <= core_stage[2];
     core_stage[2] <= core_stage[1];
     core_stage[1] <= !rst_core_n;
   end
 
   always @(posedge clk_cfg) begin
-    cfg_stage[4] <= cfg_stage[3];
     cfg_stage[3] <= cfg_stage[2];
     cfg_stage[2] <= cfg_stage[1];
     cfg_stage[1] <= !rst_cfg_n;

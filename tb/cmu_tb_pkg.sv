@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------------------
 
 package cmu_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // ==========================================================================
   // Register map
@@ -30,12 +32,10 @@ package cmu_tb_pkg;
 
   // STATUS bits
   localparam int          STATUS_IN_FLIGHT        = 0;
-  localparam int          STATUS_PAD_PENDING      = 1;
   localparam int          STATUS_QUEUES_EMPTY     = 2;
   localparam int          STATUS_PORTS_IDLE       = 3;
 
   // Atom word fields
-  localparam int          ATOM_CHARGE_LSB         = 60;
   localparam int          ATOM_BOX_START          = 84;
   localparam int          ATOM_BOX_END            = 85;
   localparam int          DROP_FLOOR              = 13;
@@ -46,7 +46,7 @@ package cmu_tb_pkg;
 
   localparam int ERROR_LIMIT = 20;
 
-  int unsigned error_count = 0;
+  int unsigned   error_count = 0;
 
   // Stop at the error limit, since later errors mostly follow from the first.
   function automatic void fail(string where, string message);
@@ -71,17 +71,15 @@ package cmu_tb_pkg;
     return 20'($rtoi(position * 65536.0));
   endfunction
 
+  // Box flags clear; the source sets them on the first and last atom of a box.
   function automatic logic [95:0] make_atom(logic [19:0] x, logic [19:0] y, logic [19:0] z,
-                                            logic [23:0] charge, bit box_start = 0,
-                                            bit box_end = 0);
+                                            logic [23:0] charge);
     logic [95:0] atom;
-    atom                 = '0;
-    atom[19:0]           = x;
-    atom[39:20]          = y;
-    atom[59:40]          = z;
-    atom[83:60]          = charge;
-    atom[ATOM_BOX_START] = box_start;
-    atom[ATOM_BOX_END]   = box_end;
+    atom        = '0;
+    atom[19:0]  = x;
+    atom[39:20] = y;
+    atom[59:40] = z;
+    atom[83:60] = charge;
     return atom;
   endfunction
 
@@ -137,11 +135,14 @@ package cmu_tb_pkg;
     return (numerator + 3 * (64'sd1 <<< 32)) / (6 * (64'sd1 <<< 32));
   endfunction
 
-  // Contribution word {local index, value} and destination of every stencil point.
-  // Point p = 16i + 4j + k for offsets (i, j, k) in (x, y, z).
+  // Contribution word {local index, value} and destination of every stencil
+  // point, or 1 for a dropped atom. Point p = 16i + 4j + k for offsets (i, j,
+  // k) in (x, y, z). The function is kept out of line because its unrolled
+  // loops would otherwise be compiled again at each call.
   function automatic bit atom_contributions(input logic [95:0] atom,
                                             output logic [2:0]  destination [POINTS],
                                             output logic [31:0] word [POINTS]);
+    // verilator no_inline_task
     longint         weight [3][4];
     int             base [3];
     longint         charge;
@@ -149,7 +150,7 @@ package cmu_tb_pkg;
     longint         weight_yz;
     longint         value;
     int             index [3];
-    logic [2:0]     dest;
+    logic [2:0]     code;
     logic [8:0]     local_index;
 
     for (int p = 0; p < POINTS; p++) begin
@@ -175,15 +176,15 @@ package cmu_tb_pkg;
           index[0]  = base[0] + i;
           index[1]  = base[1] + j;
           index[2]  = base[2] + k;
-          dest      = '0;
+          code      = '0;
           for (int d = 0; d < 3; d++) begin
             if (index[d] >= 8) begin
-              dest[d]  = 1'b1;
+              code[d]  = 1'b1;
               index[d] = index[d] - 8;
             end
           end
           local_index                 = 9'(index[0] + 8 * index[1] + 64 * index[2]);
-          destination[16*i + 4*j + k] = dest;
+          destination[16*i + 4*j + k] = code;
           word[16*i + 4*j + k]        = {local_index, value[22:0]};
         end
       end
@@ -244,8 +245,13 @@ package cmu_tb_pkg;
       return 20'((low << 16) + int'(below(int'((high - low) << 16))));
     endfunction
 
+    // Reserved bits carry noise, which the block ignores.
     function logic [95:0] atom(int low, int high);
-      return make_atom(position(low, high), position(low, high), position(low, high), charge());
+      logic [95:0] word;
+      word        = make_atom(position(low, high), position(low, high), position(low, high),
+                              charge());
+      word[95:86] = 10'(next());
+      return word;
     endfunction
 
     // Mixed positions: mostly in range, some on the ownership and drop edges.
@@ -253,6 +259,7 @@ package cmu_tb_pkg;
     // leaves partial packets for the pads to close.
     function logic [95:0] mixed_atom();
       logic [19:0] position_of [3];
+      logic [95:0] word;
       for (int d = 0; d < 3; d++) begin
         case (below(20))
           0:       position_of[d] = 20'h0_0000;
@@ -265,7 +272,9 @@ package cmu_tb_pkg;
           default: position_of[d] = position(0, 13);
         endcase
       end
-      return make_atom(position_of[0], position_of[1], position_of[2], charge());
+      word        = make_atom(position_of[0], position_of[1], position_of[2], charge());
+      word[95:86] = 10'(next());
+      return word;
     endfunction
   endclass
 

@@ -18,6 +18,9 @@ module cmu_tb_router
   output logic [2:0] crd1_dest
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -32,7 +35,6 @@ module cmu_tb_router
   bit           live           = 0;
   bit           return_at_once = 0;
   int unsigned  extra_pending [$];
-  int unsigned  extra_returns  = 0;
   longint       cycle          = 0;
   cmu_tb_random rng            = new(2);
 
@@ -64,13 +66,11 @@ module cmu_tb_router
       due[d].delete();
     end
     extra_pending.delete();
-    extra_returns = 0;
   endtask
 
   // A return that no packet is owed for; the block must ignore and count it.
   task automatic return_extra(int destination);
     extra_pending.push_back(destination);
-    extra_returns++;
   endtask
 
   function automatic int total_outstanding();
@@ -136,9 +136,16 @@ module cmu_tb_router
     crd0_dest  = 3'(rng.next());
     crd1_dest  = 3'(rng.next());
 
+    // Unowed returns go out alone or in pairs, on either channel.
     if (extra_pending.size() > 0) begin
-      crd0_valid = 1'b1;
-      crd0_dest  = 3'(extra_pending.pop_front());
+      if (extra_pending.size() > 1 || rng.chance(50)) begin
+        crd0_valid = 1'b1;
+        crd0_dest  = 3'(extra_pending.pop_front());
+      end
+      if (extra_pending.size() > 0) begin
+        crd1_valid = 1'b1;
+        crd1_dest  = 3'(extra_pending.pop_front());
+      end
     end else begin
       destination = pick_return();
       if (destination >= 0) begin
@@ -146,13 +153,12 @@ module cmu_tb_router
         crd0_valid = 1'b1;
         crd0_dest  = 3'(destination);
       end
-    end
-
-    destination = pick_return();
-    if (destination >= 0) begin
-      void'(due[destination].pop_front());
-      crd1_valid = 1'b1;
-      crd1_dest  = 3'(destination);
+      destination = pick_return();
+      if (destination >= 0) begin
+        void'(due[destination].pop_front());
+        crd1_valid = 1'b1;
+        crd1_dest  = 3'(destination);
+      end
     end
     return_at_once = 0;
   end

@@ -2,10 +2,6 @@
 # ----------------------------------------------------------------------------
 # run.sh : spline and lane unit testbenches under Verilator
 # ----------------------------------------------------------------------------
-#
-# Environment: BUILD_DIR (default build/unit), RTL_DIR (default rtl),
-# CLOCK_GATE (default RTL_DIR/cmu_clock_gate.sv), SEED (default 1).
-# Exits non-zero when a bench fails or cannot run.
 
 set -u
 

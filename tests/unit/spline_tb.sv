@@ -273,7 +273,6 @@ module spline_tb;
   int          seed;
   logic [23:0] corner_charge [8];
   logic [15:0] corner_fraction [4];
-  int          offset;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -286,17 +285,17 @@ module spline_tb;
     qw_ties        = 0;
     wyz_ties       = 0;
     reset_last     = 1'b1;
-    beats         = 0;
-    weight_checks = 0;
-    errors        = 0;
-    seen_beat     = 1'b0;
-    scan_en       = 1'b0;
-    reset         = 1'b1;
-    atom_valid    = 1'b0;
-    x_frac        = '0;
-    y_frac        = '0;
-    z_frac        = '0;
-    charge        = '0;
+    beats          = 0;
+    weight_checks  = 0;
+    errors         = 0;
+    seen_beat      = 1'b0;
+    scan_en        = 1'b0;
+    reset          = 1'b1;
+    atom_valid     = 1'b0;
+    x_frac         = '0;
+    y_frac         = '0;
+    z_frac         = '0;
+    charge         = '0;
     idle(4);
     reset = 1'b0;
     idle(1);

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# cmu_func.sdc : functional mode constraints (ps, fF)
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set core_period 943
+set cfg_period  5000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Drive and load
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_cfg}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+set_load 2  [get_ports atom_*]
+set_load 10 [get_ports {pkt0_* pkt1_* crd0_* crd1_*}]
+set_load 5  [get_ports {clk_* rst_* cfg_* scan_*}]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The queue SRAM has a typical view only, so its delays and checks take 10%.
+set sram [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_check $sram
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set cfg_edge  [at_mean_arrival clk_cfg]
+
+# Atom port, particle store abuts
+set_input_delay  {*}$core_edge -max 380 [get_ports {atom_valid atom_data[*]}]
+set_input_delay  {*}$core_edge -min 0   [get_ports {atom_valid atom_data[*]}]
+set_output_delay {*}$core_edge -max 380 [get_ports atom_ready]
+set_output_delay {*}$core_edge -min 0   [get_ports atom_ready]
+
+# Packet ports and credits, router across a channel
+set_input_delay  {*}$core_edge -max 425 [get_ports {crd0_* crd1_*}]
+set_input_delay  {*}$core_edge -min 0   [get_ports {crd0_* crd1_*}]
+set_output_delay {*}$core_edge -max 425 [get_ports {pkt0_* pkt1_*}]
+set_output_delay {*}$core_edge -min 0   [get_ports {pkt0_* pkt1_*}]
+
+# Register port on clk_cfg
+set_input_delay  {*}$cfg_edge -max 2000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$cfg_edge -min 0    [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$cfg_edge -max 2000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg_edge -min 0    [get_ports {cfg_ack cfg_rdata[*]}]
+
+# Scan and reset pins, 40% of the period
+set core_budget [expr {0.4 * $core_period}]
+set cfg_budget  [expr {0.4 * $cfg_period}]
+
+# Chains 0 to 14 hold clk_core registers and chain 15 the clk_cfg ones.
+set core_chains   {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+
+set_input_delay  {*}$core_edge -max $core_budget [concat $core_scan_in [get_ports rst_core_n]]
+set_input_delay  {*}$core_edge -min 0            [concat $core_scan_in [get_ports rst_core_n]]
+set_output_delay {*}$core_edge -max $core_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0            $core_scan_out
+
+set_input_delay  {*}$cfg_edge -max $cfg_budget [get_ports {scan_in[15] rst_cfg_n}]
+set_input_delay  {*}$cfg_edge -min 0           [get_ports {scan_in[15] rst_cfg_n}]
+set_output_delay {*}$cfg_edge -max $cfg_budget [get_ports scan_out[15]]
+set_output_delay {*}$cfg_edge -min 0           [get_ports scan_out[15]]
+
+# The scan enable counts from clk_core alone. Its clk_cfg registers see it as
+# a crossing and take the crossing bound below.
+set_input_delay {*}$core_edge -max $core_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0            [get_ports scan_en]
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# clk_core and clk_cfg are asynchronous. Every crossing is a handshake whose
+# strobes pass two-flop synchronizers beside held data, so each path is held to
+# one core period to keep the held data ahead of its strobe, and hold is
+# released because the two edges have no fixed phase.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+# The reset pins are asserted asynchronously and feed only two-flop
+# synchronizers (rst_cfg_n also one in clk_core), so each is held to one
+# period of its own clock with hold released.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $cfg_period  -from [get_ports rst_cfg_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

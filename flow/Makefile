@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# Makefile : cmu implementation stages through detailed placement
+# ----------------------------------------------------------------------------
+
+ROOT    := $(abspath ..)
+include config.mk
+
+export ROOT
+export BUILD   ?= $(ROOT)/build/$(DESIGN)
+export REPORTS  = $(BUILD)/reports
+export LOGS     = $(BUILD)/logs
+export SCRIPTS  = $(CURDIR)/scripts
+export TMPDIR  ?= /tmp
+
+PIN      = $(if $(CPUS),taskset -c $(CPUS))
+OPENROAD = $(PIN) openroad -no_init -threads $(NUM_THREADS) -exit
+PYROAD   = $(PIN) openroad -no_init -threads $(NUM_THREADS) -python
+YOSYS    = $(PIN) yosys -q
+
+# Each stage logs with its wall time and fails on its own errors.
+define stage
+	@mkdir -p $(BUILD) $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, $(NUM_THREADS) threads, exit $$status" | tee -a $(LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: all synth floorplan pdn gpl dpl place ci check timing clean
+
+all: place
+synth:     $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+gpl:       $(BUILD)/4_gpl.odb
+dpl:       $(BUILD)/5_dpl.odb
+place:     dpl check timing
+
+# Continuous integration runs through global placement and the floorplan check.
+ci: gpl
+	$(call stage,check_gpl,$(PYROAD) $(SCRIPTS)/check_floorplan.py $(BUILD)/4_gpl.odb)
+
+check: $(BUILD)/5_dpl.odb
+	$(call stage,check_dpl,$(PYROAD) $(SCRIPTS)/check_floorplan.py $(BUILD)/5_dpl.odb)
+
+timing: $(BUILD)/5_dpl.odb
+	$(call stage,timing,$(OPENROAD) $(SCRIPTS)/report_timing.tcl)
+	@cat $(REPORTS)/timing_summary.txt
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Settings of a stage are kept in a file that changes only with them, so that
+# a new setting restarts the flow from the stage that reads it.
+SYNTH_VARS     = SYNTH_UNITS RTL_FILES FLOP_LIB ABC_PERIOD_PS DONT_USE SLOW_LIBS SRAM_LIB TIE_LO TIE_HI
+SCAN_VARS      = SCAN_ENABLE SCAN_TIE CELL_LEFS
+FLOORPLAN_VARS = CORE_UTIL_PCT CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL CHANNEL_MIN \
+                 SRAM_ORDER CHANNELS WEST_UNITS SPLINE_UNITS LANE_UNITS EAST_UNITS \
+                 PIN_LAYER_NS PIN_LAYER_WE PIN_PITCH_N PIN_PITCH_S
+PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
+GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_ENABLE SCAN_TREE_CELL SCAN_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE
+DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
+
+$(BUILD)/%.vars: FORCE
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(foreach v,$($(shell echo $* | tr a-z A-Z)_VARS),'$(v)=$($(v))') > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+$(BUILD)/1_synth.v: $(RTL_FILES) scripts/synth.tcl $(BUILD)/synth.vars
+	$(call stage,1_synth_yosys,$(YOSYS) -c $(SCRIPTS)/synth.tcl)
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v scripts/scan_replace.py $(BUILD)/scan.vars
+	$(call stage,1_synth_scan,$(PYROAD) $(SCRIPTS)/scan_replace.py)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb scripts/floorplan.py $(BUILD)/floorplan.vars
+	$(call stage,2_floorplan,$(PYROAD) $(SCRIPTS)/floorplan.py)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb scripts/pdn.tcl $(BUILD)/pdn.vars
+	$(call stage,3_pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
+
+$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
+	$(call stage,4_gpl,$(OPENROAD) $(SCRIPTS)/global_place.tcl)
+
+$(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
+	$(call stage,5_dpl,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)

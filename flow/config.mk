@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings for the cmu macro
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and machine
+# ============================================================================
+
+export DESIGN        = cmu
+export RTL_FILES     = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+export SDC_FUNC      = $(ROOT)/constraints/cmu_func.sdc
+
+export NUM_THREADS  ?= 8
+export CPUS         ?=
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SRAM_LEF      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Slow corner (SS, 0.63 V, 100 C). The SRAM has a typical view only.
+LIB_NAMES            = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+                       OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+                       SEQ_%_SS_nldm_220123.lib
+export SLOW_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(LIB_NAMES))))
+
+export TAP_CELL      = TAPCELL_ASAP7_75t_L
+export TIE_LO        = TIELOx1_ASAP7_75t_L
+export TIE_HI        = TIEHIx1_ASAP7_75t_L
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Flops come from the LVT library, logic from all three flavours.
+export FLOP_LIB      = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ABC_PERIOD_PS = 943
+export DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+export SLVT_MAX_PCT  = 32
+export SYNTH_UNITS   = cmu_intake cmu_spline cmu_sequencer cmu_lane cmu_split cmu_rf_slice \
+                       cmu_home_select cmu_queue cmu_drain cmu_cfg
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_ENABLE   = scan_en
+export SCAN_TIE      = TIELOx1_ASAP7_75t_R
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export CORE_UTIL_PCT = 53
+export CORE_HEIGHT   = 89.64
+export CORE_MARGIN   = 1.08
+export MACRO_HALO    = 2.0
+export TAP_DISTANCE  = 25
+export CHANNEL_MIN   = 14.0
+
+# Queue SRAMs in pair order from west to east, each pair facing its channel.
+export SRAM_ORDER    = g_queue[0].u_queue.u_sram.u_macro g_queue[1].u_queue.u_sram.u_macro \
+                       g_queue[2].u_queue.u_sram.u_macro g_queue[3].u_queue.u_sram.u_macro \
+                       g_queue[4].u_queue.u_sram.u_macro g_queue[5].u_queue.u_sram.u_macro \
+                       g_queue[6].u_queue.u_sram.u_macro g_queue[7].u_queue.u_sram.u_macro \
+                       g_queue[8].u_queue.u_sram.u_macro g_queue[9].u_queue.u_sram.u_macro
+export CHANNELS      = 14.0 14.0 18.0 18.0 18.0
+
+# Units by instance prefix, west to east, for the regions outside the bank.
+export WEST_UNITS    = u_cfg u_core_reset_sync u_cfg_reset_sync u_cfg_reset_core_sync
+export SPLINE_UNITS  = u_intake u_spline
+export LANE_UNITS    = u_sequencer g_lane u_split
+export EAST_UNITS    = u_drain
+
+export PIN_LAYER_NS  = M5
+export PIN_LAYER_WE  = M4
+export PIN_PITCH_N   = 0.240
+export PIN_PITCH_S   = 0.144
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+export STRAP_WIDTH      = 1.600
+export STRAP_SPACING    = 2.000
+export M9_PITCH         = 21.600
+export M8_PITCH         = 21.600
+export SRAM_STRAP_WIDTH = 0.216
+export SRAM_STRAP_PITCH = 8.000
+
+# ============================================================================
+# Placement and routing layers
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export SCAN_TREE_CELL        = BUFx12f_ASAP7_75t_L
+export SCAN_TREE_GROUP       = 256
+export REPAIR_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+export REPAIR_PASSES         = 10
+export REPAIR_TNS_PCT        = 20

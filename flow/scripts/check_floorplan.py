@@ -1,0 +1,289 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.py : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import odb
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+failures = []
+
+
+def check(name, ok, detail):
+    print(f"{'PASS' if ok else 'FAIL'}  {name:<20} {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def settings(path):
+    text = open(path).read().replace("\\\n", " ")
+    found = {}
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match and "$" not in match.group(2):
+            found[match.group(1)] = match.group(2)
+    return found
+
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+if len(sys.argv) != 2:
+    sys.exit("usage: check_floorplan.py PLACED.odb")
+placed_path = sys.argv[1]
+floorplan_path = os.path.join(os.path.dirname(placed_path), "2_floorplan.odb")
+config = settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "config.mk"))
+
+def load(path):
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, path) is None:
+        sys.exit(f"cannot read {path}")
+    return database.getChip().getBlock()
+
+
+block = load(placed_path)
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+
+
+def microns(value):
+    return value / dbu
+
+
+def area(inst):
+    master = inst.getMaster()
+    return microns(master.getWidth()) * microns(master.getHeight())
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# The outline is set at the floorplan, so its utilization is read there. The
+# placed figure includes repair buffers and is reported only.
+def utilization(chip):
+    used = sum(area(inst) for inst in chip.getInsts())
+    box = chip.getCoreArea()
+    return 100.0 * used / (microns(box.dx()) * microns(box.dy()))
+
+
+target = float(config["CORE_UTIL_PCT"])
+start = utilization(load(floorplan_path))
+check("utilization", abs(start - target) <= 0.5,
+      f"{start:.2f}% at the floorplan, target {target:.0f}%, {utilization(block):.2f}% placed")
+
+width, height = microns(core.dx()), microns(core.dy())
+check("outline", 4.0 <= width / height <= 6.0 and 88.0 <= height <= 90.0,
+      f"core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}")
+
+# ============================================================================
+# SRAM bank
+# ============================================================================
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+order = config["SRAM_ORDER"].split()
+by_name = {plain(inst.getName()): inst for inst in macros}
+missing = [name for name in order if name not in by_name]
+check("sram names", not missing and len(macros) == len(order),
+      f"{len(macros)} macros, {len(order)} listed, missing {missing}")
+
+srams = sorted(macros, key=lambda inst: inst.getBBox().xMin())
+in_order = [plain(inst.getName()) for inst in srams] == order
+check("sram order", in_order, "west to east as listed" if in_order else "order differs from SRAM_ORDER")
+
+flush = [plain(i.getName()) for i in srams if i.getBBox().yMax() != core.yMax()]
+check("sram flush north", not flush, f"not flush: {flush}")
+
+fixed = [plain(i.getName()) for i in srams if i.getPlacementStatus() not in ("FIRM", "LOCKED")]
+check("sram fixed", not fixed, f"not fixed: {fixed}")
+
+wrong = []
+for index, inst in enumerate(srams):
+    expected = "MY" if index % 2 == 0 else "R0"
+    if inst.getOrient() != expected:
+        wrong.append(f"{plain(inst.getName())} {inst.getOrient()}")
+check("sram orientation", not wrong, "pairs MY then R0, none rotated" if not wrong else f"wrong: {wrong}")
+
+grid = block.getTech().getManufacturingGrid()
+off_grid = [plain(i.getName()) for i in srams if i.getLocation()[0] % grid or i.getLocation()[1] % grid]
+check("sram grid", not off_grid, f"off the {grid} dbu grid: {off_grid}")
+
+outside = [plain(i.getName()) for i in srams
+           if not (core.xMin() <= i.getBBox().xMin() and i.getBBox().xMax() <= core.xMax()
+                   and core.yMin() <= i.getBBox().yMin())]
+check("sram inside core", not outside, f"outside: {outside}")
+
+# Facing edges need a channel wide enough for tapped rows. Backs either abut
+# or leave the same room.
+channel_min = float(config["CHANNEL_MIN"])
+channels, narrow = [], []
+for index in range(len(srams) - 1):
+    gap = microns(srams[index + 1].getBBox().xMin() - srams[index].getBBox().xMax())
+    facing = index % 2 == 0
+    if facing:
+        channels.append(round(gap, 3))
+    if (facing and gap < channel_min) or (not facing and 0 != gap < channel_min) or gap < 0:
+        narrow.append(f"{plain(srams[index].getName())} {gap:.3f} um")
+check("channels", not narrow, f"facing gaps {channels} um" if not narrow else f"too narrow: {narrow}")
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+halo = int(round(float(config["MACRO_HALO"]) * dbu))
+zones = [inst.getBBox() for inst in srams]
+intruders = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for zone in zones:
+        if (box.xMax() > zone.xMin() - halo and box.xMin() < zone.xMax() + halo
+                and box.yMax() > zone.yMin() - halo and box.yMin() < zone.yMax() + halo):
+            intruders.append(plain(inst.getName()))
+            break
+check("macro keep-out", not intruders, f"{len(intruders)} cells within {microns(halo)} um of an SRAM {intruders[:3]}")
+
+unplaced = [plain(i.getName()) for i in block.getInsts() if not i.isPlaced()]
+check("placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+def side(pin):
+    box = pin.getBBox()
+    if box.yMax() == die.yMax():
+        return "north"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    return "inside"
+
+
+bank_west = srams[0].getBBox().xMin()
+east_end = srams[-2].getBBox().xMin()
+misplaced = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    pins = list(bterm.getBPins())
+    if not pins:
+        misplaced.append(f"{name} has no pin")
+        continue
+    box = pins[0].getBBox()
+    where = side(pins[0])
+    if name.startswith("atom_"):
+        ok = where == "north" and box.xMax() < bank_west
+    elif name.startswith(("pkt", "crd")):
+        ok = where == "south" and box.xMin() > east_end
+    else:
+        ok = where == "west"
+    if not ok:
+        misplaced.append(f"{name} {where} at x {microns(box.xMin()):.2f}")
+check("pin sides", not misplaced, f"misplaced: {misplaced[:5]}")
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+top = config["MAX_ROUTING_LAYER"]
+layer_settings = {key: config[key] for key in config if key.endswith("ROUTING_LAYER") or key.startswith("PIN_LAYER")}
+high = {key: value for key, value in layer_settings.items() if LAYERS.index(value) > LAYERS.index("M7")}
+check("routing layers", not high and top == "M7", f"settings {layer_settings}")
+
+high_pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if LAYERS.index(box.getTechLayer().getName()) > LAYERS.index("M7"):
+                high_pins.append(bterm.getName())
+check("pin layers", not high_pins, f"signal pins above M7: {high_pins[:5]}")
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Every row carries taps at both ends. Taps alternate between neighbouring
+# rows, so two taps in one row stand at most twice the tap distance apart.
+tap_cell = config["TAP_CELL"]
+distance = float(config["TAP_DISTANCE"])
+taps = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName() == tap_cell:
+        box = inst.getBBox()
+        taps.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+bare = []
+for row in block.getRows():
+    box = row.getBBox()
+    inside = sorted(tap for tap in taps.get(box.yMin(), []) if box.xMin() <= tap[0] and tap[1] <= box.xMax())
+    if not inside or inside[0][0] != box.xMin() or inside[-1][1] != box.xMax():
+        bare.append(row.getName())
+        continue
+    widest = max((b[0] - a[1] for a, b in zip(inside, inside[1:])), default=0)
+    if microns(widest) > 2 * distance:
+        bare.append(row.getName())
+check("taps", not bare, f"{len(list(block.getRows()))} rows, {len(bare)} without taps as set {bare[:3]}")
+
+# ============================================================================
+# Scan and Vt
+# ============================================================================
+
+# Repair buffers the scan enable, so each SE pin is traced back through
+# buffers to the port.
+scan_enable = block.findNet(config["SCAN_ENABLE"])
+from_port = {scan_enable.getId(): True}
+
+
+def reaches_port(net):
+    trail = []
+    while net is not None and net.getId() not in from_port:
+        trail.append(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        source = drivers[0].getInst() if len(drivers) == 1 else None
+        if source is None or not source.getMaster().getName().startswith("BUF"):
+            net = None
+        else:
+            net = source.findITerm("A").getNet()
+    found = net is not None and from_port[net.getId()]
+    for net_id in trail:
+        from_port[net_id] = found
+    return found
+
+
+plain_flops, loose = [], []
+flops = 0
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if master.startswith(("DFF", "DHL", "DLL")):
+        plain_flops.append(plain(inst.getName()))
+    if master.startswith("SDFH"):
+        flops += 1
+        if not reaches_port(inst.findITerm("SE").getNet()):
+            loose.append(plain(inst.getName()))
+check("scan flops", flops > 0 and not plain_flops and not loose,
+      f"{flops} scan flops, {len(plain_flops)} plain, {len(loose)} with SE off {config['SCAN_ENABLE']}")
+
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+share = 100.0 * slvt / len(cells)
+check("slvt share", share <= float(config["SLVT_MAX_PCT"]), f"{share:.1f}% of {len(cells)} cells")
+
+print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} of the checks failed")
+sys.stdout.flush()
+os._exit(1 if failures else 0)

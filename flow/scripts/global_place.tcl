@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl : timing-driven global placement and electrical repair
+# ----------------------------------------------------------------------------
+
+set stage_input 3_pdn
+source $::env(SCRIPTS)/setup.tcl
+
+read_constraints $::env(SDC_FUNC)
+check_constraints
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Synthesis buffers are dropped, since they were sized without wires.
+remove_buffers
+
+# Padding of one site leaves room for the buffers that repair adds. The
+# timing-driven passes, where enabled, only weight nets and keep none of their
+# buffers.
+set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(GPL_TIMING_DRIVEN)} {
+    lappend placement_args -timing_driven -keep_resize_below_overflow 0
+}
+global_placement {*}$placement_args
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# The scan enable reaches about 7,000 pins along the whole strip from the west
+# edge, with 40% of the period spent outside. Its sinks are cut into columns of
+# equal count along the strip, each column gets a driver at its centre, and
+# repair_design then buffers the trunk and the columns.
+set enable_net [get_nets $::env(SCAN_ENABLE)]
+set sinks {}
+foreach pin [get_pins -of_objects $enable_net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend sinks [list $x $y $pin]
+}
+set sinks  [lsort -integer -index 0 $sinks]
+set group  $::env(SCAN_TREE_GROUP)
+set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+set column 0
+for {set first 0} {$first < [llength $sinks]} {incr first $group} {
+    set members [lrange $sinks $first [expr {$first + $group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+    }
+    set count [llength $members]
+    insert_buffer -buffer_cell $::env(SCAN_TREE_CELL) -net $enable_net \
+        -load_pins [lmap sink $members {lindex $sink 2}] \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name scan_enable_column_$column -net_name scan_enable_column_$column
+    incr column
+}
+puts "scan enable: [llength $sinks] sinks in $column columns"
+
+# Ports get buffers of their own, the scan enable's behind its trunk.
+buffer_ports -inputs -outputs
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+
+# Legal at the end of the stage, so that checks of keep-outs and taps hold
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(BUILD)/4_gpl.odb

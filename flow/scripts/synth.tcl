@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# synth.tcl : Yosys synthesis of cmu at the slow corner
+# ----------------------------------------------------------------------------
+
+yosys -import
+
+set build   $::env(BUILD)
+set reports $::env(REPORTS)
+
+set liberty_args {}
+foreach lib $::env(SLOW_LIBS) {
+    lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $::env(DONT_USE) {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# ============================================================================
+# Read
+# ============================================================================
+
+# Cells and the SRAM are black boxes, so that the RTL can instantiate them.
+foreach lib [concat $::env(SLOW_LIBS) $::env(SRAM_LIB)] {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $::env(DESIGN) {*}$::env(RTL_FILES)
+hierarchy -check -top $::env(DESIGN)
+
+# ============================================================================
+# Generic synthesis
+# ============================================================================
+
+# The units are mapped one by one and flattened at the end, so that their cells
+# keep the unit in their names for the floorplan and the timing reports. Each
+# unit costs one ABC call that reads the libraries again (about 8 s).
+foreach unit $::env(SYNTH_UNITS) {
+    setattr -mod -set keep_hierarchy 1 "$unit\$*"
+}
+synth -top $::env(DESIGN) -booth -flatten -run :fine
+
+# Copies of a unit whose netlists differ only in generated names (the eight
+# lanes, the ten queues) are mapped once, which saves an ABC call each.
+proc exact {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc netlist_text {module} {
+    set text [tee -q -s result.string dump [exact $module]]
+    regsub -all -line {^\s*(module|attribute \\module) .*$} $text {} text
+    regsub -all {\$[0-9]+} $text {$} text
+    return $text
+}
+
+foreach unit $::env(SYNTH_UNITS) {
+    set first {}
+    foreach module [tee -q -s result.string select -list-mod "$unit\$*"] {
+        set text [netlist_text $module]
+        if {[dict exists $first $text]} {
+            chtype -map $module [dict get $first $text]
+            delete [exact $module]
+        } else {
+            dict set first $text $module
+        }
+    }
+}
+
+synth -top $::env(DESIGN) -run fine:check -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# ============================================================================
+# Technology mapping
+# ============================================================================
+
+# Registers are named after their output wires for equivalence checks.
+yosys rename -wire {t:$_*DFF*}
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use_args
+opt
+
+set constraints $build/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $file "set_load 3.9"
+close $file
+
+abc -D $::env(ABC_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$::env(TIE_HI) H -locell {*}$::env(TIE_LO) L
+opt_clean -purge
+
+tee -q -o $reports/synth_units.txt stat {*}$liberty_args -liberty $::env(SRAM_LIB)
+check -assert -mapped
+
+# ============================================================================
+# Write
+# ============================================================================
+
+# Cells get public names first, so that flattening prefixes them with their
+# unit instead of renumbering them.
+yosys rename -enumerate
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -q -o $reports/synth_stat.txt stat {*}$liberty_args -liberty $::env(SRAM_LIB)
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
