@@ -13,13 +13,13 @@ export NUM_THREADS
 # ============================================================================
 
 # The function checks and the flow run side by side, then the early
-# constraint check reads the placed database.
+# constraint check reads the globally placed database.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
 
 ci-flow:
 	$(MAKE) -C flow ci

@@ -94,3 +94,12 @@ $(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/setup.tc
 
 $(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
 	$(call stage,5_dpl,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+.PHONY: image
+image: $(BUILD)/5_dpl.odb scripts/layout_image.py
+	$(call stage,image_def,$(OPENROAD) $(SCRIPTS)/write_def.tcl)
+	$(call stage,image,$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(BUILD)/5_dpl.def $(BUILD)/reports/cmu_placed.png 900)

@@ -101,6 +101,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.60
+# Timing-driven global placement took 25 to 48 minutes at this size, beyond
+# the time that continuous integration allows, so setup is repaired after it.
 export GPL_TIMING_DRIVEN     = 0
 export SCAN_TREE_CELL        = BUFx12f_ASAP7_75t_L
 export SCAN_TREE_GROUP       = 256

@@ -97,6 +97,8 @@ if units(margin + core_height - sram_height) % units(0.048):
     sys.exit("SRAM tops flush with the core would leave their pins off the M4 tracks")
 
 channels = [float(width) for width in env["CHANNELS"].split()]
+if len(channels) * 2 != len(srams) or min(channels) < float(env["CHANNEL_MIN"]):
+    sys.exit(f"channels {channels} do not give {len(srams) // 2} pairs of at least {env['CHANNEL_MIN']} um")
 halo = float(env["MACRO_HALO"])
 bank_width = len(srams) * sram_width + sum(channels)
 

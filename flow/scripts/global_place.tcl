@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_place.tcl : timing-driven global placement and electrical repair
+# global_place.tcl : global placement, scan enable tree and repair
 # ----------------------------------------------------------------------------
 
 set stage_input 3_pdn

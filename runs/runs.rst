@@ -1,0 +1,159 @@
+===============
+Gaylord-CMU runs
+===============
+
+1. Run table
+============
+
+Every run that decided something is listed below. Slack is setup slack at
+SS in the func mode with ideal clocks unless a column says otherwise, and
+areas are standard-cell areas without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Note
+   * - M1
+     - e841eea
+     - reference model
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput 92.04%, latency 22 (record M1)
+   * - M2
+     - 1cc3422
+     - reference model
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput 97.11%, latency 22 (record M1)
+   * - B1
+     - c7a0958
+     - bench on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass, throughput 97.31%
+   * - B2
+     - d5ed859
+     - bench on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass, throughput 97.02%
+   * - P1
+     - before c7a0958
+     - detailed placement
+     - -463.8
+     - -1,107.0
+     - not run
+     - not run
+     - not run
+     - 22,700 (synthesis)
+     - first full synthesis, 70,340 cells (record P1)
+   * - P2
+     - d5ed859
+     - detailed placement
+     - -477.7
+     - -1,107.8
+     - not run
+     - not run
+     - not run
+     - 25,167
+     - 76,654 cells after synthesis, utilization 53.0% at the floorplan (record P1)
+
+2. Records
+==========
+
+M1. Admission rule and throughput
+---------------------------------
+
+The first cycle model of the admission rules limited the combined demand of
+both lane groups on each neighbour destination to four contributions in every
+cycle in which their traversals overlap. It met the latency limit but missed
+the throughput target:
+
+::
+
+    throughput_pct 92.04
+    latency_max 22
+    hold_rule_b 1361
+
+Rule b held 1,361 of 17,384 cycles. An atom whose y floor is 7 sends three
+contributions to the +y slice in every cycle, because y runs across the four
+lanes of a group, so two such atoms in flight need six a cycle against the
+four that a single-port queue takes. No stencil order removes this. The rule
+also ignored that a slice can absorb a short excess.
+
+The fix lets a neighbour slice keep a second completed packet for one cycle
+and bounds each slice's excess over three stored contributions through the
+overlap window (a Lindley bound on the slice's fill). The admission decision
+is split over three registered stages inside the eight-cycle spacing. The RTL
+accepts every atom in exactly the model's cycle on 12,000 atoms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (M1)
+     - After (M2)
+   * - Throughput, 2,000 atoms, seed 1
+     - 92.04%
+     - 97.11%
+   * - Throughput, ten runs (2,000 and 4,000 atoms, seeds 1 to 5)
+     - 91.85 to 92.75%
+     - 96.58 to 97.37%
+   * - Largest latency
+     - 22
+     - 22
+   * - Cycles held by rule b
+     - 1,361
+     - 431
+
+P1. First placement
+-------------------
+
+The first placements of the full netlist ran through detailed placement with
+scan flops, clock gates, 5% derate and 28 ps uncertainty, and missed the
+trial target of -47 ps by about 430 ps. The worst endpoints per unit in P2:
+
+::
+
+    u_spline   -477.7 ps  u_spline.g_cube[2].term_double_square[31]$_DFF_P_/D
+    g_lane     -469.7 ps  g_lane[4].u_lane.tie_q$_DFF_P_/D
+    g_slice    -454.2 ps  g_slice[4].u_slice.handoff_data[97]$_DFF_P_/D
+    u_drain    -421.5 ps  u_drain.reg_rdata[8]$_DFF_P_/D
+    g_queue    -310.9 ps  g_queue[9].u_queue.read_pointer[6]$_SDFFE_PP0P_/D
+
+The spline and lane paths show two causes. ABC's restructuring turns the
+hand-built prefix adders of the squarers, cubes and lane products into long
+chains, and the unit runs showed that a structural mapping of those modules
+keeps them 90 to 140 ps positive before placement. The placed path also
+starts with an INVx1 driving 21 loads at a slew of 304 ps, so electrical
+repair did not reach the fraction registers' fan-out. In the slices the
+tail register drives about 180 loads, which the handoff multiplexer waits
+for. The drain's SRAM read through the AND-OR chain to the port registers,
+and the queue pointers, are next.
+
+Not run: clock tree, routing, hold, IR drop, DRC and LVS.

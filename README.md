@@ -1,0 +1,100 @@
+# Gaylord-CMU
+
+Gaylord-CMU is the atom-to-mesh charge-mapping unit of a molecular dynamics
+node ASIC. It takes one atom every eight cycles, spreads its charge over the
+4x4x4 mesh points around it with cubic B-spline weights, splits the 64
+contributions between the home node and its seven plus-side neighbours, packs
+them into 128-bit packets in a flip-flop register file, queues them in ten
+`fakeram_256x128` SRAMs and drains them over two packet ports to the router.
+It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
+(1.06 GHz) at the SS corner (0.63 V, 100 C).
+
+![Placed cmu: standard cells in blue, the ten queue SRAMs in orange](runs/cmu_placed.png)
+
+The picture shows the placed block (run P2 in `runs/runs.rst`): the west
+end holds the register port, intake, spline unit, lanes, sequencer and split,
+and the SRAM pairs stand flush with the north edge with the register-file
+slices and queue logic in their channels.
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model and the
+testbench are complete at full size, and the flow runs through detailed
+placement. Routing, the clock tree, scan stitching and the whole sign-off run
+have not been done yet, and placed timing misses its target by a wide margin.
+Every open item stands in `signoff/pending` with its figure.
+
+The table below compares each target with the latest measured figure. Each
+figure names the run that gave it (see `runs/runs.rst`).
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Throughput on a uniform box, no back-pressure | at least 95% | 97.02% | signoff bench, test=workload, commit d5ed859 | met |
+| Reference model throughput (2,000 atoms, seed 1) | at least 95% | 97.11% | `make model`, commit 1cc3422 | met |
+| Acceptance to last register-file write | at most 24 cycles | 22 (LATENCY_MAX read by every bench run) | signoff bench, commit d5ed859 | met |
+| clk_core period at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -477.7 ps, TNS -1,107.8 ns, 7,022 endpoints | P2 | open |
+| Register-file slices, worst setup slack per port group | reported | broadcast to slots +2.1 ps, to tails -179.2 ps, to handoff -424.0 ps, tails to handoff -454.2 ps, handoff to SRAM write -259.1 ps | P2 | open |
+| Register-file cell area | reported | 3,338 um2 | P2 | reported |
+| Starting utilization | 53% | 53.0% (cells, taps and macros over the core) | P2 floorplan | met |
+| Outline | strip of about 5:1 | die 515.9 x 91.8 um (5.6:1), core 513.8 x 89.6 um | P2 floorplan | met |
+| SLVT share | at most 32% of cells | 6.5% | P2 | met |
+| Standard cells | about 50,000 (estimate) | 76,654 after synthesis | P2 synthesis | over the estimate, see below |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 70% of 30 (21 caught), control draw passed | signoff mutants, commit d5ed859 | open |
+| Static IR drop per rail | at most 2% | not measured | none | open |
+| Setup and hold, both modes, SS and FF, routed | no violation | not run | none | open |
+| DRC, LVS, antennas, routing | clean | not run | none | open |
+
+The cell count is over the estimate because the spline unit maps to about
+21,000 cells (three squarers, three cubes, five multipliers and the exact
+rounding of twelve weights) against an estimate of 11,000, and the neighbour
+slices carry rank logic for all eight lanes. No function was cut to meet the
+estimate.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench and the SRAM model |
+| `model/` | bit-exact and cycle reference model in Python |
+| `tests/` | unit benches (`tests/unit`) and worked vectors (`tests/cases`) |
+| `constraints/` | SDC of the func and shift modes |
+| `flow/` | OpenROAD and Yosys stages under make, OpenDB scripts |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface and design review |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is
+the project's sign-off: only its SIGNOFF PASS counts as signed off. It also
+needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
+Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used in
+place.
+
+## Commands
+
+The test command, which `.ci/run` calls, is:
+
+    make ci
+
+It runs `signoff run signoff/cmu.toml --only lock,design,bench,mutants`
+beside the flow through global placement and the floorplan check
+(`flow/scripts/check_floorplan.py`), then
+`signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
+checkout of commit d5ed859 it took 17.5 minutes without the mutants; the
+mutant run alone takes about 6.5 minutes and runs beside the flow. The
+mutant check is open: the bench catches 21 of 30 mutants drawn over all
+modules (70%, against 85%), and the survivors are listed in
+`signoff/pending`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the continuous-integration checks above |
+| `make unit` | unit benches of the spline, lanes, slices, sequencer, queues, drain and register port |
+| `make model` | exhaustive weight check and the model's throughput run |
+| `make place` | flow through detailed placement, floorplan check and placed timing report |
+| `make -C flow image` | the layout picture of the placed block |
+
+`build/` is where every stage writes. It can be a link to a cache folder.
