@@ -9,9 +9,10 @@ Before design work the architecture was reviewed by reviewers who had no part in
 it and had only the requirements and the architecture. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that they
 could show with a failing case (R1 to R8). A second review of the same
-architecture found three more cases (S1 to S3). The architecture was fixed as
-shown, and Gaylord-CMU specification and Gaylord-CMU interface describe the
-fixed design.
+architecture found three more cases (S1 to S3). The reference model's
+throughput run found one more (T1), which changed the admission rule and the
+neighbor slices. The architecture was fixed as shown, and Gaylord-CMU
+specification and Gaylord-CMU interface describe the fixed design.
 
 Each finding is listed below with the run that covers it. A run named
 ``test=...`` is a testbench run selected by that plusarg, and the other runs are
@@ -136,6 +137,19 @@ when its run passes.
        never exceeds four contributions per neighbor per cycle.
      - ``test=one_neighbor``, atoms with every point in one neighbor, each
        admitted and written within 22 cycles.
+   * - T1
+     - The first admission rule limited the two lane groups together to four
+       contributions per neighbor in every cycle. Two atoms with y floor 7 in
+       flight send 6 contributions a cycle to +y against 4, because y runs
+       across the four lanes of a group, so the rule held them apart and the
+       throughput fell to 92.04% (run M1).
+     - high
+     - A neighbor slice keeps one completed packet waiting for a cycle, and
+       admission bounds each slice's excess through the overlap window
+       (Gaylord-CMU specification, sections 4.4 and 5.3).
+     - The model's ``--throughput`` run (run M2) and ``--latency`` run,
+       ``test=workload`` (run B2), and the sequencer unit bench against the
+       model's acceptance schedule.
 
 The reviews also worked the following and found them sound: weights up to
 43,691, the unreachable saturation, rounding on worked atoms, the index split at

@@ -150,10 +150,11 @@ In ``shift`` mode both clocks have a 10 ns period and every port has a budget of
 packet ports and 5 fF elsewhere.
 
 Every output is driven by a register, except ``atom_ready``, which is a register
-gated by the synchronized core reset. ``scan_out[n]`` is the end of scan chain n
-in the netlist and is tied to 0 in the RTL. ``scan_en`` must be 0 in ``func``
-mode, and ``scan_in`` is then ignored. ``atom_data[95:86]`` is reserved and
-unread.
+ANDed with the inverse of the synchronized core reset so that it is low in the
+first reset cycle. ``scan_out[n]`` is the end of scan chain n in the netlist and
+is tied to 0 in the RTL. ``scan_en`` must be 0 in ``func`` mode, and ``scan_in``
+is then ignored. ``atom_data[95:86]``, ``atom_data[84]`` (box start) and
+``cfg_wdata[31:10]`` are never read.
 
 2. Transfers
 ============
@@ -169,22 +170,25 @@ An atom is transferred at a rising edge of clk_core at which ``atom_valid`` and
 * ``atom_data`` stays unchanged while ``atom_valid`` is high and ``atom_ready``
   is low.
 
-The block computes ``atom_ready`` one cycle ahead from the word on the port, and
-these rules make that word the one it accepts. While ``rst_core_n`` is low the
-source may withdraw or change the atom, because any atom taken then is discarded
-by the reset (section 7).
+The block decides ``atom_ready`` from registered copies of the word on the
+port, and these rules make that word the one it accepts. While ``rst_core_n`` is
+low the source may withdraw or change the atom, because any atom taken then is
+discarded by the reset (section 7).
 
-The block transfers atoms at least 8 cycles apart and never in the first cycle
-in which an atom is offered. With a source that is always valid, no
-out-of-range atoms and credits that never limit, it sustains at least 95% of one
-atom every 8 cycles on a uniformly filled box.
+The block transfers atoms at least 8 cycles apart. An atom is transferred no
+earlier than its fifth cycle on the port, counting the cycles with
+``atom_valid`` high and no transfer. The first atom after a box-end atom is
+transferred no earlier than 24 cycles after it. With a source that is always
+valid, no out-of-range atoms and credits that never limit, the block sustains at
+least 95% of one atom every 8 cycles on a uniformly filled box (Gaylord-CMU
+specification, section 13.3).
 
 2.2 Packet ports
 ----------------
 
 The packet ports have no ready signal and are flow-controlled by credits
-(section 5). Each cycle with ``pktN_valid`` high carries one packet, and
-``pktN_dest`` and ``pktN_data`` are meaningful only then. The two ports are
+(section 5). Each cycle with ``pktN_valid`` high carries one packet.
+``pktN_dest`` and ``pktN_data`` are 0 while ``pktN_valid`` is low. The two ports are
 independent and can both carry a packet in every cycle. In one cycle they can
 carry two home packets, but never two packets to one neighbor.
 
@@ -209,7 +213,7 @@ Bits        Field       Format
 [95:86]     reserved    ignored
 =========== =========== =====================================================
 
-The block does not act on ``box_start``. A box is closed by an atom with
+The block never reads ``box_start``. A box is closed by an atom with
 ``box_end`` set, which may be the same atom, and the source must end every box
 this way. An atom whose integer position is 13 or more in any dimension is
 accepted and dropped whole (section 4.3).
@@ -309,7 +313,16 @@ Both the limits and the outstanding counts are kept through a reset of either
 domain alone, and only a reset of both clears them. Writing the same limit again
 is harmless. A limit can be raised at any time. A limit written below
 OUTSTANDING_D stops new packets to D until enough credits return, and up to four
-packets picked before the write took effect may still be presented.
+packets picked before the write took effect may still be presented. Packets to D
+are not picked in the two cycles after a limit write reaches the core. The
+number of packets outstanding never exceeds the limit that was in force when
+they were picked.
+
+A credit returned in cycle c can be used by a pick in cycle c + 4 at the
+earliest, and the packet of that pick is on its port in cycle c + 6. Home
+carries about 1.07 packets per cycle at full rate, so its limit must cover about
+1.07 times the round trip in cycles, from a pick to the first pick that its
+returned credit allows (Gaylord-CMU specification, section 6.4).
 
 6. Register port
 ================
@@ -332,8 +345,8 @@ The register port runs a four-phase handshake on clk_cfg:
 A write takes effect before ``cfg_ack`` rises. A read returns the value sampled
 in the core in one cycle between the rise of ``cfg_req`` and the rise of
 ``cfg_ack``. While the core is not in reset an access completes within 16
-cycles of clk_cfg. Bits [31:10] of ``cfg_wdata`` are ignored by every register,
-and ``cfg_rdata`` is meaningful only while ``cfg_ack`` is high after a read.
+cycles of clk_cfg. Bits [31:10] of ``cfg_wdata`` are never read, and
+``cfg_rdata`` is valid only while ``cfg_ack`` is high after a read.
 
 6.2 Register map
 ----------------
@@ -361,13 +374,15 @@ The map is listed below. Unused bits read as 0.
      - CONTROL
      - W1
      - core
-     - Write 1 to bit 0 to request a flush (section 4.4). Bit 0 reads 1 while
-       the flush is pending.
+     - Write 1 to bit 0 to request a flush (section 4.4). Bit 0 reads 1 from
+       the write until the padding that it requests is issued.
    * - 0x02
      - STATUS
      - R
      - live
-     - Bit 0, atoms in flight. Bit 1, a flush or box-end padding is pending.
+     - Bit 0, atoms in flight, high from a transfer until the last
+       register-file write of the last atom, 22 cycles later. Bit 1, a flush or
+       box-end padding is pending.
        Bit 2, every queue is empty. Bit 3, neither packet port carries a packet
        in the sampled cycle.
    * - 0x03
@@ -375,8 +390,9 @@ The map is listed below. Unused bits read as 0.
      - R, write clears
      - core
      - 6 bits. Largest latency, in cycles, from an atom's transfer to its last
-       register-file write since the last reset or clear. Dropped atoms are not
-       measured. The specified value is 22 and the limit is 24.
+       register-file write since the last reset or clear. Dropped atoms give no
+       latency. A write clears the register first, so a latency recorded in the
+       same cycle is kept. The specified value is 22 and the limit is 24.
    * - 0x04
      - ATOM_COUNT
      - R
@@ -417,7 +433,8 @@ The map is listed below. Unused bits read as 0.
      - CREDIT_ERRORS
      - R
      - both
-     - Credit returns ignored because nothing was outstanding. 32 bits, wraps.
+     - Credit returns ignored because nothing was outstanding. 32-bit counter,
+       wraps, cleared only by a reset of both domains.
    * - others
      - reserved
      - R
@@ -433,11 +450,13 @@ Writes to read-only registers are ignored and acknowledged.
 port. Each must be held low for at least 4 cycles of its own clock with that
 clock running. A domain enters reset at the second or third rising edge of its
 clock after the pin falls, and leaves it at the second or third edge after the
-pin rises. Both pins low together for at least 4 cycles of clk_core make a reset
-of both domains. Resets whose low periods are at least 2 cycles of clk_core
-apart are resets of one domain each. Between these two cases either outcome may
-occur. At power-up both resets must be low together, each for 4 cycles
-of its clock.
+pin rises. The reset of both domains is formed in clk_core as the AND of the
+synchronized core reset and a second synchronized copy of ``rst_cfg_n``, and
+``rst_core_n`` is never seen in clk_cfg. Both pins low together for at least 4
+cycles of clk_cfg (20 ns) make a reset of both domains. Resets whose low periods
+are at least 2 cycles of clk_core apart are resets of one domain each. Between
+these two cases either outcome may occur. At power-up both pins must be low
+together for at least 4 cycles of clk_cfg with both clocks running.
 
 No port accepts a transfer while the logic behind it is in reset. The effect of
 each reset at each port is listed below.
@@ -505,16 +524,20 @@ below. Where the order is free, the testbench must accept either outcome.
        beyond the order that is free already.
    * - A flush meets a box-end with no atom transferred between them
      - One padding. Every partial packet is padded once, and the box is closed.
-   * - A flush while a flush or box-end padding is pending
-     - Merged when no atom was transferred between them. Otherwise a second
-       padding follows the later atoms, and it adds packets only for slices
-       that hold a partial packet then.
+   * - A flush while a flush or box-end padding is pending, or in the cycle
+       that issues that padding
+     - Merged into that padding. No atom is transferred while a padding is
+       pending.
+   * - A flush after a padding is issued
+     - A second padding follows. It adds packets only for slices that hold a
+       partial packet then.
    * - A flush and an atom transfer close together
      - The atom falls on either side of the flush (section 4.4).
    * - A write to CREDIT_LIMIT while packets to D are picked
-     - The new limit applies to later picks (section 5).
+     - Picks to D stop for two cycles, and the new limit applies to later picks
+       (section 5).
    * - A write to LATENCY_MAX in the cycle in which a latency is recorded
-     - The register holds the new latency.
+     - The write clears first, and the register holds the new latency.
    * - A read of a counter or level while it changes
      - The value of one cycle within the access (section 6.1).
    * - A register access during a core reset

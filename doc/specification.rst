@@ -12,8 +12,9 @@ points around it with cubic B-spline weights, and ships the 64 contributions as
 node chip places two instances, one for each half of its particle store.
 
 The block is hardened on ASAP7 as one flat macro (level and top module ``cmu``)
-of about 50,000 placed cells and ten ``fakeram_256x128`` SRAMs. It closes at
-943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). Data flows one way along the
+with ten ``fakeram_256x128`` SRAMs. The plan estimated about 50,000 cells, and
+synthesis gives 76,654 (run P2, section 3). The block must close at 943 ps
+(1.06 GHz) at the SS corner (0.63 V, 100 C). Data flows one way along the
 long axis of the strip::
 
     atom port (north) -> intake -> spline unit -> 8 lanes -> ownership split
@@ -101,62 +102,88 @@ An atom whose integer position is 13 or more in any dimension would reach index
 16, which no node owns. It is accepted, dropped whole and counted in DROP_COUNT.
 A dropped atom passes down the pipeline as an atom with no contributions and
 keeps its box flags, so a box-end on it still closes the box. It is spaced like
-any other atom by rule (a) of section 4.3.
+any other atom by rule a of section 4.3.
 
 3. Units
 ========
 
-Each unit is one module in ``rtl/``. The units are listed below with their cell
-estimates, which the first synthesis replaces.
+Each unit is one module in ``rtl/``. The units are listed below with the
+planning estimate of their cells and the count after synthesis in run P2,
+rounded and grouped as the estimate is. The whole netlist has 76,654 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 44 14
+   :widths: 15 25 36 12 12
 
    * - Unit
      - Module
      - Function
-     - Cells
+     - Estimate
+     - Run P2
    * - Intake
      - ``cmu_intake``
      - input register, range check, box flags, ``atom_ready``
      - in spline
+     - not itemized
    * - Spline unit
      - ``cmu_spline``
      - weights for x, y and z, q*wx and wy*wz products
      - 11,000
+     - 21,600
    * - Sequencer
      - ``cmu_sequencer``
      - stencil order, lane groups, admission
+     - in lanes
      - in lanes
    * - Lane
      - ``cmu_lane`` (8)
      - q*wx*wy*wz, rounding, saturation
      - 16,000
+     - 18,300 with sequencer
+   * - Arithmetic
+     - ``cmu_booth_encoder``, ``cmu_multiplier``, ``cmu_prefix_adder``
+     - radix-4 Booth recoding, carry-save multiplier tree, Kogge-Stone adder
+     - in users
+     - in users
    * - Split
      - ``cmu_split``
      - index and destination of each point, broadcast register
      - 17,000 with slices
+     - 25,600 with slices
    * - Register-file slice
      - ``cmu_rf_slice`` (8)
-     - rank and count, two open packets, tail, hand-off
+     - rank and count, slots, tail, handoff
+     - in split
      - in split
    * - Queue
-     - ``cmu_queue`` (10), ``cmu_home_select``
-     - SRAM pointers and level, home queue choice
+     - ``cmu_queue`` (10)
+     - SRAM pointers and level, one stage of each read bus
      - 6,000 with drain
+     - 9,700 with drain
+   * - Home selection
+     - ``cmu_home_select``
+     - home queue choice, placed in channel 1
+     - in queues
+     - in queues
    * - Drain
      - ``cmu_drain``
      - queue arbiter, credits, packet ports
+     - in queues
      - in queues
    * - Register port
      - ``cmu_cfg``, ``cmu_cfg_port``, ``cmu_cfg_regs``
      - handshake, crossing, register map, counters, flush
      - small
+     - not itemized
    * - Wrappers
      - ``cmu_sram``, ``cmu_clock_gate``, ``cmu_sync``
      - SRAM, clock gate and synchronizer cells
      -
+     - not itemized
+
+The spline unit is about twice its estimate because it holds three squarers,
+three cubes, five multipliers and the exact rounding of twelve weights. No
+function was cut to meet the estimate.
 
 4. Pipeline
 ===========
@@ -178,8 +205,8 @@ groups at once. In traversal cycle t, lane l of the group takes the point::
 Two groups are used because a neighbor queue takes one packet, four
 contributions, per cycle. An atom with floor(x) = 7 and floor(y), floor(z) of 4
 or less sends 48 contributions to the x neighbor. One group of four lanes never
-exceeds that rate by itself, and the admission rule of section 4.3 limits the
-two groups together.
+exceeds that rate by itself, and the excess bound of section 4.4 limits what the
+two groups together leave in a slice.
 
 4.2 Latency
 -----------
@@ -190,7 +217,10 @@ forms the weights at E1 to E3 and delivers four product beats at E4 to E7
 (beat b carries QW_b and the four WYZ values of z offset k = b). The group keeps
 them for its traversal. For traversal cycle t the lane product register loads at
 E(5+t), the broadcast register (rounded and saturated value, index, destination)
-at E(6+t), and the register file is written at E(7+t).
+at E(6+t), and the register file is written at E(7+t). The product register holds
+the upper 24 bits of the product in carry-save form, with the carry and the tie
+flag of the low 16 bits (50 bits), so the final add, rounding and saturation
+follow the register.
 
 The latency to the last register-file write adds up as follows.
 
@@ -200,7 +230,7 @@ Step                                                    Cycles
 Weights (f^2, f^3, polynomial, rounding), E1 to E3      3
 First products, E4                                      1
 Traversal of one group, lane products E5 to E20         16
-Rounding, saturation, index and destination, E21        1
+Final add, rounding, saturation, index, E21              1
 Register-file write, E22                                1
 Total, against a limit of 24                            22
 ======================================================= ======
@@ -208,66 +238,222 @@ Total, against a limit of 24                            22
 Every wait happens before acceptance, so the lanes and the slices never stall and
 every atom takes exactly 22 cycles. The two spare cycles are kept for a unit that
 needs a second pipeline stage. Every multiplier must close in one cycle at SS.
-Booth-recoded trees with a fast final adder are expected to do so, and the first
-synthesis measures them.
+Each is a radix-4 Booth tree in carry-save form with a Kogge-Stone final adder.
 
 4.3 Admission
 -------------
 
-``atom_ready`` is a register. It is computed in cycle c-1 for an acceptance in
-cycle c, from the atom held on the port, which must stay stable while
-``atom_valid`` is high and ``atom_ready`` is low. Because the computation looks at
-the word of an earlier cycle, ``atom_ready`` is never high in the first cycle in
-which a new atom is offered. An atom is admitted only when all of the following
-hold.
+An atom is admitted only when all of the following hold.
 
 a. At least 8 cycles have passed since the last acceptance.
-b. The atom's traversal fits beside the atom in flight. For an atom accepted d
-   cycles after the one in flight (8 <= d <= 15), every neighbor destination D
-   and every traversal cycle t from 0 to 15 - d must satisfy
-   demand_new(t, D) + demand_old(t + d, D) <= 4, where demand(t, D) is the number
-   of the group's four points in cycle t that belong to D. A neighbor slice
-   therefore completes at most one packet per cycle. Home takes up to eight
-   contributions and two packets per cycle and has no such term.
+b. The excess bound of section 4.4 holds for every neighbor destination.
 c. Every queue has room (section 6.2).
-d. The atom's writes do not pass a padding. After a box-end atom or a flush, the
-   first register-file write of a later atom (its E7) must come after the padding
-   cycle.
-e. The core is not in reset. ``atom_ready`` is also gated by the synchronized
-   core reset itself, so it is low in the first cycle of a reset.
+d. The atom's writes do not pass a padding. Admission is held while a padding
+   is pending or a flush request is being taken (section 7).
+e. The core is not in reset.
 
-With these rules the lanes never stall, and a full queue under router
-back-pressure holds ``atom_ready`` low instead of stopping the pipeline.
+With these rules the lanes and the slices never stall, and a full queue under
+router back-pressure holds ``atom_ready`` low instead of stopping the pipeline.
+Home takes up to eight contributions and two packets per cycle, so rule b has no
+home term.
+
+4.4 Excess bound
+----------------
+
+A neighbor slice hands off one packet per cycle whenever it holds a complete
+one. Let B be the contributions stored in the slice at the start of a cycle, d
+the contributions written in the cycle and E = max(B - 3, 0) the slice's excess.
+Over one cycle the excess follows the Lindley bound::
+
+    E' <= max(E + d - 4, 0)
+
+If B + d >= 4, a packet leaves and B' = B + d - 4, which with B - 3 <= E gives the
+bound. Otherwise B' <= 3 and E' = 0.
+
+At most two atoms write in any cycle. An atom accepted at edge m writes at edges
+m + 7 to m + 22, so the atom before the one in flight has made its last write by
+m + 14, before the first write of the new atom at n + 7 >= m + 15. In a cycle in
+which an atom writes to neighbor D it writes c_D contributions, the number of its
+y offsets on D's side, and c_D <= 4. Admission keeps E <= 4 after every cycle,
+and then:
+
+* A cycle without a writer gives E' <= max(E - 4, 0) = 0.
+* A cycle with one writer has d <= 4, so E' <= E. It can't raise the excess.
+* A cycle in which both atoms write raises it by at most
+  p_D = max(c_new + c_old - 4, 0).
+
+With E <= 4, B + d <= 11 in every cycle. After the handoff at most 7
+contributions stay, one complete packet waiting and up to three in the open
+packet, which fit the eight slots of a slice (section 5).
+
+The atom is evaluated for acceptance at edge n, s = n - m >= 8 edges after the
+last acceptance at edge m. Its traversal cycle t is written at edge n + 7 + t,
+in the same cycle as traversal cycle t + s of the atom in flight, so only
+t = 0 to 7 can meet it. In each dimension a = clamp(8 - floor, 0, 4) is the
+first offset on the plus side. For neighbor D = (Dx, Dy, Dz)::
+
+    X(i)        = Dx ? i >= ax : i < ax
+    Z(k)        = Dz ? k >= az : k < az
+    c_D         = Dy ? 4 - ay : ay
+    active_D(t) = X(t div 4) and Z(t mod 4) and (c_D != 0)
+
+A dropped atom is never active, and the atom in flight is not active beyond
+t + s = 15. A level L starts at EXCESS_D and is stepped for t = 0 to 7. It is
+cleared in a cycle in which neither atom is active, raised by p_D in a cycle in
+which both are, and left as it is otherwise. The atom is admitted only if
+L <= 4 at every t for every D. Split at the cycles without a writer, this means
+that the first segment needs EXCESS_D + p_D x (cycles with both) <= 4 and every
+later segment needs p_D x (cycles with both) <= 4.
+
+EXCESS_D (3 bits, 0 to 4) bounds the excess just before the write window of the
+atom being evaluated. Reset clears it, and at every edge it is updated as
+follows.
+
+* At an acceptance it takes CANDIDATE_D, the level L after t = 7.
+* Otherwise, if the shift just evaluated was s >= 8, it moves on by one cycle of
+  the atom in flight, to max(EXCESS_D - (4 - c_old), 0) if that atom is active
+  at t = s and to 0 if not.
+* Otherwise it holds.
+
+Padding never raises the excess, so it needs no update. The sequencer unit bench
+checks that the RTL accepts every atom in exactly the cycle of the reference
+model on 12,000 atoms (2,000 and 4,000 atoms, seeds 1 and 2, run record M1).
+
+4.5 Decision timing
+-------------------
+
+``atom_ready`` is decided from registered stages of the atom on the port,
+because a decision straight from ``atom_data`` does not fit behind its 380 ps
+input delay. The atom must stay stable while ``atom_valid`` is high and
+``atom_ready`` is low. Every input of rule b except EXCESS_D stays fixed while
+the atom waits, and s advances by one per cycle, so each stage works for the
+shift of its own target edge. For acceptance at edge n the stages are registered
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Stage
+     - Edge
+     - Work
+   * - Sample
+     - every edge
+     - Counts of offsets below index 8 and the range check of the atom on the
+       port.
+   * - Window
+     - n - 3
+     - Per neighbor and traversal cycle, whether both atoms or neither write,
+       and p_D.
+   * - Summary
+     - n - 2
+     - Cycles with both counted per segment, the room left in the first
+       segment, a failure in a later segment, whether a cycle without a writer
+       was seen, and the level of the last segment.
+   * - Ready
+     - n - 1
+     - EXCESS_D against the room and the failure for every D, ANDed with rules
+       a, c, d and e into the ready register. CANDIDATE_D is formed here.
+
+An atom is therefore accepted no earlier than its fifth cycle on the port,
+counting the cycles with ``atom_valid`` high and no acceptance. With a source
+that is always valid this costs nothing, because the next atom waits on the port
+through the 8-cycle spacing. ``atom_ready`` is the ready register ANDed with the
+inverse of the synchronized core reset, so it is low in the first reset cycle.
+It is the one output that does not come straight from a register.
 
 5. Register-file slices
 =======================
 
+5.1 Slots and tail
+------------------
+
 The packing register file is distributed as one slice per destination, each
-beside its queue SRAMs. A slice holds eight 32-bit slots, which are two open
-packets, and a 3-bit tail T. In every cycle the lanes whose broadcast point
-belongs to the slice get a rank r (0 to n-1 in lane order 0 to 7), and the lane
-of rank r writes ring position (T + r) mod 8. The tail advances by the count n. Each slice
-computes rank and count from the eight broadcast destinations itself, which
-keeps these signals off the wires over the SRAM bank.
+beside its queue SRAMs. A slice has eight 32-bit slots in two halves of four and
+a 3-bit tail T. The open packet is half T[2], and its occupancy p is T[1:0]. In
+every cycle the lanes whose broadcast point belongs to the slice get a rank r
+(0 to n-1 in lane order 0 to 7), and the lane of rank r writes ring position
+(T + r) mod 8. The tail advances by the count n. Each slice computes rank and
+count from the eight broadcast destinations itself, which keeps these signals off
+the wires over the SRAM bank.
 
-The open packet starts at T with its two low bits cleared. A packet whose four
-slots are full is handed to an output register in the same cycle, taking old
-slot contents for positions below T and lane values above, so its slots can be
-refilled at once. Up to two packets complete in one cycle (n <= 8, occupancy
-<= 3). The home slice has two hand-off registers. A neighbor slice has one, and
-rule (b) keeps it to one packet per cycle. Without the same-cycle hand-off home
-could not take eight contributions per cycle after a misaligned cycle, and the
-rate would fall to about 75% (planning estimate).
-
-On a pad command a slice with occupancy above zero hands off its open packet with
-zero in the empty slots and returns to occupancy zero. A slice with occupancy
-zero hands off nothing, so a packet never holds padding alone.
+A packet whose four slots are full is handed to an output register in the same
+cycle, taking old slot contents for positions below T and lane values above, so
+its slots can be refilled at once. Without the same-cycle handoff home could not
+take eight contributions per cycle after a misaligned cycle, and the rate would
+fall to about 75% (planning estimate).
 
 Rank, tail update and slot write are single-cycle. The register file stays in
 standard-cell flops and has no multicycle or false path. Its report gives the
 cell area and the worst setup slack at SS for three port groups: write (paths
-ending at slot and tail flops), read (paths ending at the hand-off registers) and
-queue write (hand-off registers to the SRAM inputs).
+ending at slot and tail flops), read (paths ending at the handoff registers) and
+queue write (handoff registers to the SRAM inputs).
+
+5.2 Home slice
+--------------
+
+The home slice has two handoff registers, and handoff bit h carries the packet
+of slots 4h to 4h+3. Up to two packets complete in one cycle (n <= 8, p <= 3).
+The last slot of a home packet is always handed off in the cycle in which it is
+written, so home has no flops for slots 3 and 7.
+
+5.3 Neighbor slice
+------------------
+
+A neighbor slice has one handoff register and a ``waiting`` flag. When the flag
+is set, one complete packet waits in half ~T[2], opposite the open packet. The
+slice stores at most 7 contributions, one waiting packet and up to three in the
+open half, and keeps all eight slot flops because a waiting packet can hold
+slots 3 and 7. Its cases are listed below, with n lane writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 34 42
+
+   * - ``waiting``
+     - p + n
+     - Handoff register takes
+     - After the edge
+   * - 1
+     - 0 to 3
+     - the waiting packet as stored, with no lane merge
+     - ``waiting`` clears.
+   * - 1
+     - 4 to 7
+     - the waiting packet as stored, with no lane merge
+     - The open half becomes the waiting packet, and the spill (at most 3) goes
+       into the freed half, which is written at the edge at which it is read.
+   * - 0
+     - 4 to 7
+     - the open half, merged with lane values
+     - ``waiting`` stays 0.
+   * - 0
+     - 8 to 11
+     - the open half, merged with lane values
+     - The other half is complete and kept, ``waiting`` is set, and the
+       remaining p + n - 8 (at most 3) wrap onto the first half.
+
+T advances by n in every case, and the excess bound keeps p + n <= 7 while a
+packet waits. The handoff half is T[2] XOR ``waiting``, and lane merging is off
+while ``waiting`` is set. A waiting packet therefore always leaves first, a slice
+hands off at most one packet per cycle, and packets to one neighbor stay in
+order.
+
+5.4 Padding in a slice
+----------------------
+
+No lane writes reach a slice in a pad cycle. On a pad command a slice with
+p > 0 hands off its open packet with zero in the empty slots, and T moves to the
+next half boundary. A slice with p = 0 hands off nothing, so a packet never
+holds padding alone.
+
+A neighbor slice with a waiting packet hands that packet off first. If p > 0,
+the zero-padded open packet becomes the new waiting packet and leaves in the
+next cycle. If p = 0, ``waiting`` just clears. The pad cycle itself never makes a
+packet wait. Because a padded packet can stay in the slice for one more cycle,
+the first register-file write of a later atom must come at least 2 cycles after
+the last write before the padding. Holding admission while a padding is pending
+(section 7) keeps a wider gap.
 
 6. Queues and drain
 ===================
@@ -291,28 +477,31 @@ Queue Destination   Code             Capacity
 9     xyz           7                256
 ===== ============= ================ ========
 
-A slice's hand-off register is written into its SRAM in the next cycle. Home
+A slice's handoff register is written into its SRAM in the next cycle. Home
 packets go round-robin over queues 0, 1 and 2, skipping a full one, and two home
-packets in one cycle go to two different queues. A queue write takes priority
-over a read of the same SRAM. The drain never picks a queue that is written in
-that cycle, which it knows from the hand-off registers at the start of the cycle.
+packets in one cycle go to two different queues. The choice is made by
+``cmu_home_select`` (instance ``u_home_select``), which is placed in channel 1.
+A queue write takes priority over a read of the same SRAM. The drain never picks
+a queue that is written in that cycle, which it knows from the handoff registers
+at the start of the cycle.
 
 6.2 Queue room
 --------------
 
 For each destination D the sequencer keeps COMMITTED_D, in contributions. It
-rises by n_D when an atom is admitted, is rounded up to a multiple of 4 when a
-padding closes the slice's partial packet, and falls by 4 for each packet read
-out of the queue. An atom is admitted only if, for every destination::
+rises by n_D at an acceptance edge and falls by 4 for each packet read out of
+the queue. At the edge that issues a pad command, one cycle before the slices
+pad, it is rounded up to a multiple of 4 after that cycle's reads. An atom is
+admitted only if, for every destination::
 
     COMMITTED_D + n_D + 3 <= 4 * CAPACITY_D
 
-The term 3 reserves the queue entry that a later padding of the partial packet
-needs. Home is held to 511 packets so that at most one home SRAM can be full and
-two home packets per cycle always find two places. The check may use the counts
-of the cycle before acceptance. Reads only lower them, no admission falls between,
-and a padding raises a count by at most 3, which the rounding to whole packets
-absorbs.
+The limit is 2,041 contributions for home and 1,021 for a neighbor. The term 3
+reserves the queue entry that a later padding of the partial packet needs. Home
+is held to 511 packets so that at most one home SRAM can be full and two home
+packets per cycle always find two places. The check uses the counts of the cycle
+before acceptance, which is safe because reads only lower them and no padding
+falls between, since admission is blocked while one is pending.
 
 6.3 Drain
 ---------
@@ -320,10 +509,11 @@ absorbs.
 In each cycle port 0, then port 1, picks the next queue after its own last pick,
 in round-robin order over the ten queues, that holds a packet, is not written in
 that cycle, is not taken by the other port, and whose destination holds a credit.
-A pick in cycle c reads the SRAM at E(c+1), and the read data passes an AND-OR
-chain through the channels into the port register at E(c+2). ``pktN_valid``,
-``pktN_dest`` and ``pktN_data`` are register outputs, and each packet is on the
-port for one cycle.
+A pick in cycle c reads the SRAM at E(c+1), and the read data passes the read bus
+into the port register at E(c+2). Each ``cmu_queue`` contains one AND-OR stage of
+each of the two read buses, and the stages are chained from queue 0 toward the
+drain. ``pktN_valid``, ``pktN_dest`` and ``pktN_data`` are register outputs, and
+each packet is on the port for one cycle.
 
 Round-robin over the ten queues rather than over the eight destinations is used
 because home carries 54% of the traffic, and the destination order gave about 85%
@@ -341,21 +531,55 @@ A queue of destination D may be picked only while::
 
 PICKED_D counts packets picked and not yet presented, and picks_D is the number of
 picks to D in the cycle. When both ports pick home, port 1 therefore needs a
-second home credit. A core reset clears PICKED_D, so packets that it removes from
-the drain never count. A credit return that would take OUTSTANDING_D below zero
-is ignored and counted in CREDIT_ERRORS. Because the limit is a level and not a
-count, repeating a CREDIT_LIMIT write is harmless.
+second home credit. Outstanding packets never exceed the limit in force when
+they were picked. A core reset clears PICKED_D, so
+packets that it removes from the drain never count. A credit return that would
+take OUTSTANDING_D below zero is ignored and counted in CREDIT_ERRORS. Because
+the limit is a level and not a count, repeating a CREDIT_LIMIT write is harmless.
+
+The credit flags of a cycle are registered in the cycle before, from a margin
+LIMIT_D - OUTSTANDING_D that is itself one cycle old, less the packets on the
+ports, in the read stage and picked in that cycle. The timing that follows is
+listed below, for a credit pulse on ``crdN_valid`` in cycle c and a limit write
+that reaches the core in cycle w.
+
+=============================================== ============
+Event                                           Cycle
+=============================================== ============
+Return held in the credit input register        c + 1
+OUTSTANDING_D lowered                           c + 2
+Margin register holds the return                c + 3
+First pick that can use the credit              c + 4
+Its packet on the port                          c + 6
+Picks to D held after a limit write             w + 1, w + 2
+=============================================== ============
+
+The hold lasts until the margin register has the new limit. Home carries about
+1.07 packets per cycle, so at full rate its limit must cover about 1.07 times
+the round trip in cycles, from a pick to the first pick that its returned
+credit allows.
 
 7. Padding
 ==========
 
-A box-end atom closes the box. Every partial packet of the box is padded and
-handed to its queue in the cycle after the box's last register-file write (E23
-of the box-end atom when it is the last one accepted). A flush command from the
-register port does the same for the atoms accepted before the request reaches
-the core, without closing the box. With no atom in flight the padding follows at
-once. A flush and a box-end that cover the same atoms give one padding, and a
-second padding of a slice already padded hands off nothing.
+A box-end atom closes the box, and every partial packet of the box is padded
+and handed to its queue. A flush command from the register port does the same
+for the atoms accepted before the request reaches the core, without closing the
+box. A padding is pending from the acceptance edge of a box-end atom, or from the
+edge after a flush request reaches the core, and no atom is admitted while it is
+pending.
+
+The pad command is issued once the last atom accepted has made its last
+register-file write at its E22, so the slices pad at its E23, one cycle after
+that write. COMMITTED is rounded at E22 (section 6.2). With no atom in flight the
+command is issued in the cycle after the padding becomes pending. A flush
+request that arrives in the cycle that issues the command is covered by it. A
+flush and a box-end that cover the same atoms give one padding, and a second
+padding of a slice already padded hands off nothing.
+
+Because admission waits for the pad command, the first atom of the next box is
+accepted no earlier than 24 cycles after a box-end atom (its E24). Rule d alone
+would allow 18 cycles, which is the reference model's minimum.
 
 8. Clocks and resets
 ====================
@@ -396,9 +620,12 @@ synchronizer on its own clock, and all logic uses a synchronous reset from it,
 because ASAP7 has no scan flop with an asynchronous reset. A reset must be held
 for at least 4 cycles of its clock with that clock running. The domain enters
 reset at the second or third rising edge after the pin falls and leaves it at the
-second or third edge after the pin rises. The configuration reset also passes a
-second synchronizer on clk_core, and a reset of both domains is one in which the
-two synchronized resets are asserted in the same clk_core cycle.
+second or third edge after the pin rises. Every state that only a reset of both
+domains clears is in clk_core. ``rst_cfg_n`` therefore also passes a second
+synchronizer on clk_core, and the both-domain reset is the AND of the two
+synchronized resets in clk_core. ``rst_core_n`` is not synchronized into
+clk_cfg. For a reset of both domains the two pins must be low together for at
+least 4 clk_cfg cycles (20 ns).
 
 The effect of each reset is listed below.
 
@@ -409,7 +636,7 @@ The effect of each reset is listed below.
    * - Reset
      - Effect
    * - Core alone
-     - Empties the intake, spline unit, lanes, slices, hand-off registers, queue
+     - Empties the intake, spline unit, lanes, slices, handoff registers, queue
        pointers and drain, and drops both ``pktN_valid``. Clears COMMITTED,
        PICKED, the flush request and the counters of the core reset class.
        ``atom_ready`` is low from the first reset cycle. Credit limits, outstanding
@@ -469,18 +696,27 @@ and LVS treat them as black boxes.
 11.1 Outline
 ------------
 
-The core is a strip of about 5:1, with the particle store to the north and the
-router to the south. Its size comes from the area at the starting utilization of
-53% (standard cells, taps and macros over the core), which is fixed at RTL freeze::
+The core is a strip with the particle store to the north and the router to the
+south. Its height is fixed at 332 rows of 0.27 um (89.64 um), the 84.0 um SRAM
+height plus a band of rows along the south edge. Its length comes from the area
+at the starting utilization of 53% (standard cells, taps and macros over the
+core), which is fixed at RTL freeze. The planning estimate and the outline of
+run P2 are compared below. The cell and tap area of run P2 is derived from its
+outline.
 
-    SRAMs            10 x 16.72 x 84.0 um             14,045 um2
-    Standard cells   50,000 x 0.12 um2                 6,000 um2 (estimate)
-    Core             20,045 / 0.53                    37,800 um2
-    Height           84.0 um SRAM + 4 to 6 um band    88 to 90 um
-    Length           37,800 / 88                       430 um, 4.9 : 1
-
-The height is a whole number of 0.27 um rows, 326 rows (88.02 um) to 333 rows
-(89.91 um).
+===================== ============================ ============================
+Item                  Planning estimate            Run P2
+===================== ============================ ============================
+SRAMs                 10 x 16.72 x 84.0 = 14,045   14,045 um2
+                      um2
+Cells and taps        50,000 x 0.12 = 6,000 um2    76,654 cells, about
+                                                   10,400 um2
+Core area             20,045 / 0.53 = 37,800 um2   46,060 um2
+Core                  430 x 88 um                  513.8 x 89.64 um
+Die                                                515.9 x 91.8 um
+Aspect (core)         4.9 : 1                      5.7 : 1
+Utilization           53%                          53.0%
+===================== ============================ ============================
 
 11.2 Regions
 ------------
@@ -506,7 +742,8 @@ south edge. Regions follow the data flow from west to east as below.
      - ``cmu_sequencer``, 8 x ``cmu_lane``, ``cmu_split``
      -
    * - SRAM bank
-     - five SRAM pairs, with the slices and queue logic in the channels
+     - five SRAM pairs, with the slices, queue logic and ``cmu_home_select`` in
+       the channels
      -
    * - East end
      - ``cmu_drain`` arbiter, credit counters, port registers
@@ -525,22 +762,22 @@ the order below, so that the busiest traffic has the shortest wires.
 ==== ============= ============= ============================== =========
 Pair West SRAM     East SRAM     Channel contents               Width
 ==== ============= ============= ============================== =========
-1    home 0        home 1        home slice, queues 0 and 1     >= 14 um
-2    home 2        x             x slice, queues 2 and 3        >= 14 um
-3    y             z             y and z slices and queues      about 18 um
-4    xy            xz            xy and xz slices and queues    about 18 um
-5    yz            xyz           yz and xyz slices and queues   about 18 um
+1    home 0        home 1        home slice and selection,      14.0 um
+                                 queues 0 and 1
+2    home 2        x             x slice, queues 2 and 3        14.0 um
+3    y             z             y and z slices and queues      18.0 um
+4    xy            xz            xy and xz slices and queues    18.0 um
+5    yz            xyz           yz and xyz slices and queues   18.0 um
 ==== ============= ============= ============================== =========
 
 A channel is at least 14 um wide because narrower rows beside a macro get no tap
 cells. A channel with two slices holds about 590 um2 of cells (estimate). With a
 2 um keep-out on each side, a 14 um channel would be 590 / (10 x 84) = 70% full
 and crowded beside the 37 um span of write-data pins, while 18 um gives
-590 / (14 x 84) = 50%, close to the starting utilization. The first synthesis
-sets the width of channel 1 from the home slice's measured area at the same
-density. The bank is about 10 x 16.72 + 2 x 14 + 3 x 18 = 249 um long, which
-leaves about 180 um for the west end, the intake, the spline unit, the lanes and
-the east end.
+590 / (14 x 84) = 50%, close to the starting utilization. Channels 1 and 2 are
+14.0 um and channels 3 to 5 are 18.0 um wide in run P2. The bank is
+10 x 16.72 + 2 x 14.0 + 3 x 18.0 = 249.2 um long, which leaves 264.6 um of the
+core for the west end, the intake, the spline unit, the lanes and the east end.
 
 11.4 Routing over the bank
 --------------------------
@@ -588,12 +825,28 @@ gains from it.
 12. Power grid and threshold voltage
 ====================================
 
-The grid uses M1 and M2 rails along the rows and straps on M8 and M9. The M9
-straps are the block's supply pins, at a pitch of 20 um or less. The rails and
-the SRAMs' M4 supply stripes are reached by via stacks from the M8 and M9 straps.
+The grid of run P2 is listed below by layer.
+
+======= ===================================================================
+Layer   Use
+======= ===================================================================
+M1, M2  rails along the rows, reaching M9 by via stacks where they cross
+M5      straps over each SRAM at 8.0 um pitch, joining its M4 supply bars
+M8      straps over the SRAMs only, at 21.6 um pitch, from M5 up to M9
+M9      strap pairs (1.6 um wide, 2.0 um apart) over every SRAM, in every
+        channel, and at 21.6 um pitch over the rows west and east of the
+        bank, which are the block's supply pins
+======= ===================================================================
+
+M8 runs along the rows. An M8 strap over the standard-cell rows covered whole
+rails of the other net, and the grid generator failed, so M8 is used only over
+the SRAMs. The stacks from M5 to M8 land on M6 only under the M8 straps, which
+keeps M6 free along the bank (section 11.4).
+
 Static IR drop must be at most 2% per rail (12.6 mV at 0.63 V) with each SRAM
 taken as 3 mW (4.8 mA, 48 mA for the bank). The limit applies to this macro from
-its M9 supply pins.
+its M9 supply pins. It has not been measured yet. The planning estimate of the
+drop assumed M9 straps at 20 um or less, and the pitch over the rows is 21.6 um.
 
 Cells may use LVT and RVT freely. SLVT cells must be at most 32% of the cells.
 
@@ -630,41 +883,59 @@ arrival and leave the following time inside the block.
 ==================================== ===========================================
 Path                                 Time inside the block
 ==================================== ===========================================
-``atom_data`` to the ready register  943 - 28 - 380 = 535 ps, about 475 ps of
-                                     logic after setup and derate
-``atom_ready`` register to pin       535 ps
+``atom_data`` to the sample and      943 - 28 - 380 = 535 ps, about 475 ps of
+intake registers                     logic after setup and derate
+``atom_ready`` register and reset    535 ps
+gate to pin
 Port register to ``pktN_*`` pin      943 - 28 - 425 = 490 ps
 ``crdN_*`` pin to register           490 ps
 ``cfg_*`` on clk_cfg                 5000 - 28 - 2000 = 2972 ps
 ==================================== ===========================================
 
-13.3 Area
----------
-
-The area budget below is an estimate that the first synthesis replaces.
-
-============================================ ==============
-Item                                         Area
-============================================ ==============
-10 SRAMs                                     14,045 um2
-About 50,000 standard cells at 0.12 um2      6,000 um2
-Core at 53%                                  37,800 um2
-============================================ ==============
-
-13.4 Throughput
+13.3 Throughput
 ---------------
 
-The testbench's sustained workload is a box of at least 2,000 atoms placed
-uniformly in [0, 8) in each dimension, with the atom source always valid and
-credits never limiting. It prints ``FIGURE throughput_pct`` as 100 times the atom
-count times 8, divided by the cycles from the first acceptance to the last packet
-of the box on the ports. The limit is 95 at least. The admission rule is expected
-to cost about 0.5% of the rate (planning estimate).
+The testbench's sustained workload (``test=workload``) is a box of 2,048 atoms
+placed uniformly in [0, 8) in each dimension, with the atom source always valid
+and credits never limiting. It prints ``FIGURE throughput_pct`` as 100 times the
+atom count times 8, divided by the cycles from the first acceptance to the last
+packet of the box on the ports. The limit is 95 at least. The measured figures
+are listed below, each with its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 48 12 12
+
+   * - Run
+     - Commit
+     - Source
+     - Throughput
+     - Latency
+   * - M2
+     - 1cc3422
+     - reference model, ``--throughput``, 2,000 atoms, seed 1
+     - 97.11%
+     - 22
+   * - M2
+     - 1cc3422
+     - reference model, ten runs of 2,000 and 4,000 atoms, seeds 1 to 5
+     - 96.58 to 97.37%
+     - 22
+   * - B2
+     - d5ed859
+     - testbench on RTL, ``test=workload``
+     - 97.02%
+     - 22
+
+The area figures are those of section 11.1.
 
 14. Sign-off status
 ===================
 
 Figures measured on the design come from the runs recorded in ``runs/``, and
 each names its run where it is quoted. The figures above that are marked as
-estimates are planning values that such a run has not yet replaced. RTL freeze
-has not been declared yet, so the outline is not yet among the locked limits.
+estimates are planning values that no run has replaced yet. The flow has run
+through detailed placement, where the worst setup slack is -477.7 ps (run P2).
+The clock tree, routing, hold, static IR drop, DRC and LVS have not been run.
+RTL freeze has not been declared yet, so the outline is not yet among the locked
+limits.
