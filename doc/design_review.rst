@@ -38,7 +38,7 @@ when its run passes.
      - Every wait moves before acceptance. Admission checks each cycle's demand
        per neighbor and the queue room, and after a box-end or flush
        ``atom_ready`` stays low until the new atom can meet 24 cycles.
-     - ``test=r1_floor7`` (the case in x, y and z, back-to-back boxes, a flush
+     - ``test=directed`` (the case in x, y and z, back-to-back boxes, a flush
        in traffic) and ``test=workload``. Both fail on any latency above 24.
    * - R2
      - One home credit is free, and home 0 and home 1 each hold a packet. Both
@@ -46,7 +46,7 @@ when its run passes.
      - high
      - A second home pick in one cycle needs a second credit, and the count
        moves by the number of picks.
-     - ``test=r2_credits``, a router model granting 1 to 3 credits per
+     - ``test=credits``, a router model granting 1 to 3 credits per
        destination with random return delays, asserting that outstanding
        packets never exceed the limit.
    * - R3
@@ -58,7 +58,7 @@ when its run passes.
      - Credit state and credit inputs are outside the core reset, packets that
        a reset removes from the drain never count, and only a reset of both
        domains clears the state.
-     - ``test=r3_core_reset``, a core reset at every cycle offset of a home
+     - ``test=core_reset``, a core reset at every cycle offset of a home
        burst with credits returning, then a check of outstanding against the
        limit and that traffic resumes.
    * - R4
@@ -67,7 +67,7 @@ when its run passes.
      - high
      - A dropped atom passes down the pipeline with no contributions and keeps
        its box flags.
-     - ``test=r4_drop_box_end``, box-end on atoms at 13.0 in each dimension, a
+     - ``test=box_end``, box-end on atoms at 13.0 in each dimension, a
        one-atom box at 15.99 and a control box ending at 12.99. Every partial
        packet must be padded and DROP_COUNT must rise by one.
    * - R5
@@ -80,7 +80,7 @@ when its run passes.
      - The crossing's acknowledge and held data are outside the core reset, an
        access waits while the core is in reset, and ``atom_ready`` is gated by
        the synchronized reset.
-     - ``test=r5_reset_sweep``, a core reset at every clk_core offset of a
+     - ``test=reset_sweep``, a core reset at every clk_core offset of a
        register read and of an atom transfer.
    * - R6
      - A clock spine fed from the west edge puts the intake registers about
@@ -118,7 +118,7 @@ when its run passes.
      - high
      - Admission counts each slice's partial packet as one more queue entry,
        COMMITTED_D + n_D + 3 <= 4 x capacity.
-     - ``test=flush_full_queue``, a queue exactly full at a padding.
+     - ``test=queue_full``, a queue exactly full at a padding.
    * - S2
      - After a configuration reset alone, software repeats its credit-init
        writes. With the init write setting a counter, the router is
@@ -126,7 +126,7 @@ when its run passes.
      - high
      - The write sets a limit, and the block keeps an outstanding count per
        destination, so a repeated write is harmless.
-     - ``test=cfg_reset_credit``, a repeated CREDIT_LIMIT write after a
+     - ``test=credit_reinit``, a repeated CREDIT_LIMIT write after a
        configuration reset alone, in traffic.
    * - S3
      - With 6 or 7 lanes one group offers 6 or 7 contributions per cycle. An
@@ -135,8 +135,9 @@ when its run passes.
      - high
      - The lane count is fixed at 8, in two groups of four, so one atom alone
        never exceeds four contributions per neighbor per cycle.
-     - ``test=one_neighbor``, atoms with every point in one neighbor, each
-       admitted and written within 22 cycles.
+     - The model's ``--latency`` run, whose spread workload places atoms over
+       [0, 13) so that some send every point to one neighbor. No testbench
+       run yet targets such atoms on purpose.
    * - T1
      - The first admission rule limited the two lane groups together to four
        contributions per neighbor in every cycle. Two atoms with y floor 7 in
@@ -150,6 +151,33 @@ when its run passes.
      - The model's ``--throughput`` run (run M2) and ``--latency`` run,
        ``test=workload`` (run B2), and the sequencer unit bench against the
        model's acceptance schedule.
+
+The admission change of T1 was reviewed in the same way, from the
+requirements and the specification alone. It found one fault, listed below,
+and found the excess bound, the limit of four, the slot count and the
+handoff order sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - T2. A pad behind a waiting packet leaves the padded packet waiting, an
+       excess of one, while the excess bound treats a cycle without writers as
+       clearing it. The specification allowed the next box to write two cycles
+       after the last write of a box. A box-end atom at floor (8, 4, 4) after
+       one at (7, 5, 7), followed at once by two atoms like it, then puts 12
+       contributions into the x slice against its 11.
+     - low
+     - The rule now requires the first write of the next box at least 3
+       cycles after the last write of the box. The block holds admission until
+       the pad command, so its next box writes later still, and the case
+       cannot occur in the design as built.
+     - Not yet run: the sequence above, followed at once by the next box, is
+       to be added to ``test=directed``.
 
 The reviews also worked the following and found them sound: weights up to
 43,691, the unreachable saturation, rounding on worked atoms, the index split at

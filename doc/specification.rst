@@ -449,11 +449,12 @@ holds padding alone.
 
 A neighbor slice with a waiting packet hands that packet off first. If p > 0,
 the zero-padded open packet becomes the new waiting packet and leaves in the
-next cycle. If p = 0, ``waiting`` just clears. The pad cycle itself never makes a
-packet wait. Because a padded packet can stay in the slice for one more cycle,
-the first register-file write of a later atom must come at least 2 cycles after
-the last write before the padding. Holding admission while a padding is pending
-(section 7) keeps a wider gap.
+next cycle. If p = 0, ``waiting`` just clears. Because a padded packet can stay
+in the slice for one more cycle, a pad cycle can leave an excess of one, which
+the excess bound of section 4.4 does not count. The first register-file write
+of a later atom must therefore come at least 3 cycles after the last write
+before the padding. Holding admission while a padding is pending (section 7)
+keeps a gap of 8 cycles.
 
 6. Queues and drain
 ===================
