@@ -454,7 +454,7 @@ in the slice for one more cycle, a pad cycle can leave an excess of one, which
 the excess bound of section 4.4 does not count. The first register-file write
 of a later atom must therefore come at least 3 cycles after the last write
 before the padding. Holding admission while a padding is pending (section 7)
-keeps a gap of 8 cycles.
+keeps a wider gap.
 
 6. Queues and drain
 ===================
