@@ -135,9 +135,9 @@ when its run passes.
      - high
      - The lane count is fixed at 8, in two groups of four, so one atom alone
        never exceeds four contributions per neighbor per cycle.
-     - The model's ``--latency`` run, whose spread workload places atoms over
-       [0, 13) so that some send every point to one neighbor. No testbench
-       run yet targets such atoms on purpose.
+     - ``test=box_end``, whose control atom at (12.99, 12.99, 12.99) sends
+       every point to the xyz neighbor and whose random atoms lie in
+       [0, 13), and the model's ``--latency`` run over [0, 13).
    * - T1
      - The first admission rule limited the two lane groups together to four
        contributions per neighbor in every cycle. Two atoms with y floor 7 in
