@@ -74,6 +74,7 @@
       "+test=queue_full +seed=7",
       "+test=credit_reinit +seed=8",
       "+test=random +seed=9",
+      "+test=random +seed=10",
       "+test=worked +seed=10 +worked=tests/cases/worked_atoms.txt"
     ]
   },

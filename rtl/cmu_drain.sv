@@ -366,11 +366,20 @@ module cmu_drain (
     end
   end
 
+  // Cleared in reset as well, so that a packet cut off by a core reset does
+  // not stay on the port while its valid is low.
   always_ff @(posedge clk) begin
-    pkt0_dest <= stage0_dest;
-    pkt1_dest <= stage1_dest;
-    pkt0_data <= chain_end0;
-    pkt1_data <= chain_end1;
+    if (reset) begin
+      pkt0_dest <= '0;
+      pkt1_dest <= '0;
+      pkt0_data <= '0;
+      pkt1_data <= '0;
+    end else begin
+      pkt0_dest <= stage0_dest;
+      pkt1_dest <= stage1_dest;
+      pkt0_data <= chain_end0;
+      pkt1_data <= chain_end1;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -155,9 +155,14 @@ module cmu_tb;
     .rst_core_n (rst_core_n),
     .rst_cfg_n  (rst_cfg_n),
     .atom_valid (atom_valid),
+    .atom_data  (atom_data),
     .atom_ready (atom_ready),
     .pkt0_valid (pkt0_valid),
+    .pkt0_dest  (pkt0_dest),
+    .pkt0_data  (pkt0_data),
     .pkt1_valid (pkt1_valid),
+    .pkt1_dest  (pkt1_dest),
+    .pkt1_data  (pkt1_data),
     .cfg_ack    (cfg_ack)
   );
 
@@ -305,7 +310,8 @@ module cmu_tb;
       waited++;
     end
     if (!quiet()) begin
-      fail("traffic", $sformatf("%s: traffic stopped, %0d cycles without completion", label, limit));
+      fail("traffic", $sformatf("%s: traffic stopped, %0d cycles without completion", label,
+                                limit));
       if (!u_source.idle())
         fail("traffic", $sformatf("%s: %0d atoms never taken", label, u_source.backlog.size()));
       u_scoreboard.expected.report_incomplete();
@@ -517,7 +523,7 @@ module cmu_tb;
       seen = seen | value[1:0];
     end
     if (seen != 2'b11)
-      fail("status", $sformatf("STATUS bits 1:0 seen as 0x%0h over eight reads in a stream of one-atom boxes",
+      fail("status", $sformatf("STATUS bits 1:0 seen as 0x%0h in eight reads among one-atom boxes",
                                seen));
     wait_quiet("one-atom boxes");
 
@@ -678,7 +684,8 @@ module cmu_tb;
       join
       case (kind)
         0: if (value != 32'h2A7)
-             fail("reset sweep", $sformatf("offset %0d: CREDIT_LIMIT[5] read 0x%08h", offset, value));
+             fail("reset sweep", $sformatf("offset %0d: CREDIT_LIMIT[5] read 0x%08h", offset,
+                                           value));
         1: if (value != ID_VALUE)
              fail("reset sweep", $sformatf("offset %0d: ID read 0x%08h", offset, value));
         default:
@@ -987,10 +994,13 @@ module cmu_tb;
     final_checks();
 
     $display("REGISTER slowest access %0d cycles of clk_cfg", u_cfg.slowest);
-    $display("END test=%s seed=%0d: %0d packets, %0d padded, %0d core resets, %0d words lost to them, %0d core cycles, %0d errors",
-             test_name, seed, u_scoreboard.expected.packets_total,
-             u_scoreboard.expected.partial_packets, u_scoreboard.expected.core_resets,
-             u_scoreboard.expected.words_lost, u_monitor.core_cycle, error_count);
+    $display("HOME %0d packets placed again after equal words sent one astray",
+             u_scoreboard.expected.rematched);
+    $display("END test=%s seed=%0d: %0d core cycles, %0d packets, %0d padded, %0d errors",
+             test_name, seed, u_monitor.core_cycle, u_scoreboard.expected.packets_total,
+             u_scoreboard.expected.partial_packets, error_count);
+    $display("RESETS %0d core resets, %0d expected words lost to them",
+             u_scoreboard.expected.core_resets, u_scoreboard.expected.words_lost);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -14,6 +14,8 @@ package cmu_tb_expected_pkg;
   // destination, word} for the words still expected.
   class cmu_tb_expected;
 
+    localparam int REMATCH_DEPTH = 3;
+
     // ========================================================================
     // State
     // ========================================================================
@@ -32,6 +34,10 @@ package cmu_tb_expected_pkg;
     int           packets_in [int];
     int           remaining_total [int];
     int           remaining [bit [63:0]];
+    logic [127:0] home_data [$];
+    int           home_segment [$];
+    bit           record_busy [$];
+    int           home_records [int][$];
 
     // Counters since the last core reset
     int unsigned  atoms_accepted    = 0;
@@ -46,6 +52,7 @@ package cmu_tb_expected_pkg;
     int unsigned  partial_packets   = 0;
     int unsigned  core_resets       = 0;
     int unsigned  words_lost        = 0;
+    int unsigned  rematched         = 0;
 
     // Expected words taken from a reference file instead of the arithmetic
     bit           use_reference     = 0;
@@ -167,8 +174,8 @@ package cmu_tb_expected_pkg;
           continue;
         if (!closed[s]) begin
           if (atoms_in[s] > 0)
-            fail("scoreboard", $sformatf("segment %0d (box %0d) holds %0d atoms and was never padded",
-                                         s, box_of[s], atoms_in[s]));
+            fail("scoreboard", $sformatf("segment %0d (box %0d) holds %0d atoms, never padded", s,
+                                         box_of[s], atoms_in[s]));
           continue;
         end
         for (int d = 0; d < DESTINATIONS; d++)
@@ -387,6 +394,80 @@ package cmu_tb_expected_pkg;
           && packets_in[key(segment, destination)] >= packets_due[key(segment, destination)];
     endfunction
 
+    function void give_back(int segment, logic [127:0] data);
+      for (int slot = 0; slot < 4; slot++)
+        expect_word(segment, 3'd0, data[32*slot +: 32]);
+    endfunction
+
+    function void move_record(int record, int from, int to);
+      foreach (home_records[from][n])
+        if (home_records[from][n] == record) begin
+          home_records[from].delete(n);
+          break;
+        end
+      home_records[to].push_back(record);
+      home_segment[record] = to;
+    endfunction
+
+    // Equal words in two open segments (a value of 0 at one index, say) can
+    // send a home packet to the wrong segment. That shows when a later packet
+    // finds its words taken. The later packet is then placed by moving earlier
+    // home packets between segments, up to a few moves deep.
+    function bit place_home(logic [127:0] data, int segment, int depth);
+      logic [127:0] other;
+      int           record;
+      if (lossy[segment])
+        return 0;
+      if (!full(segment, 3'd0) && take_words(segment, 3'd0, data)) begin
+        packets_in[key(segment, 3'd0)]++;
+        return 1;
+      end
+      if (depth == 0)
+        return 0;
+      foreach (home_records[segment][n]) begin
+        record = home_records[segment][n];
+        if (record_busy[record])
+          continue;
+        other = home_data[record];
+        give_back(segment, other);
+        if (take_words(segment, 3'd0, data)) begin
+          record_busy[record] = 1;
+          for (int t = oldest; t <= current; t++) begin
+            if (t != segment && place_home(other, t, depth - 1)) begin
+              record_busy[record] = 0;
+              move_record(record, segment, t);
+              return 1;
+            end
+          end
+          record_busy[record] = 0;
+          give_back(segment, data);
+        end
+        void'(take_words(segment, 3'd0, other));
+      end
+      return 0;
+    endfunction
+
+    function bit rematch_home(logic [127:0] data, longint cycle);
+      for (int s = 0; s <= current; s++) begin
+        if (lossy[s] || !home_records.exists(s))
+          continue;
+        if (place_home(data, s, REMATCH_DEPTH)) begin
+          add_home_record(data, s);
+          last_packet[s] = cycle;
+          advance_oldest();
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void add_home_record(logic [127:0] data, int segment);
+      home_data.push_back(data);
+      home_segment.push_back(segment);
+      record_busy.push_back(0);
+      home_records[segment].push_back(home_data.size() - 1);
+    endfunction
+
     // Packets to a neighbor leave in order, so each one belongs to the oldest
     // segment that still lacks packets to it. Home packets may leave out of
     // order and are matched against every open segment, oldest first.
@@ -401,6 +482,8 @@ package cmu_tb_expected_pkg;
         if (take_words(s, destination, data)) begin
           packets_in[key(s, destination)]++;
           last_packet[s] = cycle;
+          if (destination == 0 && !lossy[s])
+            add_home_record(data, s);
           advance_oldest();
           return;
         end
@@ -411,7 +494,11 @@ package cmu_tb_expected_pkg;
           return;
         end
       end
-      fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d matches no expected words",
+      if (destination == 0 && rematch_home(data, cycle)) begin
+        rematched++;
+        return;
+      end
+      fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d matches no words",
                                    port, data, destination));
     endfunction
 

@@ -5,15 +5,20 @@
 module cmu_tb_monitor
   import cmu_tb_pkg::*;
 (
-  input  logic clk_core,
-  input  logic clk_cfg,
-  input  logic rst_core_n,
-  input  logic rst_cfg_n,
-  input  logic atom_valid,
-  input  logic atom_ready,
-  input  logic pkt0_valid,
-  input  logic pkt1_valid,
-  input  logic cfg_ack
+  input  logic         clk_core,
+  input  logic         clk_cfg,
+  input  logic         rst_core_n,
+  input  logic         rst_cfg_n,
+  input  logic         atom_valid,
+  input  logic [95:0]  atom_data,
+  input  logic         atom_ready,
+  input  logic         pkt0_valid,
+  input  logic [2:0]   pkt0_dest,
+  input  logic [127:0] pkt0_data,
+  input  logic         pkt1_valid,
+  input  logic [2:0]   pkt1_dest,
+  input  logic [127:0] pkt1_data,
+  input  logic         cfg_ack
 );
 
   timeunit 1ns;
@@ -68,8 +73,14 @@ module cmu_tb_monitor
   // Port rules
   // ==========================================================================
 
-  bit     offered_before = 0;
-  bit     taken_before   = 0;
+  // An atom is taken no earlier than its fifth cycle on the port, at least 8
+  // cycles after the last one, and at least 24 after a box-end atom.
+  localparam int WAIT_CYCLES    = 4;
+  localparam int SPACING        = 8;
+  localparam int BOX_END_GAP    = 24;
+
+  int     waiting        = 0;
+  bit     last_box_end   = 0;
   longint last_transfer  = -1000;
 
   always @(posedge clk_core) begin
@@ -80,19 +91,32 @@ module cmu_tb_monitor
                                    : "atom_ready high while the core is in reset");
       if (core_cleared() && (pkt0_valid || pkt1_valid))
         fail("monitor", "packet presented while the core is in reset");
+      if (!pkt0_valid && (pkt0_dest != '0 || pkt0_data != '0))
+        fail("monitor", $sformatf("pkt0_valid low with pkt0_dest %0d, pkt0_data %032h%s",
+                                  pkt0_dest, pkt0_data, core_stage[2] ? " in core reset" : ""));
+      if (!pkt1_valid && (pkt1_dest != '0 || pkt1_data != '0))
+        fail("monitor", $sformatf("pkt1_valid low with pkt1_dest %0d, pkt1_data %032h%s",
+                                  pkt1_dest, pkt1_data, core_stage[2] ? " in core reset" : ""));
       if (atom_valid && atom_ready) begin
-        if (!offered_before || taken_before)
-          fail("monitor", "atom taken in the first cycle in which it was offered");
-        if (core_cycle - last_transfer < 8)
+        if (waiting < WAIT_CYCLES)
+          fail("monitor", $sformatf("atom taken after %0d cycles on the port", waiting + 1));
+        if (core_cycle - last_transfer < SPACING)
           fail("monitor", $sformatf("atoms taken %0d cycles apart", core_cycle - last_transfer));
+        if (last_box_end && core_cycle - last_transfer < BOX_END_GAP)
+          fail("monitor", $sformatf("atom taken %0d cycles after a box-end atom",
+                                    core_cycle - last_transfer));
         last_transfer = core_cycle;
+        last_box_end  = atom_data[ATOM_BOX_END];
       end
     end
+
     // A core reset discards the atoms before it, and their spacing with them.
     if (core_stage[2])
       last_transfer = -1000;
-    offered_before = atom_valid;
-    taken_before   = atom_valid && atom_ready;
+    if (atom_valid && !atom_ready)
+      waiting++;
+    else
+      waiting = 0;
   end
 
   always @(posedge clk_cfg) begin

@@ -87,7 +87,7 @@ module cmu_tb_router
   // A packet counts against the grant before a return sampled at the same edge.
   task automatic receive(logic [2:0] destination);
     if (outstanding[destination] >= grant[destination])
-      fail("router", $sformatf("packet to destination %0d with %0d outstanding against a grant of %0d",
+      fail("router", $sformatf("packet to destination %0d with %0d outstanding, grant %0d",
                                destination, outstanding[destination], grant[destination]));
     outstanding[destination]++;
     if (outstanding[destination] > outstanding_peak[destination])
