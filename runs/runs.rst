@@ -62,6 +62,16 @@ areas are standard-cell areas without the SRAMs.
      -
      -
      - 12 of 12 runs pass, throughput 97.02%
+   * - B3
+     - a7b3c7c
+     - bench on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass after the packet-port reset fix (record B3), throughput 97.02%
    * - P1
      - before c7a0958
      - detailed placement
@@ -130,6 +140,23 @@ accepts every atom in exactly the model's cycle on 12,000 atoms.
    * - Cycles held by rule b
      - 1,361
      - 431
+
+B3. Packet ports through a core reset
+-------------------------------------
+
+The completed testbench checks the interface's rule that ``pktN_dest`` and
+``pktN_data`` read zero while ``pktN_valid`` is low. Three runs with a core
+reset failed on it:
+
+::
+
+    reset_alone,seed=6 at 550.240 ns: pkt0_valid low with pkt0_dest 5,
+      pkt0_data 54fff81750ffa8fc4cffca6a48ffff3c in core reset
+
+The drain cleared the port's valid in reset but not its destination and
+data registers, which kept the last packet for one cycle. They are now
+cleared in reset too. Before the fix 9 of 12 runs passed, after it 12 of 12
+(signoff bench, 16 of 16 items).
 
 P1. First placement
 -------------------

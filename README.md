@@ -29,9 +29,9 @@ figure names the run that gave it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% | 97.02% | signoff bench, test=workload, commit d5ed859 | met |
+| Throughput on a uniform box, no back-pressure | at least 95% | 97.02% | signoff bench, test=workload, run B3, commit a7b3c7c | met |
 | Reference model throughput (2,000 atoms, seed 1) | at least 95% | 97.11% | `make model`, commit 1cc3422 | met |
-| Acceptance to last register-file write | at most 24 cycles | 22 (LATENCY_MAX read by every bench run) | signoff bench, commit d5ed859 | met |
+| Acceptance to last register-file write | at most 24 cycles | 22 (LATENCY_MAX read by every bench run) | signoff bench, run B3, commit a7b3c7c | met |
 | clk_core period at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -477.7 ps, TNS -1,107.8 ns, 7,022 endpoints | P2 | open |
 | Register-file slices, worst setup slack per port group | reported | broadcast to slots +2.1 ps, to tails -179.2 ps, to handoff -424.0 ps, tails to handoff -454.2 ps, handoff to SRAM write -259.1 ps | P2 | open |
 | Register-file cell area | reported | 3,338 um2 | P2 | reported |
