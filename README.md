@@ -50,6 +50,30 @@ rounding of twelve weights) against an estimate of 11,000, and the neighbour
 slices carry rank logic for all eight lanes. No function was cut to meet the
 estimate.
 
+## Known weaknesses
+
+The following weaknesses were found by tests, probes or reasoning and are not
+yet closed.
+
+- During development a temporary probe bound into the top reported packet
+  data that disagreed with its own per-queue model in `test=directed`, and an
+  earlier build corrupted home packets in `test=credits`. The testbench's
+  scoreboard passes every packet of the current build and the cause of the
+  probe's report was not found.
+- Many contribution words are equal across boxes, so the scoreboard can match
+  a home packet to the wrong open box. It moves earlier home packets between
+  boxes, up to three moves deep, and still fails a packet that fits no box.
+- Not covered by the testbench: lowering a credit limit in traffic, the exact
+  cycle at which a returned credit can be spent again, CONTROL bit 0, and a
+  flush whose window holds atoms that send to neighbours. The review case T2
+  (a pad behind a waiting packet followed at once by the next box) is not yet
+  a directed test.
+- The floorplan check was seen to fail on a moved pin only. Its macro,
+  channel, layer and tap items have not been tried on bad inputs.
+- Until the chains are stitched, every scan input is tied to one tie cell
+  that drives about 7,000 pins, and the scan enable tree misses its budget by
+  107 ps at the home slice.
+
 ## Layout of the repository
 
 | Folder | Contents |
