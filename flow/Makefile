@@ -61,13 +61,14 @@ clean:
 
 # Settings of a stage are kept in a file that changes only with them, so that
 # a new setting restarts the flow from the stage that reads it.
-SYNTH_VARS     = SYNTH_UNITS RTL_FILES FLOP_LIB ABC_PERIOD_PS DONT_USE SLOW_LIBS SRAM_LIB TIE_LO TIE_HI
+SYNTH_VARS     = SYNTH_UNITS STRUCTURAL_UNITS RTL_FILES FLOP_LIB ABC_PERIOD_PS DONT_USE SLOW_LIBS SRAM_LIB TIE_LO TIE_HI
 SCAN_VARS      = SCAN_ENABLE SCAN_TIE CELL_LEFS
 FLOORPLAN_VARS = CORE_UTIL_PCT CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL CHANNEL_MIN \
                  SRAM_ORDER CHANNELS WEST_UNITS SPLINE_UNITS LANE_UNITS EAST_UNITS \
                  PIN_LAYER_NS PIN_LAYER_WE PIN_PITCH_N PIN_PITCH_S
 PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
-GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_ENABLE SCAN_TREE_CELL SCAN_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE
+GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_ENABLE SCAN_TREE_CELL SCAN_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
+                 REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
 
 $(BUILD)/%.vars: FORCE

@@ -44,6 +44,7 @@ export DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 export SLVT_MAX_PCT  = 32
 export SYNTH_UNITS   = cmu_intake cmu_spline cmu_sequencer cmu_lane cmu_split cmu_rf_slice \
                        cmu_home_select cmu_queue cmu_drain cmu_cfg
+export STRUCTURAL_UNITS = cmu_spline cmu_lane
 
 # ============================================================================
 # Scan
@@ -107,5 +108,6 @@ export GPL_TIMING_DRIVEN     = 0
 export SCAN_TREE_CELL        = BUFx12f_ASAP7_75t_L
 export SCAN_TREE_GROUP       = 256
 export REPAIR_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+export REPAIR_SLEW_MARGIN    = 50
 export REPAIR_PASSES         = 10
 export REPAIR_TNS_PCT        = 20

@@ -92,6 +92,16 @@ areas are standard-cell areas without the SRAMs.
      - not run
      - 25,167
      - 76,654 cells after synthesis, utilization 53.0% at the floorplan (record P1)
+   * - P3
+     - flow of this record's commit, RTL of b9553dd
+     - detailed placement
+     - -378.2
+     - -599.5
+     - not run
+     - not run
+     - not run
+     - 26,502
+     - structural mapping of spline and lanes, slew margin in repair (record P3)
 
 2. Records
 ==========
@@ -184,3 +194,87 @@ for. The drain's SRAM read through the AND-OR chain to the port registers,
 and the queue pointers, are next.
 
 Not run: clock tree, routing, hold, IR drop, DRC and LVS.
+
+P3. Structural arithmetic and slew margin
+-----------------------------------------
+
+Two changes went into one run. The spline and the lane modules are mapped by
+ABC with a structural script (strash, &nf at the clock period, then buffering
+and sizing), from the LVT and RVT libraries only. Every other unit keeps the
+default script. Global placement repair now runs with a slew margin of 50%.
+The Liberty limit at SS is 320 ps, and after the synthesis buffers were
+removed the fraction registers' inverter (21 loads, 304 ps) passed it, so
+repair_design had nothing to fix there. In P3 that net leaves an INVx2 at
+160 ps.
+
+The worst endpoints per unit and the register file port groups, before (P2)
+and after (P3), are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or port group
+     - P2 (ps)
+     - P3 (ps)
+   * - u_spline
+     - -477.7
+     - -171.2
+   * - g_lane
+     - -469.7
+     - -277.7
+   * - g_slice
+     - -454.2
+     - -252.1
+   * - u_drain
+     - -421.5
+     - -378.2
+   * - g_queue
+     - -310.9
+     - -240.0
+   * - u_sequencer
+     - -215.3
+     - -142.6
+   * - u_split
+     - -151.1
+     - 4.4
+   * - u_slice_home
+     - -107.1
+     - -80.9
+   * - u_intake
+     - 64.7
+     - -25.8
+   * - broadcast to slots
+     - 2.1
+     - -10.1
+   * - broadcast to tails
+     - -179.2
+     - 3.8
+   * - broadcast to handoff
+     - -424.0
+     - -225.9
+   * - tails to handoff
+     - -454.2
+     - -214.8
+   * - handoff to SRAM write
+     - -259.1
+     - -210.1
+
+Setup violators fell from 7,022 to 5,934. Placed cells rose from 82,200 to
+92,003, with SLVT at 7.2%. The worst slice and intake endpoints are now scan
+enable pins, reached through a chain of about twenty repeaters that the
+tighter slew target put along the scan enable trunk:
+
+::
+
+    7   16.0   19.2   33.1 1020.8 v scan_enable_column_2728/Y (BUFx24_ASAP7_75t_SL)
+   58   72.8   60.8   55.1 1075.9 v wire11824/Y (BUFx24_ASAP7_75t_R)
+                          -252.1   slack (VIOLATED)
+
+Global placement took 845 s against 354 to 479 s before, because
+repair_design inserted 11,539 buffers instead of 5,399. The flow through
+global placement then takes about 21 minutes, over the time that continuous
+integration allows. Synthesis took 228 s.
+
+Not run: clock tree, routing, hold, IR drop, DRC and LVS. The run used the
+RTL of b9553dd.
+

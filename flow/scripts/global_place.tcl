@@ -66,8 +66,10 @@ buffer_ports -inputs -outputs
 # Repair
 # ============================================================================
 
+# Synthesis buffers were removed before placement, and the Liberty slew limit
+# at SS (320 ps) passes x1 drivers of twenty loads. Repair aims well inside it.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 
 # Legal at the end of the stage, so that checks of keep-outs and taps hold
 detailed_placement

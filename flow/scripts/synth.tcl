@@ -84,6 +84,30 @@ puts $file "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $file "set_load 3.9"
 close $file
 
+# The spline and the lanes hold hand-built prefix adders and Booth trees, which
+# the default script restructures into long carry chains. They are mapped
+# structurally instead, from LVT and RVT only, so that SLVT stays in reserve.
+set script $build/abc_structural.script
+set file [open $script w]
+puts $file "strash"
+puts $file "&get -n"
+puts $file "&nf -D $::env(ABC_PERIOD_PS)"
+puts $file "&put"
+puts $file "buffer -c"
+puts $file "upsize -c"
+puts $file "dnsize -c"
+close $file
+
+set structural_liberty_args {}
+foreach lib $::env(SLOW_LIBS) {
+    if {![string match *SLVT* $lib]} {
+        lappend structural_liberty_args -liberty $lib
+    }
+}
+set structural_modules [lmap unit $::env(STRUCTURAL_UNITS) {string cat $unit {$*}}]
+abc -D $::env(ABC_PERIOD_PS) -script $script -constr $constraints {*}$structural_liberty_args {*}$dont_use_args {*}$structural_modules
+
+# Modules mapped above have no generic gates left, so ABC skips them here.
 abc -D $::env(ABC_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets

@@ -32,14 +32,14 @@ figure names the run that gave it (see `runs/runs.rst`).
 | Throughput on a uniform box, no back-pressure | at least 95% | 97.02% | signoff bench, test=workload, run B3, commit a7b3c7c | met |
 | Reference model throughput (2,000 atoms, seed 1) | at least 95% | 97.11% | `make model`, commit 1cc3422 | met |
 | Acceptance to last register-file write | at most 24 cycles | 22 (LATENCY_MAX read by every bench run) | signoff bench, run B3, commit a7b3c7c | met |
-| clk_core period at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -477.7 ps, TNS -1,107.8 ns, 7,022 endpoints | P2 | open |
-| Register-file slices, worst setup slack per port group | reported | broadcast to slots +2.1 ps, to tails -179.2 ps, to handoff -424.0 ps, tails to handoff -454.2 ps, handoff to SRAM write -259.1 ps | P2 | open |
-| Register-file cell area | reported | 3,338 um2 | P2 | reported |
-| Starting utilization | 53% | 53.0% (cells, taps and macros over the core) | P2 floorplan | met |
-| Outline | strip of about 5:1 | die 515.9 x 91.8 um (5.6:1), core 513.8 x 89.6 um | P2 floorplan | met |
-| SLVT share | at most 32% of cells | 6.5% | P2 | met |
-| Standard cells | about 50,000 (estimate) | 76,654 after synthesis | P2 synthesis | over the estimate, see below |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 70% of 30 (21 caught), control draw passed | signoff mutants, commit d5ed859 | open |
+| clk_core period at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -378.2 ps, TNS -599.5 ns, 5,934 endpoints | P3 | open |
+| Register-file slices, worst setup slack per port group | reported | broadcast to slots -10.1 ps, to tails +3.8 ps, to handoff -225.9 ps, tails to handoff -214.8 ps, slots to handoff +732.8 ps, handoff to SRAM write -210.1 ps | P3 | open |
+| Register-file cell area | reported | 3,347 um2 | P3 | reported |
+| Starting utilization | 53% | 53.0% (cells, taps and macros over the core) | P3 floorplan | met |
+| Outline | strip of about 5:1 | die 529.4 x 91.8 um (5.8:1), core 527.2 x 89.6 um | P3 floorplan | about 5:1, width set by the synthesized area |
+| SLVT share | at most 32% of cells | 7.2% after placement | P3 | met |
+| Standard cells | about 50,000 (estimate) | 79,745 after synthesis, 92,003 placed with repair buffers | P3 | over the estimate, see below |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 66.7% of 30 (20 caught), control draw passed | signoff mutants in CI, commit 48bb2d1 | open |
 | Static IR drop per rail | at most 2% | not measured | none | open |
 | Setup and hold, both modes, SS and FF, routed | no violation | not run | none | open |
 | DRC, LVS, antennas, routing | clean | not run | none | open |
@@ -107,11 +107,10 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), then
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit d5ed859 it took 17.5 minutes without the mutants; the
-mutant run alone takes about 6.5 minutes and runs beside the flow. The
-mutant check is open: the bench catches 21 of 30 mutants drawn over all
-modules (70%, against 85%), and the survivors are listed in
-`signoff/pending`.
+checkout of commit 48bb2d1 it passed in about 21 minutes, mutants included
+(the mutant run takes about 6 minutes beside the flow). The mutant check is
+open: the bench catches 20 of 30 mutants drawn over all modules (66.7%,
+against 85%), and the survivors are listed in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
