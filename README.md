@@ -107,7 +107,7 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), then
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 48bb2d1 it passed in about 21 minutes, mutants included
+checkout of commit 31f03f7 it passed in 18.1 minutes, mutants included
 (the mutant run takes about 6 minutes beside the flow). The mutant check is
 open: the bench catches 20 of 30 mutants drawn over all modules (66.7%,
 against 85%), and the survivors are listed in `signoff/pending`.
