@@ -229,6 +229,16 @@ module cmu_rf_slice #(
   // Handoff registers
   // --------------------------------------------------------------------------
 
+  // The handoff registers are read only with their valid flag, so they may
+  // load in any cycle that could complete a packet. Their clock gates take
+  // that wider condition straight from registers: a hit for this slice, the
+  // pad command or a waiting packet. The gates sit a subtree ahead of the
+  // registers they clock, and an enable through the rank logic missed setup
+  // there by about 280 ps after the clock tree.
+  logic handoff_enable;
+
+  assign handoff_enable = (|hit) | pad | waiting;
+
   if (PACKETS == 2) begin : g_home
     // Handoff register h carries the packet of slots 4h to 4h+3
     logic [1:0] half_close;
@@ -250,7 +260,7 @@ module cmu_rf_slice #(
 
       cmu_clock_gate handoff_gate (
         .clk       (clk),
-        .enable    (half_close[h]),
+        .enable    (handoff_enable),
         .scan_en   (scan_en),
         .gated_clk (handoff_clk[h])
       );
@@ -302,7 +312,7 @@ module cmu_rf_slice #(
 
     cmu_clock_gate handoff_gate (
       .clk       (clk),
-      .enable    (handoff_load),
+      .enable    (handoff_enable),
       .scan_en   (scan_en),
       .gated_clk (handoff_clk)
     );
