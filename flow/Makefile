@@ -31,7 +31,7 @@ endef
 # Targets
 # ============================================================================
 
-.PHONY: all synth floorplan pdn gpl dpl cts grt route final place ci check timing timing-final clocks clean
+.PHONY: all synth floorplan pdn gpl dpl cts grt route eco final place ci check timing timing-final clocks clean
 
 all: place
 synth:     $(BUILD)/1_synth.odb
@@ -39,9 +39,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 gpl:       $(BUILD)/4_gpl.odb
 dpl:       $(BUILD)/5_dpl.odb
+tree:      $(BUILD)/6_tree.odb
 cts:       $(BUILD)/6_cts.odb
 grt:       $(BUILD)/7_grt.odb
 route:     $(BUILD)/8_route.odb
+eco:       $(BUILD)/9_eco.odb
 final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/cmu_slow.lib $(BUILD)/cmu_fast.lib
 place:     dpl check timing
 
@@ -85,12 +87,14 @@ GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_ENABLE SCAN_CORE_CLOCK SCA
                  SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
-CTS_VARS       = SRAM_MASTER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
+TREE_VARS      = SRAM_MASTER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
                  CTS_MACRO_CLUSTER_DIAMETER CTS_SRAM_BUF CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX \
-                 CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES HOLD_CELLS HOLD_MARGIN \
-                 HOLD_BUFFER_PCT REPAIR_PASSES CTS_REPAIR_TNS_PCT FAST_LIBS
+                 CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES
+CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN
+CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
 GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES GRT_REPAIR_TNS_PCT
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
+ECO_VARS       = ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
 	@mkdir -p $(BUILD)
@@ -117,8 +121,11 @@ $(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/scan_sti
 $(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
 	$(call stage,5_dpl,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)
 
-$(BUILD)/6_cts_setup.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_balance.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
-	$(call stage,6_cts,$(OPENROAD) $(SCRIPTS)/clock_tree.tcl)
+$(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_balance.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/tree.vars
+	$(call stage,6_tree,$(OPENROAD) $(SCRIPTS)/clock_tree.tcl)
+
+$(BUILD)/6_cts_setup.odb: $(BUILD)/6_tree.odb scripts/cts_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
+	$(call stage,6_cts_repair,$(OPENROAD) $(SCRIPTS)/cts_repair.tcl)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)
@@ -129,7 +136,13 @@ $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/setup.tc
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb scripts/detail_route.tcl scripts/setup.tcl $(BUILD)/route.vars
 	$(call stage,8_route,$(OPENROAD) $(SCRIPTS)/detail_route.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/8_route.odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC)
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
+	$(call stage,8_extract,EXTRACT_INPUT=8_route $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/9_eco.odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC)
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py

@@ -155,11 +155,10 @@ export CLOCK_BALANCE_RAISE_PS = 55
 export CLOCK_BALANCE_PASSES   = 3
 # Hold buffers may use the delay cells, which the general list bars.
 export HOLD_CELLS           = HB*_ASAP7_75t_L
-# Setup repair on the propagated tree had not finished a pass on 180
-# endpoints after 17 minutes at this size. Repair after global route times
-# the same tree and was not tried, so setup is repaired at placement only and
-# both stages are left at zero.
-export CTS_REPAIR_TNS_PCT   = 0
+# Setup repair on the propagated tree, with gate cloning and the last-gasp
+# pass left out, in a stage of its own; the iteration cap bounds its time.
+export CTS_REPAIR_TNS_PCT    = 50
+export CTS_REPAIR_ITERATIONS = 1500
 export HOLD_MARGIN          = 10
 export HOLD_BUFFER_PCT      = 20
 
@@ -184,3 +183,14 @@ export GRT_REPAIR_TNS_PCT = 0
 export DRT_END_ITER     = 3
 export FILL_CELLS       = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                           DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# Hold and setup are repaired once more on extracted parasitics at both
+# corners; only the new and resized cells move, and only their nets are
+# routed again.
+export ECO_HOLD_MARGIN    = 5
+export ECO_SETUP_PASSES   = 5
+export ECO_REPAIR_TNS_PCT = 10

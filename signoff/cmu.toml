@@ -5,6 +5,9 @@
 include = "signoff/cmu.limits.toml"
 design  = "design.json"
 
+# A flat block of about 100,000 cells: every tool time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/cmu/1_synth.v"
 odb   = "build/cmu/final.odb"

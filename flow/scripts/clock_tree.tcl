@@ -134,8 +134,6 @@ foreach net [$block getNets] {
 }
 puts "clock nets on the trunk rule: $trunk_nets"
 
-write_db $::env(BUILD)/6_tree.odb
-
 # ============================================================================
 # Constraints on the built tree
 # ============================================================================
@@ -144,18 +142,6 @@ write_db $::env(BUILD)/6_tree.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
-detailed_placement
-
-report_clock_skew
-report_clock_latency
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-if {$::env(CTS_REPAIR_TNS_PCT) > 0} {
-    repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
-}
 
 detailed_placement
 optimize_mirroring
@@ -167,11 +153,11 @@ check_supplies
 # Reports and save
 # ============================================================================
 
-estimate_parasitics -placement
 report_design_area
 report_clock_skew
+report_clock_latency
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $::env(BUILD)/6_cts_setup.odb
+write_db $::env(BUILD)/6_tree.odb

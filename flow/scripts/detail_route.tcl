@@ -12,6 +12,7 @@ source $::env(SCRIPTS)/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 detailed_route \
     -output_drc $::env(REPORTS)/route_drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter $::env(DRT_END_ITER) \
     -save_guide_updates \
     -verbose 1

@@ -2,12 +2,25 @@
 # final.tcl : extraction, final timing and hand-off netlist and views
 # ----------------------------------------------------------------------------
 
-set stage_input  8_route
+set stage_input  9_eco
 set stage_corners {slow fast}
 source $::env(SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the wires.
+write_db      $::env(BUILD)/final.odb
+write_def     $::env(BUILD)/final.def
+write_verilog $::env(BUILD)/final.v
+write_verilog -include_pwr_gnd $::env(BUILD)/final_power.v
+write_sdc     $::env(BUILD)/final.sdc
+write_abstract_lef -bloat_occupied_layers $::env(BUILD)/cmu.lef
 
 # ============================================================================
 # Extraction
@@ -31,14 +44,3 @@ report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS)/final_hold.txt
-
-# ============================================================================
-# Hand-off
-# ============================================================================
-
-write_db      $::env(BUILD)/final.odb
-write_def     $::env(BUILD)/final.def
-write_verilog $::env(BUILD)/final.v
-write_verilog -include_pwr_gnd $::env(BUILD)/final_power.v
-write_sdc     $::env(BUILD)/final.sdc
-write_abstract_lef -bloat_occupied_layers $::env(BUILD)/cmu.lef

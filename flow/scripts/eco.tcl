@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold and setup are repaired on parasitics extracted from the routed wires,
+# at both corners. Cells that the repair leaves as they were are locked while
+# the new and resized ones are legalized, and only the nets whose pins
+# changed are routed again.
+set stage_input  8_route
+set stage_corners {slow fast}
+source $::env(SCRIPTS)/setup.tcl
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+# Extracted in a session of their own, which leaves the router's patches on
+# the wires of this one
+read_spef -corner slow $::env(BUILD)/8_route.spef
+read_spef -corner fast $::env(BUILD)/8_route.spef
+
+proc eco_report {label} {
+    puts "== ECO $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+eco_report "before, extracted at both corners"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The masters before repair, so that changed and new cells can be told apart
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Hold with the scan enable free, as after the tree, with the delay cells
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Setup by sizing, threshold and pin swaps only, so that the routed nets keep
+# their shape
+if {$::env(ECO_SETUP_PASSES) > 0} {
+    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+        -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_passes $::env(ECO_SETUP_PASSES)
+}
+
+# ============================================================================
+# Legalization of what changed
+# ============================================================================
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# The wires of every net on a changed cell are taken up and routed again.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![info exists done([$net getName])]} {
+            set done([$net getName]) 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+}
+puts "ECO: $rerouted nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+
+set_thread_count $::env(NUM_THREADS)
+detailed_route \
+    -output_drc $::env(REPORTS)/route_drc_eco.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) \
+    -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+# Timing after the ECO is reported by the final stage, on a new extraction.
+report_design_area
+
+write_db $::env(BUILD)/9_eco.odb
