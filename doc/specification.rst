@@ -407,6 +407,13 @@ its slots can be refilled at once. Without the same-cycle handoff home could not
 take eight contributions per cycle after a misaligned cycle, and the rate would
 fall to about 75% (planning estimate).
 
+The handoff registers are read only together with their valid flags, so their
+clock gates may open more often than a packet completes. Each gate opens in
+every cycle in which a lane hits the slice, the pad command arrives or a
+packet waits, which is decoded from registers alone. A clock gate is clocked
+a subtree ahead of the registers behind it, and an enable through the rank
+logic missed setup by about 280 ps after the clock tree (run R1).
+
 Rank, tail update and slot write are single-cycle. The register file stays in
 standard-cell flops and has no multicycle or false path. Its report gives the
 cell area and the worst setup slack at SS for three port groups: write (paths

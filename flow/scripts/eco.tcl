@@ -45,8 +45,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Hold with the scan enable free, as after the tree, with the delay cells
+# Slew, capacitance and hold with the scan enable free, as after the tree,
+# and hold with the delay cells
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
