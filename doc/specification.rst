@@ -989,12 +989,24 @@ branch and spread by about 30 ps within a leaf.
 -----------------------
 
 Setup is repaired at detailed placement, with ideal clocks, on the worst 20%
-of the failing endpoints. Repair on the propagated tree had not finished a
-pass on 180 endpoints after 17 minutes at this size, so the stages after the
-tree repair setup only by the placement figure. Hold is repaired once, after
-the tree, at SS and FF together, with the scan enable released, so that the
-shift paths from each flop's QN to the next SI get their buffers too. The
-delay cells (HB1 to HB4) are allowed there and nowhere else.
+of the failing endpoints, and again on the built tree at SS, in a stage of
+its own, on the worst half. The repair on the tree sizes cells, swaps pins
+and adds buffers, and leaves out gate cloning, the last-gasp pass and buffer
+removal. With all of them it had not finished a pass after 17 minutes, and
+buffer removal took the repeaters off long broadcast and scan nets (a slew of
+2 ns at one scan input). repair_design follows it. Hold is repaired once
+after the tree, at SS and FF together, with the scan enable released, so that
+the shift paths from each flop's QN to the next SI get their buffers too.
+The delay cells (HB1 to HB4) are allowed there and in the ECO, and nowhere
+else.
+
+The ECO stage takes the routed database with parasitics extracted in a
+session of its own, since extraction drops the router's patches. It repairs
+slew, then hold at SS and FF with a 5 ps margin, then setup by sizing and
+swaps only. Cells that the repair left unchanged are locked while the rest
+are legalized, and only the nets of new or resized cells are routed again.
+The final stage respaces the V6 cuts of the grid's via arrays to 46 nm
+(section 12) and writes the database before extraction.
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above. The trial
@@ -1028,6 +1040,13 @@ Static IR drop must be at most 2% per rail (12.6 mV at 0.63 V) with each SRAM
 taken as 3 mW (4.8 mA, 48 mA for the bank). The limit applies to this macro from
 its M9 supply pins. It has not been measured yet. The planning estimate of the
 drop assumed M9 straps at 20 um or less, and the pitch over the rows is 21.6 um.
+
+The grid generator places V6 cuts 34 nm apart in its arrays, and the kit's
+deck asks for 45 nm (rule V6.S.1-2-3, 1,457 markers in the deck's sample of
+a trial layout). The final stage keeps each array's metal and drops columns
+and rows until its cuts stand 46 nm apart, which leaves one cut in each
+M2-to-M9 stack and two in each SRAM stack on V6. The grid stage itself still
+generates the narrower arrays.
 
 Cells may use LVT and RVT freely. SLVT cells must be at most 32% of the cells.
 

@@ -173,8 +173,7 @@ export HOLD_BUFFER_PCT      = 20
 export GRT_ADJUST_M2    = 0.40
 export GRT_ADJUST_M3    = 0.25
 export GRT_ADJUST_UPPER = 0.10
-export GRT_ITERATIONS   = 30
-export GRT_REPAIR_TNS_PCT = 0
+export GRT_ITERATIONS   = 10
 # Detailed routing stops after iteration 3, its fourth pass, since the count
 # starts at 0. On this block the first pass alone took 20 to 30 minutes and
 # left about 36,000 violations, so the cap is set to reach a routed database,

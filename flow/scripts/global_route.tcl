@@ -23,28 +23,14 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $::env(REPORTS)/congestion_grt.rpt -verbose
 
 # ============================================================================
-# Repair on routed parasitics
+# Repair
 # ============================================================================
 
+# Slew and timing are repaired in the ECO stage on extracted parasitics. In
+# run T1 repair_design here, on global-route parasitics, routed every new
+# repeater's net again on the congested grid and had not finished the first
+# of 112,871 nets' checks after 32 minutes.
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-if {$::env(GRT_REPAIR_TNS_PCT) > 0} {
-    repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
-}
-
-# Hold was repaired at both corners after the tree. What routing moves is
-# judged at the final stage and repaired there by ECO.
-
-# Only the nets that repair and legalization touched are routed again.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_grt_repair.rpt
 
 check_placement -verbose
 global_connect
