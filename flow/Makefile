@@ -94,6 +94,7 @@ CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_
 CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
 GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
+FINAL_VARS     = FINAL_INPUT
 ECO_VARS       = ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
@@ -142,7 +143,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
 	$(call stage,9_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/9_eco.odb scripts/final.tcl scripts/grid_vias.tcl scripts/setup.tcl $(SDC_FUNC)
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/grid_vias.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py

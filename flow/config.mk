@@ -188,8 +188,10 @@ export FILL_CELLS       = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7
 # ============================================================================
 
 # Hold and setup are repaired once more on extracted parasitics at both
-# corners; only the new and resized cells move, and only their nets are
-# routed again.
+# corners. Only the new and resized cells move, and only their nets are
+# routed again. The ECO stage has not yet run on a routed database, so the
+# final stage reads the detailed route until it has.
+export FINAL_INPUT        = 8_route
 export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5

@@ -2,7 +2,7 @@
 # final.tcl : extraction, final timing and hand-off netlist and views
 # ----------------------------------------------------------------------------
 
-set stage_input  9_eco
+set stage_input  $::env(FINAL_INPUT)
 set stage_corners {slow fast}
 source $::env(SCRIPTS)/setup.tcl
 
