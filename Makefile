@@ -98,10 +98,12 @@ handoff:
 # The whole run: every stage to GDS and the hand-off views, every sign-off
 # check in both modes, then the project's own checks on the final database.
 # Each part runs whatever the one before it gave, and the verdicts are
-# collected at the end.
+# collected at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) -C flow final timing-final clocks
-	-signoff run $(SIGNOFF_CONFIG)
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	-$(MAKE) scan SCAN_DB=build/cmu/final.odb
 	-$(MAKE) own-checks ODB=build/cmu/final.odb TIMING_REPORT=build/cmu/reports/final/timing_register_file.txt
 	@python3 -c "import json; print('signoff', json.load(open('build/signoff/cmu/report.json'))['verdict'])" || echo "no sign-off verdict"
