@@ -180,8 +180,10 @@ export GRT_ITERATIONS   = 10
 # GDS and its reports within a working session. The violations left are
 # reported and counted.
 export DRT_END_ITER     = 3
-export FILL_CELLS       = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                          DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler placer fills each threshold voltage's rows from cells of the
+# same flavour, so every flavour that the netlist uses is listed.
+export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                          DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ============================================================================
 # ECO on the routed database

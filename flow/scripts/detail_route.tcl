@@ -17,6 +17,9 @@ detailed_route \
     -save_guide_updates \
     -verbose 1
 
+# The route is saved before fill, so that a fill fault costs no routing.
+write_db $::env(BUILD)/8_route_unfilled.odb
+
 # ============================================================================
 # Antennas and fill
 # ============================================================================
