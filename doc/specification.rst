@@ -825,23 +825,28 @@ The core is a strip with the particle store to the north and the router to the
 south. Its height is fixed at 332 rows of 0.27 um (89.64 um), the 84.0 um SRAM
 height plus a band of rows along the south edge. Its length comes from the area
 at the starting utilization of 53% (standard cells, taps and macros over the
-core), which is fixed at RTL freeze. The planning estimate and the outline of
-run P2 are compared below. The cell and tap area of run P2 is derived from its
-outline.
+core), which is fixed at RTL freeze. The planning estimate, the outline of
+run P2 and the outline of the frozen RTL (run T1, commit 22b0b2f) are
+compared below. The cell and tap areas of the runs are derived from their
+outlines.
 
-===================== ============================ ============================
-Item                  Planning estimate            Run P2
-===================== ============================ ============================
-SRAMs                 10 x 16.72 x 84.0 = 14,045   14,045 um2
-                      um2
-Cells and taps        50,000 x 0.12 = 6,000 um2    76,654 cells, about
-                                                   10,400 um2
-Core area             20,045 / 0.53 = 37,800 um2   46,060 um2
-Core                  430 x 88 um                  513.8 x 89.64 um
-Die                                                515.9 x 91.8 um
-Aspect (core)         4.9 : 1                      5.7 : 1
-Utilization           53%                          53.0%
-===================== ============================ ============================
+===================== ====================== ================ ================
+Item                  Planning estimate      Run P2           RTL freeze (T1)
+===================== ====================== ================ ================
+SRAMs                 10 x 16.72 x 84.0 =    14,045 um2       14,045 um2
+                      14,045 um2
+Cells and taps        50,000 x 0.12 =        76,654 cells,    86,020 cells,
+                      6,000 um2              about 10,400 um2 about 12,470 um2
+Core area             20,045 / 0.53 =        46,060 um2       50,032.0 um2
+                      37,800 um2
+Core                  430 x 88 um            513.8 x 89.64 um 558.144 x 89.640
+                                                              um
+Die                                          515.9 x 91.8 um  560.304 x 91.800
+                                                              um
+Die area                                                      51,435.9 um2
+Aspect (core)         4.9 : 1                5.7 : 1          6.23 : 1
+Utilization           53%                    53.0%            53.00%
+===================== ====================== ================ ================
 
 11.2 Regions
 ------------
@@ -1145,15 +1150,34 @@ The area figures are those of section 11.1.
 
 Figures measured on the design come from the runs recorded in ``runs/``, and
 each names its run where it is quoted. The figures above that are marked as
-estimates are planning values that no run has replaced yet. Placed setup
-meets its target on the current RTL (run Q2, worst slack +1.7 ps at SS with
-ideal clocks). Run R1 took the RTL before the queue changes of Q2 through the
-clock tree, hold repair and a global route without overflow, and its detailed
-routing had not finished when this was written. Routed timing, static IR
-drop, DRC, LVS and the whole sign-off run have not been run. RTL freeze has
-not been declared, because R1 calls for an RTL change (the enable of the
-slice handoff clock gates, record R1) and the current RTL has not been
-routed, so the outline is not yet among the locked limits.
+estimates are planning values that no run has replaced yet.
+
+The RTL is frozen at commit 22b0b2f. Its outline at the starting utilization
+of 53% is given in section 11.1: a die of 560.304 x 91.800 um (51,435.9 um2)
+around a core of 558.144 x 89.640 um, aspect 6.23. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
+Run T1 took the frozen RTL to a routed database, GDS and the hand-off views,
+and the whole sign-off run in both modes ended in SIGNOFF FAIL. The slack,
+clocks, electrical, routing, drc, lvs, ir and rtl checks stand open with
+their figures in ``signoff/pending``, and fifteen others failed only on
+pending rows that no longer had a failure under them. The main figures of
+the run are listed below.
+
+====================================== ===========================================
+Item                                   Run T1
+====================================== ===========================================
+Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps
+Hold, func and shift, SS / TT / FF     -118.8 / -114.4 / -130.0 ps
+Port registers against the mean        up to 94.8 ps (FF), limit 47.15 ps
+Clock slew                             up to 421.0 ps at TT, limit 60 ps
+Router violations                      924 after four detailed-route passes
+Static IR drop, VDD / VSS              10.03% / 8.48%, limit 2%
+Power at the signed-off period         93.7 mW
+====================================== ===========================================
+
+The timing figures are those of the route as placed, since the repair on
+extracted parasitics (the ECO stage) has not run on a routed database.
 
 14.1 Own checks
 ---------------

@@ -9,28 +9,25 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Placed cmu, run R1: standard cells in blue, the ten queue SRAMs in orange](runs/cmu_placed.png)
+![Routed cmu, run T1: standard cells and fill in blue, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the placed block of run R1 (see `runs/runs.rst`): the west
-end holds the register port, intake, spline unit, lanes, sequencer and split,
-and the SRAM pairs stand flush with the north edge with the register-file
-slices and queue logic in their channels.
+The picture shows the routed and filled block of run T1 (see
+`runs/runs.rst`), drawn from its final DEF without wires: the west end holds
+the register port, intake, spline unit, lanes, sequencer and split, and the
+SRAM pairs stand flush with the north edge with the register-file slices and
+queue logic in their channels. The placed block of run R1 is in
+`runs/cmu_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and placed setup meets the placement
-target on the current RTL (run Q2). The flow has stages from synthesis
-through the clock tree, hold repair, global and detailed routing, extraction
-and GDS to the hand-off views. Run R1 took the RTL of af36a31, before the
-queue changes of Q2, through the clock tree, hold repair and a global route
-without overflow. Its detailed routing, capped at four passes, reported
-35,755 violations after its first pass, 7,853 after its second and 6,822
-after its third, and had not finished its fourth when these figures were
-taken, so no routed database, routed timing or GDS of the design exists yet. The GDS step was
-tried only on an unrouted trial database. The whole sign-off run has not been
-made, RTL freeze has not been declared, and every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen at commit 22b0b2f, and
+its outline at the starting utilization of 53% is a die of 560.304 x 91.800
+um (51,435.9 um2) around a core of 558.144 x 89.640 um (aspect 6.23). Run T1
+took the frozen RTL from synthesis through the clock tree, setup and hold
+repair, global and detailed routing and fill to the final database, GDS and
+the hand-off views, and `make signoff` then ran the whole sign-off in both
+modes on it. The verdict was SIGNOFF FAIL. Fifteen checks failed only because the pending rows written before the run had nothing left under them, their own items having passed (among them equiv, gatesim, crossings, structure, placement, grid, macros, power, sdc and constrained). Eight checks stand open on pending rows with their figures: slack, clocks, electrical, routing, drc, lvs, ir and rtl. Those rows have been rewritten from this run, and the run has not been repeated with them. The routed block misses setup by 358.9 ps and hold by 130.0 ps, with no repair on routed parasitics yet, and its static IR drop is 10.0% against 2%. Detailed routing left 928 violations after its four passes. Every open item stands
+in `signoff/pending` with its figure.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`). The note gives
@@ -38,29 +35,29 @@ an earlier figure where it shows more of the design's state.
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | Q2, 3775d52 | met | 97.02% in V4 (ac44beb). The reference model gives 97.10% on 2,000 atoms, seed 1, on the RTL of Q2. |
-| Acceptance to last register-file write | at most 24 cycles | 23 (LATENCY_MAX read by every bench run) | B5, fddfe97 | met | 22 before the lane operand register (C1, own check `latency`) |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples on the netlist written from the globally routed database, clock tree and hold buffers included (own check `four_state`) | R1, af36a31 | met for R1 | Not run on the RTL of Q2 as a netlist. On the RTL of this commit (own check `four_state_rtl`) 6 of 6 atoms, 0 unknown samples. |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS +1.7 ps, TNS 0 | Q2, 3775d52 | met | R1's placement (af36a31, before the queue changes): WNS -125.3 ps, TNS -11.5 ns, 347 endpoints. The split and queue endpoints of Q2 moved by about 200 ps against Q1 without a logic change, so the margin is thin. |
-| Register-file slices, worst setup slack per port group | reported, no violation | all seven groups met at placement, worst broadcast to handoff +6.0 ps | Q2, 3775d52 | met at placement | R1 placement: broadcast to slots +10.8, to tails +73.2, to handoff -81.7, slots to handoff +518.8, tails to handoff -8.3, handoff to write stage +22.2, write stage to SRAM -53.5 ps |
-| Register-file cell area | reported | 3,339.3 um2 | Q2, 3775d52 | reported | 3,375.7 um2 in R1's placement |
-| Starting utilization | 53% | 53.00% at the floorplan | R1, af36a31 | met | 59.63% of the core after global route (R1, own check `utilization`), against the flow's bound of 66% |
-| Outline | strip of about 5:1, height set by the neighbouring blocks | core 555.2 x 89.6 um, aspect 6.19 | Q2, 3775d52 | open | 6.01 in R1 (538.6 x 89.6 um). The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 5.3% of 103,920 cells after global route (own check `slvt_share`) | R1, af36a31 | met | 7.2% after detailed placement in Q2 |
-| Standard cells | about 50,000 (estimate) | 85,102 after synthesis, 96,845 placed with repair buffers | Q2, 3775d52 | reported | R1: 80,594 after synthesis, about 103,000 after hold repair. See below. |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 8,919 flops, clk_core chains 589 to 590 flops, clk_cfg chain 77, none ending on a synchronizer (floorplan check) | R1, af36a31 | met | S2 (01d2186): 7,054 flops, 465 to 466 a chain |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 1,794 shift cycles, on the netlist of the globally routed database (`make scan`) | R1, af36a31 | met for R1 | 16 of 16 after detailed placement in S2. Zero-delay cell models: this proves the connections, not hold in shift. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30 (27 caught), 75% of 20 (15 caught) | Q2, 3775d52 | met | The mutant check of CI passed on 918f8ad. |
-| Line and branch coverage of the RTL | at least 90% each | 99.6% of lines, 99.3% of branches | V4, ac44beb | met | Not yet measured on the RTL of Q2 |
-| clk_core tree, port registers | within 47 ps of the mean latency | -18.6 to +17.4 ps from the mean at SS, skew 136.8 ps, mean insertion 585.7 ps, before hold repair | R1, af36a31 | open | K2 (8c559e3) reached a skew of 67.8 ps on the placement of P3 |
-| Setup at SS, routed, func | no violation | WNS -398.2 ps, TNS -285.9 ns at SS after global route; detailed routing had not finished | R1, af36a31 | open | |
-| Hold at SS and FF, routed | no violation | worst hold -135.0 ps at SS after global route | R1, af36a31 | open | 14,996 hold buffers after the tree, worst +3.2 ps at SS and FF before routing |
-| Global route | no overflow, signal on M2 to M7 | no overflow, 1,019,854 um of wire | R1, af36a31 | met | Use over the SRAM bank: M2 90.4%, M3 85.7%, M4 80.2%, M5 61.0%, M6 55.0%, M7 16.0% (route density report) |
-| Detailed route | no violation | 35,755 violations after the first, 7,853 after the second and 6,822 after the third of four detailed-route passes; the fourth had not finished when this figure was taken | R1, af36a31 | open | Capped at four passes |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | not run | none | open | |
-| Antennas | no violation | not run | none | open | The kit's technology LEF holds no antenna rules |
-| DRC, LVS | no class of error beyond a stock block's; clean | not run | none | open | |
-| Whole sign-off run, both modes | SIGNOFF PASS | not made | none | open | |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | T1, 22b0b2f | met | The reference model gives 97.10% on 2,000 atoms, seed 1, on the RTL of Q2. |
+| Acceptance to last register-file write | at most 24 cycles | 23 (LATENCY_MAX read by every bench run, own check `latency`) | T1, 22b0b2f | met | 22 before the lane operand register (C1) |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state` on the final netlist) | T1, 22b0b2f | met | R1 (af36a31) passed on its globally routed netlist |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -138.9 ps, TNS -0.44 ns, 5 endpoints, all on the broadcast copy of destination 7 | T1, 22b0b2f | open | +1.7 ps in Q2 (3775d52) on the RTL before the handoff gate change. The broadcast paths to the far copies run about 300 um along the strip. |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -132.8, to tails -24.6, to handoff -358.9, slots to handoff +378.0, tails to handoff -238.8, handoff to write stage -149.1, write stage to SRAM +258.5 ps (final database, flow extraction) | T1, 22b0b2f | open | All seven met at placement in Q2, worst +6.0 ps |
+| Register-file cell area | reported | 3,544.8 um2 | T1, 22b0b2f | reported | 3,339.3 um2 in Q2 |
+| Starting utilization | 53% | 53.00% at the floorplan | T1, 22b0b2f | met | 59.31% of the core in the final database (own check `utilization`), against the flow's bound of 66% |
+| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1, 22b0b2f | open | 6.19 in Q2. The height is fixed, so the length follows the synthesized area, which is over its estimate. |
+| SLVT share | at most 32% of cells | 8.5% of 111,423 cells (own check `slvt_share`) | T1, 22b0b2f | met | |
+| Standard cells | about 50,000 (estimate) | 86,020 after synthesis, 111,423 logic cells (fill, decap, taps and SRAMs left out) placed in the final database | T1, 22b0b2f | reported | See below. |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops, clk_core chains of 702 to 703 flops, clk_cfg chain of 77, none ending on a synchronizer (floorplan check) | T1, 22b0b2f | met | |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the final netlist) | T1, 22b0b2f | met for T1 | Zero-delay cell models: this proves the connections, not hold in shift. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 70.0% of 20 | F1, 22b0b2f | met | The CI mutant check passed on e56b13a. |
+| Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F1, 22b0b2f | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | port registers -45.4 to +86.5 ps from the mean at SS (packet ports late), -32.9 to +69.1 ps at FF; skew 197.3 ps, mean insertion 581.2 ps at SS (clock report) | T1, 22b0b2f | open | Skew 133.3 ps and mean insertion 594.4 ps at SS after balancing, before hold repair |
+| Setup, routed | no violation in either mode at SS and FF | sign-off: func SS -358.9 ps (1,703 endpoints, TNS -103.5 ns), TT -118.2 ps, FF -17.0 ps; output setup at SS -64.6 ps | T1, 22b0b2f | open | |
+| Hold, routed | no violation in either mode at SS and FF | sign-off: func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps (2,238 endpoints), shift the same | T1, 22b0b2f | open | 15,728 hold buffers after the tree, worst -46.7 ps left then |
+| Global route | no overflow, signal on M2 to M7 | overflow 991 (M6 891, M4 60, M2 35), 1,196,752 um | T1, 22b0b2f | open | 68 with 30 iterations in T1's first global route, which took 58 minutes |
+| Detailed route | no violation | 35,374, 8,462, 7,413 and 928 violations after the four passes; 924 router violations and 101 shorts in the sign-off run | T1, 22b0b2f | open | Capped at four passes |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD (70.2 mV), 8.48% on VSS (59.3 mV), sign-off ir | T1, 22b0b2f | open | |
+| Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules broken in the deck's sample of 114 windows, 1 to 20 markers each. LVS: 101 shorts, no device extraction (the kit has no LVS deck) | T1, 22b0b2f | open | |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | |
 
 The cell count is over the estimate because the spline unit maps to 22,275
 cells with the folded squarers (record P4) against an estimate of 11,000. It
@@ -73,18 +70,32 @@ lanes. No function was cut to meet the estimate.
 The following weaknesses were found by tests, probes or reasoning and are not
 yet closed.
 
-- The routed database (R1) is of the RTL before the queue changes of Q2, and
-  the RTL of Q2 has been placed but not routed. The whole sign-off run has not
-  been made on either.
-- The clock tree leaves ungated registers later than the clock gates by about
-  280 ps on the worst enable path (a neighbour slice's occupancy register to
-  the clock gate of its handoff registers), and hold repair needed almost
-  15,000 buffers for the spread between gated and ungated flops on the scan
-  chains (record R1).
-- After global route one register leaf net of R1 reached 258 ps of clock slew
-  at a flop and the worst hold path (-135.0 ps at SS) (record R1).
-- Setup repair on the propagated tree was too slow to finish at this size, so
-  setup is repaired at placement only.
+- The clock gates of the broadcast copies and of the slots take their
+  enables from decoded hits, and each gate is clocked a subtree ahead of its
+  registers. After the tree of T1 these enables missed setup by up to
+  165.7 ps before repair (record T1).
+- The SRAM bank leaves M6 as the only horizontal layer below M8 over the
+  SRAMs, and the buses that enter the bank from the west overflow there. The
+  global route of T1 ended with an overflow of 991 (M6 891) at x = 280 to
+  360 um, and the router dropped the double-width rule of two trunk nets.
+- The sign-off check of the final netlist against the RTL (rtl) fails on
+  3,151 of 11,118 registers, all slot and handoff registers of the slices
+  and two sequencer counters held in unpacked arrays, while the bench passes
+  on the same netlist (run L1). A pairing of registers by name is suspected,
+  and the cause has not been found.
+- Hold repair after the tree left -46.7 ps at a scan input (RSZ-0064), and
+  the repair of slew, hold and setup on routed parasitics (the ECO stage) has
+  not run on a routed database yet.
+- The grid stage generates V6 arrays with cuts 34 nm apart, against the 45 nm
+  of rule V6.S.1-2-3. The final stage respaces them on the routed database,
+  which leaves one V6 cut in each rail stack and two in each SRAM stack.
+- The static IR drop of T1 is 10.03% on VDD and 8.48% on VSS against 2%,
+  worst at the south-east corner. The rails reach the M9 straps only where
+  they cross, through stacks that keep one V6 cut after the respacing. How
+  much each of the two adds has not been measured.
+- The broadcast clock gates drive their registers through long leaf nets, so
+  824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
+  421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
 - During development a temporary probe bound into the top reported packet
   data that disagreed with its own per-queue model in `test=directed`, and an
   earlier build corrupted home packets in `test=credits`. The testbench's
@@ -140,11 +151,6 @@ yet closed.
   (run C1). LVT and SLVT cells are simulated by the RVT models. Only the
   func mode is run, and `scan_out`, `cfg_rdata` and the packet data are not
   judged.
-- The register-file check reads six port groups, the last of them `handoff
-  to SRAM write`. Since the queue write stage, the flow's report writes
-  `handoff to write stage` and `write stage to SRAM` instead, so on a current
-  report the check fails on the missing section and judges neither of the
-  two new groups.
 - The register-file check finds timing exceptions on the register file by
   the names in the SDC (slice, split, handoff, queue, SRAM). An exception
   written with other patterns would pass it.
@@ -167,11 +173,10 @@ yet closed.
   need about 450 um of wire to each port. After detailed placement in run S2
   the worst scan input path has 2.6 ps of slack in func, before any clock
   tree.
-- The clock tree leaves a skew of 67.8 ps at SS (run K2), above the flow's
-  aim of 60 ps, because the register leaves over the SRAM bank are fed by
-  long nets from one branch and spread by about 30 ps within a leaf. K2 ran
-  the balancing alone on the saved tree of K1, so its database carries no
-  trunk rule.
+- The clock tree of T1 leaves a skew of 133.3 ps at SS after balancing
+  (mean insertion 594.4 ps), against the 67.8 ps that K2 reached on the
+  placement of P3. The register leaves over the SRAM bank are fed by long
+  nets from one branch.
 
 ## Layout of the repository
 
@@ -207,8 +212,8 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), then
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 918f8ad it passed in 1,413 s on a loaded machine, mutants
-included. The survivors and the reason for each are given in `tb/notes.rst`.
+checkout of commit e56b13a it passed in 1,389 s on three cores beside a
+detailed-route run, mutants included. The survivors and the reason for each are given in `tb/notes.rst`.
 
 | Command | What it does |
 |---|---|
@@ -218,7 +223,8 @@ included. The survivors and the reason for each are given in `tb/notes.rst`.
 | `make place` | flow through detailed placement, floorplan check and placed timing report |
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
-| `make -C flow cts grt route final` | the stages after placement: clock tree and hold repair, global route, detailed route and fill, extraction with the final netlist, SDC, LEF, GDS and Liberty at SS and FF |
+| `make -C flow tree cts grt route final` | the stages after placement: clock tree, setup repair on the tree and hold repair, global route, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
+| `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`) |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow clocks timing-final` | clock report (insertion delay, skew, port registers against the mean at SS and FF) and timing per unit and register-file port group of the final database |
 | `make handoff` | the hand-off views in `build/handoff` |
