@@ -113,11 +113,11 @@ module cmu_rf_slice #(
   // Slot p takes the lane whose rank is p - tail. The differences are kept in
   // registers of their own, loaded with the tail, so that only the rank
   // compare follows the broadcast.
-  logic [2:0]  tail_next;
-  logic [2:0]  tail_offset [8];
-  logic [7:0]  select    [8];
-  logic [7:0]  slot_load;
-  logic [31:0] slot_next [8];
+  logic [2:0]      tail_next;
+  logic [7:0][2:0] tail_offset;
+  logic [7:0]      select    [8];
+  logic [7:0]      slot_load;
+  logic [31:0]     slot_next [8];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin

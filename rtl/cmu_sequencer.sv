@@ -164,15 +164,15 @@ module cmu_sequencer (
   // follows the port input delay with a long path. At acceptance the second
   // step describes the atom taken, because an atom that is not taken stays
   // on the port.
-  logic [2:0] sample_lower_x;
-  logic [2:0] sample_lower_y;
-  logic [2:0] sample_lower_z;
-  logic       sample_kept;
-  logic [2:0] held_lower_x;
-  logic [2:0] held_lower_y;
-  logic [2:0] held_lower_z;
-  logic       held_kept;
-  logic [6:0] held_count [8];
+  logic [2:0]      sample_lower_x;
+  logic [2:0]      sample_lower_y;
+  logic [2:0]      sample_lower_z;
+  logic            sample_kept;
+  logic [2:0]      held_lower_x;
+  logic [2:0]      held_lower_y;
+  logic [2:0]      held_lower_z;
+  logic            held_kept;
+  logic [7:0][6:0] held_count;
 
   always_ff @(posedge clk) begin
     sample_lower_x <= lower_points(port_floor_x);
@@ -379,9 +379,9 @@ module cmu_sequencer (
 
   // Committed contributions per destination. The limit keeps three places
   // for the zero padding of a flush.
-  logic [10:0] committed [8];
-  logic [7:0]  room;
-  logic        pad_fire;
+  logic [7:0][10:0] committed;
+  logic [7:0]       room;
+  logic             pad_fire;
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
@@ -587,9 +587,9 @@ module cmu_sequencer (
 
   // The time of acceptance travels with the atom to the write of its last
   // point, so any slip in the pipeline shows in the figure.
-  logic [5:0] now;
-  logic [5:0] stamp;
-  logic [5:0] write_stamp [2];
+  logic [5:0]      now;
+  logic [5:0]      stamp;
+  logic [1:0][5:0] write_stamp;
 
   always_ff @(posedge clk) begin
     if (reset)

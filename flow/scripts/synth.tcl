@@ -77,7 +77,8 @@ yosys rename -wire {t:$_*DFF*}
 # ============================================================================
 
 # Generic synthesis leaves some reset flops as plain or enable flops with the
-# reset inside the logic of D and E (the committed counts of the sequencer). Each
+# reset inside the logic of D and E (the committed counts of the sequencer in
+# run T1, when they were an unpacked array). Each
 # flop whose D turns constant, with E on, once a reset port is tied high in a
 # scratch copy of its module is typed as a synchronous-reset flop on that port.
 proc reset_flops {module reset} {
