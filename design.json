@@ -50,6 +50,7 @@
     "top": "cmu_tb",
     "files": [
       "tb/cmu_tb_pkg.sv",
+      "tb/cmu_tb_packing_pkg.sv",
       "tb/cmu_tb_expected_pkg.sv",
       "tb/cmu_tb_source.sv",
       "tb/cmu_tb_router.sv",

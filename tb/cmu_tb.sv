@@ -197,6 +197,68 @@ module cmu_tb;
     if (record_accepts && atom_valid && atom_ready)
       accept_cycles.push_back(u_monitor.core_cycle);
 
+  // Packets and credit returns by core edge, while a test records them. The
+  // edges are counted as the scoreboard counts them.
+  typedef struct {
+    longint edge_number;
+    int     port;
+    int     destination;
+  } port_event_t;
+
+  bit           record_ports = 0;
+  longint       core_edge    = 0;
+  port_event_t  packet_log [$];
+  port_event_t  return_log [$];
+  longint       accept_log [$];
+
+  always @(posedge clk_core) begin
+    core_edge++;
+    if (atom_valid && atom_ready)
+      accept_log.push_back(core_edge);
+    if (record_ports) begin
+      if (pkt0_valid)
+        packet_log.push_back('{core_edge, 0, int'(pkt0_dest)});
+      if (pkt1_valid)
+        packet_log.push_back('{core_edge, 1, int'(pkt1_dest)});
+      if (crd0_valid)
+        return_log.push_back('{core_edge, 0, int'(crd0_dest)});
+      if (crd1_valid)
+        return_log.push_back('{core_edge, 1, int'(crd1_dest)});
+    end
+  end
+
+  task automatic start_recording();
+    packet_log.delete();
+    return_log.delete();
+    record_ports = 1;
+  endtask
+
+  // Core edges at which the next register access's request and acknowledge are first seen.
+  longint       request_edge = -1;
+  longint       ack_edge     = -1;
+
+  task automatic watch_access();
+    request_edge = -1;
+    ack_edge     = -1;
+    fork
+      begin
+        wait (cfg_req);
+        request_edge = core_edge;
+        wait (cfg_ack);
+        ack_edge = core_edge;
+      end
+    join_none
+  endtask
+
+  // A slower core clock for a test section. The port's access time is then
+  // not held to the limit that the interface gives at the nominal clocks.
+  task automatic set_core_period(real period);
+    @(negedge clk_core);
+    period_ns    = period;
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    u_cfg.timed  = (period <= 1.0);
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -270,18 +332,21 @@ module cmu_tb;
     repeat (4) @(negedge clk_core);
   endtask
 
-  // LATENCY_MAX at or below the limit, above zero once an atom has been
-  // spread since the last clear, then cleared by a write.
+  // LATENCY_MAX against the figure of the pipeline: every atom that is spread
+  // takes exactly LATENCY_CYCLES from acceptance to its last register-file
+  // write, and a dropped atom records none. Then cleared by a write.
   task automatic check_latency(string label);
     logic [31:0] latency;
+    logic [31:0] expected;
+    expected = (u_scoreboard.expected.atoms_since_clear > 0) ? LATENCY_CYCLES : 0;
     u_cfg.read(ADDR_LATENCY_MAX, latency);
     $display("LATENCY %-24s %0d cycles", label, latency);
     if (latency > LATENCY_LIMIT)
       fail("latency", $sformatf("%s: LATENCY_MAX %0d above %0d cycles", label, latency,
                                 LATENCY_LIMIT));
-    if (latency == 0 && u_scoreboard.expected.atoms_since_clear > 0)
-      fail("latency", $sformatf("%s: LATENCY_MAX reads 0 after %0d atoms", label,
-                                u_scoreboard.expected.atoms_since_clear));
+    if (latency != expected)
+      fail("latency", $sformatf("%s: LATENCY_MAX %0d, expected %0d after %0d atoms spread", label,
+                                latency, expected, u_scoreboard.expected.atoms_since_clear));
     u_cfg.write(ADDR_LATENCY_MAX, '0);
     u_scoreboard.expected.atoms_since_clear = 0;
     u_cfg.expect_read(ADDR_LATENCY_MAX, '0);
@@ -363,8 +428,12 @@ module cmu_tb;
     start = u_scoreboard.expected.atoms_accepted;
     u_source.push_box(atoms);
     wait_accepted(start + 11);
-    u_scoreboard.expected.pad_inside();
+    u_scoreboard.expected.watch_flush();
     u_cfg.write(ADDR_CONTROL, 32'h1);
+    if (u_scoreboard.expected.flush_watch) begin
+      fail(label, "admission never held for the flush while its write was served");
+      u_scoreboard.expected.flush_watch = 0;
+    end
     if (u_scoreboard.expected.atoms_accepted > start + 34)
       fail(label, "an atom after the home run was taken before the flush was acknowledged");
   endtask
@@ -603,6 +672,420 @@ module cmu_tb;
     wait_quiet("flush while atoms stream");
     check_latency("flush in traffic");
     u_cfg.expect_read(ADDR_CONTROL, '0);
+
+    flush_neighbor_stream("flush among neighbor atoms");
+    wait_quiet("flush among neighbor atoms");
+    control_flush();
+    credit_timing();
+    limit_write_hold();
+    pick_order();
+    check_latency("drain and credit timing");
+  endtask
+
+  // ==========================================================================
+  // Flush, drain and credit timing
+  // ==========================================================================
+
+  // Atoms at floor 5 in every dimension send an odd count to every neighbor,
+  // so that a flush among them pads a partial packet in every slice. Mixed
+  // with home atoms they never meet the excess bound, and admission spaces
+  // them by exactly 8 cycles except while a padding is pending.
+  task automatic flush_neighbor_stream(string label);
+    logic [95:0] atoms [$];
+    logic [95:0] atom;
+    longint      before_request;
+    int unsigned start;
+
+    atoms.delete();
+    repeat (30) begin
+      if (rng.chance(60))
+        atom = make_atom(rng.position(5, 6), rng.position(5, 6), rng.position(5, 6), rng.charge());
+      else
+        atom = rng.atom(0, 5);
+      atoms.push_back(atom);
+    end
+    start = u_scoreboard.expected.atoms_accepted;
+    u_source.push_box(atoms);
+    wait_accepted(start + 8);
+    watch_access();
+    u_scoreboard.expected.watch_flush();
+    u_cfg.write(ADDR_CONTROL, 32'h1);
+    if (u_scoreboard.expected.flush_watch) begin
+      fail(label, "admission never held for the flush while its write was served");
+      u_scoreboard.expected.flush_watch = 0;
+      return;
+    end
+
+    // Covers every atom taken before the request rose and none taken after the acknowledge rose
+    before_request = -1;
+    foreach (accept_log[n])
+      if (accept_log[n] <= request_edge)
+        before_request = accept_log[n];
+    if (u_scoreboard.expected.flush_covered < before_request)
+      fail(label, $sformatf("flush covers atoms up to edge %0d, but an atom was taken at edge %0d before the request (edge %0d)",
+                            u_scoreboard.expected.flush_covered, before_request, request_edge));
+    if (u_scoreboard.expected.flush_covered > ack_edge)
+      fail(label, $sformatf("flush covers an atom taken at edge %0d, after the acknowledge (edge %0d)",
+                            u_scoreboard.expected.flush_covered, ack_edge));
+    $display("FLUSH %s: request edge %0d, acknowledge edge %0d, last atom covered at edge %0d",
+             label, request_edge, ack_edge, u_scoreboard.expected.flush_covered);
+  endtask
+
+  // CONTROL bit 0 reads 1 from the flush write until its padding is issued,
+  // at E23 of the last atom. At the nominal clocks a read comes too late to
+  // see it, so the core clock is slowed to 40 ns for this section. A write
+  // with bit 0 clear requests nothing, which the packing model would see as
+  // a padding in the open packets.
+  task automatic control_flush();
+    logic [95:0] atoms [$];
+    logic [31:0] value;
+    longint      pad_edge;
+    bit          seen_pending;
+
+    set_core_period(40.0);
+    seen_pending = 0;
+    for (int round = 0; round < 3; round++) begin
+      u_source.push(make_atom(rng.position(5, 6), rng.position(5, 6), rng.position(5, 6),
+                              rng.charge()));
+      wait_accepted(u_scoreboard.expected.atoms_accepted + 1);
+      u_cfg.write(ADDR_CONTROL, 32'hFFFF_FFFE);
+      u_cfg.expect_read(ADDR_CONTROL, '0);
+      wait_quiet("write of 0 to CONTROL bit 0");
+
+      u_source.push(make_atom(rng.position(5, 6), rng.position(5, 6), rng.position(5, 6),
+                              rng.charge()));
+      wait_accepted(u_scoreboard.expected.atoms_accepted + 1);
+      pad_edge = u_scoreboard.expected.packing.last_accept + 23;
+      u_scoreboard.expected.close_segment();
+      u_cfg.write(ADDR_CONTROL, 32'h1);
+      watch_access();
+      u_cfg.read(ADDR_CONTROL, value);
+      $display("CONTROL read 0x%0h, request edge %0d, acknowledge edge %0d, padding issued at edge %0d",
+               value, request_edge, ack_edge, pad_edge);
+      if (ack_edge < pad_edge && value != 32'h1)
+        fail("control", $sformatf("CONTROL 0x%08h read before the padding was issued", value));
+      if (request_edge > pad_edge + 1 && value != 32'h0)
+        fail("control", $sformatf("CONTROL 0x%08h read after the padding was issued", value));
+      seen_pending = seen_pending | (value == 32'h1);
+      wait_quiet("flush requested by CONTROL");
+      u_cfg.expect_read(ADDR_CONTROL, '0);
+    end
+    if (!seen_pending)
+      fail("control", "no read of CONTROL fell before its padding");
+    set_core_period(0.943);
+  endtask
+
+  // Picks of the drain from `first` to `last`, with every queue holding
+  // packets, every destination out of credit at `first`, and the returns in
+  // return_log as the only new credits. A return at edge c can be used by a
+  // pick at c + 4, whose packet is on its port at c + 6. pointer holds each
+  // port's last pick.
+  int unsigned  contested = 0;
+
+  function automatic int check_picks(string label, longint first, longint last,
+                                     ref int pointer [2]);
+    int     queue_dest [QUEUES] = '{0, 0, 0, 1, 2, 4, 3, 5, 6, 7};
+    int     picked [DESTINATIONS];
+    int     returned [DESTINATIONS];
+    int     pick [2];
+    int     expected_dest [longint][2];
+    int     seen_dest [longint][2];
+    int     q;
+    int     d;
+    int     errors;
+
+    for (int n = 0; n < DESTINATIONS; n++) begin
+      picked[n]   = 0;
+      returned[n] = 0;
+    end
+    contested = 0;
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      foreach (return_log[n])
+        if (return_log[n].edge_number == edge_number - 4)
+          returned[return_log[n].destination]++;
+      d = 0;
+      for (int n = 0; n < QUEUES; n++)
+        d += (picked[queue_dest[n]] < returned[queue_dest[n]]) ? 1 : 0;
+      contested += (d >= 3) ? 1 : 0;
+      for (int port = 0; port < 2; port++) begin
+        pick[port] = -1;
+        for (int step = 1; step <= QUEUES; step++) begin
+          q = (pointer[port] + step) % QUEUES;
+          d = queue_dest[q];
+          if (port == 1 && q == pick[0])
+            continue;
+          if (picked[d] + 1 <= returned[d]) begin
+            pick[port] = q;
+            picked[d]++;
+            pointer[port] = q;
+            break;
+          end
+        end
+        expected_dest[edge_number + 2][port] = (pick[port] < 0) ? -1 : queue_dest[pick[port]];
+        seen_dest[edge_number + 2][port]     = -1;
+      end
+    end
+
+    errors = 0;
+    foreach (packet_log[n])
+      if (seen_dest.exists(packet_log[n].edge_number))
+        seen_dest[packet_log[n].edge_number][packet_log[n].port] = packet_log[n].destination;
+    foreach (expected_dest[e])
+      for (int port = 0; port < 2; port++)
+        if (expected_dest[e][port] != seen_dest[e][port]) begin
+          if (errors < 4)
+            fail(label, $sformatf("edge %0d port %0d: packet to %0d, expected %0d", e, port,
+                                  seen_dest[e][port], expected_dest[e][port]));
+          errors++;
+        end
+    return errors;
+  endfunction
+
+  // One destination alone in its queue: a return at c gives a packet at
+  // c + 6, and a limit lowered below OUTSTANDING holds it until enough
+  // credits have come back.
+  function automatic int check_single(string label, int destination, int limit, int outstanding,
+                                      longint first, longint last);
+    int     picked;
+    int     returned;
+    longint expected [$];
+    longint seen [$];
+    int     errors;
+
+    picked   = 0;
+    returned = 0;
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      foreach (return_log[n])
+        if (return_log[n].edge_number == edge_number - 4 && return_log[n].destination == destination)
+          returned++;
+      if (outstanding + picked - returned + 1 <= limit) begin
+        picked++;
+        expected.push_back(edge_number + 2);
+      end
+    end
+    foreach (packet_log[n])
+      if (packet_log[n].destination == destination && packet_log[n].edge_number >= first + 2
+          && packet_log[n].edge_number <= last + 2)
+        seen.push_back(packet_log[n].edge_number);
+    errors = 0;
+    if (seen != expected) begin
+      errors++;
+      fail(label, $sformatf("packets to %0d at edges %p, expected at %p (returns from edge %0d)",
+                            destination, seen, expected, first - 4));
+    end
+    return errors;
+  endfunction
+
+  task automatic release_credits(int destination, int count);
+    repeat (count)
+      u_router.release_one(destination);
+    repeat (2) @(negedge clk_core);
+  endtask
+
+  // x held at two credits with its queue full of packets, then credits
+  // released one and two at a time, and the limit lowered to one below
+  // what is outstanding.
+  task automatic credit_timing();
+    localparam int X = 1;
+    logic [95:0] atoms [$];
+    longint      first;
+
+    u_router.withheld[X] = 1'b1;
+    set_credits(X, 2);
+    atoms.delete();
+    repeat (4)
+      atoms.push_back(make_atom(rng.position(7, 8), rng.position(0, 5), rng.position(0, 5),
+                                rng.charge()));
+    u_source.push_box(atoms);
+    u_source.wait_idle();
+    repeat (120) @(negedge clk_core);
+
+    start_recording();
+    first = core_edge;
+    release_credits(X, 1);
+    repeat (12) @(negedge clk_core);
+    release_credits(X, 2);
+    repeat (12) @(negedge clk_core);
+    void'(check_single("credit return", X, 2, 2, first + 1, core_edge + 4));
+
+    set_credits(X, 1);
+    repeat (12) @(negedge clk_core);
+    first = core_edge;
+    for (int n = 0; n < 3; n++) begin
+      release_credits(X, 1);
+      repeat (10) @(negedge clk_core);
+    end
+    repeat (12) @(negedge clk_core);
+    void'(check_single("lowered limit", X, 1, 2, first + 1, core_edge + 4));
+    record_ports = 0;
+
+    u_router.withheld[X] = 1'b0;
+    set_credits(X, 47);
+    wait_quiet("credit timing");
+  endtask
+
+  // A limit write holds picks to its destination for two cycles. With x the
+  // only queue holding packets and its limit far above what is outstanding,
+  // the write leaves a gap of exactly two cycles in an otherwise unbroken
+  // stream of x packets, between the request and the acknowledge.
+  task automatic limit_write_hold();
+    localparam int X = 1;
+    logic [95:0] atoms [$];
+    longint      stream [$];
+    longint      gaps [$];
+    longint      write_request;
+    longint      write_ack;
+
+    u_router.withheld[X] = 1'b1;
+    set_credits(X, 0);
+    atoms.delete();
+    repeat (21)
+      atoms.push_back(make_atom(rng.position(7, 8), rng.position(0, 5), rng.position(0, 5),
+                                rng.charge()));
+    u_source.push_box(atoms);
+    u_source.wait_idle();
+    repeat (150) @(negedge clk_core);
+
+    start_recording();
+    u_router.set_grant(X, 1000);
+    u_cfg.write(ADDR_CREDIT_LIMIT + 8'(X), 32'd1000);
+    watch_access();
+    u_cfg.write(ADDR_CREDIT_LIMIT + 8'(X), 32'd990);
+    write_request = request_edge;
+    write_ack     = ack_edge;
+    repeat (200) @(negedge clk_core);
+    record_ports = 0;
+
+    foreach (packet_log[n])
+      if (packet_log[n].destination == X)
+        stream.push_back(packet_log[n].edge_number);
+    for (int n = 1; n < stream.size(); n++)
+      if (stream[n] != stream[n - 1] + 1)
+        gaps.push_back(stream[n - 1]);
+    $display("LIMIT stream of %0d x packets from edge %0d to %0d, gaps after %p, write between edges %0d and %0d",
+             stream.size(), stream.size() ? stream[0] : 0, stream.size() ? stream[$] : 0, gaps,
+             write_request, write_ack);
+    if (stream.size() < 200)
+      fail("limit write", $sformatf("%0d x packets in the stream", stream.size()));
+    else if (gaps.size() != 1)
+      fail("limit write", $sformatf("%0d gaps in the x stream, expected one", gaps.size()));
+    else begin
+      foreach (stream[n])
+        if (stream[n] == gaps[0] && stream[n + 1] != gaps[0] + 3)
+          fail("limit write", $sformatf("gap of %0d cycles after edge %0d, expected 2",
+                                        stream[n + 1] - gaps[0] - 1, gaps[0]));
+      if (gaps[0] - 2 <= write_request || gaps[0] - 2 > write_ack)
+        fail("limit write", $sformatf("gap after edge %0d, outside the write (edges %0d to %0d)",
+                                      gaps[0], write_request, write_ack));
+    end
+
+    u_router.withheld[X] = 1'b0;
+    set_credits(X, 47);
+    wait_quiet("limit write hold");
+  endtask
+
+  // Every queue holds packets and every destination is out of credit. Credits
+  // released to x alone, then to x and y in one cycle, fix both ports' last
+  // picks. Credits are then released two at a time to one destination after
+  // another, so that several destinations hold credits at once and both
+  // ports choose among three or more queues, and then at random. The picks
+  // must follow the round-robin rule of each port exactly.
+  task automatic pick_order();
+    int          burst [DESTINATIONS] = '{6, 12, 6, 4, 4, 4, 4, 4};
+    int          order [DESTINATIONS] = '{1, 2, 4, 3, 5, 6, 7, 0};
+    logic [95:0] atoms [$];
+    int          pointer [2];
+    int          d;
+    int          count;
+    longint      first;
+
+    u_router.withheld = '1;
+    for (int n = 0; n < DESTINATIONS; n++)
+      set_credits(n, burst[n]);
+    atoms.delete();
+    repeat (30)
+      atoms.push_back(make_atom(rng.position(6, 7), rng.position(6, 7), rng.position(6, 7),
+                                rng.charge()));
+    u_source.push_box(atoms);
+    u_source.wait_idle();
+    repeat (200) @(negedge clk_core);
+
+    start_recording();
+    release_credits(1, 1);
+    repeat (12) @(negedge clk_core);
+    pointer = '{-1, -1};
+    foreach (packet_log[n])
+      if (packet_log[n].port == 0 && packet_log[n].destination == 1)
+        pointer[0] = 3;
+    if (packet_log.size() != 1 || pointer[0] != 3 || return_log.size() != 1
+        || packet_log[0].edge_number != return_log[0].edge_number + 6)
+      fail("pick order", $sformatf("%0d packets after one credit to x, not one on port 0 6 cycles later",
+                                   packet_log.size()));
+
+    packet_log.delete();
+    return_log.delete();
+    u_router.release_one(1);
+    u_router.release_one(2);
+    repeat (14) @(negedge clk_core);
+    if (packet_log.size() != 2 || packet_log[0].edge_number != packet_log[1].edge_number
+        || return_log.size() != 2
+        || packet_log[0].edge_number != return_log[0].edge_number + 6)
+      fail("pick order", "x and y released together do not leave together 6 cycles later");
+    foreach (packet_log[n]) begin
+      if (packet_log[n].port == 0 && packet_log[n].destination != 2)
+        fail("pick order", "port 0 does not take y after x");
+      if (packet_log[n].port == 1 && packet_log[n].destination != 1)
+        fail("pick order", "port 1 does not take x when port 0 takes y");
+    end
+    pointer = '{4, 3};
+
+    packet_log.delete();
+    return_log.delete();
+    first = core_edge + 1;
+    count = 0;
+    foreach (order[n]) begin
+      d = order[n];
+      repeat (burst[d] / 2) begin
+        @(negedge clk_core);
+        u_router.release_one(d);
+        u_router.release_one(d);
+        count += 2;
+      end
+    end
+    repeat (40) begin
+      @(negedge clk_core);
+      for (int channel = 0; channel < 2; channel++) begin
+        d = int'(rng.below(DESTINATIONS));
+        if (rng.chance(55) && u_router.due[d].size() > 0) begin
+          u_router.release_one(d);
+          count++;
+        end
+      end
+    end
+
+    // Port 0 after a pick of yz or xyz (queue 8 or 9), with xz and yz then
+    // eligible together: queue 7 comes first in its order.
+    for (int last = 6; last <= 7; last++) begin
+      repeat (12) @(negedge clk_core);
+      u_router.release_one(last);
+      repeat (12) @(negedge clk_core);
+      u_router.release_one(5);
+      u_router.release_one(6);
+      count += 3;
+    end
+    repeat (16) @(negedge clk_core);
+    record_ports = 0;
+    if (check_picks("pick order", first, core_edge - 4, pointer) == 0)
+      $display("PICKS %0d credits released, %0d packets in the order of the round-robin rule, %0d cycles with three or more queues to choose from",
+               count, packet_log.size(), contested);
+    if (contested < 10)
+      fail("pick order", $sformatf("only %0d cycles with three or more queues to choose from",
+                                   contested));
+
+    u_router.withheld = '0;
+    for (int n = 0; n < DESTINATIONS; n++)
+      set_credits(n, 40 + 7 * n);
+    wait_quiet("pick order");
   endtask
 
   // Router granting 1 to 3 credits per destination with random returns.
@@ -1161,8 +1644,10 @@ module cmu_tb;
     final_checks();
 
     $display("REGISTER slowest access %0d cycles of clk_cfg", u_cfg.slowest);
-    $display("HOME %0d packets placed again after equal words sent one astray",
-             u_scoreboard.expected.rematched);
+    $display("HOME %0d of %0d packets matched, %0d home pairs, %0d home packets left more than one reading (at most %0d)",
+             u_scoreboard.expected.packing.packets_matched,
+             u_scoreboard.expected.packing.packets_formed, u_scoreboard.expected.packing.home_pairs,
+             u_scoreboard.expected.packing.home_open, u_scoreboard.expected.packing.states_peak);
     $display("END test=%s seed=%0d: %0d core cycles, %0d packets, %0d padded, %0d errors",
              test_name, seed, u_monitor.core_cycle, u_scoreboard.expected.packets_total,
              u_scoreboard.expected.partial_packets, error_count);

@@ -24,6 +24,7 @@ module cmu_tb_cfg
   localparam int ACCESS_LIMIT = 16;
 
   bit           live       = 0;
+  bit           timed      = 1;
   int unsigned  slowest    = 0;
   cmu_tb_random rng        = new(3);
 
@@ -149,7 +150,7 @@ module cmu_tb_cfg
 
           // Response time of both phases, unless a core reset met the access
           cycles += waited;
-          if (!core_reset && rst_n) begin
+          if (!core_reset && rst_n && timed) begin
             if (cycles > slowest)
               slowest = cycles;
             if (cycles > ACCESS_LIMIT)

@@ -7,14 +7,13 @@ package cmu_tb_expected_pkg;
   timeprecision 1ps;
 
   import cmu_tb_pkg::*;
+  import cmu_tb_packing_pkg::*;
 
   // A segment holds the atoms between two pads (a box-end atom or a flush).
   // Its contributions to one destination form ceil(n/4) packets, the last one
   // padded with zero words. Keys: segment * 8 + destination, and {segment,
   // destination, word} for the words still expected.
   class cmu_tb_expected;
-
-    localparam int REMATCH_DEPTH = 3;
 
     // ========================================================================
     // State
@@ -34,10 +33,14 @@ package cmu_tb_expected_pkg;
     int           packets_in [int];
     int           remaining_total [int];
     int           remaining [bit [63:0]];
-    logic [127:0] home_data [$];
-    int           home_segment [$];
-    bit           record_busy [$];
-    int           home_records [int][$];
+    cmu_tb_packing packing          = new();
+    longint       now               = 0;
+
+    // Flush in a stream of atoms, placed where admission holds
+    bit           flush_watch       = 0;
+    longint       flush_request     = -1;
+    longint       flush_covered     = -1;
+    longint       flush_after       = -1;
 
     // Counters since the last core reset
     int unsigned  atoms_accepted    = 0;
@@ -52,7 +55,6 @@ package cmu_tb_expected_pkg;
     int unsigned  partial_packets   = 0;
     int unsigned  core_resets       = 0;
     int unsigned  words_lost        = 0;
-    int unsigned  rematched         = 0;
 
     // Expected words taken from a reference file instead of the arithmetic
     bit           use_reference     = 0;
@@ -150,6 +152,7 @@ package cmu_tb_expected_pkg;
     // Close the segment that takes atoms at a box-end or a flush.
     function void close_segment();
       pad_inside();
+      packing.pad_at(packing.pad_after_last(now));
       closed[current] = 1;
       current++;
       open_segment();
@@ -348,6 +351,14 @@ package cmu_tb_expected_pkg;
         end
       end
 
+      packing.add_atom(atom, cycle, current);
+      if (flush_covered >= 0 && flush_after < 0) begin
+        flush_after = cycle;
+        if (cycle - flush_covered < 24)
+          fail("scoreboard", $sformatf("atom taken %0d cycles after the last atom of a flush",
+                                       cycle - flush_covered));
+      end
+
       if (dropped)
         atoms_dropped++;
       else
@@ -395,112 +406,62 @@ package cmu_tb_expected_pkg;
           && packets_in[key(segment, destination)] >= packets_due[key(segment, destination)];
     endfunction
 
-    function void give_back(int segment, logic [127:0] data);
-      for (int slot = 0; slot < 4; slot++)
-        expect_word(segment, 3'd0, data[32*slot +: 32]);
-    endfunction
-
-    function void move_record(int record, int from, int to);
-      foreach (home_records[from][n])
-        if (home_records[from][n] == record) begin
-          home_records[from].delete(n);
-          break;
-        end
-      home_records[to].push_back(record);
-      home_segment[record] = to;
-    endfunction
-
-    // Equal words in two open segments (a value of 0 at one index, say) can
-    // send a home packet to the wrong segment. That shows when a later packet
-    // finds its words taken. The later packet is then placed by moving earlier
-    // home packets between segments, up to a few moves deep.
-    function bit place_home(logic [127:0] data, int segment, int depth);
-      logic [127:0] other;
-      int           record;
-      if (lossy[segment])
-        return 0;
-      if (!full(segment, 3'd0) && take_words(segment, 3'd0, data)) begin
-        packets_in[key(segment, 3'd0)]++;
-        return 1;
-      end
-      if (depth == 0)
-        return 0;
-      foreach (home_records[segment][n]) begin
-        record = home_records[segment][n];
-        if (record_busy[record])
-          continue;
-        other = home_data[record];
-        give_back(segment, other);
-        if (take_words(segment, 3'd0, data)) begin
-          record_busy[record] = 1;
-          for (int t = oldest; t <= current; t++) begin
-            if (t != segment && place_home(other, t, depth - 1)) begin
-              record_busy[record] = 0;
-              move_record(record, segment, t);
-              return 1;
-            end
-          end
-          record_busy[record] = 0;
-          give_back(segment, data);
-        end
-        void'(take_words(segment, 3'd0, other));
-      end
-      return 0;
-    endfunction
-
-    function bit rematch_home(logic [127:0] data, longint cycle);
-      for (int s = 0; s <= current; s++) begin
-        if (lossy[s] || !home_records.exists(s))
-          continue;
-        if (place_home(data, s, REMATCH_DEPTH)) begin
-          add_home_record(data, s);
-          last_packet[s] = cycle;
-          advance_oldest();
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
-
-    function void add_home_record(logic [127:0] data, int segment);
-      home_data.push_back(data);
-      home_segment.push_back(segment);
-      record_busy.push_back(0);
-      home_records[segment].push_back(home_data.size() - 1);
-    endfunction
-
-    // Packets to a neighbor leave in order, so each one belongs to the oldest
-    // segment that still lacks packets to it. Home packets may leave out of
-    // order and are matched against every open segment, oldest first.
+    // Every packet is the next one that the packing model gives for its
+    // destination, and its words are then taken from that packet's segment.
     function void receive(int port, logic [2:0] destination, logic [127:0] data, longint cycle);
+      int    segment;
+      string message;
       packets_presented++;
       packets_total++;
-      for (int s = oldest; s <= current; s++) begin
-        if (retired[s])
-          continue;
-        if (!lossy[s] && full(s, destination))
-          continue;
-        if (take_words(s, destination, data)) begin
-          packets_in[key(s, destination)]++;
-          last_packet[s] = cycle;
-          if (destination == 0 && !lossy[s])
-            add_home_record(data, s);
-          advance_oldest();
-          return;
-        end
-        if (destination != 0 && !lossy[s]) begin
-          fail("scoreboard", $sformatf(
-               "port %0d packet %032h to destination %0d is not the next of segment %0d (box %0d)",
-               port, data, destination, s, box_of[s]));
-          return;
-        end
-      end
-      if (destination == 0 && rematch_home(data, cycle)) begin
-        rematched++;
+      if (!packing.match(destination, data, segment, message)) begin
+        fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d %s", port, data,
+                                     destination, message));
         return;
       end
-      fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d matches no words",
-                                   port, data, destination));
+      if (segment < oldest || segment > current || retired[segment]) begin
+        fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d belongs to segment %0d, which is closed",
+                                     port, data, destination, segment));
+        return;
+      end
+      if (!lossy[segment] && full(segment, destination)) begin
+        fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d is one more than segment %0d (box %0d) holds",
+                                     port, data, destination, segment, box_of[segment]));
+        return;
+      end
+      if (!take_words(segment, destination, data)) begin
+        fail("scoreboard", $sformatf("port %0d packet %032h to destination %0d: words not expected in segment %0d",
+                                     port, data, destination, segment));
+        return;
+      end
+      packets_in[key(segment, destination)]++;
+      last_packet[segment] = cycle;
+      advance_oldest();
+    endfunction
+
+    // ========================================================================
+    // Edges
+    // ========================================================================
+
+    // Writes and paddings of this edge. A flush requested in a stream of atoms
+    // is placed behind the last atom before the first spacing that admission
+    // holds while the next atom waits on the port. The stream is chosen so
+    // that nothing else holds it.
+    function void tick(longint cycle, bit atom_valid, bit atom_ready);
+      now = cycle;
+      if (flush_watch && cycle > flush_request
+          && cycle == packing.last_accept + 8 && atom_valid && !atom_ready) begin
+        flush_watch   = 0;
+        flush_covered = packing.last_accept;
+        close_segment();
+      end
+      packing.tick(cycle);
+    endfunction
+
+    function void watch_flush();
+      flush_watch   = 1;
+      flush_request = now;
+      flush_covered = -1;
+      flush_after   = -1;
     endfunction
 
     // ========================================================================
@@ -527,6 +488,8 @@ package cmu_tb_expected_pkg;
       current++;
       oldest = current;
       open_segment();
+      packing.clear();
+      flush_watch = 0;
       atoms_accepted    = 0;
       atoms_dropped     = 0;
       boxes_ended       = 0;

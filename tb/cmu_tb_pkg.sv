@@ -25,6 +25,7 @@ package cmu_tb_pkg;
 
   localparam logic [31:0] ID_VALUE                = 32'h434D_5501;
   localparam int          LATENCY_LIMIT           = 24;
+  localparam int          LATENCY_CYCLES          = 23;
   localparam real         THROUGHPUT_MIN_PCT      = 95.0;
   localparam int          CREDIT_MAX              = 1023;
   localparam int          QUEUES                  = 10;

@@ -73,6 +73,16 @@ module cmu_tb_router
     extra_pending.push_back(destination);
   endtask
 
+  // One owed credit of a withheld destination, sent on the next free channel.
+  task automatic release_one(int destination);
+    if (due[destination].size() == 0)
+      fail("router", $sformatf("no credit owed to destination %0d to release", destination));
+    else begin
+      void'(due[destination].pop_front());
+      extra_pending.push_back(destination);
+    end
+  endtask
+
   function automatic int total_outstanding();
     int total = 0;
     for (int d = 0; d < DESTINATIONS; d++)

@@ -31,6 +31,7 @@ module cmu_tb_scoreboard
   always @(posedge clk) begin
     cycle++;
     if (live) begin
+      expected.tick(cycle, atom_valid, atom_ready);
       if (atom_valid && atom_ready)
         expected.add_atom(atom_data, cycle);
       if (pkt0_valid && pkt1_valid && pkt0_dest == pkt1_dest && pkt0_dest != 3'd0)
