@@ -12,20 +12,24 @@ export NUM_THREADS
 # Continuous integration
 # ============================================================================
 
-# The function checks and the flow run side by side, then the early
-# constraint check reads the globally placed database.
+# The function checks, coverage and mutants included, run beside the flow
+# through global placement, and the early constraint check follows the flow
+# on its globally placed database. The cores are shared out so that the two
+# sides together fit a machine of 15 cores.
+CI_CORES ?= 6
+
 ci:
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 
 ci-flow:
 	$(MAKE) -C flow ci
+	$(MAKE) ci-early
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early build/cmu/4_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/cmu/4_gpl.odb -j $(NUM_THREADS)
 
 # ============================================================================
 # Own checks
@@ -35,6 +39,7 @@ unit:
 	tests/unit/run.sh
 	tests/unit/run_control.sh
 	tests/unit/run_output.sh
+
 
 model:
 	python3 model/cmu_model.py --check
@@ -84,30 +89,29 @@ scan:
 place:
 	$(MAKE) -C flow place
 
-# Hand-off views of the final database
-HANDOFF = build/handoff
-
+# Hand-off views of the final database, read back, in build/cmu/handoff
 handoff:
-	$(MAKE) -C flow final timing-final
-	@mkdir -p $(HANDOFF)
-	cp build/cmu/final.gds build/cmu/cmu.lef build/cmu/cmu_slow.lib build/cmu/cmu_fast.lib \
-	   build/cmu/final.v build/cmu/final.spef build/cmu/final.sdc \
-	   build/cmu/reports/final/timing_register_file.txt $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	$(MAKE) -C flow final handoff
 
 # The whole run: every stage to GDS and the hand-off views, every sign-off
 # check in both modes, then the project's own checks on the final database.
-# Each part runs whatever the one before it gave, and the verdicts are
-# collected at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Each part runs whatever the one before it gave, and its exit status and log
+# are kept in VERDICTS. The target fails unless signoff gives PASS, or OPEN
+# with every failure pending, and the scan simulation and every own check
+# pass. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+VERDICTS      = build/verdicts
 
 signoff:
 	$(MAKE) -C flow final timing-final clocks
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	-$(MAKE) scan SCAN_DB=build/cmu/final.odb
-	-$(MAKE) own-checks ODB=build/cmu/final.odb TIMING_REPORT=build/cmu/reports/final/timing_register_file.txt
-	@python3 -c "import json; print('signoff', json.load(open('build/signoff/cmu/report.json'))['verdict'])" || echo "no sign-off verdict"
-	@cat $(CHECKS)/summary.txt
+	@rm -rf $(VERDICTS) && mkdir -p $(VERDICTS)
+	-{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(VERDICTS)/signoff.status; } 2>&1 \
+	    | tee $(VERDICTS)/signoff.log
+	-{ $(MAKE) scan SCAN_DB=build/cmu/final.odb; echo $$? > $(VERDICTS)/scan.status; } 2>&1 \
+	    | tee $(VERDICTS)/scan.log
+	-{ $(MAKE) own-checks ODB=build/cmu/final.odb TIMING_REPORT=build/cmu/reports/final/timing_register_file.txt; \
+	   echo $$? > $(VERDICTS)/own_checks.status; } 2>&1 | tee $(VERDICTS)/own_checks.log
+	@python3 checks/collect_verdicts.py $(VERDICTS) build/signoff/cmu/report.json $(CHECKS)/summary.txt
 
 clean:
 	rm -rf build/cmu build/ci
