@@ -79,11 +79,11 @@ clean:
 # a new setting restarts the flow from the stage that reads it.
 SYNTH_VARS     = SYNTH_UNITS STRUCTURAL_UNITS RTL_FILES FLOP_LIB ABC_PERIOD_PS DONT_USE SLOW_LIBS SRAM_LIB TIE_LO TIE_HI
 SCAN_VARS      = SCAN_ENABLE SCAN_TIE CELL_LEFS
-FLOORPLAN_VARS = CORE_UTIL_PCT CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL CHANNEL_MIN \
+FLOORPLAN_VARS = CORE_UTIL_PCT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL CHANNEL_MIN \
                  SRAM_ORDER CHANNELS WEST_UNITS SPLINE_UNITS LANE_UNITS EAST_UNITS \
                  PIN_LAYER_NS PIN_LAYER_WE PIN_PITCH_N PIN_PITCH_S
-PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
-GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
+PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH GRID_CUT_PITCH V6_SPACING_MIN
+GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_UNITS EAST_UNITS MACRO_HALO SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
                  SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
@@ -92,7 +92,7 @@ TREE_VARS      = SRAM_MASTER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUS
                  CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES
 CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN
 CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
-GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS
+GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
 ECO_VARS       = ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
@@ -113,10 +113,10 @@ $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v scripts/scan_replace.py $(BUILD)/scan.v
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb scripts/floorplan.py $(BUILD)/floorplan.vars
 	$(call stage,2_floorplan,$(PYROAD) $(SCRIPTS)/floorplan.py)
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb scripts/pdn.tcl $(BUILD)/pdn.vars
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb scripts/pdn.tcl scripts/grid_cut_check.tcl $(BUILD)/pdn.vars
 	$(call stage,3_pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
 
-$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/scan_stitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
+$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/unit_regions.tcl scripts/scan_stitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
 	$(call stage,4_gpl,$(OPENROAD) $(SCRIPTS)/global_place.tcl)
 
 $(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
@@ -143,7 +143,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
 	$(call stage,9_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/grid_vias.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
@@ -179,3 +179,16 @@ image-final: $(BUILD)/final.odb scripts/layout_image.py
 .PHONY: run
 run:
 	$(OPENROAD) $(SCRIPT)
+
+# Nets across each cut of the SRAM bank, by layer and by bus, from the
+# global route
+.PHONY: cuts
+cuts: $(BUILD)/7_grt.odb scripts/bank_cuts.py
+	$(call stage,cuts,$(PYROAD) $(SCRIPTS)/bank_cuts.py $(BUILD)/7_grt.odb $(REPORTS)/route_segments.txt $(REPORTS)/bank_cuts.txt)
+	@cat $(REPORTS)/bank_cuts.txt
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+include handoff.mk

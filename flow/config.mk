@@ -73,6 +73,8 @@ export SCAN_BALANCE_PCT = 1
 # ============================================================================
 
 export CORE_UTIL_PCT = 53
+# Core length of the outline frozen with the RTL (run T1)
+export CORE_WIDTH    = 558.144
 export CORE_HEIGHT   = 89.64
 export CORE_MARGIN   = 1.08
 export MACRO_HALO    = 2.0
@@ -89,7 +91,15 @@ export SRAM_ORDER    = g_queue[0].u_queue.u_sram.u_macro g_queue[1].u_queue.u_sr
                        g_queue[4].u_queue.u_sram.u_macro g_queue[5].u_queue.u_sram.u_macro \
                        g_queue[6].u_queue.u_sram.u_macro g_queue[7].u_queue.u_sram.u_macro \
                        g_queue[8].u_queue.u_sram.u_macro g_queue[9].u_queue.u_sram.u_macro
-export CHANNELS      = 14.0 14.0 18.0 18.0 18.0
+# Channel widths hold each channel's units at the placement density, with
+# the placer's padding, beside the 2 um keep-outs (section 11.3).
+export CHANNELS      = 20.0 20.0 30.0 30.0 30.0
+# Units held in each channel during global placement, west to east
+export CHANNEL_UNITS = u_slice_home u_home_select g_queue[0] g_queue[1]; \
+                       g_slice[1] g_queue[2] g_queue[3]; \
+                       g_slice[2] g_slice[4] g_queue[4] g_queue[5]; \
+                       g_slice[3] g_slice[5] g_queue[6] g_queue[7]; \
+                       g_slice[6] g_slice[7] g_queue[8] g_queue[9]
 
 # Units by instance prefix, west to east, for the regions outside the bank.
 export WEST_UNITS    = u_cfg u_core_reset_sync u_cfg_reset_sync u_cfg_reset_core_sync
@@ -108,10 +118,14 @@ export PIN_PITCH_S   = 0.144
 
 export STRAP_WIDTH      = 1.600
 export STRAP_SPACING    = 2.000
-export M9_PITCH         = 21.600
+export M9_PITCH         = 14.400
 export M8_PITCH         = 21.600
-export SRAM_STRAP_WIDTH = 0.216
-export SRAM_STRAP_PITCH = 8.000
+export SRAM_STRAP_WIDTH = 0.408
+export SRAM_STRAP_PITCH = 4.000
+# Cut pitch of every grid stack that passes V6 (V6.S.1-2-3 asks for 45 nm
+# between 32 nm cuts) and V8 (40 nm cuts on a 97 nm pitch)
+export GRID_CUT_PITCH   = 0.114
+export V6_SPACING_MIN   = 45
 
 # ============================================================================
 # Placement and routing layers
@@ -123,7 +137,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.60
 # Timing-driven global placement took 25 to 48 minutes at this size, beyond
 # the time that continuous integration allows, so setup is repaired after it.
-export GPL_TIMING_DRIVEN     = 0
+export GPL_TIMING_DRIVEN     ?= 0
+export GPL_ROUTABILITY_DRIVEN ?= 0
 export SCAN_TREE_CELL        = BUFx12f_ASAP7_75t_L
 export SCAN_TREE_GROUP       = 256
 export RESET_TREE_MIN        = 500
@@ -141,7 +156,9 @@ export SRAM_MASTER          = fakeram_256x128
 export CTS_ROOT_BUF         = BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 20
-export CTS_CLUSTER_DIAMETER = 50
+# A leaf of run T1 behind a broadcast clock gate spanned 82 um and reached
+# 421 ps of clock slew at TT, so leaves are kept within 25 um.
+export CTS_CLUSTER_DIAMETER = 25
 # Clock gates form a tree of their own, in groups of four within 20 um.
 export CTS_MACRO_CLUSTER_SIZE     = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 20
@@ -174,12 +191,12 @@ export GRT_ADJUST_M2    = 0.40
 export GRT_ADJUST_M3    = 0.25
 export GRT_ADJUST_UPPER = 0.10
 export GRT_ITERATIONS   = 10
-# Detailed routing stops after iteration 3, its fourth pass, since the count
-# starts at 0. On this block the first pass alone took 20 to 30 minutes and
-# left about 36,000 violations, so the cap is set to reach a routed database,
-# GDS and its reports within a working session. The violations left are
-# reported and counted.
-export DRT_END_ITER     = 3
+export GRT_REPAIR       ?= 1
+export GRT_REPAIR_TNS_PCT    = 20
+export GRT_REPAIR_ITERATIONS = 1000
+# Detailed routing runs to the router's own limit of 64 passes. Run T1 was
+# capped at four passes on an overflowing grid and kept 928 violations.
+export DRT_END_ITER     ?= 64
 # The filler placer fills each threshold voltage's rows from cells of the
 # same flavour, so every flavour that the netlist uses is listed.
 export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \

@@ -88,3 +88,8 @@ load_ff    = 5.0
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 95.0
+
+# Outline at RTL freeze: 53% starting utilization on the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 51436.0

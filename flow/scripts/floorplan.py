@@ -108,9 +108,16 @@ lanes = unit_area(env["LANE_UNITS"])
 east = unit_area(env["EAST_UNITS"])
 
 
+# At RTL freeze the outline is fixed: CORE_WIDTH then gives the core length,
+# and the utilization that it gives is only checked.
 def build_floorplan(taps):
-    width = (cell_area + taps + macro_area) / (utilization * core_height)
-    sites = int(width / site_width) + 1
+    if env.get("CORE_WIDTH"):
+        sites = int(round(float(env["CORE_WIDTH"]) / site_width))
+        if abs(sites * site_width - float(env["CORE_WIDTH"])) > 1e-6:
+            sys.exit(f"core width {env['CORE_WIDTH']} is not a whole number of sites")
+    else:
+        width = (cell_area + taps + macro_area) / (utilization * core_height)
+        sites = int(width / site_width) + 1
     core = (margin, margin, margin + sites * site_width, margin + core_height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
     tcl(f"initialize_floorplan -site {site.getName()}"

@@ -22,7 +22,15 @@ set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend placement_args -timing_driven -keep_resize_below_overflow 0
 }
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend placement_args -routability_driven
+}
 global_placement {*}$placement_args
+
+source $::env(SCRIPTS)/unit_regions.tcl
+hold_unit_regions
+global_placement {*}$placement_args
+release_unit_regions
 
 # ============================================================================
 # Scan chains

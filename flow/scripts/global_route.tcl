@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl : global routing, repair on routed parasitics
+# global_route.tcl : global routing and repair on its parasitics
 # ----------------------------------------------------------------------------
 
 set stage_input 6_cts
@@ -26,11 +26,25 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
 # Repair
 # ============================================================================
 
-# Slew and timing are repaired in the ECO stage on extracted parasitics. In
-# run T1 repair_design here, on global-route parasitics, routed every new
-# repeater's net again on the congested grid and had not finished the first
-# of 112,871 nets' checks after 32 minutes.
+# Slew, then setup on global-route parasitics, on the worst endpoints and
+# with an iteration cap. In run T1 this repair, on a grid that overflowed at
+# the bank entry, had not finished a pass after 32 minutes, so it is bounded
+# and can be left out (GRT_REPAIR = 0).
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+if {$::env(GRT_REPAIR)} {
+    set start [clock seconds]
+    global_route -start_incremental
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) \
+        -skip_gate_cloning -skip_last_gasp -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_grt_repair.rpt
+    puts "repair on global-route parasitics took [expr {[clock seconds] - $start}] s"
+}
 
 check_placement -verbose
 global_connect

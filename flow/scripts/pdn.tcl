@@ -69,14 +69,30 @@ set reach  [expr {($bank_x - $::env(MACRO_HALO) - $core_x - $pair) / $pitch}]
 for {set strap 0} {$strap <= int($reach)} {incr strap} {
     strap_pair [expr {$bank_x - $::env(MACRO_HALO) - $pair / 2 - $strap * $pitch}]
 }
+set west_last [expr {$bank_x - $::env(MACRO_HALO) - $pair / 2 - int($reach) * $pitch}]
 set bank_r [lindex $srams end 1]
 set reach  [expr {($core_r - $bank_r - $::env(MACRO_HALO) - $pair) / $pitch}]
 for {set strap 0} {$strap <= int($reach)} {incr strap} {
     strap_pair [expr {$bank_r + $::env(MACRO_HALO) + $pair / 2 + $strap * $pitch}]
 }
+set east_last [expr {$bank_r + $::env(MACRO_HALO) + $pair / 2 + int($reach) * $pitch}]
 
+# A pair at each end of the core, where the last pair of the regular pitch
+# stands more than half a pitch from the edge. In run T1 the rails east of
+# the last pair ran 21 um to the core edge, fed from one side, and the
+# port buffers there dropped 70 mV of VDD (ir, VDD.voltage.csv).
+if {$west_last - $core_x > $pitch / 2 + $pair / 2} {
+    strap_pair [expr {$core_x + $pair / 2}]
+}
+if {$core_r - $east_last > $pitch / 2 + $pair / 2} {
+    strap_pair [expr {$core_r - $pair / 2}]
+}
+
+# The kit's deck wants V6 cuts 45 nm apart, and pdngen's arrays stand 34 nm
+# apart by default, so every connection whose stack passes V6 gets a cut
+# pitch. The check after pdngen fails on any narrower V6 array.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch "$::env(GRID_CUT_PITCH) $::env(GRID_CUT_PITCH)"
 
 # ============================================================================
 # SRAM grid
@@ -92,7 +108,7 @@ add_pdn_stripe -grid sram -layer M5 -width $::env(SRAM_STRAP_WIDTH) -spacing 1.0
     -pitch $::env(SRAM_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid sram -layer M8 -width $width -spacing $spacing -pitch $::env(M8_PITCH) -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch "$::env(GRID_CUT_PITCH) $::env(GRID_CUT_PITCH)"
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
@@ -103,5 +119,7 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+source $::env(SCRIPTS)/grid_cut_check.tcl
 
 write_db $::env(BUILD)/3_pdn.odb

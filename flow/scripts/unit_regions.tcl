@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# unit_regions.tcl : slices, queues and drain moved into their regions
+# ----------------------------------------------------------------------------
+#
+# Left free, the global placer put four of the seven neighbor slices, the
+# home slice and the write stages of six queues west of the bank, and the
+# drain beside the spline unit (run T1, 5_dpl.odb), so that 128-bit write
+# buses and slice logic crossed the bank on M6. The placer's own regions
+# (dbRegion) diverged here (GPL-0307, run T2a): each region's density counted
+# every blockage of the core. Instead, after a first placement the cells of
+# each channel's units are mapped into their channel, keeping their order
+# and rows, and held there while the rest is placed again around them.
+# CHANNEL_UNITS lists the units of each channel from west to east, channels
+# separated by ';'; EAST_UNITS go to the east end.
+
+proc unit_region_boxes {} {
+    set block [ord::get_db_block]
+    set halo  [expr {int(round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron]))}]
+    set core  [$block getCoreArea]
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set srams [lsort -integer -index 0 $srams]
+    set boxes {}
+    for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
+        set west [lindex $srams [expr {2 * $pair}]]
+        set east [lindex $srams [expr {2 * $pair + 1}]]
+        lappend boxes [list [expr {[lindex $west 1] + $halo}] [expr {[lindex $east 0] - $halo}]]
+    }
+    lappend boxes [list [expr {[lindex $srams end 1] + $halo}] [$core xMax]]
+    return $boxes
+}
+
+# Cells of each region's units, by region index
+proc unit_region_members {} {
+    set lists [split $::env(CHANNEL_UNITS) ";"]
+    lappend lists $::env(EAST_UNITS)
+    set owner {}
+    set index 0
+    foreach units $lists {
+        foreach unit $units {
+            dict set owner $unit $index
+        }
+        incr index
+    }
+    set members [lrepeat [llength $lists] {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set dot [string first . $name]
+        if {$dot < 0} {
+            continue
+        }
+        set unit [string range $name 0 [expr {$dot - 1}]]
+        if {[dict exists $owner $unit] && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set region [dict get $owner $unit]
+            lset members $region [concat [lindex $members $region] [list $inst]]
+        }
+    }
+    foreach units $lists cells $members {
+        if {![llength $cells]} {
+            error "no cell of $units found"
+        }
+    }
+    return $members
+}
+
+# Each region's cells are laid into the region's rows in the order of their
+# first placement, bottom to top and west to east, spaced evenly so that they
+# fill all its rows, and are held (FIRM) until release_unit_regions. The
+# cells do not overlap, which the second placement needs: with overlapping
+# held cells its overflow stalled at 0.88 (run T2a).
+proc hold_unit_regions {} {
+    set block [ord::get_db_block]
+    set dbu  [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+    set row_orient {}
+    foreach row_object [$block getRows] {
+        lassign [$row_object getOrigin] row_x row_y
+        dict set row_orient $row_y [$row_object getOrient]
+    }
+    set boxes [unit_region_boxes]
+    set members [unit_region_members]
+    if {[llength $boxes] != [llength $members]} {
+        error "[llength $members] unit lists for [llength $boxes] regions"
+    }
+    set ::unit_region_cells {}
+    foreach box $boxes cells $members {
+        lassign $box low high
+        set low  [expr {[$core xMin] + (($low - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set high [expr {[$core xMin] + (($high - [$core xMin]) / $site_width) * $site_width}]
+        set outside 0
+        set width_sum 0
+        set order {}
+        foreach inst $cells {
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            if {$x < $low || $x + $width > $high} {
+                incr outside
+            }
+            incr width_sum $width
+            lappend order [list $y $x $inst]
+        }
+        set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+        set fill [expr {1.02 * $width_sum / double($rows * ($high - $low))}]
+        while 1 {
+            if {$fill > 0.9} {
+                error [format "region %.1f to %.1f um is too full" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+            }
+            set places {}
+            set row 0
+            set cursor $low
+            foreach entry $order {
+                set width [[[lindex $entry 2] getMaster] getWidth]
+                set x [expr {[$core xMin] + int(($cursor - [$core xMin]) / $site_width) * $site_width}]
+                if {$x + $width > $high} {
+                    incr row
+                    set cursor $low
+                    set x $low
+                }
+                lappend places [list $x $row]
+                set cursor [expr {$x + $width / $fill}]
+            }
+            if {$row < $rows} {
+                break
+            }
+            set fill [expr {$fill * 1.05}]
+        }
+        foreach entry $order place $places {
+            set inst [lindex $entry 2]
+            lassign $place x row
+            set y [expr {[$core yMin] + $row * $row_height}]
+            $inst setOrient [dict get $row_orient $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend ::unit_region_cells $inst
+        }
+        puts [format "unit region %.1f to %.1f um: %d cells, %d of them placed outside it first, rows %.0f%% full, %d rows used" \
+            [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength $cells] $outside [expr {100 * $fill}] [expr {$row + 1}]]
+    }
+}
+
+proc release_unit_regions {} {
+    foreach inst $::unit_region_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set ::unit_region_cells {}
+}
