@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/cmu.toml
 NUM_THREADS   ?= 8
 export NUM_THREADS
 
-.PHONY: ci ci-function ci-flow ci-early unit model own-checks scan place handoff signoff clean
+.PHONY: ci ci-function ci-flow ci-early unit intake-check model own-checks scan place handoff signoff clean
 
 # ============================================================================
 # Continuous integration
@@ -40,6 +40,8 @@ unit:
 	tests/unit/run_control.sh
 	tests/unit/run_output.sh
 
+intake-check:
+	tests/intake/run.sh
 
 model:
 	python3 model/cmu_model.py --check
