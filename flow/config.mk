@@ -94,12 +94,14 @@ export SRAM_ORDER    = g_queue[0].u_queue.u_sram.u_macro g_queue[1].u_queue.u_sr
 # Channel widths hold each channel's units at the placement density, with
 # the placer's padding, beside the 2 um keep-outs (section 11.3).
 export CHANNELS      = 20.0 20.0 30.0 30.0 30.0
-# Units held in each channel during global placement, west to east
-export CHANNEL_UNITS = u_slice_home u_home_select g_queue[0] g_queue[1]; \
-                       g_slice[1] g_queue[2] g_queue[3]; \
-                       g_slice[2] g_slice[4] g_queue[4] g_queue[5]; \
-                       g_slice[3] g_slice[5] g_queue[6] g_queue[7]; \
-                       g_slice[6] g_slice[7] g_queue[8] g_queue[9]
+# Units held in each channel during global placement, each in a column of
+# its own from west to east: the west SRAM's queue, the slices, the east
+# SRAM's queue
+export CHANNEL_UNITS = g_queue[0] u_slice_home u_home_select g_queue[1]; \
+                       g_queue[2] g_slice[1] g_queue[3]; \
+                       g_queue[4] g_slice[2] g_slice[4] g_queue[5]; \
+                       g_queue[6] g_slice[3] g_slice[5] g_queue[7]; \
+                       g_queue[8] g_slice[6] g_slice[7] g_queue[9]
 
 # Units by instance prefix, west to east, for the regions outside the bank.
 export WEST_UNITS    = u_cfg u_core_reset_sync u_cfg_reset_sync u_cfg_reset_core_sync

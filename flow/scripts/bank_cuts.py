@@ -47,10 +47,10 @@ if len(srams) != 10:
 cuts = [("bank west edge", srams[0].getBBox().xMin() - 1)]
 for index, sram in enumerate(srams):
     box = sram.getBBox()
-    cuts.append((f"SRAM {index} middle", (box.xMin() + box.xMax()) // 2))
+    cuts.append((f"SRAM {index + 1} middle", (box.xMin() + box.xMax()) // 2))
     if index % 2 == 0:
         east = srams[index + 1].getBBox()
-        cuts.append((f"channel {index // 2}", (box.xMax() + east.xMin()) // 2))
+        cuts.append((f"channel {index // 2 + 1}", (box.xMax() + east.xMin()) // 2))
 cuts.sort(key=lambda cut: cut[1])
 
 

@@ -34,19 +34,25 @@ proc unit_region_boxes {} {
     return $boxes
 }
 
-# Cells of each region's units, by region index
+# Cells of each region's units: for each region, one list of cells per unit,
+# in the order the units are listed
 proc unit_region_members {} {
     set lists [split $::env(CHANNEL_UNITS) ";"]
     lappend lists $::env(EAST_UNITS)
     set owner {}
     set index 0
     foreach units $lists {
+        set position 0
         foreach unit $units {
-            dict set owner $unit $index
+            dict set owner $unit [list $index $position]
+            incr position
         }
         incr index
     }
-    set members [lrepeat [llength $lists] {}]
+    set members {}
+    foreach units $lists {
+        lappend members [lrepeat [llength $units] {}]
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         set dot [string first . $name]
@@ -55,23 +61,77 @@ proc unit_region_members {} {
         }
         set unit [string range $name 0 [expr {$dot - 1}]]
         if {[dict exists $owner $unit] && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
-            set region [dict get $owner $unit]
-            lset members $region [concat [lindex $members $region] [list $inst]]
+            lassign [dict get $owner $unit] region position
+            set cells [lindex $members $region $position]
+            lappend cells $inst
+            lset members $region $position $cells
         }
     }
-    foreach units $lists cells $members {
-        if {![llength $cells]} {
-            error "no cell of $units found"
+    foreach units $lists groups $members {
+        foreach unit $units cells $groups {
+            if {![llength $cells]} {
+                error "no cell of $unit found"
+            }
         }
     }
     return $members
 }
 
-# Each region's cells are laid into the region's rows in the order of their
-# first placement, bottom to top and west to east, spaced evenly so that they
-# fill all its rows, and are held (FIRM) until release_unit_regions. The
-# cells do not overlap, which the second placement needs: with overlapping
-# held cells its overflow stalled at 0.88 (run T2a).
+# Each unit gets a column of its region, in the order of CHANNEL_UNITS from
+# west to east and as wide as its share of the cell width, so that a queue
+# stands beside the pins of its SRAM and a slice keeps its own nets. Within
+# its column a unit's cells are laid into the rows in the order of the first
+# placement, bottom to top and west to east, spaced evenly to fill the rows,
+# and held (FIRM) until release_unit_regions. Laid over the whole channel in
+# one order instead, the units of a channel mixed, and global route crossed
+# the middle of channels 3 to 5 with about 2,400 nets on M4 (run T2).
+# The held cells must not overlap: with overlapping held cells the second
+# placement stalled at an overflow of 0.88 (run T2a).
+proc lay_cells {cells low high rows row_height site_width core row_orient} {
+    set order {}
+    set width_sum 0
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        lappend order [list $y $x $inst]
+        incr width_sum [[$inst getMaster] getWidth]
+    }
+    set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+    set fill [expr {1.02 * $width_sum / double($rows * ($high - $low))}]
+    while 1 {
+        if {$fill > 0.9} {
+            error "a unit column from $low to $high is too full"
+        }
+        set places {}
+        set row 0
+        set cursor $low
+        foreach entry $order {
+            set width [[[lindex $entry 2] getMaster] getWidth]
+            set x [expr {[$core xMin] + int(($cursor - [$core xMin]) / $site_width) * $site_width}]
+            if {$x + $width > $high} {
+                incr row
+                set cursor $low
+                set x $low
+            }
+            lappend places [list $x $row]
+            set cursor [expr {$x + $width / $fill}]
+        }
+        if {$row < $rows} {
+            break
+        }
+        set fill [expr {$fill * 1.05}]
+    }
+    foreach entry $order place $places {
+        set inst [lindex $entry 2]
+        lassign $place x row
+        set y [expr {[$core yMin] + $row * $row_height}]
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::unit_region_cells $inst
+    }
+    return $fill
+}
+
 proc hold_unit_regions {} {
     set block [ord::get_db_block]
     set dbu  [$block getDbUnitsPerMicron]
@@ -90,58 +150,32 @@ proc hold_unit_regions {} {
         error "[llength $members] unit lists for [llength $boxes] regions"
     }
     set ::unit_region_cells {}
-    foreach box $boxes cells $members {
+    foreach box $boxes groups $members {
         lassign $box low high
         set low  [expr {[$core xMin] + (($low - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
         set high [expr {[$core xMin] + (($high - [$core xMin]) / $site_width) * $site_width}]
-        set outside 0
-        set width_sum 0
-        set order {}
-        foreach inst $cells {
-            lassign [$inst getLocation] x y
-            set width [[$inst getMaster] getWidth]
-            if {$x < $low || $x + $width > $high} {
-                incr outside
+        set widths {}
+        set total 0
+        foreach cells $groups {
+            set width 0
+            foreach inst $cells {
+                incr width [[$inst getMaster] getWidth]
             }
-            incr width_sum $width
-            lappend order [list $y $x $inst]
+            lappend widths $width
+            incr total $width
         }
-        set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
-        set fill [expr {1.02 * $width_sum / double($rows * ($high - $low))}]
-        while 1 {
-            if {$fill > 0.9} {
-                error [format "region %.1f to %.1f um is too full" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
-            }
-            set places {}
-            set row 0
-            set cursor $low
-            foreach entry $order {
-                set width [[[lindex $entry 2] getMaster] getWidth]
-                set x [expr {[$core xMin] + int(($cursor - [$core xMin]) / $site_width) * $site_width}]
-                if {$x + $width > $high} {
-                    incr row
-                    set cursor $low
-                    set x $low
-                }
-                lappend places [list $x $row]
-                set cursor [expr {$x + $width / $fill}]
-            }
-            if {$row < $rows} {
-                break
-            }
-            set fill [expr {$fill * 1.05}]
+        set left $low
+        set used 0
+        set fills {}
+        foreach cells $groups width $widths {
+            incr used $width
+            set right [expr {[$core xMin] + int(($low + double($high - $low) * $used / $total - [$core xMin]) / $site_width) * $site_width}]
+            lappend fills [format "%.1f-%.1f um %.0f%%" [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] \
+                [expr {100 * [lay_cells $cells $left $right $rows $row_height $site_width $core $row_orient]}]]
+            set left $right
         }
-        foreach entry $order place $places {
-            set inst [lindex $entry 2]
-            lassign $place x row
-            set y [expr {[$core yMin] + $row * $row_height}]
-            $inst setOrient [dict get $row_orient $y]
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            lappend ::unit_region_cells $inst
-        }
-        puts [format "unit region %.1f to %.1f um: %d cells, %d of them placed outside it first, rows %.0f%% full, %d rows used" \
-            [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength $cells] $outside [expr {100 * $fill}] [expr {$row + 1}]]
+        puts [format "unit region %.1f to %.1f um: %d units, columns %s" \
+            [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength $groups] [join $fills ", "]]
     }
 }
 
