@@ -108,38 +108,40 @@ any other atom by rule a of section 4.3.
 ========
 
 Each unit is one module in ``rtl/``. The units are listed below with the
-planning estimate of their cells and the count after synthesis in run P2,
-rounded and grouped as the estimate is. The whole netlist has 76,654 cells.
+planning estimate of their cells and the count in the synthesis statistics
+of the frozen RTL (run T1, commit 22b0b2f), grouped as the estimate is. The
+units add up to 86,045 cells and the ten SRAMs, against about 50,000 cells
+planned. Sign-off counts 86,010 cells in the synthesized netlist (run T1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 36 12 12
+   :widths: 15 25 34 12 14
 
    * - Unit
      - Module
      - Function
      - Estimate
-     - Run P2
+     - RTL freeze (T1)
    * - Intake
      - ``cmu_intake``
      - input register, range check, box flags, ``atom_ready``
      - in spline
-     - not itemized
+     - 201
    * - Spline unit
      - ``cmu_spline``
      - weights for x, y and z, q*wx and wy*wz products
      - 11,000
-     - 21,600
+     - 22,281
    * - Sequencer
      - ``cmu_sequencer``
      - stencil order, lane groups, admission
      - in lanes
-     - in lanes
+     - 6,059
    * - Lane
      - ``cmu_lane`` (8)
      - q*wx*wy*wz, rounding, saturation
-     - 16,000
-     - 18,300 with sequencer
+     - 16,000 with sequencer
+     - 8 x 1,602 = 12,816
    * - Arithmetic
      - ``cmu_booth_encoder``, ``cmu_multiplier``, ``cmu_prefix_adder``
      - radix-4 Booth recoding, carry-save multiplier tree, Kogge-Stone adder
@@ -151,41 +153,57 @@ rounded and grouped as the estimate is. The whole netlist has 76,654 cells.
      - index and destination of each point, one broadcast register and one
        hit byte per destination
      - 17,000 with slices
-     - 25,600 with slices
+     - 3,860
    * - Register-file slice
      - ``cmu_rf_slice`` (8)
      - rank and count, slot offsets, slots, tail, handoff
      - in split
-     - in split
+     - 7 x 3,294 + 2,787 (home) = 25,845
    * - Queue
      - ``cmu_queue`` (10)
      - write stage, SRAM pointers and level, one stage of each read bus
-     - 6,000 with drain
-     - 9,700 with drain
+     - 6,000 with drain and home selection
+     - 10 x 718 = 7,180, SRAMs not counted
    * - Home selection
      - ``cmu_home_select``
      - home queue choice, placed in channel 1
      - in queues
-     - in queues
+     - 931
    * - Drain
      - ``cmu_drain``
      - queue arbiter, credits, packet ports
      - in queues
-     - in queues
+     - 4,832
    * - Register port
      - ``cmu_cfg``, ``cmu_cfg_port``, ``cmu_cfg_regs``
      - handshake, crossing, register map, counters, flush
      - small
-     - not itemized
-   * - Wrappers
-     - ``cmu_sram``, ``cmu_clock_gate``, ``cmu_sync``
-     - SRAM, clock gate and synchronizer cells
+     - 1,246
+   * - Wrappers and top
+     - ``cmu_sram``, ``cmu_clock_gate``, ``cmu_sync``, ``cmu``
+     - SRAM, clock gate and synchronizer cells, resets, port wiring
      -
-     - not itemized
+     - 794
 
-The spline unit is about twice its estimate because it holds three squarers,
-three cubes, five multipliers and the exact rounding of twelve weights. No
-function was cut to meet the estimate.
+Each group is over its estimate, for the reasons below. No function was cut
+and nothing was added to meet or to reach an estimate.
+
+* The spline unit is twice its estimate because it holds three squarers,
+  three cubes, five multipliers and the exact rounding of twelve weights,
+  mapped as Booth recoders, carry-save trees and Kogge-Stone adders of small
+  cells.
+* Lanes and sequencer are 18,875 cells against 16,000. The sequencer keeps a
+  committed count and a held count for every destination for admission
+  (section 6.2), which the estimate did not hold.
+* Split and slices are 29,705 cells against 17,000. The split keeps one
+  broadcast register per destination, 2,112 flip-flops in all, so that each
+  slice is fed from its own copy, and every slice keeps its slots in
+  flip-flops behind clock gates, with wide AND-OR selection into the handoff
+  register.
+* Queues, home selection and drain are 12,943 cells against 6,000. Every
+  queue holds a 128-bit write stage and two 128-bit AND-OR read stages, and
+  the drain keeps its own packet counts, the credit counters and two
+  132-bit port registers.
 
 4. Pipeline
 ===========
@@ -892,22 +910,38 @@ the order below, so that the busiest traffic has the shortest wires.
 ==== ============= ============= ============================== =========
 Pair West SRAM     East SRAM     Channel contents               Width
 ==== ============= ============= ============================== =========
-1    home 0        home 1        home slice and selection,      14.0 um
+1    home 0        home 1        home slice and selection,      20.0 um
                                  queues 0 and 1
-2    home 2        x             x slice, queues 2 and 3        14.0 um
-3    y             z             y and z slices and queues      18.0 um
-4    xy            xz            xy and xz slices and queues    18.0 um
-5    yz            xyz           yz and xyz slices and queues   18.0 um
+2    home 2        x             x slice, queues 2 and 3        20.0 um
+3    y             z             y and z slices and queues      30.0 um
+4    xy            xz            xy and xz slices and queues    30.0 um
+5    yz            xyz           yz and xyz slices and queues   30.0 um
 ==== ============= ============= ============================== =========
 
 A channel is at least 14 um wide because narrower rows beside a macro get no tap
-cells. A channel with two slices holds about 590 um2 of cells (estimate). With a
-2 um keep-out on each side, a 14 um channel would be 590 / (10 x 84) = 70% full
-and crowded beside the 37 um span of write-data pins, while 18 um gives
-590 / (14 x 84) = 50%, close to the starting utilization. Channels 1 and 2 are
-14.0 um and channels 3 to 5 are 18.0 um wide in run P2. The bank is
-10 x 16.72 + 2 x 14.0 + 3 x 18.0 = 249.2 um long, which leaves 264.6 um of the
-core for the west end, the intake, the spline unit, the lanes and the east end.
+cells. Its width w holds the cell area A of its units at a row fill u near the
+starting utilization, beside a 2 um keep-out on each side::
+
+    w = A / (u x 89.64 um) + 4 um
+
+With the areas of the frozen netlist after placement buffering (run T2a), a
+pair with two slices and two queues holds A = 1,100 um2, and pairs 1 and 2
+hold about 600 um2. At u = 0.5 this gives 28.5 um and 17.4 um, so channels 1
+and 2 are 20 um and channels 3 to 5 are 30 um wide. The bank is
+10 x 16.72 + 2 x 20 + 3 x 30 = 297.2 um long, which leaves 260.9 um of the
+frozen core length for the west end, the intake, the spline unit, the lanes
+and the east end. In run T1 the channels were 14 and 18 um wide, and the
+placer put four of the seven neighbor slices, the home slice, the write
+stages of six queues and the drain outside their regions.
+
+The placer is therefore made to follow the regions. After a first global
+placement, each unit of a channel takes a column of it as wide as its share
+of the cells, from west to east the queue of the west SRAM, the slices and
+the queue of the east SRAM, so that each queue stands beside its SRAM's pins.
+The unit's cells are laid into its column's rows in the order of that
+placement and held there while the rest is placed again around them, and
+released before the timing repairs. The drain takes the east end. The
+columns fill their rows to 46 to 49% and the east end to 35% (run T2d).
 
 11.4 Routing over the bank
 --------------------------
@@ -919,26 +953,41 @@ over one SRAM is derived as follows::
     M6 tracks, 84.0 um / 0.064 um pitch    1,312
     After a 25% global-route reduction       984
 
-The signals that cross the bank on M6 are listed below.
+The global router counts 1,425 M6 tracks across the middle of each SRAM,
+after its 10% reserve on the upper layers and the landings of the SRAM supply
+stacks under the M8 straps. The buses that cross the SRAMs on M6 in the
+global route of run T2, which holds every unit in its region, are listed
+below (bank cut report, ``make -C flow cuts``).
 
-========================================================== =========
-Bus                                                        Signals
-========================================================== =========
-Lane broadcast, 8 x (23 value, 9 index)                    256
-Hit bytes, 8 x 8                                           at most 64
-One read bus (128 data, 3 destination, 1 valid)            132
-Home write port, channel 1 to home 2                       138
-Queue status and grants                                    about 40
-Total                                                      about 630
-========================================================== =========
+========================================================== ============
+Bus                                                        Nets on M6
+========================================================== ============
+Lane values to the split's broadcast copies, 8 x 23        184 to 186
+Read chain of port 0, both halves (section 6.3)            128 to 256
+Read chain of port 1, both halves                          128 to 256
+Home write port, channel 1 to home 2                       128 (pair 1)
+Queue levels to the drain                                  18 to 54
+Register port, drain to ``cmu_cfg``                        about 30
+Split logic, floors and clock                              about 60
+Total across one SRAM                                      299 to 747
+========================================================== ============
 
-A hit byte runs only as far as its slice, so all 64 cross only the SRAMs nearest
-the split. This leaves about 350 tracks for the landings of the SRAM supply
-stacks and the clock spine. The second read bus runs over the rows of the south band, and the
-traffic between ``cmu_cfg`` and the drain is kept narrow. A central register file
-would send 1,280 write bits and 1,280 read bits across the bank instead, which is
-why the file is distributed. Each read bus is an AND-OR chain through the
-channels toward the east end.
+The largest count, 747 nets across the SRAMs of pair 5, leaves 678 of the
+1,425 tracks, a margin of 48%. The split's broadcast copies stand beside
+their slices, so each destination's 264 broadcast bits stay in its channel
+and only the 184 lane values cross the bank, against 2,112 bits if the
+copies stood beside the split. The read chains cross the east half of the
+bank twice, as the chain of queues 0 to 4 runs to the drain over queues 5 to
+9; a second read bus in the south band would take 128 nets off M6 there. A
+central register file would send 1,280 write bits and 1,280 read bits across
+the bank instead, which is why the file is distributed.
+
+The channels, not the SRAMs, set the limit in run T2. With each channel's
+units mixed across its width, 1,693 to 2,472 nets crossed the middle of
+channels 3 to 5 on each of M2, M4 and M6, against 1,425 to 2,338 tracks, and
+global route overflowed by 190,774 after one pass. Each unit therefore takes
+a column of its channel, with each queue beside the pins of its SRAM
+(section 11.3).
 
 11.5 Clock structure
 --------------------
@@ -1010,30 +1059,33 @@ session of its own, since extraction drops the router's patches. It repairs
 slew, then hold at SS and FF with a 5 ps margin, then setup by sizing and
 swaps only. Cells that the repair left unchanged are locked while the rest
 are legalized, and only the nets of new or resized cells are routed again.
-The final stage respaces the V6 cuts of the grid's via arrays to 46 nm
-(section 12) and writes the database before extraction.
+The final stage writes the database before extraction.
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
-carries the pin access of every row, 25% on M3 and 10% above. The trial
-route overflowed only where the buses enter the bank from the west, on M4
-and M6, at 22% use overall. Detailed routing stops after its fourth pass. The
-route density report gives the use of each layer over the SRAM bank and a
-map of each channel from the global route.
+carries the pin access of every row, 25% on M3 and 10% above. After it, slew
+and then setup are repaired on its parasitics, on the worst 20% of the
+failing endpoints with a cap of 1,000 iterations, and the changed nets are
+routed again. Detailed routing runs to the router's own limit of 64 passes.
+The route density report gives the use of each layer over the SRAM bank and
+a map of each channel, and the bank cut report counts the nets across each
+cut of the bank by layer and by bus (section 11.4), both from the global
+route.
 
 12. Power grid and threshold voltage
 ====================================
 
-The grid of run P2 is listed below by layer.
+The grid is listed below by layer.
 
 ======= ===================================================================
 Layer   Use
 ======= ===================================================================
 M1, M2  rails along the rows, reaching M9 by via stacks where they cross
-M5      straps over each SRAM at 8.0 um pitch, joining its M4 supply bars
+M5      straps over each SRAM, 0.408 um wide at 4.0 um pitch, joining its
+        M4 supply bars
 M8      straps over the SRAMs only, at 21.6 um pitch, from M5 up to M9
 M9      strap pairs (1.6 um wide, 2.0 um apart) over every SRAM, in every
-        channel, and at 21.6 um pitch over the rows west and east of the
-        bank, which are the block's supply pins
+        channel, at 14.4 um pitch over the rows west and east of the bank
+        and at both ends of the core; they are the block's supply pins
 ======= ===================================================================
 
 M8 runs along the rows. An M8 strap over the standard-cell rows covered whole
@@ -1041,17 +1093,35 @@ rails of the other net, and the grid generator failed, so M8 is used only over
 the SRAMs. The stacks from M5 to M8 land on M6 only under the M8 straps, which
 keeps M6 free along the bank (section 11.4).
 
-Static IR drop must be at most 2% per rail (12.6 mV at 0.63 V) with each SRAM
-taken as 3 mW (4.8 mA, 48 mA for the bank). The limit applies to this macro from
-its M9 supply pins. It has not been measured yet. The planning estimate of the
-drop assumed M9 straps at 20 um or less, and the pitch over the rows is 21.6 um.
+Static IR drop must be at most 2% per rail (14 mV at the typical 0.7 V at
+which sign-off measures it) with each SRAM taken as 3 mW. The limit applies
+to this macro from its M9 supply pins. The grid is derived from run T1,
+whose sign-off measured 93.7 mW and a drop of 10.03% on VDD and 8.48% on
+VSS. Its voltage files split the drop as follows.
 
-The grid generator places V6 cuts 34 nm apart in its arrays, and the kit's
-deck asks for 45 nm (rule V6.S.1-2-3, 1,457 markers in the deck's sample of
-a trial layout). The final stage keeps each array's metal and drops columns
-and rows until its cuts stand 46 nm apart, which leaves one cut in each
-M2-to-M9 stack and two in each SRAM stack on V6. The grid stage itself still
-generates the narrower arrays.
+* At the south-east corner, 70 mV: the rails ran 21 um east of the last M9
+  pair to the core edge, fed from one side, under the packet port buffers.
+  A pair now stands at each end of the core.
+* Over the SRAMs, up to 22 mV on VSS: the current of each SRAM crosses its
+  M4 bars to 0.216 um M5 straps at 8 um pitch. The straps are now 0.408 um
+  wide at 4 um pitch, about a quarter of the resistance from a bar to its
+  strap.
+* In the rows, up to 10.4 mV, of which up to 4.7 mV at the stacks and the
+  rest along the rails between two M9 pairs. The logic draws
+  (93.7 - 30) mW / 0.7 V = 91 mA over 36,000 um2 of rows, 1.4 uA per um of
+  rail on average. The drop along a rail grows with the square of the strap
+  pitch and the drop in a stack with the pitch, so the pitch of 14.4 um
+  instead of 21.6 um gives about 0.44 x 5.7 + 0.67 x 4.7 = 5.7 mV, 0.8% of
+  the supply, with the rest of the 2% as margin for denser logic.
+
+The extra M9 pairs cost no M6 track over the bank, since they stand over the
+rows west and east of it.
+
+The kit's deck asks for V6 cuts 45 nm apart (rule V6.S.1-2-3), and the grid
+generator's arrays stand them 34 nm apart by default. Every grid stack that
+passes V6 is generated with a cut pitch of 0.114 um, which keeps V6 and V8
+legal, and the grid stage fails on any narrower V6 array. The final stage no
+longer respaces the cuts.
 
 Cells may use LVT and RVT freely. SLVT cells must be at most 32% of the cells.
 
@@ -1178,6 +1248,13 @@ Power at the signed-off period         93.7 mW
 
 The timing figures are those of the route as placed, since the repair on
 extracted parasitics (the ECO stage) has not run on a routed database.
+
+The register arrays that the rtl check paired wrongly by name were packed at
+commit a67f94a, without a change of function, and the rtl check passes on
+the synthesized database of that RTL (run L2). Runs T2 and T2d took it, with
+the units held in their regions and the grid of section 12, as far as
+global routing. They have not been routed, so the sign-off figures above
+remain those of run T1.
 
 14.1 Own checks
 ---------------

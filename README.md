@@ -12,58 +12,84 @@ It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 ![Routed cmu, run T1: standard cells and fill in blue, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
 The picture shows the routed and filled block of run T1 (see
-`runs/runs.rst`), drawn from its final DEF without wires: the west end holds
-the register port, intake, spline unit, lanes, sequencer and split, and the
-SRAM pairs stand flush with the north edge with the register-file slices and
-queue logic in their channels. The placed block of run R1 is in
-`runs/cmu_placed.png`.
+`runs/runs.rst`), drawn from its final DEF without wires. The placed block of
+run T2d, with each unit in its region, is below: register port (magenta),
+spline unit (brown), lanes and sequencer (blue), the split's broadcast
+copies (teal) beside the slices (green) in the channels, each queue (purple)
+beside its SRAM (orange), and the drain (yellow) at the east end.
+
+![Placed cmu, run T2d, cells coloured by unit](runs/cmu_placed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 22b0b2f, and
-its outline at the starting utilization of 53% is a die of 560.304 x 91.800
-um (51,435.9 um2) around a core of 558.144 x 89.640 um (aspect 6.23). Run T1
-took the frozen RTL from synthesis through the clock tree, setup and hold
-repair, global and detailed routing and fill to the final database, GDS and
-the hand-off views, and `make signoff` then ran the whole sign-off in both
-modes on it. The verdict was SIGNOFF FAIL. Fifteen checks failed only because the pending rows written before the run had nothing left under them, their own items having passed (among them equiv, gatesim, crossings, structure, placement, grid, macros, power, sdc and constrained). Eight checks stand open on pending rows with their figures: slack, clocks, electrical, routing, drc, lvs, ir and rtl. Those rows have been rewritten from this run, and the run has not been repeated with them. The routed block misses setup by 358.9 ps and hold by 130.0 ps, with no repair on routed parasitics yet, and its static IR drop is 10.0% against 2%. Detailed routing left 928 violations after its four passes. Every open item stands
-in `signoff/pending` with its figure.
+The design is **not signed off**, and no run of this state has been routed.
+The last routed database and whole sign-off run are those of run T1 (RTL
+22b0b2f): SIGNOFF FAIL, with setup missed by 358.9 ps and hold by 130.0 ps,
+a global route overflow of 991 at the bank entry, 928 router violations
+after four passes and a static IR drop of 10.03% against 2%.
+
+Since then (record T2 in `runs/runs.rst`):
+
+- The placement follows the floorplan. In T1 four of the seven neighbour
+  slices, the home slice, six queue write stages and the drain stood outside
+  their regions; the flow now holds each channel's units and the drain in
+  their regions during global placement, in channels of 20 and 30 um inside
+  the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2, unchanged).
+  Across the SRAMs, M6 now carries 299 to 747 nets against 655 to 1,251 in
+  T1. The channels became the limit instead: with their units mixed, global
+  route overflowed by 190,774 after one pass in T2, and the units now take
+  one column each (run T2d below).
+- The RTL register arrays that the sign-off rtl check paired wrongly by name
+  are packed (a67f94a, no change of function, proven equivalent). The rtl
+  check passes on the synthesized database (run L2); the bench, coverage and
+  mutants give the figures of F1 again (run F2).
+- The grid has M9 pairs at 14.4 um and at both core ends, wider SRAM straps,
+  and V6 arrays that are legal as generated (the grid stage fails otherwise).
+  An own estimate puts T2's grid at 16.5% against 25.7% for T1's under the
+  same load, which scaled to sign-off's power is still about 5%.
+- The testbench checks packets exactly against a packing model, reads
+  LATENCY_MAX exactly, and has directed tests of the pick order, credit and
+  limit timing, CONTROL bit 0 and a flush among neighbour atoms (run V5,
+  mutants 90.0% and 90.0%).
+- `make signoff` fails unless the verdict is PASS, or OPEN with every failure
+  pending, and the scan simulation and every own check pass.
+
+Open, with the best figures: setup at placement -235.4 ps (T2, the drain's
+pick crossing the bank to a queue level, which needs a pipeline change and
+its review), the clock tree (mean insertion 572.0 ps and skew 74.6 ps at SS
+after balancing in T2, no scripted trunk and spine yet), hold (16,549 hold
+buffers in T2, two thirds of them on scan inputs), global route overflow,
+IR drop, and the release. Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
-names the run and commit that gave it (see `runs/runs.rst`). The note gives
-an earlier figure where it shows more of the design's state.
+names the run and commit that gave it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | T1, 22b0b2f | met | The reference model gives 97.10% on 2,000 atoms, seed 1, on the RTL of Q2. |
-| Acceptance to last register-file write | at most 24 cycles | 23 (LATENCY_MAX read by every bench run, own check `latency`) | T1, 22b0b2f | met | 22 before the lane operand register (C1) |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state` on the final netlist) | T1, 22b0b2f | met | R1 (af36a31) passed on its globally routed netlist |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -138.9 ps, TNS -0.44 ns, 5 endpoints, all on the broadcast copy of destination 7 | T1, 22b0b2f | open | +1.7 ps in Q2 (3775d52) on the RTL before the handoff gate change. The broadcast paths to the far copies run about 300 um along the strip. |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -132.8, to tails -24.6, to handoff -358.9, slots to handoff +378.0, tails to handoff -238.8, handoff to write stage -149.1, write stage to SRAM +258.5 ps (final database, flow extraction) | T1, 22b0b2f | open | All seven met at placement in Q2, worst +6.0 ps |
-| Register-file cell area | reported | 3,544.8 um2 | T1, 22b0b2f | reported | 3,339.3 um2 in Q2 |
-| Starting utilization | 53% | 53.00% at the floorplan | T1, 22b0b2f | met | 59.31% of the core in the final database (own check `utilization`), against the flow's bound of 66% |
-| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1, 22b0b2f | open | 6.19 in Q2. The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 8.5% of 111,423 cells (own check `slvt_share`) | T1, 22b0b2f | met | |
-| Standard cells | about 50,000 (estimate) | 86,020 after synthesis, 111,423 logic cells (fill, decap, taps and SRAMs left out) placed in the final database | T1, 22b0b2f | reported | See below. |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops, clk_core chains of 702 to 703 flops, clk_cfg chain of 77, none ending on a synchronizer (floorplan check) | T1, 22b0b2f | met | |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F2, a67f94a | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`) | T1, 22b0b2f | met for T1 | Not run on the RTL of a67f94a |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -235.4 ps, TNS -21.4 ns, 594 endpoints, worst from the drain's pick to a queue level | T2, a67f94a | open | -138.9 ps in T1 with the units out of their regions |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -50.1, to tails -77.0, to handoff -105.7, slots to handoff +595.7, tails to handoff -79.1, handoff to write stage -60.0, write stage to SRAM +504.3 ps (placed, ideal clocks) | T2, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
+| Register-file cell area | reported | 3,568.3 um2 (placed) | T2, a67f94a | reported | 3,544.8 um2 in T1's final database |
+| Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
+| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
+| SLVT share | at most 32% of cells | 8.0% of the placed cells | T2, a67f94a | met | 8.5% in T1's final database |
+| Standard cells | about 50,000 (estimate) | 85,806 after synthesis | T2, a67f94a | reported | Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops, none ending on a synchronizer | T1, 22b0b2f | met | |
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the final netlist) | T1, 22b0b2f | met for T1 | Zero-delay cell models: this proves the connections, not hold in shift. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 70.0% of 20 | F1, 22b0b2f | met | The CI mutant check passed on e56b13a. |
-| Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F1, 22b0b2f | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | port registers -45.4 to +86.5 ps from the mean at SS (packet ports late), -32.9 to +69.1 ps at FF; skew 197.3 ps, mean insertion 581.2 ps at SS (clock report) | T1, 22b0b2f | open | Skew 133.3 ps and mean insertion 594.4 ps at SS after balancing, before hold repair |
-| Setup, routed | no violation in either mode at SS and FF | sign-off: func SS -358.9 ps (1,703 endpoints, TNS -103.5 ns), TT -118.2 ps, FF -17.0 ps; output setup at SS -64.6 ps | T1, 22b0b2f | open | |
-| Hold, routed | no violation in either mode at SS and FF | sign-off: func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps (2,238 endpoints), shift the same | T1, 22b0b2f | open | 15,728 hold buffers after the tree, worst -46.7 ps left then |
-| Global route | no overflow, signal on M2 to M7 | overflow 991 (M6 891, M4 60, M2 35), 1,196,752 um | T1, 22b0b2f | open | 68 with 30 iterations in T1's first global route, which took 58 minutes |
-| Detailed route | no violation | 35,374, 8,462, 7,413 and 928 violations after the four passes; 924 router violations and 101 shorts in the sign-off run | T1, 22b0b2f | open | Capped at four passes |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD (70.2 mV), 8.48% on VSS (59.3 mV), sign-off ir | T1, 22b0b2f | open | |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 90.0% of 20 | V5, 4eaa6cf | met | 90.0% and 70.0% before the new tests (F2) |
+| Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F2, a67f94a | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2 after balancing: mean 572.0 ps, skew 74.6 ps at SS |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T2: 16,549 hold buffers, -61.5 ps left after repair |
+| Global route | no overflow, signal on M2 to M7 | 190,774 after one pass | T2, a67f94a | open | 991 after ten passes in T1; see run T2d |
+| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate 25.7% for T1's grid and 16.5% for T2's under the same load |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules broken in the deck's sample of 114 windows, 1 to 20 markers each. LVS: 101 shorts, no device extraction (the kit has no LVS deck) | T1, 22b0b2f | open | |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | |
-
-The cell count is over the estimate because the spline unit maps to 22,275
-cells with the folded squarers (record P4) against an estimate of 11,000. It
-holds three squarers, three cubes, five multipliers and the exact rounding of
-twelve weights, and the neighbour slices carry rank logic for all eight
-lanes. No function was cut to meet the estimate.
 
 ## Known weaknesses
 
@@ -74,53 +100,51 @@ yet closed.
   enables from decoded hits, and each gate is clocked a subtree ahead of its
   registers. After the tree of T1 these enables missed setup by up to
   165.7 ps before repair (record T1).
-- The SRAM bank leaves M6 as the only horizontal layer below M8 over the
-  SRAMs, and the buses that enter the bank from the west overflow there. The
-  global route of T1 ended with an overflow of 991 (M6 891) at x = 280 to
-  360 um, and the router dropped the double-width rule of two trunk nets.
-- The sign-off check of the final netlist against the RTL (rtl) fails on
-  3,151 of 11,118 registers, all slot and handoff registers of the slices
-  and two sequencer counters held in unpacked arrays, while the bench passes
-  on the same netlist (run L1). A pairing of registers by name is suspected,
-  and the cause has not been found.
+- The units are held in their regions by a script that lays their cells
+  into rows and fixes them while the rest is placed again, because the
+  placer's own regions diverged (GPL-0307, run T2a). Their arrangement inside
+  a channel is the script's, not the placer's. With one order for a whole
+  channel, global route overflowed by 190,774 after one pass (T2).
+- The sign-off rtl check pairs registers by name and reports a register
+  whose name means another flop on the other side as differing, without
+  matching it by function. The packed arrays of a67f94a give both sides the
+  same names (run L2); a routed database of that RTL has not been checked.
 - Hold repair after the tree left -46.7 ps at a scan input (RSZ-0064), and
   the repair of slew, hold and setup on routed parasitics (the ECO stage) has
   not run on a routed database yet.
-- The grid stage generates V6 arrays with cuts 34 nm apart, against the 45 nm
-  of rule V6.S.1-2-3. The final stage respaces them on the routed database,
-  which leaves one V6 cut in each rail stack and two in each SRAM stack.
-- The static IR drop of T1 is 10.03% on VDD and 8.48% on VSS against 2%,
-  worst at the south-east corner. The rails reach the M9 straps only where
-  they cross, through stacks that keep one V6 cut after the respacing. How
-  much each of the two adds has not been measured.
+- The static IR drop of T1 is 10.03% on VDD and 8.48% on VSS against 2%.
+  The grid of T2 has not been measured by sign-off; an own estimate under
+  the same load gives 16.5% against T1's 25.7%, which suggests about 5% at
+  sign-off's power.
+- Hold repair after the tree of T2 inserted 16,549 buffers; 11,102 of the
+  pins behind them are scan inputs, because the chains are stitched by
+  location before the tree and not along it.
 - The broadcast clock gates drive their registers through long leaf nets, so
   824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
   421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
-- During development a temporary probe bound into the top reported packet
-  data that disagreed with its own per-queue model in `test=directed`, and an
-  earlier build corrupted home packets in `test=credits`. The testbench's
-  scoreboard passes every packet of the current build and the cause of the
-  probe's report was not found.
-- Many contribution words are equal across boxes, so the scoreboard can match
-  a home packet to the wrong open box. It moves earlier home packets between
-  boxes, up to three moves deep, and still fails a packet that fits no box.
-- Not covered by the testbench: the drain's round-robin pick order, the exact
-  cycle at which a lowered limit or a returned credit takes effect, CONTROL
-  bit 0, and a flush whose window holds atoms that send to neighbours. Two of
-  the mutants that survive in control logic change only the pick order
-  (`tb/notes.rst`).
+- A probe once reported packet data that disagreed with its own per-queue
+  model in `test=directed`. The likely cause is the order in which
+  `cmu_home_select` gives two home packets of one cycle their queues, which
+  the specification leaves open: a model with the other order fails the same
+  way. The probe is not in the repository, so this is not proven. A queue
+  probe found no bad SRAM read in 61,601 reads.
+- The packing model at the packet ports does not model a full home queue,
+  and no run fills one. The pick order is compared exactly only in its own
+  section of `test=directed`, and CONTROL bit 0 is observable only with the
+  core clock slowed to 40 ns.
 - The admission check against the reference model holds only for a box in
   which no queue fills. Mutant 20 of run V4, in the y excess bound, survives
   because no such box that shows it was found.
 - The latency figure is the design's own LATENCY_MAX register as the bench
-  reads it. The bench does not time the last register-file write itself, and
-  a mutant in the LATENCY_MAX compare survives.
-- The late update of COMMITTED, the excess bounds and the last-atom profile
-  relies on the intake rule that an atom is taken no earlier than its fifth
-  cycle on the port, so that the held profile still describes it one cycle
-  after acceptance. No assertion in the RTL states this dependency, and a
-  change of the intake's ready timing would break it silently. The sequencer
-  unit testbench would see it only as an acceptance-cycle mismatch.
+  reads it, now compared with exactly 23 in every run. The bench does not
+  time the last register-file write itself, and the mutant that holds the
+  LATENCY_MAX compare at 1 survives, because every atom takes exactly 23
+  cycles.
+- The late update of COMMITTED relies on the intake rule that an atom is
+  taken no earlier than its fifth cycle on the port. The assertion of this
+  rule is bound into the RTL intake from the testbench and runs in
+  `make intake-check`, outside the sign-off bench, which may not reach inside
+  the design, and outside CI.
 - The spline unit's stages have little margin left. At global placement of
   run P5 its worst endpoints are the beat register (-24.9 ps), the x Booth
   digits loaded from the polynomial stage (-14.0 ps) and the cube register
@@ -156,10 +180,12 @@ yet closed.
   written with other patterns would pass it.
 - The final utilization bound of 66% is the project's own allowance for
   repair and the clock tree. The specification fixes only the starting 53%.
-- The floorplan check was seen to fail on a moved pin and a turned SRAM
-  (run C1) and on three scan chain faults (run S1). Its channel, layer and
-  tap items, and its macro items other than orientation, have not been tried
-  on bad inputs.
+- Every floorplan check item was seen to fail on a faulty database
+  (tests/floorplan). Its SRAM grid item can fail only on a grid coarser than
+  this kit's 1 nm, some rows carry taps every 25 um so that one lost tap
+  there passes the 50 um rule, the channel item compares with CHANNEL_MIN
+  and not with the channel widths, and the routing layer item reads the flow
+  settings, not the database.
 - The floorplan check follows chain links through buffers and delay cells
   only, so a link through an inverter pair would fail it.
 - The scan enable tree missed its budget by 107 ps at the home slice in run
@@ -173,10 +199,14 @@ yet closed.
   need about 450 um of wire to each port. After detailed placement in run S2
   the worst scan input path has 2.6 ps of slack in func, before any clock
   tree.
-- The clock tree of T1 leaves a skew of 133.3 ps at SS after balancing
-  (mean insertion 594.4 ps), against the 67.8 ps that K2 reached on the
-  placement of P3. The register leaves over the SRAM bank are fed by long
-  nets from one branch.
+- The clock tree is the stock builder's with balancing after it. In T2 it
+  gave a mean insertion of 572.0 ps and a skew of 74.6 ps at SS after
+  balancing; the clock input runs about 280 um unbuffered to the root, and
+  the stock builder pads ungated branches with about 130 ps of delay buffers
+  to meet the branches behind clock gates. The trunk and spine of section
+  11.5 are not yet built as structures of their own.
+- The hand-off views and their read-back (`make -C flow handoff`) have run
+  only on a copy of T1's final database.
 
 ## Layout of the repository
 
@@ -185,12 +215,12 @@ yet closed.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and the SRAM model |
 | `model/` | bit-exact and cycle reference model in Python |
-| `tests/` | unit benches (`tests/unit`), scan shift simulation (`tests/scan`), worked vectors and faulty scan databases (`tests/cases`) |
+| `tests/` | unit benches (`tests/unit`), scan shift simulation (`tests/scan`), intake assertion (`tests/intake`), faulty floorplans (`tests/floorplan`), verdict cases of `make signoff` (`tests/verdicts`), worked vectors and faulty scan databases (`tests/cases`) |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | OpenROAD and Yosys stages under make, OpenDB scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `checks/` | own checks of the targets that `signoff` does not measure |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -208,17 +238,20 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run signoff/cmu.toml --only lock,design,bench,mutants`
+It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
-(`flow/scripts/check_floorplan.py`), then
+(`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit e56b13a it passed in 1,389 s on three cores beside a
-detailed-route run, mutants included. The survivors and the reason for each are given in `tb/notes.rst`.
+checkout of commit 3d61e90, with an empty HOME, it passed in 1,198 s beside
+other runs on the machine. The mutant survivors and the reason for each are
+given in `tb/notes.rst`. CI places with the flow's settings, which leave
+timing-driven and routability-driven global placement off.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make unit` | unit benches of the spline, lanes, slices, sequencer, queues, drain and register port |
+| `make intake-check` | the bench's 12 runs with the intake assertion bound into the RTL (Verilator, outside sign-off) |
 | `make model` | exhaustive weight check and the model's throughput run |
 | `make place` | flow through detailed placement, floorplan check and placed timing report |
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
@@ -226,9 +259,11 @@ detailed-route run, mutants included. The survivors and the reason for each are 
 | `make -C flow tree cts grt route final` | the stages after placement: clock tree, setup repair on the tree and hold repair, global route, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
 | `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`) |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
+| `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
+| `make -C flow run SCRIPT=scripts/ir_estimate.tcl IR_DB=6_cts` | own static IR drop estimate of a placed database, for comparing grids (not sign-off) |
 | `make -C flow clocks timing-final` | clock report (insertion delay, skew, port registers against the mean at SS and FF) and timing per unit and register-file port group of the final database |
-| `make handoff` | the hand-off views in `build/handoff` |
-| `make signoff` | every stage to GDS, the whole sign-off run in both modes, the scan shift simulation and the own checks |
+| `make handoff` | the final database and the hand-off views in `build/cmu/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC of each mode at SS and FF, register-file report), each read back |
+| `make signoff` | every stage to GDS, the whole sign-off run in both modes, the scan shift simulation and the own checks; fails unless the verdict is PASS, or OPEN with every failure pending, and the scan simulation and every own check pass |
 | `make -C flow image` | the layout picture of the placed block |
 
 `make own-checks` runs the project's own checks of the targets that `signoff`
