@@ -87,7 +87,7 @@ GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_
                  SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
-TREE_VARS      = SRAM_MASTER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
+TREE_VARS      = SRAM_MASTER CLOCK_TRUNK_STEP CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
                  CTS_MACRO_CLUSTER_DIAMETER CTS_SRAM_BUF CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX \
                  CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES
 CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN

@@ -165,6 +165,9 @@ export CTS_CLUSTER_DIAMETER = 25
 export CTS_MACRO_CLUSTER_SIZE     = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 20
 export CTS_SRAM_BUF         = BUFx12f_ASAP7_75t_L
+# Spacing of repeaters on the trunk from the clock pin to the root; 0 leaves
+# the trunk as the tree builder made it.
+export CLOCK_TRUNK_STEP    ?= 0
 # Post-tree balancing raises early branches toward a target latency chosen
 # so that the mean rises by at most CLOCK_BALANCE_RAISE_PS.
 export CLOCK_DELAY_BUF        = BUFx4_ASAP7_75t_L

@@ -46,6 +46,46 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ============================================================================
+# Trunk repeaters
+# ============================================================================
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tree builder leaves the net from the west-edge clock pin to its root
+# buffer, about 280 um, unbuffered (125 ps to the root's output in run T2).
+# With CLOCK_TRUNK_STEP set, BUFx24 repeaters are placed along it at that
+# spacing, from the root back toward the pin.
+if {$::env(CLOCK_TRUNK_STEP) > 0} {
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set port_net [$block findNet clk_core]
+    set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    lassign [center $pin_box] pin_x pin_y
+    set loads [lmap iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] != 1} {
+        error "clk_core reaches [llength $loads] pins, not one root buffer"
+    }
+    lassign [center [[lindex $loads 0] getBBox]] root_x root_y
+    set length [expr {double(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / $micron}]
+    set repeaters [expr {int($length / $::env(CLOCK_TRUNK_STEP))}]
+    set root [lindex $loads 0]
+    set load_pin [[$root getInst] getName]/[[$root getMTerm] getName]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set x [expr {($root_x + ($pin_x - $root_x) * $share) / $micron}]
+        set y [expr {($root_y + ($pin_y - $root_y) * $share) / $micron}]
+        insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net clk_core -load_pins [get_pins $load_pin] \
+            -location [list $x $y] -buffer_name clktrunk_$index -net_name clknet_trunk_$index
+        set load_pin clktrunk_$index/A
+    }
+    puts [format "clock trunk: %.0f um from the pin to the root, %d repeaters" $length $repeaters]
+}
+
+# ============================================================================
 # SRAM clocks on the register tree
 # ============================================================================
 
@@ -54,9 +94,6 @@ clock_tree_synthesis \
 # registers without stretching that net over the bank. The pin loads about
 # 25 fF, as much as 50 flops. Hung directly on a leaf, four of them made one
 # leaf 130 ps late.
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc register_leaf {inst} {
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
