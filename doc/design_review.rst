@@ -198,3 +198,80 @@ get the requirements and the changed specification, work concrete cases through
 it and recompute the budgets that it touches. Each fault that they can show is
 added to the table above with its severity, fix and covering run, and the
 specification and the interface are updated before the RTL.
+
+2.1 Queue level counted from the read select
+--------------------------------------------
+
+The drain's pick crosses up to 275 um of the bank and ends in the level,
+empty and full registers of each queue, which made it the worst path at
+placement in run T2 (-235.4 ps at SS). The proposed change counts a read in
+those registers from the registered read select, a cycle after the pick, so
+that the pick ends at the read select register alone. Writes still count on
+arrival. A reviewer who had no part in the change worked the cases below by
+hand from the RTL and the specification. Under the change a queue's level is
+the drain's packet count plus the write stage plus the read select, so it is
+one higher than today for exactly the cycle after each pick, and no pick,
+SRAM address or packet depends on it. The change has not been built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1. The last packet of a queue is picked. In the next cycle ``empty``
+       is still 0, so the SRAM reads the stale word at the write pointer.
+       The data is masked, since the read select is 0, but every emptying
+       costs an SRAM read and section 6.3's statement on SRAM reads fails.
+     - low
+     - ``chip_enable = written | ~empty & ~(read_last & level_one)``, which
+       equals today's chip enable in every cycle and uses only registers
+       beside the SRAM.
+     - not built; an assertion in the output unit bench (see P5)
+   * - P2. A home queue holds 256 packets and one is picked. For the next
+       cycle ``full`` is 1 while the queue holds 255, and home selection
+       skips it, where the reference model places the packet in it. No run
+       fills a home queue.
+     - low
+     - Drive the queue's ``full`` output as ``full & ~read_last``, which
+       equals today's flag exactly.
+     - not built
+   * - P3. Software reads QUEUE_LEVEL in the cycle after a pick and gets a
+       value (2) that today's design never holds (1). The interface document
+       does not say when a picked packet leaves the level.
+     - low
+     - The interface document states that a packet counts in QUEUE_LEVEL
+       until the cycle in which it is on its packet port.
+     - not built
+   * - P4. Timing: the pick to the read select register as placed in T2 is
+       about 600 + 360 = 960 ps against about 865 ps available (-95 ps). It
+       meets the 716 ps stage budget of section 13.1 only with the pick
+       wires buffered on M6 (about 710 ps). The drain's own endpoints
+       (-125.4 ps) and the sequencer's (-111.7 ps) do not change.
+     - medium
+     - Land the change with the pick wires buffered on M6 or above, and
+       report the read select endpoints of the ten queues on their own.
+     - not built
+   * - P5. Neither the top-level bench nor the unit benches can tell the
+       change from today's RTL at the ports, so a lost decrement or a wrong
+       P1 or P2 gate would pass every run.
+     - low
+     - Assert in the output unit bench, per queue and cycle, that the level
+       equals the drain's count plus the write stage plus the read select,
+       and that the SRAM never reads while the queue is truly empty; show
+       each assertion failing once.
+     - not built
+   * - P6. Section 6.1 says the queue room rule sees the level at once; the
+       rule reads COMMITTED and the read valids, never a queue's level.
+     - low
+     - Drop the words when section 6.1 is rewritten.
+     - not built
+
+The review also worked the following and found them safe: a read and a write
+of one queue in one cycle and in adjacent cycles, neighbor queues at 256
+(COMMITTED and the level count a read at the same edge), the drain's counts
+against the level, STATUS bit 2 (set a cycle later, never idle with a packet
+in flight), a core reset between the pick and the read select, flush and
+padding, admission, and both ports picking in one cycle.

@@ -1149,6 +1149,29 @@ to the port registers. The read path leaves about (943 - 28 - 23 - 240 - 35) /
 1.05 = 588 ps for the chain and the port multiplexer (estimate, resting on the
 SRAM's typical model).
 
+Wire along the strip is derived from the kit's layer figures. On M6 (11.9
+ohm and 0.176 fF per um) a BUFx12f (about 0.45 kOhm of drive, 17 ps of
+intrinsic delay at SS) every 100 um gives::
+
+    17 + 0.45 x (17.6 + 2.5) + 1.19 x (8.8 + 2.5) = 40 ps per 100 um
+
+so about 0.4 ps per um, against about 0.63 ps per um at the placement
+estimate of 32 ohm and 0.173 fF per um. The split's broadcast copies stand
+beside their slices, so the lane values travel at most about 270 um in the
+cycle before a copy, 110 ps on M6, and the copy reaches its slice within
+the channel. The broadcast therefore keeps one cycle per hop and the latency
+stays at 23 cycles. The drain's pick is different: it leaves about 600 ps of
+pick logic and crosses up to 275 um to the farthest queue, where the level
+and flags are updated in the same cycle (section 6.1). With 110 ps of wire
+and 140 ps of level logic it exceeds the stage budget above, and in run T2
+it was the worst path at placement (-235.4 ps). Counting a read in the
+queue's level from the registered read select, a cycle after the pick,
+would leave the crossing with only the read select register behind it. That
+changes when the level and flags see a read, a change of the pipeline. Its
+review (Gaylord-CMU design review, section 2.1) found it safe at the ports
+with two gates beside each SRAM, and within the stage budget only with the
+pick wires buffered on M6. It has not been built.
+
 13.2 Port paths
 ---------------
 

@@ -199,12 +199,13 @@ yet closed.
   need about 450 um of wire to each port. After detailed placement in run S2
   the worst scan input path has 2.6 ps of slack in func, before any clock
   tree.
-- The clock tree is the stock builder's with balancing after it. In T2 it
-  gave a mean insertion of 572.0 ps and a skew of 74.6 ps at SS after
-  balancing; the clock input runs about 280 um unbuffered to the root, and
-  the stock builder pads ungated branches with about 130 ps of delay buffers
-  to meet the branches behind clock gates. The trunk and spine of section
-  11.5 are not yet built as structures of their own.
+- The clock tree is the stock builder's with balancing after it. In T2d it
+  gave a mean insertion of 559.7 ps and a skew of 64.7 ps at SS after
+  balancing. The builder pads ungated branches with about 130 ps of delay
+  buffers to meet the branches behind clock gates, and its root stands
+  97 um from the clock pin, not at the middle of the strip; a trunk repeater
+  alone added 14 ps (run T2h). The trunk and spine of section 11.5 are not
+  yet built as structures of their own.
 - The hand-off views and their read-back (`make -C flow handoff`) have run
   only on a copy of T1's final database.
 
