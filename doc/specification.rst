@@ -1032,6 +1032,8 @@ As built                       516.6   185.6   329.6   111.8   K1
 SRAMs on their own buffers     512.9   137.1   327.8   112.8   K1
 Balanced, mean raise of 40 ps  551.1   79.6    350.1   78.9    K1
 Balanced, mean raise of 55 ps  564.2   67.8    356.4   62.6    K2
+As built, units in regions     508.6   115.2   not run not run T2d
+Balanced, units in regions     559.7   64.7    not run not run T2d
 ============================== ======= ======= ======= ======= ===========
 
 Values are in ps. The registers on port paths stay within 34.5 ps of the

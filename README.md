@@ -54,12 +54,14 @@ Since then (record T2 in `runs/runs.rst`):
 - `make signoff` fails unless the verdict is PASS, or OPEN with every failure
   pending, and the scan simulation and every own check pass.
 
-Open, with the best figures: setup at placement -235.4 ps (T2, the drain's
-pick crossing the bank to a queue level, which needs a pipeline change and
-its review), the clock tree (mean insertion 572.0 ps and skew 74.6 ps at SS
-after balancing in T2, no scripted trunk and spine yet), hold (16,549 hold
-buffers in T2, two thirds of them on scan inputs), global route overflow,
-IR drop, and the release. Every open item stands in `signoff/pending`.
+Open, with the best figures: setup at placement -175.0 ps (T2d; the register
+port's writes to the drain cross the whole strip, and the drain's pick
+crosses the bank to a queue level, which needs a pipeline change whose review
+is in the design review, section 2.1), the clock tree (mean insertion
+559.7 ps and skew 64.7 ps at SS after balancing in T2d, no scripted trunk and
+spine yet), hold (16,549 hold buffers in T2, two thirds of them on scan
+inputs), global route overflow, IR drop, and the release. Every open item
+stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
@@ -69,18 +71,18 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F2, a67f94a | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
 | Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`) | T1, 22b0b2f | met for T1 | Not run on the RTL of a67f94a |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -235.4 ps, TNS -21.4 ns, 594 endpoints, worst from the drain's pick to a queue level | T2, a67f94a | open | -138.9 ps in T1 with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -50.1, to tails -77.0, to handoff -105.7, slots to handoff +595.7, tails to handoff -79.1, handoff to write stage -60.0, write stage to SRAM +504.3 ps (placed, ideal clocks) | T2, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
-| Register-file cell area | reported | 3,568.3 um2 (placed) | T2, a67f94a | reported | 3,544.8 um2 in T1's final database |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -175.0 ps, TNS -42.7 ns, 910 endpoints; worst a credit limit written from the register port 540 um away, then the drain's pick to a queue level (-122.4 ps) | T2d, a67f94a | open | -235.4 ps in T2, -138.9 ps in T1 with the units out of their regions |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -76.4, to tails -50.3, to handoff -112.1, slots to handoff +604.3, tails to handoff -80.7, handoff to write stage -116.9, write stage to SRAM +512.2 ps (placed, ideal clocks) | T2d, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
+| Register-file cell area | reported | 3,568.2 um2 (placed) | T2d, a67f94a | reported | 3,544.8 um2 in T1's final database |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 8.0% of the placed cells | T2, a67f94a | met | 8.5% in T1's final database |
+| SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
 | Standard cells | about 50,000 (estimate) | 85,806 after synthesis | T2, a67f94a | reported | Per unit, with causes, in the specification, section 3 |
 | Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops, none ending on a synchronizer | T1, 22b0b2f | met | |
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the final netlist) | T1, 22b0b2f | met for T1 | Zero-delay cell models: this proves the connections, not hold in shift. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 90.0% of 20 | V5, 4eaa6cf | met | 90.0% and 70.0% before the new tests (F2) |
 | Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F2, a67f94a | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2 after balancing: mean 572.0 ps, skew 74.6 ps at SS |
+| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2d after balancing: mean 559.7 ps, skew 64.7 ps at SS |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
 | Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T2: 16,549 hold buffers, -61.5 ps left after repair |
 | Global route | no overflow, signal on M2 to M7 | 190,774 after one pass | T2, a67f94a | open | 991 after ten passes in T1; see run T2d |
