@@ -987,7 +987,10 @@ units mixed across its width, 1,693 to 2,472 nets crossed the middle of
 channels 3 to 5 on each of M2, M4 and M6, against 1,425 to 2,338 tracks, and
 global route overflowed by 190,774 after one pass. Each unit therefore takes
 a column of its channel, with each queue beside the pins of its SRAM
-(section 11.3).
+(section 11.3). In run T2d the middles of channels 3 to 5 then carried 201
+to 856 nets a layer after hold repair, and the one-pass overflow fell to
+19,779. It is not yet zero, so the figure with margin that this section
+asks for is not met yet.
 
 11.5 Clock structure
 --------------------

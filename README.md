@@ -35,10 +35,11 @@ Since then (record T2 in `runs/runs.rst`):
   their regions; the flow now holds each channel's units and the drain in
   their regions during global placement, in channels of 20 and 30 um inside
   the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2, unchanged).
-  Across the SRAMs, M6 now carries 299 to 747 nets against 655 to 1,251 in
-  T1. The channels became the limit instead: with their units mixed, global
-  route overflowed by 190,774 after one pass in T2, and the units now take
-  one column each (run T2d below).
+  Across the SRAMs, M6 now carries 369 to 743 nets against 655 to 1,251 in
+  T1. With the units of a channel mixed, global route overflowed by 190,774
+  after one pass (T2); with one column per unit, by 19,779 after hold repair
+  (T2d). The overflow is not yet zero, and no run of this state has reached
+  detailed routing.
 - The RTL register arrays that the sign-off rtl check paired wrongly by name
   are packed (a67f94a, no change of function, proven equivalent). The rtl
   check passes on the synthesized database (run L2); the bench, coverage and
@@ -59,8 +60,9 @@ port's writes to the drain cross the whole strip, and the drain's pick
 crosses the bank to a queue level, which needs a pipeline change whose review
 is in the design review, section 2.1), the clock tree (mean insertion
 559.7 ps and skew 64.7 ps at SS after balancing in T2d, no scripted trunk and
-spine yet), hold (16,549 hold buffers in T2, two thirds of them on scan
-inputs), global route overflow, IR drop, and the release. Every open item
+spine yet), hold (15,676 hold buffers in T2d, most of them on scan inputs;
++8.5 ps left at the flow's estimate), global route overflow, IR drop, and the
+release. Every open item
 stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
@@ -84,8 +86,8 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F2, a67f94a | met | The unreachable lane saturation is left out with its proof. |
 | clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2d after balancing: mean 559.7 ps, skew 64.7 ps at SS |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T2: 16,549 hold buffers, -61.5 ps left after repair |
-| Global route | no overflow, signal on M2 to M7 | 190,774 after one pass | T2, a67f94a | open | 991 after ten passes in T1; see run T2d |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T2d: 15,676 hold buffers, +8.5 ps after repair at the flow's estimate (not routed) |
+| Global route | no overflow, signal on M2 to M7 | 19,779 after one pass on the database after hold repair (4,250 at global placement) | T2d, a67f94a | open | 190,774 in T2 with the units mixed in their channels; 991 after ten passes in T1. The flow's ten-pass route of T2d dropped a trunk clock rule per round and was stopped. |
 | Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate 25.7% for T1's grid and 16.5% for T2's under the same load |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
