@@ -764,7 +764,7 @@ to ``clk_core`` or ``clk_cfg``. The clk_core flops are sorted along the strip
 and cut into 15 regions of equal count, which become chains 0 (west) to 14
 (east). The clk_cfg flops form chain 15. Inside a region the flops are taken
 in columns 4 um wide, upward in one column and downward in the next, from the
-east column to the west one. A chain therefore ends nearest the west edge,
+east column to the west one. In this first order a chain ends nearest the west edge,
 because its ``scan_out`` path carries the last flop's clock-to-output on top
 of the wire to the port. No chain mixes clocks, so no lockup latch is
 needed. Flops behind a clock gate share chains with free-running ones, which
@@ -780,18 +780,37 @@ that may end a chain is moved to its end. The chain report
 (``reports/scan_chains.txt``) lists each chain's clock, length, first flop and
 last flop.
 
-The lengths from runs S1 and S2 are given below.
+Once the clock tree is built, each chain is ordered again along the tree
+(``scan_restitch.tcl``, a stage of its own ahead of setup repair on the
+tree). The links of the first order join flops of different leaves, and
+where the next flop's clock comes later than the previous one's, the shift
+path from QN to SI, which has no logic, misses hold: in run T2d 6,516 hold
+buffers served scan inputs alone and 1,695 more a scan input beside other
+loads, of 15,676. The chain keeps its members (the same regions of equal
+count) and its lengths. Its flops are taken by the arrival of their clock
+at SS with placement parasitics, latest first, in steps of 5 ps
+(``SCAN_ORDER_STEP_PS``), and within a step nearest first from where the
+chain stands. Every link then runs toward a flop whose clock arrives no
+later, give or take one step, and the clock-to-output covers the step. The
+same flops are kept off a chain's end. A chain now ends where its earliest
+clock lies, not nearest the west edge; its ``scan_out`` path is timed in
+the shift mode at 100 MHz. In run T3 the first order had 5,296
+of 10,601 links whose capture clock came later, by up to 45.2 ps; the new
+order has 5,350, by at most 4.9 ps, for 29,853 um of link length against
+20,523 um (``reports/scan_restitch.txt``).
+
+The lengths from run T3 (RTL a67f94a) are given below.
 
 ====== ========= ======= ==================================================
 Chain  Clock     Length  Region
 ====== ========= ======= ==================================================
-0      clk_core  465     west end, register port and synchronizers
-1-13   clk_core  465-466 spline, lanes, SRAM bank, in order along the strip
-14     clk_core  466     east end
+0      clk_core  702     west end, register port and synchronizers
+1-13   clk_core  702-703 spline, lanes, SRAM bank, in order along the strip
+14     clk_core  703     east end
 15     clk_cfg   77      register port, clk_cfg side
 ====== ========= ======= ==================================================
 
-The longest chain sets the shift length at 466 cycles (4.66 us at 100 MHz).
+The longest chain sets the shift length at 703 cycles (7.03 us at 100 MHz).
 The clk_core chains must stay within 1% of their mean length.
 
 Every SDFH stage gives QN, so a chain inverts at every flop. A bit shifted in

@@ -88,11 +88,12 @@ GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
 TREE_VARS      = SRAM_MASTER CLOCK_TRUNK_STEP CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
-                 CTS_MACRO_CLUSTER_DIAMETER CTS_SRAM_BUF CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX \
+                 CTS_MACRO_CLUSTER_DIAMETER CTS_SRAM_BUF CLOCK_SRAM_EARLY_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX \
                  CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES
+SCAN_ORDER_VARS = SCAN_ORDER_STEP_PS SCAN_CORE_CHAINS SCAN_END_EXCLUDE
 CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN
 CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
-GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES
+GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
 ECO_VARS       = ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
@@ -122,10 +123,13 @@ $(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/unit_reg
 $(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
 	$(call stage,5_dpl,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)
 
-$(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_balance.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/tree.vars
+$(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_balance.tcl scripts/sram_clock.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/tree.vars
 	$(call stage,6_tree,$(OPENROAD) $(SCRIPTS)/clock_tree.tcl)
 
-$(BUILD)/6_cts_setup.odb: $(BUILD)/6_tree.odb scripts/cts_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
+$(BUILD)/6_scan.odb: $(BUILD)/6_tree.odb scripts/scan_restitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/scan_order.vars
+	$(call stage,6_scan,$(OPENROAD) $(SCRIPTS)/scan_restitch.tcl)
+
+$(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
 	$(call stage,6_cts_repair,$(OPENROAD) $(SCRIPTS)/cts_repair.tcl)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars

@@ -67,6 +67,9 @@ export SCAN_CORE_CHAINS = 15
 export SCAN_COLUMN      = 4.0
 export SCAN_END_EXCLUDE = *meta* u_*reset*sync.*
 export SCAN_BALANCE_PCT = 1
+# After the clock tree, each chain is ordered by clock arrival, latest first,
+# in steps of this size (scan_restitch.tcl).
+export SCAN_ORDER_STEP_PS = 5
 
 # ============================================================================
 # Floorplan
@@ -165,6 +168,11 @@ export CTS_CLUSTER_DIAMETER = 25
 export CTS_MACRO_CLUSTER_SIZE     = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 20
 export CTS_SRAM_BUF         = BUFx12f_ASAP7_75t_L
+# With a figure above 0, each SRAM clock is then fed from a net higher in the
+# tree so that it arrives this much ahead of the registers at SS
+# (sram_clock.tcl). Tried at 80 in run T3: the SRAM wires loaded the shared
+# upper nets and made their registers up to 48 ps later, so it is off.
+export CLOCK_SRAM_EARLY_PS ?= 0
 # Spacing of repeaters on the trunk from the clock pin to the root; 0 leaves
 # the trunk as the tree builder made it.
 export CLOCK_TRUNK_STEP    ?= 0
@@ -196,6 +204,7 @@ export GRT_ADJUST_M2    = 0.40
 export GRT_ADJUST_M3    = 0.25
 export GRT_ADJUST_UPPER = 0.10
 export GRT_ITERATIONS   = 10
+export GRT_CLOCK_NDR   ?= 0
 export GRT_REPAIR       ?= 1
 export GRT_REPAIR_TNS_PCT    = 20
 export GRT_REPAIR_ITERATIONS = 1000

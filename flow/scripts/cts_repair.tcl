@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The slow corner alone, in a session of its own.
-set stage_input 6_tree
+set stage_input 6_scan
 source $::env(SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1

@@ -12,6 +12,22 @@ read_constraints $::env(SDC_FUNC)
 # Global route
 # ============================================================================
 
+# The clock tree stage gives the trunk and spine nets a double-width rule.
+# Where overflow is left after the passes, the router drops that rule from
+# one net and runs every pass again (GRT-0273): in run T2d three such rounds
+# took 30 minutes. With GRT_CLOCK_NDR = 0 the rule is taken off before
+# routing, and the trunk is routed at the default width and spacing.
+if {!$::env(GRT_CLOCK_NDR)} {
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+    puts "clock nets released from their non-default rule: $released"
+}
+
 # M2 carries the pin access of every row, so it keeps the largest reserve.
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# sram_clock.tcl : SRAM clocks taken ahead of their registers
+# ----------------------------------------------------------------------------
+
+# Sourced by clock_tree.tcl after balancing. Every SRAM input asks for 50 ps
+# of hold at each corner (the view is typical only), and the write stage
+# registers that drive them are clocked with the SRAM, so in run T2d hold
+# repair put 3,025 buffers in front of SRAM inputs alone. Those inputs have
+# over 500 ps of setup slack (write stage to SRAM, section 13 of the
+# specification), and an SRAM's read data leaves later than any register's,
+# so its clock may come early. Each SRAM clock buffer is fed from a net
+# higher in the tree, the lowest one whose arrival is at least
+# CLOCK_SRAM_EARLY_PS ahead of the SRAM's clock pin as built, at the slow
+# corner with placement parasitics, each net measured in turn, or else the
+# net that gives the earliest arrival. The walk stops at a clock gate or the
+# port.
+
+set sram_early $::env(CLOCK_SRAM_EARLY_PS)
+if {$sram_early <= 0} {
+    puts "SRAM clocks left as built (CLOCK_SRAM_EARLY_PS = $sram_early)"
+    return
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sram_pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+        error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $arrival
+}
+
+set advanced 0
+set sram_report {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set built [sram_pin_arrival $clock_pin]
+    # The SRAM's own buffer and the net that feeds it
+    set buffer ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match clkbuf_sram_* [$buffer getName]]} {
+        error "clock pin of [$inst getName] is not driven by its own buffer"
+    }
+    set buffer_input [$buffer findITerm A]
+    # Nets above the feed, up to a clock gate or the port
+    set candidates {}
+    set feed [$buffer_input getNet]
+    set original $feed
+    for {set level 0} {$level < 8} {incr level} {
+        set driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set feed [[$driver findITerm A] getNet]
+        lappend candidates $feed
+    }
+    # Each net is tried in turn, from the lowest, and the arrival measured
+    # with the wire to the buffer, which stays beside the SRAM's leaf.
+    set chosen $original
+    set best $built
+    foreach candidate $candidates {
+        $buffer_input disconnect
+        $buffer_input connect $candidate
+        estimate_parasitics -placement
+        set arrival [sram_pin_arrival $clock_pin]
+        if {$arrival < $best} {
+            set chosen $candidate
+            set best $arrival
+        }
+        if {$built - $arrival >= $sram_early} {
+            break
+        }
+    }
+    $buffer_input disconnect
+    $buffer_input connect $chosen
+    if {$chosen ne $original} {
+        incr advanced
+    }
+    lappend sram_report [format "%-40s built %6.1f ps, fed from %s, %6.1f ps" \
+        [$inst getName] $built [$chosen getName] $best]
+}
+
+estimate_parasitics -placement
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend sram_report [format "%-40s now %6.1f ps" [$inst getName] [sram_pin_arrival [$inst findITerm clk]]]
+    }
+}
+set handle [open $::env(REPORTS)/sram_clock.txt w]
+puts $handle "SRAM clocks taken ahead by at least $sram_early ps (slow corner, placement parasitics)"
+puts $handle [join $sram_report \n]
+close $handle
+puts [join $sram_report \n]
+puts "SRAM clocks advanced: $advanced"
