@@ -275,3 +275,316 @@ of one queue in one cycle and in adjacent cycles, neighbor queues at 256
 against the level, STATUS bit 2 (set a cycle later, never idle with a packet
 in flight), a core reset between the pick and the read select, flush and
 padding, admission, and both ports picking in one cycle.
+
+2.2 Reset registered in each unit
+---------------------------------
+
+In run T3, after setup repair on the built tree at SS, the worst path starts at
+the second stage of ``u_core_reset_sync`` (``core_reset_n``) at the west end of
+the strip and ends at ``u_drain.outstanding[39]`` at the east end. It takes
+about 600 ps through some 15 repeaters and then about 280 ps of the drain's
+counter logic (-145.8 ps). The proposed change registers ``reset_core`` and
+``reset_both`` once inside every unit that takes them, and each unit uses only
+its own copy. The wire across the strip then ends in a register with no logic,
+and every unit sees each reset exactly one clk_core cycle later than today, all
+in the same cycle. The registers stand in the unit modules, so that synthesis,
+which maps one unit at a time, keeps them apart. The change adds 27 registers,
+one in each of the intake, the spline unit, the sequencer, the split, the eight
+slices, home selection and the ten queues, and two in each of the drain and the
+register port. A reviewer who had no part in the change worked the cases below
+by hand from the RTL, the specification and the interface. The review also ran
+the twelve bench runs and the unit benches on a scratch copy of the RTL with the
+change applied (Verilator, outside the repository, not recorded in ``runs/``).
+Every reset term of the core is read inside a unit from that unit's own copy,
+so within the core the change shifts every reset by one cycle against the pins.
+Its faults lie where a document or a bench counts cycles from the pins. The
+change has not been built.
+
+The failing cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - U1. Gaylord-CMU interface, section 7 and Gaylord-CMU specification,
+       section 8.3 state that a domain enters reset at the second or third
+       rising edge after its pin falls and leaves it at the second or third edge
+       after the pin rises. With the change the core does both one edge later.
+       The bench moves the pin half a cycle before edge 1, and its monitor holds
+       the core in reset from edge 2. An atom whose ready cycle ends at edge 3
+       is then transferred where the monitor allows none. A packet on its port
+       in the drain's first reset cycle is sampled at edge 4, which the monitor
+       counts as the second reset cycle, where no packet is allowed. In the
+       scratch copy ``test=core_reset`` failed with 6 errors,
+       ``test=reset_sweep`` with 2 ("atom taken while the core is in reset" at
+       5,596 ns) and ``test=reset_alone`` with 1 ("packet presented while the
+       core is in reset"). The other nine runs passed.
+     - medium
+     - Both documents give the third or fourth edge. The interface's section 1
+       names the intake's registered copy as the reset that gates
+       ``atom_ready``, and the specification's section 8.3 lists the new
+       registers with the synchronizers as registers without a reset. The
+       monitor's reset window moves one edge later. With that window the
+       scratch copy passed all twelve runs.
+     - not built; ``test=core_reset``, ``test=reset_sweep`` and
+       ``test=reset_alone`` with the moved window, each seen failing once with
+       the old one
+   * - U2. Every unit bench drives its unit's reset port and counts the unit
+       out of reset from the next cycle, so each is a cycle off once the
+       register is inside the unit. The output unit bench (``output_tb``)
+       writes a limit in the last cycle of its core reset, after the reset of
+       both has ended, and the drain's copy of ``reset_both`` still clears it
+       ("limit written in the first cycle after reset reads 0"). The register
+       port unit bench (``cfg_tb``) loses an event in the first cycle after a
+       core reset ("address 04 reads 0, expected 1"). In the scratch copy
+       ``output_tb`` (random, core_reset, first_cycle), ``cfg_tb``
+       (first_access), ``rf_slice_tb`` and ``sequencer_tb`` (seeds 1 to 3),
+       the four schedule runs and ``spline_tb`` failed. ``lane_tb``, which has
+       no reset, and the home selection test passed.
+     - low
+     - Each unit bench counts its unit's reset from one edge after the unit's
+       port and times its first inputs after a reset from there.
+     - not built; ``make unit``
+   * - U3. Synthesis types reset flops by tying each ``reset*`` port of a unit
+       high in a scratch copy and looking for flops whose D turns constant.
+       Constants do not pass a flop, so with the change the probe finds only
+       the new register. A flop whose reset generic synthesis leaves inside its
+       D logic then gets no reset gate, and ABC can fold the reset into its
+       hold feedback, which in run C1 left 63 registers unknown through reset
+       and the four-state check at 2 of 6 atoms and 0 packets.
+     - low
+     - The probe also ties the net that each new register drives, and the
+       count per unit in ``reports/synth_reset_flops.txt`` is compared with
+       today's.
+     - not built; the four-state checks on the synthesized netlist and on the
+       RTL, and the probe report per unit
+   * - U4. The bench times its stimuli for the first cycle after a reset from
+       the pins. The router sends an owed return from the falling edge after a
+       pin rises, and the block samples it at the second rising edge after it,
+       in the core's last reset cycle today and in the one before it with the
+       change. After the reset of both in ``test=reset_alone`` the unowed return
+       is sampled about 5 cycles after the core leaves reset. No top-level run
+       places a credit return in the first cycle after a reset of both ends, the
+       case of Gaylord-CMU interface, section 8, and with the change the nearest
+       return moves a cycle further from it. Only ``output_tb`` drives that
+       cycle exactly, from the drain's own reset port (U2).
+     - low
+     - The router's first return after a reset is timed from the monitor's
+       model of the core reset, which moves with U1.
+     - not built; ``test=reset_alone`` with the sampled return checked against
+       the monitor's window
+
+The review also worked the following and found them safe. ``reset_both`` is
+formed before the registers, so a reset of both domains that lasts one cycle
+reaches every copy in the same cycle, and resets whose low periods are at least
+2 cycles apart are still resets of one domain each. The clk_cfg side keeps
+``reset_cfg`` as it is, so ``cfg_ack`` still falls from the second clk_cfg cycle
+in reset. The review took the proposal to leave that side unchanged. An atom
+transferred at edge 3 while the pin is low is discarded, because its acceptance
+strobes, the spline unit's valid and the counters clear at edge 4, so the source
+may still withdraw or change an atom while ``rst_core_n`` is low. The first atom
+after a reset, a register access in the first cycle after a reset of either
+domain, a credit return in the first cycle after a reset of both (counted
+against 0 and raised in CREDIT_ERRORS), the packet of the first reset cycle
+against the credits, the crossing's acknowledge and held data, STATUS, and flush
+and padding keep their order to each other. In the four-state check both resets
+are low for 8 clk_cfg cycles and outputs are judged from the fourth clk_cfg
+edge, about 21 clk_core edges, while the new registers are known from the third
+clk_core edge and ``pktN_valid`` from the fourth. The new registers are plain
+scan flops in their own units, and 27 flops over 16 chains stay within the 1%
+rule. With the figures of run T3, the wire to the drain's new register keeps
+about +130 ps (the -145.8 ps of the path without its 280 ps of logic, with the
+same clocks). The drain's path from that register is about 105 ps of
+clock-to-output, 100 ps of local buffering (estimate) and 280 ps of logic,
+within the stage budget of 716 ps in Gaylord-CMU specification, section 13.1.
+
+The review did not check the following. The path report of run T3 after repair
+on the tree was not at hand, so the 600 ps and 280 ps are the change's own
+figures. The reset nets were not buffered or timed after the change, and the
+sinks of each unit's reset net were not counted against the 500 at which global
+placement builds a column tree. Hold on the new paths was not estimated. The
+probe report of the current RTL was not read, so whether any flop still needs
+the probe is not known. The four-state check, the scan shift simulation and
+equivalence were not run on a netlist with the change, and no unit bench was
+rewritten for it.
+
+2.3 Register port write stage beside the drain
+----------------------------------------------
+
+In run T2d at detailed placement the worst setup path (-175.0 ps at SS) wrote a
+drain credit limit (``u_drain.credit_limit``) from the register port's
+core-side registers in ``u_cfg``, about 540 um away at the other end of the
+strip, in one cycle. The proposed change registers the core-side write bus
+toward the drain (strobe, address and data) once beside the drain before the
+drain uses it, and registers the drain's read data toward ``u_cfg`` once beside
+the drain too. The core side of the register port waits one more clk_core cycle
+for an access to the drain (addresses 0x08 to 0x21), so that the ``cfg_*``
+ports see only a longer latency. The review read the proposal as giving the
+drain's limit writes, its two-cycle pick hold and its read select the
+registered strobe and address alone. A reviewer who had no part in the change
+worked the cases below by hand from the RTL, the specification and the
+interface. The review also ran the bench and the output and register port unit
+benches on scratch copies of the RTL with the change applied (not recorded in
+``runs/``). The change has not been built.
+
+The failing cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - W1. The drain's read data is already a register beside the drain
+       (``reg_rdata``), loaded from the read select registered a cycle before
+       (Gaylord-CMU specification, section 8.2). Once the address is
+       registered beside the drain, that data is ready one cycle later, and a
+       second read data register makes it two. With a second register and a
+       wait of one cycle, a read of a drain register returns the register that
+       the previous access addressed. A scratch copy built that way failed all
+       twelve runs, for example ``test=directed`` with "register 0x08 reads
+       0x00000059, expected 0x00000028".
+     - high
+     - ``reg_rdata`` serves as the read data register of the change, and a
+       drain access is held one more cycle (stage 4). A second register would
+       need two. The scratch copy with one register and stage 4 passed all
+       twelve runs and the four ``cfg_tb`` tests.
+     - not built; every bench run (the closing reads of every credit register
+       and queue level) and ``cfg_tb`` basic
+   * - W2. The core side starts an access while ``request_sync`` is high and
+       the acknowledge and stages 1 to 3 are low. If the added stage is left
+       out of that condition, the same request starts a second access in the
+       added cycle, because the acknowledge rises only at its end. A drain
+       write is then performed twice, four cycles apart, and a read loads the
+       held read data again four cycles after the acknowledge rose, while the
+       clk_cfg side may be sampling it. A scratch copy built that way failed
+       the limit write hold of ``test=directed`` with three gaps in the x
+       stream where one is expected.
+     - medium
+     - The start condition also waits for the added stage.
+     - not built; ``test=directed`` (limit write hold), and an assertion in
+       ``cfg_tb`` that the held read data does not change while the
+       acknowledge is high
+   * - W3. Gaylord-CMU interface, section 7 allows a reset of both domains
+       that lasts one clk_core cycle, where the low periods of the two pins
+       just meet. If that cycle holds stage 1 of a CREDIT_LIMIT write, today
+       the limit register sees ``reg_write`` and ``reset_both`` together and
+       takes 0. With a write stage that no reset clears, the write reaches the
+       limit a cycle later, after ``reset_both`` has fallen, and CREDIT_LIMIT
+       keeps the value of an access that the port side dropped, where the
+       interface gives every register its reset value. A write stage cleared
+       by the core reset instead drops the limit that ``output_tb``
+       first_cycle writes in the last core reset cycle after the reset of both
+       has ended ("limit written in the first cycle after reset reads 0" in a
+       scratch copy).
+     - low
+     - The drain's write strobe register is cleared by the reset of both
+       domains, as the limits are. A scratch copy with that reset passed all
+       twelve runs and the five ``output_tb`` tests over seeds 1 to 3, with
+       that bench's reads a cycle later (W7).
+     - not built; a ``cfg_tb`` case with a one-cycle reset of both in stage 1
+       of a CREDIT_LIMIT write and the request dropped, after which
+       CREDIT_LIMIT must read 0
+   * - W4. The path of run T2d starts at stage 1, the strobe, not at the address
+       or data. It leaves ``u_cfg`` at 74.4 ps and crosses one net of 82.5 fF
+       (about 470 um with no repeater) in 620.3 ps, reaching the drain at
+       824.3 ps against 881.9 ps required at ``credit_limit[26]``. A register
+       beside the drain takes that crossing with about +60 ps at placement with
+       ideal clocks, against a skew of 64.7 ps in the balanced tree of T2d.
+       Repeated on M6 at the 40 ps per 100 um of Gaylord-CMU specification,
+       section 13.1, the crossing would cost about 220 ps. After the repair on
+       the built tree of run T3 the reset path (-145.8 ps) was the worst, so
+       this path had improved, and the review found no figure for it.
+     - medium
+     - Land the change with the strobe, address and data buffered on M6 or
+       above, and report the endpoints of the new registers on their own.
+     - not built; setup of the new registers at SS after repair on the built
+       tree
+   * - W5. A multicycle path with an assertion is not sound here. The address,
+       data and write enable load at the edge that ends the start cycle, the
+       same edge at which stage 1 rises, so they are stable for no cycle
+       before the strobe. They are held long after it, until the next access
+       starts. The failing path starts at the strobe itself, a one-cycle pulse
+       that must arrive within its cycle. The drain's read select registers
+       sample ``reg_address`` in every cycle, and the one loaded at the first
+       edge after a change feeds ``reg_rdata``, so those paths need one cycle
+       too. A multicycle on the address and data alone would need the strobe
+       moved to stage 2 and would still leave the strobe's crossing, the
+       failing path, in one cycle.
+     - low
+     - None, the register of the change is used. An assertion that the
+       address and data at the drain equal their values of the cycle before
+       whenever the strobe is high would fail at every write that differs from
+       the access before it on today's RTL. Gaylord-CMU specification, section
+       9.1 keeps its statement that the design has no multicycle path.
+     - not built; that assertion at the drain's register inputs, if a
+       multicycle path is proposed again
+   * - W6. The change leaves the other paths from the drain into ``u_cfg``.
+       The worst ``u_cfg`` endpoint at detailed placement in run T2d is
+       ``credit_errors[26]`` at -40.0 ps, from ``u_drain.credit_error[0]``
+       through 235 ps of buffered wire and about 585 ps of the 32-bit count.
+       PACKET_COUNT takes ``pkt0_valid`` and ``pkt1_valid`` from the drain's
+       port registers across the strip in the same way, and ``reg_rdata``
+       reaches the held read data in one cycle.
+     - low
+     - Register ``credit_error`` and the two packet valids beside ``u_cfg``.
+       A counter then counts a cycle later, which the sample window of
+       Gaylord-CMU interface, section 6.1 allows. Report the held read data's
+       endpoints on their own.
+     - not built; the ``u_cfg`` endpoints at SS, and the CREDIT_ERRORS and
+       PACKET_COUNT reads of ``test=credits`` and ``test=directed``
+   * - W7. Gaylord-CMU specification, section 8.2 gives the access in three
+       cycles, with the drain's write in the first and its read data in the
+       second, and section 6.4 counts the two-cycle hold from the cycle in
+       which a limit write reaches the core. ``output_tb`` reads a drain
+       register two cycles after it drives the address. A scratch copy failed
+       ``output_tb`` random, last_credit, core_reset and first_cycle that way
+       (for example "destination 0 has 4 outstanding after every credit
+       returned"), and passed them with reads three cycles after the address
+       and the write stage of W3.
+     - low
+     - Section 8.2 gives four cycles for a drain access with the drain's
+       write in the second, section 6.4 counts w from the cycle of the
+       drain's registered strobe, and ``output_tb`` reads three cycles after
+       the address.
+     - not built; ``make unit``
+
+The review also worked the following and found them safe. The limit register,
+the two-cycle pick hold and the margin all take the one registered strobe, so
+the hold still ends when the margin has the new limit, and a lowered limit
+applies to every later pick. In the scratch copy the limit write hold still left
+exactly two cycles, with the held picks 13 edges after the request against 12
+today and well before the acknowledge. A credit return beside a limit write is
+counted in the drain as before. A flush is a write to CONTROL in ``u_cfg`` and
+keeps its timing, and no access starts until the one before has been
+acknowledged, so a drain write can neither pass nor trail a flush. A write still
+takes effect before ``cfg_ack`` rises, and a read still samples within the
+access. The acknowledge now rises at most 7.5 ns after the port side raises its
+request, against 6.6 ns today, both before the second clk_cfg edge after it, so
+the worst access in clk_cfg cycles is unchanged. In the scratch copy the slowest
+timed access of ``test=directed`` rose from 14 to 15 cycles of clk_cfg (the
+first access after its section at a 40 ns core clock), and every other run
+stayed at 11. After a configuration reset drops a request, the acknowledge of an
+access already started falls at most 7.5 ns later (6.6 ns today). That is before
+the clk_cfg edge 10 ns after the drop, which is the first sample that a request
+after the shortest configuration reset (3 cycles) can use, so no stale
+acknowledge is taken. A core reset during a drain access clears the stages, and
+the access is served again after it. A limit write may then land once in the
+reset and once after it, as today, which is harmless. The synchronizers, the
+crossing's constraints and the nets over the bank (Gaylord-CMU specification,
+section 11.4) do not change.
+
+The review did not check the following. The read select paths from
+``reg_address`` and the path from ``reg_rdata`` to the held read data were not
+in the reports at hand and were not timed. The skew between the new registers
+and ``u_cfg`` after the tree and hold on the new paths were not estimated. The
+clock-domain crossing check, gate-level simulation and the four-state check
+were not run with the change. The one-cycle reset of both in W3 and the
+configuration reset margin were worked by hand and not simulated, and no unit
+bench was rewritten beyond the scratch read latency.

@@ -205,7 +205,11 @@ export GRT_ADJUST_M3    = 0.25
 export GRT_ADJUST_UPPER = 0.10
 export GRT_ITERATIONS   = 10
 export GRT_CLOCK_NDR   ?= 0
-export GRT_REPAIR       ?= 1
+# Repair on global-route parasitics is off: in run T3 its repair_design had
+# not finished its first pass over 107,810 nets after seven minutes, as in T1
+# (32 minutes). That repair belongs to the ECO stage on extracted
+# parasitics, which is not yet part of the chain (FINAL_INPUT).
+export GRT_REPAIR       ?= 0
 export GRT_REPAIR_TNS_PCT    = 20
 export GRT_REPAIR_ITERATIONS = 1000
 # Detailed routing runs to the router's own limit of 64 passes. Run T1 was
