@@ -67,9 +67,10 @@ export SCAN_CORE_CHAINS = 15
 export SCAN_COLUMN      = 4.0
 export SCAN_END_EXCLUDE = *meta* u_*reset*sync.*
 export SCAN_BALANCE_PCT = 1
-# After the clock tree, each chain is ordered by clock arrival, latest first,
-# in steps of this size (scan_restitch.tcl).
-export SCAN_ORDER_STEP_PS = 5
+# After the clock tree, each chain is ordered by clock arrival at FF, latest
+# first, in steps of this size (scan_restitch.tcl), well inside a scan flop's
+# clock-to-output at FF (about 29 ps).
+export SCAN_ORDER_STEP_PS = 3
 
 # ============================================================================
 # Floorplan
@@ -95,8 +96,10 @@ export SRAM_ORDER    = g_queue[0].u_queue.u_sram.u_macro g_queue[1].u_queue.u_sr
                        g_queue[6].u_queue.u_sram.u_macro g_queue[7].u_queue.u_sram.u_macro \
                        g_queue[8].u_queue.u_sram.u_macro g_queue[9].u_queue.u_sram.u_macro
 # Channel widths hold each channel's units at the placement density, with
-# the placer's padding, beside the 2 um keep-outs (section 11.3).
-export CHANNELS      = 20.0 20.0 30.0 30.0 30.0
+# the placer's padding, beside the 2 um keep-outs (section 11.3). Channel 5
+# also carries the queues' read data to the drain, and held 2,162 of the
+# 2,411 overflow of run T3's global route at 30 um.
+export CHANNELS      = 22.0 22.0 32.0 34.0 42.0
 # Units held in each channel during global placement, each in a column of
 # its own from west to east: the west SRAM's queue, the slices, the east
 # SRAM's queue

@@ -7,14 +7,17 @@
 # previous flop's, the shift path from QN to SI, which has no logic, misses
 # hold: in run T2d 6,516 hold buffers served scan inputs alone and 1,695
 # more served a scan input beside other loads, of 15,676. Here each chain is
-# ordered by the arrival of its flops' clocks at the slow corner, latest
-# first, in steps of SCAN_ORDER_STEP_PS; within a step the flops are visited
-# nearest first. Each link then runs from a flop toward one whose clock
-# arrives no later, give or take one step, and the clock-to-output covers
-# the step. Chain membership and lengths follow the same rule as the first
-# stitch, so the chain report keeps its lengths.
+# ordered by the arrival of its flops' clocks at the fast corner, where hold
+# binds, latest first, in steps of SCAN_ORDER_STEP_PS; within a step the
+# flops are visited nearest first. Each link then runs from a flop toward
+# one whose clock arrives no later, give or take one step, and the
+# clock-to-output covers the step. In run T3 the order came from the slow
+# corner, and clock gates, which hang on a tree of their own, kept links
+# 52.6 ps short of hold at the fast one. Chain membership and lengths follow
+# the same rule as the first stitch, so the chain report keeps its lengths.
 
 set stage_input 6_tree
+set stage_corners {slow fast}
 source $::env(SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
@@ -43,7 +46,8 @@ foreach pin [get_pins -hierarchical */CLK] {
         continue
     }
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    set arrival [get_property $pin arrival_max_rise]
+    # The earliest arrival over both corners is the fast corner's.
+    set arrival [get_property $pin arrival_min_rise]
     if {$arrival eq "" || [llength $clocks] != 1} {
         error "scan flop [$inst getName] has clocks {$clocks} and arrival '$arrival'"
     }
@@ -324,7 +328,7 @@ foreach entry $chains {
 close $report
 
 set summary [open $::env(REPORTS)/scan_restitch.txt w]
-puts $summary "scan chains ordered along the clock tree, steps of $step_ps ps (slow corner, placement parasitics)"
+puts $summary "scan chains ordered along the clock tree, steps of $step_ps ps (fast corner, placement parasitics)"
 puts $summary [format "%-8s %7s %12s %22s %18s" order links "length (um)" "capture clock later" "latest by (ps)"]
 puts $summary [format "%-8s %7d %12.0f %22d %18.1f" before [llength $old_pairs] $old_length $old_late $old_worst]
 puts $summary [format "%-8s %7d %12.0f %22d %18.1f" after [llength $new_pairs] $new_length $new_late $new_worst]

@@ -22,28 +22,37 @@ beside its SRAM (orange), and the drain (yellow) at the east end.
 
 ## Status
 
-The design is **not signed off**, and no run of this state has been routed.
-The last routed database and whole sign-off run are those of run T1 (RTL
-22b0b2f): SIGNOFF FAIL, with setup missed by 358.9 ps and hold by 130.0 ps,
-a global route overflow of 991 at the bank entry, 928 router violations
-after four passes and a static IR drop of 10.03% against 2%.
+The design is **not signed off**, and no run of the current RTL has been
+routed to the end. The last routed database and whole sign-off run are
+those of run T1 (RTL 22b0b2f): SIGNOFF FAIL, with setup missed by 358.9 ps
+and hold by 130.0 ps, a global route overflow of 991 at the bank entry, 928
+router violations after four passes and a static IR drop of 10.03% against
+2%. Release 1.0 has not been made, because no routed database of the
+current RTL exists (see below).
 
-Since then (record T2 in `runs/runs.rst`):
+Since then (records T2 and T3 in `runs/runs.rst`):
 
 - The placement follows the floorplan. In T1 four of the seven neighbour
   slices, the home slice, six queue write stages and the drain stood outside
   their regions; the flow now holds each channel's units and the drain in
-  their regions during global placement, in channels of 20 and 30 um inside
-  the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2, unchanged).
-  Across the SRAMs, M6 now carries 369 to 743 nets against 655 to 1,251 in
-  T1. With the units of a channel mixed, global route overflowed by 190,774
-  after one pass (T2); with one column per unit, by 19,779 after hold repair
-  (T2d). The overflow is not yet zero, and no run of this state has reached
-  detailed routing.
+  their regions during global placement, each unit in a column of its
+  channel, inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2,
+  unchanged). Across the SRAMs, M6 now carries 364 to 882 nets against 655
+  to 1,251 in T1.
+- The scan chains are ordered again along the built clock tree (a stage of
+  its own). With the order taken from SS arrivals, hold buffers fell from
+  15,676 (T2d) to 12,643 (T3), those serving only scan inputs from 6,516 to
+  3,431. The order now comes from the FF arrivals, where hold binds
+  (run T4).
+- Global route of the column layout after ten passes overflows by 2,435
+  (T3), 2,162 of it in channel 5, where two slices, two queue write stages
+  and the queues' read data to the drain share 30 um. Detailed routing of
+  T3 was started anyway and stopped after two passes at 111,976 violations.
+  Run T4 widens the channels to 22, 22, 32, 34 and 42 um inside the same
+  outline; T4_RESULT
 - The RTL register arrays that the sign-off rtl check paired wrongly by name
   are packed (a67f94a, no change of function, proven equivalent). The rtl
-  check passes on the synthesized database (run L2); the bench, coverage and
-  mutants give the figures of F1 again (run F2).
+  check passes on the synthesized database (run L2).
 - The grid has M9 pairs at 14.4 um and at both core ends, wider SRAM straps,
   and V6 arrays that are legal as generated (the grid stage fails otherwise).
   An own estimate puts T2's grid at 16.5% against 25.7% for T1's under the
@@ -55,15 +64,15 @@ Since then (record T2 in `runs/runs.rst`):
 - `make signoff` fails unless the verdict is PASS, or OPEN with every failure
   pending, and the scan simulation and every own check pass.
 
-Open, with the best figures: setup at placement -175.0 ps (T2d; the register
-port's writes to the drain cross the whole strip, and the drain's pick
-crosses the bank to a queue level, which needs a pipeline change whose review
-is in the design review, section 2.1), the clock tree (mean insertion
-559.7 ps and skew 64.7 ps at SS after balancing in T2d, no scripted trunk and
-spine yet), hold (15,676 hold buffers in T2d, most of them on scan inputs;
-+8.5 ps left at the flow's estimate), global route overflow, IR drop, and the
-release. Every open item
-stands in `signoff/pending`.
+Open, with the best figures: setup (T2d -175.0 ps at placement; after setup
+repair on the tree -105.9 ps in T2d and -145.8 ps in T3, worst the
+synchronized core reset crossing the strip to the drain's counters, then the
+register port's writes to the drain and the drain's pick to a queue level;
+the design review, sections 2.1 to 2.3, works the pipeline changes for all
+three, none built), the clock tree (mean insertion 559.7 ps and skew 64.7 ps
+at SS after balancing, no scripted trunk and spine yet), hold (12,643 hold
+buffers in T3), global route overflow, detailed routing, IR drop, and the
+release. Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
