@@ -788,16 +788,20 @@ path from QN to SI, which has no logic, misses hold: in run T2d 6,516 hold
 buffers served scan inputs alone and 1,695 more a scan input beside other
 loads, of 15,676. The chain keeps its members (the same regions of equal
 count) and its lengths. Its flops are taken by the arrival of their clock
-at SS with placement parasitics, latest first, in steps of 5 ps
-(``SCAN_ORDER_STEP_PS``), and within a step nearest first from where the
-chain stands. Every link then runs toward a flop whose clock arrives no
-later, give or take one step, and the clock-to-output covers the step. The
+at FF, where hold binds, with placement parasitics, latest first, in steps
+of 3 ps (``SCAN_ORDER_STEP_PS``), and within a step nearest first from
+where the chain stands. Every link then runs toward a flop whose clock
+arrives no later, give or take one step, and a scan flop's clock-to-output
+at FF (about 29 ps) covers the step. The
 same flops are kept off a chain's end. A chain now ends where its earliest
 clock lies, not nearest the west edge; its ``scan_out`` path is timed in
-the shift mode at 100 MHz. In run T3 the first order had 5,296
-of 10,601 links whose capture clock came later, by up to 45.2 ps; the new
-order has 5,350, by at most 4.9 ps, for 29,853 um of link length against
-20,523 um (``reports/scan_restitch.txt``).
+the shift mode at 100 MHz. In run T4 the first order had 5,327 of 10,601
+links whose capture clock came later at FF, by up to 28.1 ps; the new order
+has 5,321, by at most 3.0 ps, for 29,680 um of link length against 20,302
+um (``reports/scan_restitch.txt``). Run T3 took the order from SS and cut
+the hold buffers that serve scan inputs alone from 6,516 to 3,431. Before
+hold repair 2,835 scan inputs of T4 still had less than the 10 ps hold
+margin at FF (2,737 in T3).
 
 The lengths from run T3 (RTL a67f94a) are given below.
 
@@ -929,12 +933,12 @@ the order below, so that the busiest traffic has the shortest wires.
 ==== ============= ============= ============================== =========
 Pair West SRAM     East SRAM     Channel contents               Width
 ==== ============= ============= ============================== =========
-1    home 0        home 1        home slice and selection,      20.0 um
+1    home 0        home 1        home slice and selection,      22.0 um
                                  queues 0 and 1
-2    home 2        x             x slice, queues 2 and 3        20.0 um
-3    y             z             y and z slices and queues      30.0 um
-4    xy            xz            xy and xz slices and queues    30.0 um
-5    yz            xyz           yz and xyz slices and queues   30.0 um
+2    home 2        x             x slice, queues 2 and 3        22.0 um
+3    y             z             y and z slices and queues      32.0 um
+4    xy            xz            xy and xz slices and queues    34.0 um
+5    yz            xyz           yz and xyz slices and queues   42.0 um
 ==== ============= ============= ============================== =========
 
 A channel is at least 14 um wide because narrower rows beside a macro get no tap
@@ -945,13 +949,19 @@ starting utilization, beside a 2 um keep-out on each side::
 
 With the areas of the frozen netlist after placement buffering (run T2a), a
 pair with two slices and two queues holds A = 1,100 um2, and pairs 1 and 2
-hold about 600 um2. At u = 0.5 this gives 28.5 um and 17.4 um, so channels 1
-and 2 are 20 um and channels 3 to 5 are 30 um wide. The bank is
-10 x 16.72 + 2 x 20 + 3 x 30 = 297.2 um long, which leaves 260.9 um of the
-frozen core length for the west end, the intake, the spline unit, the lanes
-and the east end. In run T1 the channels were 14 and 18 um wide, and the
-placer put four of the seven neighbor slices, the home slice, the write
-stages of six queues and the drain outside their regions.
+hold about 600 um2. At u = 0.5 this gives 28.5 um and 17.4 um, which set
+channels of 20 and 30 um in runs T2 to T3. Global routing of T3 then
+overflowed by 2,435 after ten passes, 2,162 of it in channel 5, whose
+middle is crossed by 2,051 nets: besides its own units, the two chains that
+carry every queue's read data to the drain (512 nets) and the split's copies
+for slices 6 and 7. The channels were widened to 22, 22, 32, 34 and 42 um,
+channel 5 most, and the overflow fell to 14 (run T4). The bank is
+10 x 16.72 + 2 x 22 + 32 + 34 + 42 = 319.2 um long, which leaves 238.9 um of
+the frozen core length for the west end, the intake, the spline unit, the
+lanes and the east end, where those units fill about a third of the rows.
+In run T1 the channels were 14 and 18 um wide, and the placer put four of
+the seven neighbor slices, the home slice, the write stages of six queues
+and the drain outside their regions.
 
 The placer is therefore made to follow the regions. After a first global
 placement, each unit of a channel takes a column of it as wide as its share
@@ -960,7 +970,8 @@ the queue of the east SRAM, so that each queue stands beside its SRAM's pins.
 The unit's cells are laid into its column's rows in the order of that
 placement and held there while the rest is placed again around them, and
 released before the timing repairs. The drain takes the east end. The
-columns fill their rows to 46 to 49% and the east end to 35% (run T2d).
+columns fill their rows to 41 to 46%, those of channel 5 to 33%, and the
+east end to 38% (run T4).
 
 11.4 Routing over the bank
 --------------------------
@@ -1086,10 +1097,15 @@ are legalized, and only the nets of new or resized cells are routed again.
 The final stage writes the database before extraction.
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
-carries the pin access of every row, 25% on M3 and 10% above. After it, slew
-and then setup are repaired on its parasitics, on the worst 20% of the
-failing endpoints with a cap of 1,000 iterations, and the changed nets are
-routed again. Detailed routing runs to the router's own limit of 64 passes.
+carries the pin access of every row, 25% on M3 and 10% above, in ten
+passes. The double-width rule of the trunk and spine clock nets is taken
+off before it, because with overflow left the router drops the rule from
+one net at a time and runs every pass again. The repair of slew and setup
+on global-route parasitics can follow (``GRT_REPAIR``), but it is off: on
+runs T1 and T3 its first repair_design pass had not ended after 32 and 7
+minutes. Detailed routing runs to the router's own limit of 64 passes, and
+starts only on a route without overflow. On run T3 (overflow 2,435) it
+gave 139,562 violations after its first pass and 111,976 after its second.
 The route density report gives the use of each layer over the SRAM bank and
 a map of each channel, and the bank cut report counts the nets across each
 cut of the bank by layer and by bus (section 11.4), both from the global
@@ -1300,8 +1316,12 @@ The register arrays that the rtl check paired wrongly by name were packed at
 commit a67f94a, without a change of function, and the rtl check passes on
 the synthesized database of that RTL (run L2). Runs T2 and T2d took it, with
 the units held in their regions and the grid of section 12, as far as
-global routing. They have not been routed, so the sign-off figures above
-remain those of run T1.
+global routing. Run T3 added the chain order along the tree and reached
+detailed routing on a route that overflowed by 2,435, which did not
+converge and was stopped. Run T4 widened the channels and its global route
+overflows by 14, at a setup cost of -373.7 ps after repair on the tree (home
+selection to the drain). No run after T1 has been routed to the end, so the
+sign-off figures above remain those of run T1.
 
 14.1 Own checks
 ---------------

@@ -13,12 +13,13 @@ It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 
 The picture shows the routed and filled block of run T1 (see
 `runs/runs.rst`), drawn from its final DEF without wires. The placed block of
-run T2d, with each unit in its region, is below: register port (magenta),
-spline unit (brown), lanes and sequencer (blue), the split's broadcast
-copies (teal) beside the slices (green) in the channels, each queue (purple)
-beside its SRAM (orange), and the drain (yellow) at the east end.
+run T4, with each unit in its region and the wider channels, is below:
+register port (magenta), spline unit (brown), lanes and sequencer (blue),
+the split's broadcast copies (teal) beside the slices (green) in the
+channels, each queue (purple) beside its SRAM (orange), and the drain
+(yellow) at the east end.
 
-![Placed cmu, run T2d, cells coloured by unit](runs/cmu_placed.png)
+![Placed cmu, run T4, cells coloured by unit](runs/cmu_placed.png)
 
 ## Status
 
@@ -49,7 +50,11 @@ Since then (records T2 and T3 in `runs/runs.rst`):
   and the queues' read data to the drain share 30 um. Detailed routing of
   T3 was started anyway and stopped after two passes at 111,976 violations.
   Run T4 widens the channels to 22, 22, 32, 34 and 42 um inside the same
-  outline; T4_RESULT
+  outline, and its global route overflows by 14 after ten passes. The price
+  is setup: home selection's result now crosses about 300 um to the drain
+  in one cycle (-385.6 ps at placement, -373.7 ps after repair on the
+  tree). Detailed routing of T4 was started at the end of the session and
+  had not finished when this state was landed.
 - The RTL register arrays that the sign-off rtl check paired wrongly by name
   are packed (a67f94a, no change of function, proven equivalent). The rtl
   check passes on the synthesized database (run L2).
@@ -89,15 +94,15 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
 | SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
 | Standard cells | about 50,000 (estimate) | 85,806 after synthesis | T2, a67f94a | reported | Per unit, with causes, in the specification, section 3 |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops, none ending on a synchronizer | T1, 22b0b2f | met | |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the final netlist) | T1, 22b0b2f | met for T1 | Zero-delay cell models: this proves the connections, not hold in shift. |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops (702 to 703 on clk_core, 77 on clk_cfg), none ending on a synchronizer, ordered along the built tree | T4, a67f94a | met | Floorplan check on T4's placed database |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the database after hold repair, chains ordered along the tree) | T3, a67f94a | met for T3 | Zero-delay cell models: this proves the connections, not hold in shift. T1's final netlist passed too. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 90.0% of 20 | V5, 4eaa6cf | met | 90.0% and 70.0% before the new tests (F2) |
 | Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F2, a67f94a | met | The unreachable lane saturation is left out with its proof. |
 | clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2d after balancing: mean 559.7 ps, skew 64.7 ps at SS |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T2d: 15,676 hold buffers, +8.5 ps after repair at the flow's estimate (not routed) |
-| Global route | no overflow, signal on M2 to M7 | 19,779 after one pass on the database after hold repair (4,250 at global placement) | T2d, a67f94a | open | 190,774 in T2 with the units mixed in their channels; 991 after ten passes in T1. The flow's ten-pass route of T2d dropped a trunk clock rule per round and was stopped. |
-| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T3: 12,643 hold buffers (T2d 15,676), +5.6 ps after repair at the flow's estimate; T4: 12,953 (not routed) |
+| Global route | no overflow, signal on M2 to M7 | 14 after ten passes (M6 9) | T4, a67f94a | open | 2,435 in T3 with channels of 20 and 30 um, 2,162 of it in channel 5; 991 after ten passes in T1 |
+| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T3 (overflow 2,435) stopped after two passes at 111,976; T4 not finished |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate 25.7% for T1's grid and 16.5% for T2's under the same load |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
@@ -129,9 +134,20 @@ yet closed.
   The grid of T2 has not been measured by sign-off; an own estimate under
   the same load gives 16.5% against T1's 25.7%, which suggests about 5% at
   sign-off's power.
-- Hold repair after the tree of T2 inserted 16,549 buffers; 11,102 of the
-  pins behind them are scan inputs, because the chains are stitched by
-  location before the tree and not along it.
+- Ordering the scan chains along the built tree cut the hold buffers on
+  scan inputs alone from 6,516 (T2d) to 3,431 (T3), but 2,835 scan inputs
+  still miss the 10 ps hold margin at FF before repair when the order comes
+  from the FF arrivals (T4). The hold report finds links whose capture clock
+  is 23 ps later than the launch clock where the order's own measure puts
+  them within 3 ps, and the cause was not found (record T4). The hold
+  buffers in front of SRAM inputs (3,603 in T4) and logic (5,533) are not
+  addressed; an early SRAM clock fed from higher in the tree loaded the
+  register tree and was left off (record T3).
+- Home selection's result, the register port's writes and the synchronized
+  core reset each cross the strip to the drain in one cycle. With the
+  channels widened in T4 the first is the worst path (-373.7 ps after
+  repair on the tree); the design review, sections 2.2 and 2.3, works
+  register stages for the other two, and none is built.
 - The broadcast clock gates drive their registers through long leaf nets, so
   824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
   421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
@@ -270,7 +286,7 @@ timing-driven and routability-driven global placement off.
 | `make place` | flow through detailed placement, floorplan check and placed timing report |
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
-| `make -C flow tree cts grt route final` | the stages after placement: clock tree, setup repair on the tree and hold repair, global route, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
+| `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, global route, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
 | `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`) |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
