@@ -139,7 +139,9 @@ yet closed.
   still miss the 10 ps hold margin at FF before repair when the order comes
   from the FF arrivals (T4). The hold report finds links whose capture clock
   is 23 ps later than the launch clock where the order's own measure puts
-  them within 3 ps, and the cause was not found (record T4). The hold
+  them within 3 ps: the order reads one arrival per flop, while the check
+  compares the launch's early arrival with the capture's late one, which at
+  FF differ by up to 13.5 ps at one pin (record T4). The hold
   buffers in front of SRAM inputs (3,603 in T4) and logic (5,533) are not
   addressed; an early SRAM clock fed from higher in the tree loaded the
   register tree and was left off (record T3).
