@@ -87,7 +87,7 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F2, a67f94a | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
 | Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`) | T1, 22b0b2f | met for T1 | Not run on the RTL of a67f94a |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -175.0 ps, TNS -42.7 ns, 910 endpoints; worst a credit limit written from the register port 540 um away, then the drain's pick to a queue level (-122.4 ps) | T2d, a67f94a | open | -235.4 ps in T2, -138.9 ps in T1 with the units out of their regions |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -385.6 ps, TNS -52.3 ns; worst home selection's result crossing about 300 um to the drain (T4, wider channels) | T4, a67f94a | open | T2d with the narrower channels: -175.0 ps, TNS -42.7 ns, worst a credit limit written from the register port 540 um away; -235.4 ps in T2, -138.9 ps in T1 with the units out of their regions |
 | Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -76.4, to tails -50.3, to handoff -112.1, slots to handoff +604.3, tails to handoff -80.7, handoff to write stage -116.9, write stage to SRAM +512.2 ps (placed, ideal clocks) | T2d, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
 | Register-file cell area | reported | 3,568.2 um2 (placed) | T2d, a67f94a | reported | 3,544.8 um2 in T1's final database |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
