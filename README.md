@@ -31,20 +31,21 @@ router violations after four passes and a static IR drop of 10.03% against
 2%. Release 1.0 has not been made, because no routed database of the
 current RTL exists (see below).
 
-Since then (records T2 and T3 in `runs/runs.rst`):
+Since then (records T2, T3 and T4 in `runs/runs.rst`):
 
 - The placement follows the floorplan. In T1 four of the seven neighbour
   slices, the home slice, six queue write stages and the drain stood outside
   their regions; the flow now holds each channel's units and the drain in
   their regions during global placement, each unit in a column of its
   channel, inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2,
-  unchanged). Across the SRAMs, M6 now carries 364 to 882 nets against 655
-  to 1,251 in T1.
+  unchanged). Across the SRAMs, M6 now carries 308 to 732 nets against 655
+  to 1,251 in T1 (T4).
 - The scan chains are ordered again along the built clock tree (a stage of
   its own). With the order taken from SS arrivals, hold buffers fell from
   15,676 (T2d) to 12,643 (T3), those serving only scan inputs from 6,516 to
-  3,431. The order now comes from the FF arrivals, where hold binds
-  (run T4).
+  3,431. Taking the order from the FF arrivals, where hold binds, gave
+  12,953 in T4; a single arrival per flop cannot order for hold (see
+  Known weaknesses).
 - Global route of the column layout after ten passes overflows by 2,435
   (T3), 2,162 of it in channel 5, where two slices, two queue write stages
   and the queues' read data to the drain share 30 um. Detailed routing of
@@ -70,13 +71,13 @@ Since then (records T2 and T3 in `runs/runs.rst`):
   pending, and the scan simulation and every own check pass.
 
 Open, with the best figures: setup (T2d -175.0 ps at placement; after setup
-repair on the tree -105.9 ps in T2d and -145.8 ps in T3, worst the
-synchronized core reset crossing the strip to the drain's counters, then the
-register port's writes to the drain and the drain's pick to a queue level;
-the design review, sections 2.1 to 2.3, works the pipeline changes for all
-three, none built), the clock tree (mean insertion 559.7 ps and skew 64.7 ps
+repair on the tree -105.9 ps in T2d, -145.8 ps in T3 and -373.7 ps in T4;
+the worst paths are results that cross the strip to the drain in one cycle,
+home selection's, the synchronized core reset, the register port's writes,
+and the drain's pick to a queue level; the design review, sections 2.1 to
+2.3, works register stages for three of them, none built), the clock tree (mean insertion 559.7 ps and skew 64.7 ps
 at SS after balancing, no scripted trunk and spine yet), hold (12,643 hold
-buffers in T3), global route overflow, detailed routing, IR drop, and the
+buffers in T3, 12,953 in T4), global route overflow, detailed routing, IR drop, and the
 release. Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
