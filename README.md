@@ -275,8 +275,8 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 3d61e90, with an empty HOME, it passed in 1,198 s beside
-other runs on the machine. The mutant survivors and the reason for each are
+checkout of commit c249293, with an empty HOME and six cores, it passed in
+1,233 s beside a detailed route on the other cores. The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
