@@ -1320,7 +1320,8 @@ global routing. Run T3 added the chain order along the tree and reached
 detailed routing on a route that overflowed by 2,435, which did not
 converge and was stopped. Run T4 widened the channels and its global route
 overflows by 14, at a setup cost of -373.7 ps after repair on the tree (home
-selection to the drain). No run after T1 has been routed to the end, so the
+selection to the drain); its detailed route left 84,233 violations after the
+first pass and was stopped. No run after T1 has been routed to the end, so the
 sign-off figures above remain those of run T1.
 
 14.1 Own checks

@@ -55,7 +55,8 @@ Since then (records T2, T3 and T4 in `runs/runs.rst`):
   is setup: home selection's result now crosses about 300 um to the drain
   in one cycle (-385.6 ps at placement, -373.7 ps after repair on the
   tree). Detailed routing of T4 was started at the end of the session and
-  had not finished when this state was landed.
+  stopped in its second pass; its first pass left 84,233 violations
+  (T3 139,562, T1 35,374), of a kind not yet reported.
 - The RTL register arrays that the sign-off rtl check paired wrongly by name
   are packed (a67f94a, no change of function, proven equivalent). The rtl
   check passes on the synthesized database (run L2).
@@ -103,7 +104,7 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
 | Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T3: 12,643 hold buffers (T2d 15,676), +5.6 ps after repair at the flow's estimate; T4: 12,953 (not routed) |
 | Global route | no overflow, signal on M2 to M7 | 14 after ten passes (M6 9) | T4, a67f94a | open | 2,435 in T3 with channels of 20 and 30 um, 2,162 of it in channel 5; 991 after ten passes in T1 |
-| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T3 (overflow 2,435) stopped after two passes at 111,976; T4 not finished |
+| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T3 (overflow 2,435) stopped after two passes at 111,976; T4 (overflow 14) 84,233 after its first pass, then stopped |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate 25.7% for T1's grid and 16.5% for T2's under the same load |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
