@@ -298,7 +298,7 @@ change applied (Verilator, outside the repository, not recorded in ``runs/``).
 Every reset term of the core is read inside a unit from that unit's own copy,
 so within the core the change shifts every reset by one cycle against the pins.
 Its faults lie where a document or a bench counts cycles from the pins. The
-change has not been built.
+change was built with every fix below in run R5.
 
 The failing cases are listed below.
 
@@ -330,9 +330,11 @@ The failing cases are listed below.
        registers with the synchronizers as registers without a reset. The
        monitor's reset window moves one edge later. With that window the
        scratch copy passed all twelve runs.
-     - not built; ``test=core_reset``, ``test=reset_sweep`` and
-       ``test=reset_alone`` with the moved window, each seen failing once with
-       the old one
+     - Run R5: ``test=core_reset``, ``test=reset_sweep`` and
+       ``test=reset_alone`` pass with the window one edge later. With the old
+       window they fail on the changed RTL (6, 2 and 1 errors), and with the
+       new one on a copy whose intake gate and drain port registers take the
+       reset a cycle late
    * - U2. Every unit bench drives its unit's reset port and counts the unit
        out of reset from the next cycle, so each is a cycle off once the
        register is inside the unit. The output unit bench (``output_tb``)
@@ -348,7 +350,11 @@ The failing cases are listed below.
      - low
      - Each unit bench counts its unit's reset from one edge after the unit's
        port and times its first inputs after a reset from there.
-     - not built; ``make unit``
+     - Run R5: ``make unit``, with each bench modelling its unit's reset
+       register. The benches before the change fail on the changed RTL in the
+       cases above and in ``output_tb`` last_credit (W7). The new ``output_tb``
+       check of packets after the drain's first reset cycle fails on a drain
+       that clears its port registers a cycle late
    * - U3. Synthesis types reset flops by tying each ``reset*`` port of a unit
        high in a scratch copy and looking for flops whose D turns constant.
        Constants do not pass a flop, so with the change the probe finds only
@@ -360,8 +366,12 @@ The failing cases are listed below.
      - The probe also ties the net that each new register drives, and the
        count per unit in ``reports/synth_reset_flops.txt`` is compared with
        today's.
-     - not built; the four-state checks on the synthesized netlist and on the
-       RTL, and the probe report per unit
+     - Run R5: the probe ties each reset port and the output of the unit's
+       register of it, and skips that register. It reports 0 flops on every
+       net, as it reported 0 on every port before the change. On a copy with
+       a home selection pointer cleared through an AND it finds that flop on
+       the register output, where the probe before the change finds none.
+       The four-state checks pass on the RTL and on the synthesized netlist
    * - U4. The bench times its stimuli for the first cycle after a reset from
        the pins. The router sends an owed return from the falling edge after a
        pin rises, and the block samples it at the second rising edge after it,
@@ -375,8 +385,11 @@ The failing cases are listed below.
      - low
      - The router's first return after a reset is timed from the monitor's
        model of the core reset, which moves with U1.
-     - not built; ``test=reset_alone`` with the sampled return checked against
-       the monitor's window
+     - Run R5: the router times its first return after a core reset from the
+       monitor's model. ``test=reset_alone`` places an unowed return in the
+       first cycle after the reset of both, checks the edge that samples it
+       against the monitor's window and its count in CREDIT_ERRORS. Timed from
+       the pins, it is sampled two edges early and the check fails
 
 The review also worked the following and found them safe. ``reset_both`` is
 formed before the registers, so a reset of both domains that lasts one cycle
@@ -429,7 +442,8 @@ registered strobe and address alone. A reviewer who had no part in the change
 worked the cases below by hand from the RTL, the specification and the
 interface. The review also ran the bench and the output and register port unit
 benches on scratch copies of the RTL with the change applied (not recorded in
-``runs/``). The change has not been built.
+``runs/``). The change was built with the fixes of W1, W2, W3, W6 and W7 in
+run R5.
 
 The failing cases are listed below.
 
@@ -455,8 +469,9 @@ The failing cases are listed below.
        drain access is held one more cycle (stage 4). A second register would
        need two. The scratch copy with one register and stage 4 passed all
        twelve runs and the four ``cfg_tb`` tests.
-     - not built; every bench run (the closing reads of every credit register
-       and queue level) and ``cfg_tb`` basic
+     - Run R5: every bench run and ``cfg_tb`` basic pass. With the acknowledge
+       in stage 3 for a drain register, all twelve runs and ``cfg_tb`` basic
+       fail ("register 0x08 reads 0x00000059, expected 0x00000028")
    * - W2. The core side starts an access while ``request_sync`` is high and
        the acknowledge and stages 1 to 3 are low. If the added stage is left
        out of that condition, the same request starts a second access in the
@@ -468,9 +483,11 @@ The failing cases are listed below.
        stream where one is expected.
      - medium
      - The start condition also waits for the added stage.
-     - not built; ``test=directed`` (limit write hold), and an assertion in
+     - Run R5: ``test=directed`` (limit write hold), and an assertion in
        ``cfg_tb`` that the held read data does not change while the
-       acknowledge is high
+       acknowledge is high, with reads of CREDIT_OUTSTANDING while credits
+       return in ``cfg_tb`` basic. Without stage 4 in the start condition,
+       ``test=directed`` finds three gaps and the assertion fires
    * - W3. Gaylord-CMU interface, section 7 allows a reset of both domains
        that lasts one clk_core cycle, where the low periods of the two pins
        just meet. If that cycle holds stage 1 of a CREDIT_LIMIT write, today
@@ -488,9 +505,12 @@ The failing cases are listed below.
        domains, as the limits are. A scratch copy with that reset passed all
        twelve runs and the five ``output_tb`` tests over seeds 1 to 3, with
        that bench's reads a cycle later (W7).
-     - not built; a ``cfg_tb`` case with a one-cycle reset of both in stage 1
-       of a CREDIT_LIMIT write and the request dropped, after which
-       CREDIT_LIMIT must read 0
+     - Run R5: ``cfg_tb`` write_reset_both, with a one-cycle reset of both in
+       stage 1 of a CREDIT_LIMIT write and the request dropped, after which
+       CREDIT_LIMIT must read 0. It drives the unit's reset ports directly,
+       because with resets of legal length at the pins the clk_cfg side drops
+       the request before the core can start it in such a cycle. With the
+       strobe register not cleared, the dropped value is read
    * - W4. The path of run T2d starts at stage 1, the strobe, not at the address
        or data. It leaves ``u_cfg`` at 74.4 ps and crosses one net of 82.5 fF
        (about 470 um with no repeater) in 620.3 ps, reaching the drain at
@@ -504,8 +524,9 @@ The failing cases are listed below.
      - medium
      - Land the change with the strobe, address and data buffered on M6 or
        above, and report the endpoints of the new registers on their own.
-     - not built; setup of the new registers at SS after repair on the built
-       tree
+     - Built in run R5, not timed: setup of the new registers at SS after
+       repair on the built tree has not run, and the flow does not yet buffer
+       the strobe, address and data on M6
    * - W5. A multicycle path with an assertion is not sound here. The address,
        data and write enable load at the edge that ends the start cycle, the
        same edge at which stage 1 rises, so they are stable for no cycle
@@ -523,8 +544,8 @@ The failing cases are listed below.
        whenever the strobe is high would fail at every write that differs from
        the access before it on today's RTL. Gaylord-CMU specification, section
        9.1 keeps its statement that the design has no multicycle path.
-     - not built; that assertion at the drain's register inputs, if a
-       multicycle path is proposed again
+     - Run R5 uses the register, so no assertion is written. It is needed only
+       if a multicycle path is proposed again
    * - W6. The change leaves the other paths from the drain into ``u_cfg``.
        The worst ``u_cfg`` endpoint at detailed placement in run T2d is
        ``credit_errors[26]`` at -40.0 ps, from ``u_drain.credit_error[0]``
@@ -537,8 +558,9 @@ The failing cases are listed below.
        A counter then counts a cycle later, which the sample window of
        Gaylord-CMU interface, section 6.1 allows. Report the held read data's
        endpoints on their own.
-     - not built; the ``u_cfg`` endpoints at SS, and the CREDIT_ERRORS and
-       PACKET_COUNT reads of ``test=credits`` and ``test=directed``
+     - Run R5: the CREDIT_ERRORS and PACKET_COUNT reads of every bench run
+       pass, and fail in all twelve runs when the copies of port 1 are not
+       counted. The ``u_cfg`` endpoints at SS have not been timed
    * - W7. Gaylord-CMU specification, section 8.2 gives the access in three
        cycles, with the drain's write in the first and its read data in the
        second, and section 6.4 counts the two-cycle hold from the cycle in
@@ -553,7 +575,9 @@ The failing cases are listed below.
        write in the second, section 6.4 counts w from the cycle of the
        drain's registered strobe, and ``output_tb`` reads three cycles after
        the address.
-     - not built; ``make unit``
+     - Run R5: ``make unit``, with the ``output_tb`` reads three cycles after
+       the address. The bench before the change fails ``output_tb`` random,
+       last_credit, core_reset and first_cycle on the changed RTL
 
 The review also worked the following and found them safe. The limit register,
 the two-cycle pick hold and the margin all take the one registered strobe, so

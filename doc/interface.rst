@@ -150,10 +150,10 @@ In ``shift`` mode both clocks have a 10 ns period and every port has a budget of
 packet ports and 5 fF elsewhere.
 
 Every output is driven by a register, except ``atom_ready``, which is a register
-ANDed with the inverse of the synchronized core reset so that it is low in the
-first reset cycle. ``scan_out[n]`` is the end of scan chain n in the netlist and
-is tied to 0 in the RTL. ``scan_en`` must be 0 in ``func`` mode, and ``scan_in``
-is then ignored. ``atom_data[95:86]``, ``atom_data[84]`` (box start) and
+ANDed with the inverse of the intake's registered copy of the synchronized core
+reset so that it is low in the first reset cycle. ``scan_out[n]`` is the end of
+scan chain n in the netlist and is tied to 0 in the RTL. ``scan_en`` must be 0 in
+``func`` mode, and ``scan_in`` is then ignored. ``atom_data[95:86]``, ``atom_data[84]`` (box start) and
 ``cfg_wdata[31:10]`` are never read.
 
 2. Transfers
@@ -314,9 +314,9 @@ domain alone, and only a reset of both clears them. Writing the same limit again
 is harmless. A limit can be raised at any time. A limit written below
 OUTSTANDING_D stops new packets to D until enough credits return, and up to four
 packets picked before the write took effect may still be presented. Packets to D
-are not picked in the two cycles after a limit write reaches the core. The
-number of packets outstanding never exceeds the limit that was in force when
-they were picked.
+are not picked in the two cycles after a limit write reaches the drain
+(Gaylord-CMU specification, sections 6.4 and 8.2). The number of packets
+outstanding never exceeds the limit that was in force when they were picked.
 
 A credit returned in cycle c can be used by a pick in cycle c + 4 at the
 earliest, and the packet of that pick is on its port in cycle c + 6. Home
@@ -383,8 +383,8 @@ The map is listed below. Unused bits read as 0.
      - Bit 0, atoms in flight, high from a transfer until the last
        register-file write of the last atom, 23 cycles later. Bit 1, a flush or
        box-end padding is pending.
-       Bit 2, every queue is empty. Bit 3, neither packet port carries a packet
-       in the sampled cycle.
+       Bit 2, every queue is empty. Bit 3, neither packet port carries a packet,
+       sampled a cycle before bits 0 and 1.
    * - 0x03
      - LATENCY_MAX
      - R, write clears
@@ -448,15 +448,18 @@ Writes to read-only registers are ignored and acknowledged.
 
 ``rst_core_n`` resets the core and ``rst_cfg_n`` the port side of the register
 port. Each must be held low for at least 4 cycles of its own clock with that
-clock running. A domain enters reset at the second or third rising edge of its
-clock after the pin falls, and leaves it at the second or third edge after the
-pin rises. The reset of both domains is formed in clk_core as the AND of the
-synchronized core reset and a second synchronized copy of ``rst_cfg_n``, and
-``rst_core_n`` is never seen in clk_cfg. Both pins low together for at least 4
-cycles of clk_cfg (20 ns) make a reset of both domains. Resets whose low periods
-are at least 2 cycles of clk_core apart are resets of one domain each. Between
-these two cases either outcome may occur. At power-up both pins must be low
-together for at least 4 cycles of clk_cfg with both clocks running.
+clock running. The core enters reset at the third or fourth rising edge of
+clk_core after ``rst_core_n`` falls, and leaves it at the third or fourth edge
+after the pin rises. The port side of the register port enters reset at the
+second or third rising edge of clk_cfg after ``rst_cfg_n`` falls, and leaves it
+at the second or third edge after the pin rises. The reset of both domains is
+formed in clk_core as the AND of the synchronized core reset and a second
+synchronized copy of ``rst_cfg_n``, and ``rst_core_n`` is never seen in clk_cfg.
+Both pins low together for at least 4 cycles of clk_cfg (20 ns) make a reset of
+both domains. Resets whose low periods are at least 2 cycles of clk_core apart
+are resets of one domain each. Between these two cases either outcome may
+occur. At power-up both pins must be low together for at least 4 cycles of
+clk_cfg with both clocks running.
 
 No port accepts a transfer while the logic behind it is in reset. The effect of
 each reset at each port is listed below.
@@ -546,6 +549,10 @@ below. Where the order is free, the testbench must accept either outcome.
    * - A core reset during a register access
      - The access is performed once, either before the reset or after it ends.
        A read acknowledged before the reset returns the value sampled before it.
+   * - A reset of both domains during a register write
+     - A write whose request is dropped is never performed after the reset
+       ends, so every register reads its reset value afterwards. A request
+       held through the reset is served again after it.
    * - A configuration reset during a register access
      - ``cfg_ack`` falls and the handshake state is dropped. A write may or may
        not have taken effect, and a request held through the reset is served

@@ -388,8 +388,9 @@ An atom is therefore accepted no earlier than its fifth cycle on the port,
 counting the cycles with ``atom_valid`` high and no acceptance. With a source
 that is always valid this costs nothing, because the next atom waits on the port
 through the 8-cycle spacing. ``atom_ready`` is the ready register ANDed with the
-inverse of the synchronized core reset, so it is low in the first reset cycle.
-It is the one output that does not come straight from a register.
+inverse of the intake's registered copy of the core reset (section 8.3), so it is
+low in the first reset cycle. It is the one output that does not come straight
+from a register.
 
 5. Register-file slices
 =======================
@@ -609,7 +610,7 @@ The credit flags of a cycle are registered in the cycle before, from a margin
 LIMIT_D - OUTSTANDING_D that is itself one cycle old, less the packets on the
 ports, in the read stage and picked in that cycle. The timing that follows is
 listed below, for a credit pulse on ``crdN_valid`` in cycle c and a limit write
-that reaches the core in cycle w.
+whose strobe is in the drain's write stage register in cycle w (section 8.2).
 
 =============================================== ============
 Event                                           Cycle
@@ -673,27 +674,54 @@ clk_cfg runs only the port side of the register-port crossing.
 The register port reaches the core through a handshake crossing. The request
 and the acknowledge each pass a two-flop synchronizer (``cmu_sync``), and the
 request fields and the read data are held beside them. Counters are sampled in
-the core domain when the request arrives. The core takes an access in three
-cycles after the fields are loaded. In the first a write is performed, and the
-local registers and the drain's address decode are registered. In the second the
-drain registers its read data, and in the third the read data is held for the
-port side and the acknowledge is raised. The port side forwards a new request
-only after the acknowledge of the previous one has fallen, so an acknowledge left
-over from a request cut short by a configuration reset is never taken for a new
-one. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-one clk_core period and released from hold with ``set_false_path -hold``. Clock
-groups are not used, so that every crossing stays timed.
+the core domain when the request arrives. The drain stands at the other end of
+the strip from ``u_cfg``, so it registers the write strobe, address and data
+once beside itself, and its read data register (``reg_rdata``) is loaded a cycle
+after its read select. After the fields are loaded, the core takes three cycles
+for a register of ``u_cfg`` and four for a register of the drain (addresses
+0x08 to 0x21), as listed below.
+
+===== ============================================ ============================================
+Cycle Register of ``u_cfg``                        Register of the drain
+===== ============================================ ============================================
+1     write performed, read value registered       strobe, address and data registered beside
+                                                   the drain
+2                                                  write performed, read select registered
+3     read data held, acknowledge raised           read data registered in ``reg_rdata``
+4                                                  read data held, acknowledge raised
+===== ============================================ ============================================
+
+No access starts while any of the four cycles is in progress, so a drain
+access is performed once and its held read data does not change while the
+acknowledge is high. The drain's write strobe register is cleared by the reset
+of both domains, as the limits are, so that a write met by a reset of both is
+never performed after it. The packet valids and the credit errors come from the
+drain and are registered beside ``u_cfg`` before PACKET_COUNT, CREDIT_ERRORS and
+STATUS bit 3 take them, a cycle after the ports. The port side forwards a new
+request only after the acknowledge of the previous one has fallen, so an
+acknowledge left over from a request cut short by a configuration reset is
+never taken for a new one. Each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one clk_core period and released from
+hold with ``set_false_path -hold``. Clock groups are not used, so that every
+crossing stays timed.
 
 8.3 Resets
 ----------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low. Each passes a plain two-flop
 synchronizer on its own clock, and all logic uses a synchronous reset from it,
-because ASAP7 has no scan flop with an asynchronous reset. A reset must be held
-for at least 4 cycles of its clock with that clock running. The domain enters
-reset at the second or third rising edge after the pin falls and leaves it at the
-second or third edge after the pin rises. Every state that only a reset of both
-domains clears is in clk_core. ``rst_cfg_n`` therefore also passes a second
+because ASAP7 has no scan flop with an asynchronous reset. The synchronized core
+reset and the both-domain reset cross the strip, so every core unit that takes
+them registers each of them once and uses only its own copy. There are 27 such
+registers: one in each of the intake, the spline unit, the sequencer, the split,
+the eight slices, home selection and the ten queues, and two in each of the
+drain and the core side of the register port. A reset must be held for at least
+4 cycles of its clock with that clock running. The core domain enters reset at
+the third or fourth rising edge of clk_core after ``rst_core_n`` falls and leaves
+it at the third or fourth edge after the pin rises. The clk_cfg side of the
+register port enters reset at the second or third rising edge of clk_cfg after
+``rst_cfg_n`` falls and leaves it at the second or third edge after the pin
+rises. Every state that only a reset of both domains clears is in clk_core. ``rst_cfg_n`` therefore also passes a second
 synchronizer on clk_core, and the both-domain reset is the AND of the two
 synchronized resets in clk_core. ``rst_core_n`` is not synchronized into
 clk_cfg. For a reset of both domains the two pins must be low together for at
@@ -733,7 +761,8 @@ Crossing acknowledge and held data  a read acknowledged before a core reset
                                     returns the value sampled before it
 =================================== ============================================
 
-The reset synchronizers have no reset, and ID is a constant.
+The reset synchronizers and the 27 registered copies of the resets have no
+reset, and ID is a constant.
 
 9. Modes and scan
 =================

@@ -97,6 +97,46 @@ module cmu_drain (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+  logic unit_reset_both;
+
+  always_ff @(posedge clk) begin
+    unit_reset      <= reset;
+    unit_reset_both <= reset_both;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register write stage
+  // --------------------------------------------------------------------------
+
+  // The register port's write bus is registered once beside the drain,
+  // because u_cfg stands at the other end of the strip. The limits, the pick
+  // hold after a limit write and the read select take only these registers.
+  // The strobe is cleared by the reset of both domains, as the limits are, so
+  // that a write met by a one-cycle reset of both is not performed after it.
+  logic       access_write;
+  logic [7:0] access_address;
+  logic [9:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset_both) begin
+      access_write <= 1'b0;
+    end else begin
+      access_write <= reg_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_address <= reg_address;
+    access_wdata   <= reg_wdata;
+  end
+
+  // --------------------------------------------------------------------------
   // Credit returns
   // --------------------------------------------------------------------------
 
@@ -106,7 +146,7 @@ module cmu_drain (
   logic [2:0] return1_dest;
 
   always_ff @(posedge clk) begin
-    if (reset_both) begin
+    if (unit_reset_both) begin
       return0_valid <= 1'b0;
       return1_valid <= 1'b0;
     end else begin
@@ -160,15 +200,15 @@ module cmu_drain (
   // Gated per destination. The both-domain reset also opens the gate.
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      limit_write[d] = reg_write & (reg_address == 8'h08 + 8'(d));
-      limit_next[d]  = reset_both ? 10'd0 : (limit_write[d] ? reg_wdata : credit_limit[d]);
+      limit_write[d] = access_write & (access_address == 8'h08 + 8'(d));
+      limit_next[d]  = unit_reset_both ? 10'd0 : (limit_write[d] ? access_wdata : credit_limit[d]);
     end
   end
 
   for (genvar d = 0; d < 8; d++) begin : g_limit
     cmu_clock_gate u_limit_gate (
       .clk       (clk),
-      .enable    (limit_write[d] | reset_both),
+      .enable    (limit_write[d] | unit_reset_both),
       .scan_en   (scan_en),
       .gated_clk (limit_clk[d])
     );
@@ -199,7 +239,7 @@ module cmu_drain (
   assign accept1 = |accepted1;
 
   always_ff @(posedge clk) begin
-    if (reset_both) begin
+    if (unit_reset_both) begin
       credit_error <= '0;
     end else begin
       credit_error <= {return1_valid & ~accept1, return0_valid & ~accept0};
@@ -212,7 +252,7 @@ module cmu_drain (
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       presented[d] = 2'(stage0_valid & (stage0_dest == 3'(d))) + 2'(stage1_valid & (stage1_dest == 3'(d)));
-      presented[d] = reset ? 2'd0 : presented[d];
+      presented[d] = unit_reset ? 2'd0 : presented[d];
       picked[d]    = 2'(|(pick0 & dest_mask(3'(d)))) + 2'(|(pick1 & dest_mask(3'(d))));
     end
   end
@@ -225,7 +265,7 @@ module cmu_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_both) begin
+    if (unit_reset_both) begin
       outstanding <= '0;
     end else begin
       outstanding <= outstanding_next;
@@ -297,7 +337,7 @@ module cmu_drain (
   logic [9:0]      stored_any;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       write_stage <= '0;
     end else begin
       write_stage <= queue_write_valid;
@@ -306,7 +346,7 @@ module cmu_drain (
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 10; q++) begin
-      if (reset) begin
+      if (unit_reset) begin
         stored[q]     <= '0;
         stored_any[q] <= 1'b0;
       end else if (write_stage[q]) begin
@@ -352,7 +392,7 @@ module cmu_drain (
 
   // Queues after each port's last pick
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       after0 <= '0;
     end else if (|pick0) begin
       after0 <= above(pick0);
@@ -360,7 +400,7 @@ module cmu_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       after1 <= '0;
     end else if (|pick1) begin
       after1 <= above(pick1);
@@ -372,7 +412,7 @@ module cmu_drain (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       stage0_valid     <= 1'b0;
       stage1_valid     <= 1'b0;
       queue_read_valid <= '0;
@@ -389,7 +429,7 @@ module cmu_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       pkt0_valid <= 1'b0;
       pkt1_valid <= 1'b0;
     end else begin
@@ -401,7 +441,7 @@ module cmu_drain (
   // Cleared in reset as well, so that a packet cut off by a core reset does
   // not stay on the port while its valid is low.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       pkt0_dest <= '0;
       pkt1_dest <= '0;
       pkt0_data <= '0;
@@ -419,7 +459,9 @@ module cmu_drain (
   // --------------------------------------------------------------------------
 
   // The read select is registered a cycle ahead of the data, so the address
-  // decode and the wide mux take a cycle each. The register port waits for it.
+  // decode and the wide mux take a cycle each. With the address register
+  // before them, the data is ready three cycles after the register port's
+  // address, and the port holds a drain access for it.
   logic [7:0] read_limit;
   logic [7:0] read_outstanding;
   logic [9:0] read_level;
@@ -427,11 +469,11 @@ module cmu_drain (
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 8; d++) begin
-      read_limit[d]       <= (reg_address == 8'h08 + 8'(d));
-      read_outstanding[d] <= (reg_address == 8'h10 + 8'(d));
+      read_limit[d]       <= (access_address == 8'h08 + 8'(d));
+      read_outstanding[d] <= (access_address == 8'h10 + 8'(d));
     end
     for (int q = 0; q < 10; q++) begin
-      read_level[q] <= (reg_address == 8'h18 + 8'(q));
+      read_level[q] <= (access_address == 8'h18 + 8'(q));
     end
   end
 

@@ -14,6 +14,15 @@ module cmu_home_select (
   output logic [383:0] write_data
 );
 
+  // Reset copy
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   logic [1:0] pointer;
   logic [1:0] order_open;
   logic [1:0] first_offset;
@@ -76,7 +85,7 @@ module cmu_home_select (
   assign last_queue = handoff_valid[1] ? target1 : target0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       pointer <= '0;
     end else if (|handoff_valid) begin
       pointer <= step(last_queue, 2'd1);

@@ -34,6 +34,18 @@ module cmu_intake (
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // Atom on the port
   // --------------------------------------------------------------------------
 
@@ -57,7 +69,7 @@ module cmu_intake (
   logic profiled;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       held     <= 1'b0;
       settled  <= 1'b0;
       profiled <= 1'b0;
@@ -73,18 +85,18 @@ module cmu_intake (
   // --------------------------------------------------------------------------
 
   // Ready is decided a cycle ahead, so an atom is taken no earlier than its
-  // fifth cycle on the port. The synchronized reset also gates the output,
-  // so that no atom is taken in the first reset cycle.
+  // fifth cycle on the port. The reset copy also gates the output, so that
+  // no atom is taken in the first reset cycle.
   logic ready;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       ready <= 1'b0;
     else
       ready <= profiled & atom_valid & ~accept & admit;
   end
 
-  assign atom_ready = ready & ~reset;
+  assign atom_ready = ready & ~unit_reset;
   assign accept     = atom_valid & atom_ready;
 
   // --------------------------------------------------------------------------
@@ -115,7 +127,7 @@ module cmu_intake (
 
   // Event strobes
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       atom_accepted    <= 1'b0;
       atom_dropped     <= 1'b0;
       box_end_accepted <= 1'b0;

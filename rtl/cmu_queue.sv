@@ -22,6 +22,15 @@ module cmu_queue (
   output logic [8:0]   level
 );
 
+  // Reset copy
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   logic         read_request;
   logic [1:0]   read_select;
   logic [127:0] read_data;
@@ -41,7 +50,7 @@ module cmu_queue (
   // because the handoff registers sit far along the strip. The level and flags
   // count it on arrival, so home placement and admission see it at once.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       written <= 1'b0;
     end else begin
       written <= write_valid;
@@ -79,7 +88,7 @@ module cmu_queue (
 
   // Read bus stage
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       read_select <= '0;
     end else begin
       read_select <= read_port;
@@ -93,7 +102,7 @@ module cmu_queue (
   // The read pointer advances a cycle after each read, from the read bus
   // stage, and the read address adds the read of the last cycle.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       write_pointer <= '0;
     end else if (written) begin
       write_pointer <= write_pointer + 8'd1;
@@ -101,7 +110,7 @@ module cmu_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       read_pointer <= '0;
     end else if (read_last) begin
       read_pointer <= read_pointer + 8'd1;
@@ -115,7 +124,7 @@ module cmu_queue (
   assign level_almost_full = (level == 9'd255);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       level <= '0;
     end else if (write_valid & ~read_request) begin
       level <= level + 9'd1;
@@ -125,7 +134,7 @@ module cmu_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       empty <= 1'b1;
     end else if (write_valid) begin
       empty <= 1'b0;
@@ -135,7 +144,7 @@ module cmu_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       full <= 1'b0;
     end else if (write_valid & ~read_request) begin
       full <= level_almost_full;

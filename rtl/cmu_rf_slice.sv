@@ -20,6 +20,18 @@ module cmu_rf_slice #(
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // Lanes for this destination
   // --------------------------------------------------------------------------
 
@@ -201,7 +213,7 @@ module cmu_rf_slice #(
   assign tail_next = pad_close ? {~tail[2], 2'b00} : tail + count[2:0];
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       tail <= 3'd0;
     else
       tail <= tail_next;
@@ -209,7 +221,7 @@ module cmu_rf_slice #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (reset)
+      if (unit_reset)
         tail_offset[p] <= 3'(p);
       else
         tail_offset[p] <= 3'(p) - tail_next;
@@ -218,7 +230,7 @@ module cmu_rf_slice #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (reset)
+      if (unit_reset)
         keep_old[p] <= 1'b0;
       else
         keep_old[p] <= (1'(p / 4) == tail_next[2]) & (2'(p) < tail_next[1:0]);
@@ -249,7 +261,7 @@ module cmu_rf_slice #(
     assign half_close[1] = tail[2] ? open_close : next_full;
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (unit_reset)
         handoff_valid <= 2'b00;
       else
         handoff_valid <= half_close;
@@ -288,7 +300,7 @@ module cmu_rf_slice #(
     assign half_slot[1] = {slot[7], slot[6], slot[5], slot[4]};
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (unit_reset) begin
         waiting       <= 1'b0;
         handoff_valid <= 1'b0;
       end else begin
@@ -300,7 +312,7 @@ module cmu_rf_slice #(
     // Handoff source, one-hot and registered from the next tail and wait
     // flag so that the 128-bit mux selects leave flops directly
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (unit_reset) begin
         source <= 4'b0001;
       end else begin
         source[0] <= ~waiting_next & ~tail_next[2];

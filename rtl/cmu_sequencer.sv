@@ -46,6 +46,18 @@ module cmu_sequencer (
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // Stencil arithmetic
   // --------------------------------------------------------------------------
 
@@ -129,7 +141,7 @@ module cmu_sequencer (
   logic       taken;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       age <= 5'd31;
     else if (accept)
       age <= 5'd0;
@@ -142,14 +154,14 @@ module cmu_sequencer (
   // profile still describes the atom taken in that cycle, and the next
   // admission decision comes at least six cycles later.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       taken <= 1'b0;
     else
       taken <= accept;
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       group <= 1'b1;
     else if (taken)
       group <= ~group;
@@ -213,7 +225,7 @@ module cmu_sequencer (
   logic [2:0] last_upper_y;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       last_kept <= 1'b0;
     else if (taken)
       last_kept <= held_kept;
@@ -364,7 +376,7 @@ module cmu_sequencer (
     assign drained  = {1'b0, excess} + (old_now ? {1'b0, old_rows} : 4'd0);
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (unit_reset)
         excess <= 3'd0;
       else if (taken)
         excess <= accepted_level;
@@ -410,7 +422,7 @@ module cmu_sequencer (
     assign rounded = {committed[d][10:2] + {8'd0, committed[d][1:0] != 2'd0} - {7'd0, reads}, 2'b00};
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (unit_reset)
         committed[d] <= 11'd0;
       else if (pad_fire)
         committed[d] <= rounded;
@@ -437,7 +449,7 @@ module cmu_sequencer (
   assign pad_fire = pad_pending & (age >= 5'd22);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       pad_pending <= 1'b0;
       pad         <= 1'b0;
       busy        <= 1'b0;
@@ -488,7 +500,7 @@ module cmu_sequencer (
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (unit_reset) begin
         lane_active[g] <= 1'b0;
         lane_step[g]   <= 4'd0;
         qw_select[g]   <= 5'd0;
@@ -503,7 +515,7 @@ module cmu_sequencer (
 
     // Product, point and write stages
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (unit_reset) begin
         product_active[g] <= 1'b0;
         product_step[g]   <= 4'd0;
         point_active[g]   <= 1'b0;
@@ -592,7 +604,7 @@ module cmu_sequencer (
   logic [1:0][5:0] write_stamp;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       now <= 6'd0;
     else
       now <= now + 6'd1;
@@ -611,7 +623,7 @@ module cmu_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       latency_valid <= 1'b0;
     else
       latency_valid <= |write_last;

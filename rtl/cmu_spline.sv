@@ -18,6 +18,18 @@ module cmu_spline (
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // Exact division by 3
   // --------------------------------------------------------------------------
 
@@ -65,7 +77,7 @@ module cmu_spline (
   logic [1:0] beat_count;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       square_valid <= 1'b0;
       cube_valid   <= 1'b0;
     end else begin
@@ -76,7 +88,7 @@ module cmu_spline (
 
   // Beats 0 to 3 are computed in the four cycles after the weights load
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       beat_active <= 1'b0;
       beat_count  <= 2'd0;
     end else begin
@@ -536,7 +548,7 @@ module cmu_spline (
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       beat_valid <= 1'b0;
       beat_index <= 2'd0;
     end else begin

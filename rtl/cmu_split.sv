@@ -20,6 +20,15 @@ module cmu_split (
   output logic [1471:0] bc_value
 );
 
+  // Reset copy
+  // Registered once here, so that the reset wire along the strip ends in a
+  // flop. The unit uses only this copy.
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // Lane l of a group has y offset l % 4. An index of 8 or more belongs to
   // the plus-side neighbor, so bit 3 of each index is a destination bit and
   // the low three bits are the local index.
@@ -49,7 +58,7 @@ module cmu_split (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (unit_reset)
       bc_hit <= '0;
     else
       bc_hit <= hit_next;

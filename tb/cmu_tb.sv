@@ -109,10 +109,12 @@ module cmu_tb;
     .atom_data  (atom_data)
   );
 
+  logic         core_reset_model;
+
   cmu_tb_router u_router (
     .clk        (clk_core),
-    .rst_core_n (rst_core_n),
     .rst_cfg_n  (rst_cfg_n),
+    .core_reset (core_reset_model),
     .pkt0_valid (pkt0_valid),
     .pkt0_dest  (pkt0_dest),
     .pkt1_valid (pkt1_valid),
@@ -163,7 +165,8 @@ module cmu_tb;
     .pkt1_valid (pkt1_valid),
     .pkt1_dest  (pkt1_dest),
     .pkt1_data  (pkt1_data),
-    .cfg_ack    (cfg_ack)
+    .cfg_ack    (cfg_ack),
+    .core_reset (core_reset_model)
   );
 
   // ==========================================================================
@@ -1265,6 +1268,7 @@ module cmu_tb;
     logic [95:0] atoms [$];
     logic [31:0] unused;
     bit          completed;
+    longint      first_return;
 
     set_all_credits(16);
     u_router.delay_min = 2;
@@ -1295,18 +1299,30 @@ module cmu_tb;
     wait_quiet("resets alone");
     u_cfg.expect_read(ADDR_ATOM_COUNT, u_scoreboard.expected.atoms_accepted);
 
-    // Reset of both domains clears the credit counters and ignores returns
+    // Reset of both domains clears the credit counters and ignores returns.
+    // A return in the first cycle after it counts against nothing outstanding.
     extra_credit(2);
     u_cfg.expect_read(ADDR_CREDIT_ERRORS, credit_errors);
+    start_recording();
     fork
       both_reset();
       begin
         repeat (6) @(negedge clk_core);
         u_router.return_extra(4);
+        u_router.return_after_reset(1);
       end
     join
-    credit_errors = 0;
+    credit_errors = 1;
     repeat (6) @(negedge clk_core);
+    record_ports = 0;
+    first_return = -1;
+    foreach (return_log[n])
+      if (return_log[n].destination == 1 && first_return < 0)
+        first_return = return_log[n].edge_number;
+    if (first_return != u_monitor.core_reset_end + 1)
+      fail("reset alone", $sformatf("return after the reset of both sampled at edge %0d, expected %0d (core out of reset from edge %0d)",
+                                    first_return, u_monitor.core_reset_end + 1,
+                                    u_monitor.core_reset_end));
     extra_credit(6);
     for (int d = 0; d < DESTINATIONS; d++) begin
       u_cfg.expect_read(ADDR_CREDIT_LIMIT + 8'(d), '0);

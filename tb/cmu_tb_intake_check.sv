@@ -36,10 +36,11 @@ module cmu_tb_intake_check (
 
 endmodule
 
-// A netlist has no cmu_intake, so the bind finds no target there.
+// A netlist has no cmu_intake, so the bind finds no target there. The check
+// takes the intake's own registered copy of the reset.
 bind cmu_intake cmu_tb_intake_check u_intake_check (
   .clk        (clk),
-  .reset      (reset),
+  .reset      (unit_reset),
   .atom_valid (atom_valid),
   .accept     (accept)
 );

@@ -18,7 +18,8 @@ module cmu_tb_monitor
   input  logic         pkt1_valid,
   input  logic [2:0]   pkt1_dest,
   input  logic [127:0] pkt1_data,
-  input  logic         cfg_ack
+  input  logic         cfg_ack,
+  output logic         core_reset
 );
 
   timeunit 1ns;
@@ -30,27 +31,32 @@ module cmu_tb_monitor
 
   // The pins change half a cycle before a rising edge, so the first flop of
   // each two-flop synchronizer takes the new level at the next edge. The
-  // domain is then in reset from the second edge after the pin falls until
-  // the second edge after it rises.
-  bit     live        = 0;
-  bit     core_stage [1:3];
+  // clk_cfg side is then in reset from the second edge after its pin falls
+  // until the second edge after it rises. Every core unit registers the
+  // synchronized core reset once more, so the core is in reset from the
+  // third edge after the pin falls until the third edge after it rises.
+  bit     live           = 0;
+  bit     core_stage [1:4];
   bit     cfg_stage [1:3];
-  longint core_cycle  = 0;
+  longint core_cycle     = 0;
+  longint core_reset_end = -1;
 
   initial begin
-    for (int n = 1; n <= 3; n++) begin
+    for (int n = 1; n <= 4; n++)
       core_stage[n] = 0;
-      cfg_stage[n]  = 0;
-    end
+    for (int n = 1; n <= 3; n++)
+      cfg_stage[n] = 0;
   end
 
+  assign core_reset = core_stage[3];
+
   function automatic bit core_in_reset();
-    return core_stage[2];
+    return core_stage[3];
   endfunction
 
   // Registered outputs are cleared from the second cycle in reset.
   function automatic bit core_cleared();
-    return core_stage[2] && core_stage[3];
+    return core_stage[3] && core_stage[4];
   endfunction
 
   function automatic bit cfg_cleared();
@@ -58,6 +64,7 @@ module cmu_tb_monitor
   endfunction
 
   always @(posedge clk_core) begin
+    core_stage[4] <= core_stage[3];
     core_stage[3] <= core_stage[2];
     core_stage[2] <= core_stage[1];
     core_stage[1] <= !rst_core_n;
@@ -85,6 +92,12 @@ module cmu_tb_monitor
 
   always @(posedge clk_core) begin
     core_cycle++;
+
+    // Edge after which the core is out of reset, so that its first cycle
+    // out of reset ends at the next edge
+    if (core_stage[3] && !core_stage[2])
+      core_reset_end = core_cycle;
+
     if (live) begin
       if (core_in_reset() && atom_ready)
         fail("monitor", atom_valid ? "atom taken while the core is in reset"
@@ -93,10 +106,10 @@ module cmu_tb_monitor
         fail("monitor", "packet presented while the core is in reset");
       if (!pkt0_valid && (pkt0_dest != '0 || pkt0_data != '0))
         fail("monitor", $sformatf("pkt0_valid low with pkt0_dest %0d, pkt0_data %032h%s",
-                                  pkt0_dest, pkt0_data, core_stage[2] ? " in core reset" : ""));
+                                  pkt0_dest, pkt0_data, core_stage[3] ? " in core reset" : ""));
       if (!pkt1_valid && (pkt1_dest != '0 || pkt1_data != '0))
         fail("monitor", $sformatf("pkt1_valid low with pkt1_dest %0d, pkt1_data %032h%s",
-                                  pkt1_dest, pkt1_data, core_stage[2] ? " in core reset" : ""));
+                                  pkt1_dest, pkt1_data, core_stage[3] ? " in core reset" : ""));
       if (atom_valid && atom_ready) begin
         if (waiting < WAIT_CYCLES)
           fail("monitor", $sformatf("atom taken after %0d cycles on the port", waiting + 1));
@@ -111,7 +124,7 @@ module cmu_tb_monitor
     end
 
     // A core reset discards the atoms before it, and their spacing with them.
-    if (core_stage[2])
+    if (core_stage[3])
       last_transfer = -1000;
     if (atom_valid && !atom_ready)
       waiting++;

@@ -6,8 +6,8 @@ module cmu_tb_router
   import cmu_tb_pkg::*;
 (
   input  logic       clk,
-  input  logic       rst_core_n,
   input  logic       rst_cfg_n,
+  input  logic       core_reset,
   input  logic       pkt0_valid,
   input  logic [2:0] pkt0_dest,
   input  logic       pkt1_valid,
@@ -35,6 +35,8 @@ module cmu_tb_router
   bit           live           = 0;
   bit           return_at_once = 0;
   int unsigned  extra_pending [$];
+  int unsigned  extra_after_reset [$];
+  bit           core_reset_last = 0;
   longint       cycle          = 0;
   cmu_tb_random rng            = new(2);
 
@@ -66,11 +68,18 @@ module cmu_tb_router
       due[d].delete();
     end
     extra_pending.delete();
+    extra_after_reset.delete();
   endtask
 
   // A return that no packet is owed for; the block must ignore and count it.
   task automatic return_extra(int destination);
     extra_pending.push_back(destination);
+  endtask
+
+  // A return that no packet is owed for, held until the first cycle after
+  // the core's reset ends.
+  task automatic return_after_reset(int destination);
+    extra_after_reset.push_back(destination);
   endtask
 
   // One owed credit of a withheld destination, sent on the next free channel.
@@ -123,8 +132,10 @@ module cmu_tb_router
   // Credit returns
   // ==========================================================================
 
-  // The first cycle after either reset ends carries a return whenever one is owed.
-  always @(posedge rst_core_n or posedge rst_cfg_n)
+  // The first cycle after either reset ends carries a return whenever one is
+  // owed. The end of a core reset is taken from the monitor's model of the
+  // core, which registers the synchronized reset in every unit.
+  always @(posedge rst_cfg_n)
     return_at_once = 1;
 
   function automatic int pick_return();
@@ -145,6 +156,12 @@ module cmu_tb_router
     crd1_valid = 1'b0;
     crd0_dest  = 3'(rng.next());
     crd1_dest  = 3'(rng.next());
+    if (core_reset_last && !core_reset) begin
+      return_at_once = 1;
+      while (extra_after_reset.size() > 0)
+        extra_pending.push_back(extra_after_reset.pop_front());
+    end
+    core_reset_last = core_reset;
 
     // Unowed returns go out alone or in pairs, on either channel.
     if (extra_pending.size() > 0) begin

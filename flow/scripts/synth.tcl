@@ -79,14 +79,20 @@ yosys rename -wire {t:$_*DFF*}
 # Generic synthesis leaves some reset flops as plain or enable flops with the
 # reset inside the logic of D and E (the committed counts of the sequencer in
 # run T1, when they were an unpacked array). Each
-# flop whose D turns constant, with E on, once a reset port is tied high in a
-# scratch copy of its module is typed as a synchronous-reset flop on that port.
-proc reset_flops {module reset} {
+# flop whose D turns constant, with E on, once a reset net is tied high in a
+# scratch copy of its module is typed as a synchronous-reset flop on that net.
+# The net is a reset port, or the output of the unit's register of that port,
+# whose driver is then cut in the copy. The registers themselves are skipped.
+proc reset_flops {module net driver skip} {
     copy $module reset_probe
     setattr -set keep 1 {reset_probe/t:$_DFF_P_} {reset_probe/t:$_DFFE_P*}
-    delete -port reset_probe/$reset
+    if {$driver eq {}} {
+        delete -port reset_probe/$net
+    } else {
+        delete reset_probe/[exact $driver]
+    }
     yosys cd reset_probe
-    connect -set $reset 1'1
+    connect -set $net 1'1
     yosys cd ..
     for {set pass 0} {$pass < 8} {incr pass} {
         opt_expr -full reset_probe
@@ -104,7 +110,7 @@ proc reset_flops {module reset} {
             set data $value
         } elseif {[regexp {^\s*connect \\E 1'([01])$} $line -> value]} {
             set enable $value
-        } elseif {[regexp {^\s*end$} $line] && $data ne {}} {
+        } elseif {[regexp {^\s*end$} $line] && $data ne {} && [lsearch -exact $skip $name] < 0} {
             switch -- $type {
                 {$_DFF_P_}   {lappend flops $name "\$_SDFF_PP${data}_"}
                 {$_DFFE_PP_} {if {$enable eq "1"} {lappend flops $name "\$_SDFFE_PP${data}P_"}}
@@ -115,18 +121,47 @@ proc reset_flops {module reset} {
     return $flops
 }
 
+# Every unit registers each of its reset ports once and uses only that
+# register, and a constant does not pass a flop. The plain flops whose D is
+# the port itself are therefore found first, and their outputs are probed
+# as reset nets of their own.
+proc reset_registers {module reset} {
+    set text [tee -q -s result.string dump "[exact $module]/t:\$_DFF_P_"]
+    set registers {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell \S+ \\?(\S+)$} $line -> name]} {
+            set data {}
+            set output {}
+        } elseif {[regexp {^\s*connect \\D (\S+)$} $line -> signal]} {
+            set data $signal
+        } elseif {[regexp {^\s*connect \\Q (\S+)$} $line -> signal]} {
+            set output $signal
+        } elseif {[regexp {^\s*end$} $line] && $data eq "\\$reset" && $output ne {}} {
+            lappend registers $name $output
+        }
+    }
+    return $registers
+}
+
 set report [open $reports/synth_reset_flops.txt w]
 foreach module [tee -q -s result.string select -list-mod] {
     foreach port [tee -q -s result.string select -list "[exact $module]/i:reset*"] {
         set reset [lindex [split $port /] end]
-        set flops [reset_flops $module $reset]
-        yosys cd $module
-        foreach {name type} $flops {
-            chtype -set $type [exact $name]
-            connect -port $name R $reset
+        set registers [reset_registers $module $reset]
+        set probes [list $reset {}]
+        foreach {name output} $registers {
+            lappend probes $output $name
         }
-        yosys cd ..
-        puts $report [format "%-40s %-12s %6d" $module $reset [expr {[llength $flops] / 2}]]
+        foreach {net driver} $probes {
+            set flops [reset_flops $module $net $driver [dict keys $registers]]
+            yosys cd $module
+            foreach {name type} $flops {
+                chtype -set $type [exact $name]
+                connect -port $name R $net
+            }
+            yosys cd ..
+            puts $report [format "%-40s %-24s %6d" $module [string trimleft $net \\] [expr {[llength $flops] / 2}]]
+        }
     }
 }
 close $report

@@ -33,9 +33,22 @@ module cfg_tb;
   cmu_sync #(.WIDTH(1)) u_cfg_reset_sync (.clk(clk_cfg), .d(rst_cfg_n), .q(cfg_reset_n));
   cmu_sync #(.WIDTH(1)) u_cfg_reset_core_sync (.clk(clk_core), .d(rst_cfg_n), .q(cfg_reset_core_n));
 
-  assign reset_core = ~core_reset_n;
-  assign reset_cfg  = ~cfg_reset_n;
-  assign reset_both = ~core_reset_n & ~cfg_reset_core_n;
+  // A test can also drive the unit's reset ports directly, for a reset of
+  // both domains that lasts one cycle.
+  logic force_core = 1'b0;
+  logic force_both = 1'b0;
+  logic force_cfg  = 1'b0;
+
+  assign reset_core = ~core_reset_n | force_core;
+  assign reset_cfg  = ~cfg_reset_n | force_cfg;
+  assign reset_both = ~core_reset_n & ~cfg_reset_core_n | force_both;
+
+  // The core side registers its resets once, so it sees them an edge after
+  // its ports.
+  logic unit_reset_core = 1'b1;
+
+  always @(posedge clk_core)
+    unit_reset_core <= reset_core;
 
   logic        cfg_req   = 1'b0;
   logic        cfg_we    = 1'b0;
@@ -157,6 +170,18 @@ module cfg_tb;
     if (errors <= 20)
       $display("ERROR %0t: %s", $time, what);
   endfunction
+
+  // The held read data must not change while the acknowledge is high.
+  logic        acknowledge_last = 1'b0;
+  logic [31:0] held_last        = '0;
+
+  always @(posedge clk_core) begin
+    if (acknowledge_last && u_cfg.u_regs.acknowledge && u_cfg.u_regs.acknowledge_rdata !== held_last)
+      fail($sformatf("held read data changed from %0h to %0h while the acknowledge was high", held_last,
+                     u_cfg.u_regs.acknowledge_rdata));
+    acknowledge_last = u_cfg.u_regs.acknowledge;
+    held_last        = u_cfg.u_regs.acknowledge_rdata;
+  end
 
   always @(posedge clk_core) begin
     if (pkt0_valid)
@@ -312,8 +337,18 @@ module cfg_tb;
       fail($sformatf("limit 107: %0d packets presented", presented[1]));
     read_expect(8'h11, 32'd107, "outstanding");
     read_expect(8'h07, 32'd107, "packet count");
-    for (int k = 0; k < 107; k++)
-      return_credit(3'd1);
+
+    // Reads of the outstanding count while it falls every other cycle, so
+    // that held read data loaded again would differ
+    fork
+      for (int k = 0; k < 107; k++)
+        return_credit(3'd1);
+      repeat (3) begin
+        access(1'b0, 8'h11, '0, value);
+        if (value > 32'd107)
+          fail($sformatf("outstanding read %0d while credits return", value));
+      end
+    join
     core_cycles(10);
     if (presented[1] != 110)
       fail($sformatf("after the returns: %0d of 110 stored packets presented", presented[1]));
@@ -360,9 +395,9 @@ module cfg_tb;
           core_cycles(offset);
           @(negedge clk_core);
           rst_core_n = 1'b0;
-          core_cycles(2);
+          core_cycles(3);
           acknowledged = u_cfg.u_regs.acknowledge;
-          core_cycles(4);
+          core_cycles(3);
           rst_core_n = 1'b1;
         end
       join
@@ -437,7 +472,7 @@ module cfg_tb;
     read_expect(8'h0A, 32'd5, "first access after a core reset");
     read_expect(8'h04, 32'd0, "atom count after a core reset");
     hold_core_reset(6);
-    wait (reset_core == 1'b0);
+    wait (unit_reset_core == 1'b0);
     @(negedge clk_core);
     atom_accepted = 1'b1;
     @(negedge clk_core);
@@ -465,6 +500,48 @@ module cfg_tb;
     read_expect(8'h04, 32'd0, "atom count after a reset of both domains");
   endtask
 
+  // A reset of both domains that lasts one cycle and meets stage 1 of a
+  // CREDIT_LIMIT write, with the request dropped. The unit's reset ports are
+  // driven directly, because resets of legal length at the pins drop the
+  // request in clk_cfg before the core can start it in such a cycle.
+  task automatic test_write_reset_both();
+    bit reached = 0;
+    int waited  = 0;
+    write(8'h0B, 10'd9);
+    read_expect(8'h0B, 32'd9, "limit before the reset");
+
+    @(negedge clk_cfg);
+    cfg_req   = 1'b1;
+    cfg_we    = 1'b1;
+    cfg_addr  = 8'h0B;
+    cfg_wdata = 10'd21;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!u_cfg.u_regs.start && waited < 100);
+
+    // Ports high from the start cycle, so that the registered copies are
+    // high in stage 1. The reset of both lasts one cycle.
+    force_core = 1'b1;
+    force_both = 1'b1;
+    force_cfg  = 1'b1;
+    @(negedge clk_core);
+    reached    = u_cfg.u_regs.stage1 && u_cfg.u_regs.write_strobe && u_cfg.u_regs.unit_reset_both;
+    force_both = 1'b0;
+    cfg_req    = 1'b0;
+    repeat (3)
+      @(negedge clk_cfg);
+    force_cfg = 1'b0;
+    core_cycles(4);
+    force_core = 1'b0;
+    core_cycles(4);
+    if (!reached)
+      fail("the one-cycle reset of both did not meet stage 1 of the limit write");
+    read_expect(8'h0B, 32'd0, "limit after a one-cycle reset of both in stage 1 of its write");
+    write(8'h0B, 10'd5);
+    read_expect(8'h0B, 32'd5, "limit written after the reset");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -482,11 +559,12 @@ module cfg_tb;
     repeat (2)
       @(negedge clk_cfg);
     case (test)
-      "basic":         test_basic();
-      "read_reset":    test_read_reset();
-      "credit_reinit": test_credit_reinit();
-      "first_access":  test_first_access();
-      default:         fail($sformatf("unknown test %s", test));
+      "basic":            test_basic();
+      "read_reset":       test_read_reset();
+      "credit_reinit":    test_credit_reinit();
+      "first_access":     test_first_access();
+      "write_reset_both": test_write_reset_both();
+      default:            fail($sformatf("unknown test %s", test));
     endcase
     $display("cfg: test %s seed %0d, %0d errors", test, seed, errors);
     if (errors == 0)

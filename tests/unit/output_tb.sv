@@ -17,6 +17,17 @@ module output_tb;
 
   logic         reset      = 1'b1;
   logic         reset_both = 1'b1;
+
+  // The units register their resets once, so they see them an edge after
+  // their ports. unit_cleared is the copy of the cycle before, which cleared
+  // the port registers at the last edge.
+  logic         unit_reset   = 1'b1;
+  logic         unit_cleared = 1'b1;
+
+  always @(posedge clk) begin
+    unit_reset   <= reset;
+    unit_cleared <= unit_reset;
+  end
   logic [1:0]   home_valid = '0;
   logic [255:0] home_data  = '0;
   logic [7:1]   neighbor_valid = '0;
@@ -294,7 +305,7 @@ module output_tb;
       fail("an empty queue is read");
     if (pick0 >= 0 && pick0 < 3 && pick1 >= 0 && pick1 < 3)
       home_picks_both++;
-    if (!reset) begin
+    if (!unit_reset) begin
       if (pick0 >= 0)
         last0 = pick0;
       if (pick1 >= 0)
@@ -335,9 +346,11 @@ module output_tb;
       reset         = 1'b0;
       release_reset = 0;
     end
-    if (!reset) begin
+    if (!unit_cleared) begin
       observe_port(pkt0_valid, pkt0_dest, pkt0_data, 0);
       observe_port(pkt1_valid, pkt1_dest, pkt1_data, 1);
+    end else if (pkt0_valid || pkt1_valid) begin
+      fail("packet presented after the drain's first reset cycle");
     end
     for (int q = 0; q < 10; q++)
       if (queue_read_valid[q]) begin
@@ -358,21 +371,27 @@ module output_tb;
   endtask
 
   // A core reset alone removes every packet that has not reached a port. The
-  // reset falls at the start of the next step, so that step's inputs meet the
-  // first cycle out of reset.
-  task automatic core_reset(int cycles);
-    reset = 1'b1;
+  // units see the reset an edge after the port, so the port is released at
+  // the start of the last step here. A register write issued next meets the
+  // units' last reset cycle, and the next step's inputs their first cycle out
+  // of reset. A reset of both domains, where asked for, ends a cycle before
+  // the core reset.
+  task automatic core_reset(int cycles, bit both = 1'b0);
+    reset      = 1'b1;
+    reset_both = both;
     repeat (cycles)
       step();
+    reset_both    = 1'b0;
+    release_reset = 1;
+    step();
     foreach (expect_neighbor[d])
       expect_neighbor[d].delete();
     expect_home.delete();
     for (int q = 0; q < 10; q++)
       queue_count[q] = 0;
-    home_total    = 0;
-    last0         = 9;
-    last1         = 9;
-    release_reset = 1;
+    home_total = 0;
+    last0      = 9;
+    last1      = 9;
   endtask
 
   task automatic set_limits(int low, int high);
@@ -383,10 +402,11 @@ module output_tb;
     end
   endtask
 
+  // The drain registers the address, then the read select, then the data.
   task automatic read_register(input logic [7:0] address, output int value);
     reg_address = address;
-    step();
-    step();
+    repeat (3)
+      step();
     value = int'(reg_rdata);
   endtask
 
@@ -528,9 +548,7 @@ module output_tb;
     settle("first cycle after a core reset");
 
     // Both domains: limits and counts return to zero, then take a write at once.
-    reset_both = 1'b1;
-    core_reset(4);
-    reset_both = 1'b0;
+    core_reset(4, 1'b1);
     for (int d = 0; d < 8; d++)
       at_router[d] = 0;
     foreach (due[d])
@@ -628,6 +646,7 @@ module output_tb;
       @(negedge clk);
     reset      = 1'b0;
     reset_both = 1'b0;
+    @(negedge clk);
     case (test)
       "random":      test_random();
       "last_credit": test_last_credit();

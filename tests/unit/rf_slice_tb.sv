@@ -23,6 +23,13 @@ module rf_slice_tb;
 
   always #0.4715 clk = ~clk;
 
+  // The slices register the reset once, so they clear at the edge after the
+  // one that samples the port.
+  logic         unit_reset = 1'b1;
+
+  always @(posedge clk)
+    unit_reset <= reset;
+
   // --------------------------------------------------------------------------
   // Slices
   // --------------------------------------------------------------------------
@@ -100,7 +107,7 @@ module rf_slice_tb;
     int hits      [8];
     for (int d = 0; d < 8; d++)
       expect_valid[d] = 2'b00;
-    if (reset) begin
+    if (unit_reset) begin
       model_reset();
       return;
     end

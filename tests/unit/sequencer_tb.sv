@@ -11,6 +11,14 @@ module sequencer_tb;
 
   always #0.4715 clk = ~clk;
 
+  // Every unit registers the reset once, so the units are in reset in the
+  // cycle after each cycle in which the port is high. The model, the checks
+  // and the stimulus follow the units.
+  logic unit_reset = 1'b1;
+
+  always @(posedge clk)
+    unit_reset <= reset;
+
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
@@ -441,13 +449,13 @@ module sequencer_tb;
         got_data[0] = neighbor_data[d];
         got_data[1] = 128'd0;
       end
-      if (got_valid !== expect_valid[d]) begin
+      if (got_valid !== expect_valid[d] && cycle > 0) begin
         if (errors < 20)
           $display("BENCH FAIL cycle %0d destination %0d handoff valid %b, expected %b", cycle, d, got_valid, expect_valid[d]);
         errors++;
       end
       for (int h = 0; h < 2; h++) begin
-        if (expect_valid[d][h] && got_valid[h] === 1'b1 && got_data[h] !== expect_data[d][h]) begin
+        if (expect_valid[d][h] && got_valid[h] === 1'b1 && got_data[h] !== expect_data[d][h] && cycle > 0) begin
           if (errors < 20)
             $display("BENCH FAIL cycle %0d destination %0d packet %0d data %h, expected %h", cycle, d, h, got_data[h], expect_data[d][h]);
           errors++;
@@ -545,8 +553,10 @@ module sequencer_tb;
   int   read_percent = 60;
   int   beat_id [int];
 
+  // The units load their reset registers at the first edge and are cleared
+  // from the second, so the outputs of cycle 0 are not judged.
   task automatic check (input bit condition, input string text);
-    if (!condition) begin
+    if (!condition && cycle > 0) begin
       if (errors < 20)
         $display("BENCH FAIL cycle %0d %s", cycle, text);
       errors++;
@@ -568,11 +578,12 @@ module sequencer_tb;
     atom_t        candidate;
 
     // Port and status outputs
-    check(atom_ready === (ref_ready & ~reset), $sformatf("atom_ready %b, expected %b", atom_ready, ref_ready & ~reset));
+    check(atom_ready === (ref_ready & ~unit_reset), $sformatf("atom_ready %b, expected %b", atom_ready,
+                                                             ref_ready & ~unit_reset));
     check(pad === ref_pad, $sformatf("pad %b, expected %b", pad, ref_pad));
     check(pad_pending === ref_pending, $sformatf("pad_pending %b, expected %b", pad_pending, ref_pending));
     check(busy === ref_busy, $sformatf("busy %b, expected %b", busy, ref_busy));
-    if (reset) begin
+    if (unit_reset) begin
       check(atom_ready === 1'b0, "atom_ready high in a reset cycle");
       if (ref_ready)
         ready_resets++;
@@ -695,7 +706,7 @@ module sequencer_tb;
 
     // Packets
     check_handoff();
-    if (reset) begin
+    if (unit_reset) begin
       queue_reset();
     end else begin
       queue_step(bc_valid, bc_dest, bc_index, bc_value, pad === 1'b1);
@@ -706,7 +717,7 @@ module sequencer_tb;
 
     // Reference step to the next edge
     accepted_now = atom_valid & atom_ready;
-    if (reset) begin
+    if (unit_reset) begin
       reference_reset();
       owed = 1'b0;
     end else begin
@@ -794,14 +805,17 @@ module sequencer_tb;
   // Spline beat model
   // --------------------------------------------------------------------------
 
-  // Beat b of an atom is visible in cycle 4 + b after its acceptance edge
+  // Beat b of an atom is visible in cycle 4 + b after its acceptance edge.
+  // The spline unit is cleared at an edge that ends a cycle of its reset.
   always @(posedge clk) begin
     int start;
+    bit cleared;
+    cleared = unit_reset;
     #0.05;
     beat_valid = 1'b0;
     for (int b = 0; b < 4; b++) begin
       start = cycle - 4 - b;
-      if (!reset && beat_id.exists(start)) begin
+      if (!cleared && beat_id.exists(start)) begin
         beat_valid = 1'b1;
         beat_index = 2'(b);
         beat_qw    = tag_qw(beat_id[start], b);
@@ -809,7 +823,7 @@ module sequencer_tb;
           beat_wyz[16*j +: 16] = tag_wyz(beat_id[start], j, b);
       end
     end
-    if (reset)
+    if (cleared)
       beat_id.delete();
   end
 
@@ -869,9 +883,9 @@ module sequencer_tb;
       atom_valid = 1'b0;
       atom_data  = 96'(~$urandom);
     end
-    flush_request = !reset && ($urandom % 1000 < flush_percent);
+    flush_request = !unit_reset && ($urandom % 1000 < flush_percent);
     queue_read_valid = 10'd0;
-    if (reads_on && !reset) begin
+    if (reads_on && !unit_reset) begin
       int picks;
       picks = 0;
       for (int q = 0; q < 10; q++) begin
@@ -1056,7 +1070,9 @@ module sequencer_tb;
     wait_idle();
     close_and_wait();
 
-    // Reset in a cycle where ready is high, then an atom at once after it
+    // Reset in a cycle where ready is high, then an atom at once after it.
+    // The port rises in the ready cycle, so that the units' first reset
+    // cycle is the next one.
     add_uniform(12, 0, 0);
     for (int n = 0; n < 3; n++) begin
       @(negedge clk);
@@ -1065,8 +1081,6 @@ module sequencer_tb;
         @(negedge clk);
         #0.05;
       end
-      @(posedge clk);
-      #0.2;
       reset = 1'b1;
       repeat (4) @(posedge clk);
       #0.2;

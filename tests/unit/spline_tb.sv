@@ -111,6 +111,7 @@ module spline_tb;
   int          qw_ties;
   int          wyz_ties;
   logic        reset_last;
+  logic        unit_reset = 1'b1;
   int          weight_checks;
   int          errors;
   logic        seen_beat;
@@ -124,6 +125,11 @@ module spline_tb;
       $display("cycle %0d: %s", judged_cycle, message);
     end
   endtask
+
+  // The unit registers its reset once, so it is in reset in the cycle after
+  // each cycle in which the port is high.
+  always @(posedge clk)
+    unit_reset <= reset;
 
   // The checker samples at the falling edge, and the stimulus changes just
   // after the rising edge, to keep clear of the gated clocks. Both count
@@ -180,7 +186,7 @@ module spline_tb;
     end
     last_qw      = beat_qw;
     last_wyz     = beat_wyz;
-    reset_last   = reset;
+    reset_last   = unit_reset;
     judged_cycle = judged_cycle + 1;
   end
 
@@ -335,14 +341,15 @@ module spline_tb;
     end
 
     // Reset at every point of an atom's flight, then an atom in the first
-    // cycle after reset
+    // cycle after reset. The unit's reset follows the port by a cycle.
     for (int point = 0; point < 10; point++) begin
       send(16'($urandom), 16'($urandom), 16'($urandom), 24'($urandom));
       idle(point);
       reset = 1'b1;
-      forget_after(cycle + 1);
+      forget_after(cycle + 2);
       idle(2);
       reset = 1'b0;
+      idle(1);
       send(16'($urandom), 16'($urandom), 16'($urandom), 24'($urandom));
       idle(11);
     end
