@@ -14,6 +14,7 @@
     "rtl/cmu_split.sv",
     "rtl/cmu_rf_slice.sv",
     "rtl/cmu_queue.sv",
+    "rtl/cmu_home_target.sv",
     "rtl/cmu_home_select.sv",
     "rtl/cmu_drain.sv",
     "rtl/cmu_cfg_port.sv",

@@ -122,7 +122,19 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # The reset pins are asserted asynchronously and feed only two-flop
 # synchronizers (rst_cfg_n also one in clk_core), so each is held to one
-# period of its own clock with hold released.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency $cfg_period  -from [get_ports rst_cfg_n]
+# period of its own clock with hold released. Their input delays count from
+# the mean clock arrival, as every port budget does, and the bound ignores
+# clock latency, so the mean arrival is added to it. Without it the bound
+# left the pin a negative share (T1 at SS: -116.8 ps on a path of two cells).
+# With several corners loaded, as in the flow, the earliest mean is taken.
+proc earliest_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals [lmap corner [dict keys $means] {mean_clock_arrival $clock $corner}]
+    if {![llength $arrivals]} {
+        return 0.0
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+set_max_delay -ignore_clock_latency [expr {$core_period + [earliest_mean_arrival clk_core]}] -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency [expr {$cfg_period  + [earliest_mean_arrival clk_cfg]}]  -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -165,7 +165,7 @@ planned. Sign-off counts 86,010 cells in the synthesized netlist (run T1).
      - 6,000 with drain and home selection
      - 10 x 718 = 7,180, SRAMs not counted
    * - Home selection
-     - ``cmu_home_select``
+     - ``cmu_home_select``, ``cmu_home_target`` (2)
      - home queue choice, placed in channel 1
      - in queues
      - 931
@@ -534,6 +534,15 @@ because a slice's handoff registers can be far along the strip from it. Home
 packets go round-robin over queues 0, 1 and 2, skipping a full one, and two home
 packets in one cycle go to two different queues. The choice is made by
 ``cmu_home_select`` (instance ``u_home_select``), which is placed in channel 1.
+It computes the two targets twice, in two instances of ``cmu_home_target``, which
+synthesis maps as a unit of its own so that the copies stay apart. One copy
+drives the data multiplexers, whose selects reach 128 loads each and are
+buffered along the unit's column. The other drives the write valids, which gate
+the queues' write clocks and cross the strip to the drain's write stage flags.
+In run T4 the valids were taken from the end of the select buffering, 13
+repeaters in series, and the drain's flag missed setup by 375.9 ps at SS after
+hold repair. The copies are equal by construction, and a sequential equivalence
+check of the unit against its single-copy form passed (run P2).
 A queue write takes priority over a read of the same SRAM. The drain never picks
 a queue whose write stage holds a packet, which it knows from the stage register
 at the start of the cycle. The level and the full and empty flags count a packet

@@ -49,7 +49,7 @@ export ABC_PERIOD_PS = 943
 export DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 export SLVT_MAX_PCT  = 32
 export SYNTH_UNITS   = cmu_intake cmu_spline cmu_sequencer cmu_lane cmu_split cmu_rf_slice \
-                       cmu_home_select cmu_queue cmu_drain cmu_cfg
+                       cmu_home_select cmu_home_target cmu_queue cmu_drain cmu_cfg
 export STRUCTURAL_UNITS = cmu_spline cmu_lane
 
 # ============================================================================

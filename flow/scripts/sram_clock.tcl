@@ -13,7 +13,11 @@
 # CLOCK_SRAM_EARLY_PS ahead of the SRAM's clock pin as built, at the slow
 # corner with placement parasitics, each net measured in turn, or else the
 # net that gives the earliest arrival. The walk stops at a clock gate or the
-# port.
+# port. In run T3 the SRAM buffers hung on the upper nets directly, and the
+# long wires to them slowed the register branches of those nets (largest
+# register latency 625.6 to 674.0 ps). Each chosen net now feeds its SRAMs
+# through a buffer of their own beside the net's driver, so the register
+# branch sees one more input pin and a short wire.
 
 set sram_early $::env(CLOCK_SRAM_EARLY_PS)
 if {$sram_early <= 0} {
@@ -37,6 +41,7 @@ proc sram_pin_arrival {iterm} {
 
 set advanced 0
 set sram_report {}
+set sram_moves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
@@ -92,10 +97,40 @@ foreach inst [$block getInsts] {
     $buffer_input connect $chosen
     if {$chosen ne $original} {
         incr advanced
+        lappend sram_moves [list $buffer_input $chosen]
     }
     lappend sram_report [format "%-40s built %6.1f ps, fed from %s, %6.1f ps" \
         [$inst getName] $built [$chosen getName] $best]
 }
+
+# Feed buffers, one for each chosen net, beside the net's driver
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set feeds [dict create]
+foreach move $sram_moves {
+    lassign $move buffer_input chosen
+    set name [$chosen getName]
+    if {[dict exists $feeds $name]} {
+        $buffer_input disconnect
+        $buffer_input connect [dict get $feeds $name]
+        continue
+    }
+    set driver ""
+    foreach iterm [$chosen getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$driver getLocation] x y
+    set pin "[[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]"
+    set feed [insert_buffer -buffer_cell $::env(CTS_SRAM_BUF) -net $name -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clkbuf_sram_feed_[dict size $feeds] -net_name clknet_sram_feed_[dict size $feeds]]
+    if {$feed in {"" NULL}} {
+        error "no feed buffer inserted on $name"
+    }
+    dict set feeds $name [[[sta::sta_to_db_inst $feed] getFirstOutput] getNet]
+}
+puts "SRAM feed buffers: [dict size $feeds]"
 
 estimate_parasitics -placement
 set index 0

@@ -59,7 +59,7 @@ bench() {
 
 bench output_tb "random last_credit core_reset first_cycle home_select" \
   tests/unit/output_tb.sv tb/fakeram_256x128.sv "$rtl/cmu_clock_gate.sv" "$rtl/cmu_sram.sv" "$rtl/cmu_queue.sv" \
-  "$rtl/cmu_home_select.sv" "$rtl/cmu_drain.sv"
+  "$rtl/cmu_home_target.sv" "$rtl/cmu_home_select.sv" "$rtl/cmu_drain.sv"
 
 bench cfg_tb "basic read_reset credit_reinit first_access" \
   tests/unit/cfg_tb.sv "$rtl/cmu_sync.sv" "$rtl/cmu_clock_gate.sv" "$rtl/cmu_cfg_port.sv" "$rtl/cmu_cfg_regs.sv" \
