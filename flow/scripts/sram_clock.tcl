@@ -103,32 +103,34 @@ foreach inst [$block getInsts] {
         [$inst getName] $built [$chosen getName] $best]
 }
 
-# Feed buffers, one for each chosen net, beside the net's driver
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+# Feed buffers, one for each chosen net, beside the net's driver. They are
+# made in the database directly: insert_buffer here left the parasitics
+# estimate inconsistent (EST-0104, run T5).
+set feed_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
 set feeds [dict create]
 foreach move $sram_moves {
     lassign $move buffer_input chosen
     set name [$chosen getName]
-    if {[dict exists $feeds $name]} {
-        $buffer_input disconnect
-        $buffer_input connect [dict get $feeds $name]
-        continue
-    }
-    set driver ""
-    foreach iterm [$chosen getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+    if {![dict exists $feeds $name]} {
+        set driver ""
+        foreach iterm [$chosen getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        set index [dict size $feeds]
+        set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$index]
+        lassign [$driver getLocation] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        set feed_net [odb::dbNet_create $block clknet_sram_feed_$index]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $chosen
+        [$feed findITerm Y] connect $feed_net
+        dict set feeds $name $feed_net
     }
-    lassign [$driver getLocation] x y
-    set pin "[[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]"
-    set feed [insert_buffer -buffer_cell $::env(CTS_SRAM_BUF) -net $name -load_pins [get_pins $pin] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clkbuf_sram_feed_[dict size $feeds] -net_name clknet_sram_feed_[dict size $feeds]]
-    if {$feed in {"" NULL}} {
-        error "no feed buffer inserted on $name"
-    }
-    dict set feeds $name [[[sta::sta_to_db_inst $feed] getFirstOutput] getNet]
+    $buffer_input disconnect
+    $buffer_input connect [dict get $feeds $name]
 }
 puts "SRAM feed buffers: [dict size $feeds]"
 
