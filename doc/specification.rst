@@ -841,6 +841,18 @@ the hold buffers that serve scan inputs alone from 6,516 to 3,431. Before
 hold repair 2,835 scan inputs of T4 still had less than the 10 ps hold
 margin at FF (2,737 in T3).
 
+Every scan port stands on the west edge. Each chain but chain 0 therefore
+starts and ends on one of the westmost clk_core flops (anchors, taken from
+the west end before the regions are cut and counted in their chain's
+length), and crosses the strip between them by flop-to-flop links, which
+have the whole period in the func mode. A port path then carries only the
+wire from the west edge to the nearest flops. In run T5, whose chains ran
+from their ports to their regions, ``scan_in[14]`` missed its 40% budget by
+89.8 ps and ``scan_in[13]`` by 68.8 ps after hold repair at SS, and T1's
+sign-off found ``scan_out[12]`` 64.6 ps short. Restitched with anchors on
+T5's database (run S3), the chains gain 28 links across the strip and go
+from 20,722 to 39,209 um of link length (``reports/scan_restitch.txt``).
+
 The lengths from run T3 (RTL a67f94a) are given below.
 
 ====== ========= ======= ==================================================

@@ -173,9 +173,11 @@ export CTS_MACRO_CLUSTER_DIAMETER = 20
 export CTS_SRAM_BUF         = BUFx12f_ASAP7_75t_L
 # With a figure above 0, each SRAM clock is then fed from a net higher in the
 # tree so that it arrives this much ahead of the registers at SS
-# (sram_clock.tcl). Tried at 80 in run T3: the SRAM wires loaded the shared
-# upper nets and made their registers up to 48 ps later, so it is off.
-export CLOCK_SRAM_EARLY_PS ?= 0
+# (sram_clock.tcl). In run T3 the SRAM wires hung on the shared upper nets
+# and made their registers up to 48 ps later. Behind buffers of their own
+# (run T5) the SRAM clocks came 55 to 90 ps earlier, and hold buffers fell
+# from 12,953 (T4) to 9,255, those before queue inputs from 9,352 to 4,756.
+export CLOCK_SRAM_EARLY_PS ?= 80
 # Spacing of repeaters on the trunk from the clock pin to the root; 0 leaves
 # the trunk as the tree builder made it.
 export CLOCK_TRUNK_STEP    ?= 0

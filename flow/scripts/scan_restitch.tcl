@@ -190,15 +190,41 @@ proc order_chain {flops} {
     error "no flop of a chain may end it"
 }
 
-# Membership as in the first stitch: clk_core flops cut along x into regions
-# of equal count, clk_cfg flops in the last chain.
+# Membership: clk_core flops cut along x into regions of equal count,
+# clk_cfg flops in the last chain. Every scan port stands on the west edge,
+# and in run T5 the ports of the eastern chains missed their 40% budget by
+# up to 89.8 ps across the strip. So each clk_core chain but the first
+# starts and ends on one of the westmost flops, and only flop-to-flop links,
+# which have the whole period, cross the strip. The chains keep equal
+# lengths: the anchors come out of the count of their own chain.
 set core_chains $::env(SCAN_CORE_CHAINS)
 set core_flops  [lsort -integer -index 0 $core_flops]
+set anchor_heads {}
+set anchor_tails {}
+set rest {}
+foreach flop $core_flops {
+    if {[llength $anchor_heads] < $core_chains - 1} {
+        lappend anchor_heads $flop
+    } elseif {[llength $anchor_tails] < $core_chains - 1 && [may_end $flop]} {
+        lappend anchor_tails $flop
+    } else {
+        lappend rest $flop
+    }
+}
 set chains {}
+set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $core_flops] / $core_chains}]
-    set last  [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    lappend chains [list $core_clock [order_chain [lrange $core_flops $first $last]]]
+    set length [expr {($chain + 1) * [llength $core_flops] / $core_chains - $chain * [llength $core_flops] / $core_chains}]
+    if {$chain == 0} {
+        set last [expr {$first + $length - 1}]
+        lappend chains [list $core_clock [order_chain [lrange $rest $first $last]]]
+    } else {
+        set last [expr {$first + $length - 3}]
+        set head [lindex $anchor_heads [expr {$chain - 1}]]
+        set tail [lindex $anchor_tails [expr {$chain - 1}]]
+        lappend chains [list $core_clock [concat [list $head] [order_chain [lrange $rest $first $last]] [list $tail]]]
+    }
+    set first [expr {$last + 1}]
 }
 lappend chains [list $cfg_clock [order_chain $cfg_flops]]
 
