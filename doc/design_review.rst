@@ -211,7 +211,9 @@ arrival. A reviewer who had no part in the change worked the cases below by
 hand from the RTL and the specification. Under the change a queue's level is
 the drain's packet count plus the write stage plus the read select, so it is
 one higher than today for exactly the cycle after each pick, and no pick,
-SRAM address or packet depends on it. The change has not been built.
+SRAM address or packet depends on it. The change was built with the fixes of
+P1, P2, P3, P5 and P6 in run R6. P4 is a layout item and waits for a
+placement of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +231,9 @@ SRAM address or packet depends on it. The change has not been built.
      - ``chip_enable = written | ~empty & ~(read_last & level_one)``, which
        equals today's chip enable in every cycle and uses only registers
        beside the SRAM.
-     - not built; an assertion in the output unit bench (see P5)
+     - Run R6: ``output_tb`` checks in every cycle of every test that no
+       queue's SRAM reads while the drain counts no packet in it. A copy
+       without the gate fails it (P5). The twelve bench runs pass
    * - P2. A home queue holds 256 packets and one is picked. For the next
        cycle ``full`` is 1 while the queue holds 255, and home selection
        skips it, where the reference model places the packet in it. No run
@@ -237,14 +241,23 @@ SRAM address or packet depends on it. The change has not been built.
      - low
      - Drive the queue's ``full`` output as ``full & ~read_last``, which
        equals today's flag exactly.
-     - not built
+     - Run R6: ``output_tb`` checks every queue's ``full`` output in every
+       cycle against the drain's count and the write stage. Its ``random``
+       test fills every neighbor queue to 256 and refills each after every
+       read, and ``random`` (seeds 1 to 3) and ``core_reset`` (seeds 1 and
+       2) bring home queue 2 to 256. The first build cleared the full
+       register when a write met a counted read, and this check failed on
+       it in those five runs. A copy that drives the register out fails it
+       too. No top-level run fills a home queue
    * - P3. Software reads QUEUE_LEVEL in the cycle after a pick and gets a
        value (2) that today's design never holds (1). The interface document
        does not say when a picked packet leaves the level.
      - low
      - The interface document states that a packet counts in QUEUE_LEVEL
        until the cycle in which it is on its packet port.
-     - not built
+     - Run R6: Gaylord-CMU interface, section 6.2 (QUEUE_LEVEL). The level
+       check of P5 holds the queues to it in every cycle. No top-level run
+       reads a level in traffic against an exact value
    * - P4. Timing: the pick to the read select register as placed in T2 is
        about 600 + 360 = 960 ps against about 865 ps available (-95 ps). It
        meets the 716 ps stage budget of section 13.1 only with the pick
@@ -253,7 +266,8 @@ SRAM address or packet depends on it. The change has not been built.
      - medium
      - Land the change with the pick wires buffered on M6 or above, and
        report the read select endpoints of the ten queues on their own.
-     - not built
+     - Not built in run R6. The RTL of run R6 has not been placed, so the
+       pick wires are not buffered and the endpoints are not reported
    * - P5. Neither the top-level bench nor the unit benches can tell the
        change from today's RTL at the ports, so a lost decrement or a wrong
        P1 or P2 gate would pass every run.
@@ -262,12 +276,16 @@ SRAM address or packet depends on it. The change has not been built.
        equals the drain's count plus the write stage plus the read select,
        and that the SRAM never reads while the queue is truly empty; show
        each assertion failing once.
-     - not built
+     - Run R6: both checks and the full check of P2 in ``output_tb``, each
+       seen failing once on a copy of ``cmu_queue`` outside the repository
+       (Gaylord-CMU testbench notes, section 6): the queue of run R5, a
+       chip enable without the P1 gate and a full output without the P2
+       gate
    * - P6. Section 6.1 says the queue room rule sees the level at once; the
        rule reads COMMITTED and the read valids, never a queue's level.
      - low
      - Drop the words when section 6.1 is rewritten.
-     - not built
+     - Run R6: section 6.1 rewritten without them
 
 The review also worked the following and found them safe: a read and a write
 of one queue in one cycle and in adjacent cycles, neighbor queues at 256

@@ -428,7 +428,8 @@ The map is listed below. Unused bits read as 0.
      - R
      - core
      - 9 bits. Packets in queue Q (0 to 9), numbered as in Gaylord-CMU
-       specification, section 6.1.
+       specification, section 6.1. A packet counts in the level until the
+       cycle in which it is on its packet port.
    * - 0x22
      - CREDIT_ERRORS
      - R

@@ -31,7 +31,6 @@ module cmu_queue (
     unit_reset <= reset;
   end
 
-  logic         read_request;
   logic [1:0]   read_select;
   logic [127:0] read_data;
   logic [127:0] write_stage_data;
@@ -42,13 +41,13 @@ module cmu_queue (
   logic         read_last;
   logic         level_one;
   logic         level_almost_full;
-
-  assign read_request = read_port[0] | read_port[1];
+  logic         level_full;
+  logic         chip_enable;
 
   // Write stage
   // A packet is registered beside the SRAM and written in the next cycle,
   // because the handoff registers sit far along the strip. The level and flags
-  // count it on arrival, so home placement and admission see it at once.
+  // count it on arrival, so home placement sees it at once.
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       written <= 1'b0;
@@ -74,12 +73,16 @@ module cmu_queue (
   // come from registers beside the SRAM and not from the pick across the
   // bank. Only a picked read passes the read bus stage. The drain never picks
   // a queue while its write stage is full.
+  // The level counts a packet until its read select has passed, so the
+  // cycle after the pick of the last packet is left out of the chip enable,
+  // and the SRAM never reads an empty queue.
   assign read_last    = read_select[0] | read_select[1];
   assign read_address = read_pointer + {7'd0, read_last};
+  assign chip_enable  = written | ~empty & ~(read_last & level_one);
 
   cmu_sram u_sram (
     .clk          (clk),
-    .chip_enable  (written | ~empty),
+    .chip_enable  (chip_enable),
     .write_enable (written),
     .address      (written ? write_pointer : read_address),
     .write_data   (write_stage_data),
@@ -118,17 +121,21 @@ module cmu_queue (
   end
 
   // Level and flags
-  // An arriving packet and a read of the stored ones can meet in one cycle,
-  // and then the level holds.
+  // A read counts a cycle after the pick, from the read select, so that the
+  // pick across the bank ends in the read select register alone. Writes count
+  // on arrival. An arriving packet and a counted read can meet in one cycle,
+  // and then the level and the full register hold. This happens at 256 too,
+  // because the full output lets home selection write a queue whose oldest
+  // packet is in the read select.
   assign level_one         = (level == 9'd1);
   assign level_almost_full = (level == 9'd255);
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       level <= '0;
-    end else if (write_valid & ~read_request) begin
+    end else if (write_valid & ~read_last) begin
       level <= level + 9'd1;
-    end else if (read_request & ~write_valid) begin
+    end else if (read_last & ~write_valid) begin
       level <= level - 9'd1;
     end
   end
@@ -138,19 +145,24 @@ module cmu_queue (
       empty <= 1'b1;
     end else if (write_valid) begin
       empty <= 1'b0;
-    end else if (read_request) begin
+    end else if (read_last) begin
       empty <= level_one;
     end
   end
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      full <= 1'b0;
-    end else if (write_valid & ~read_request) begin
-      full <= level_almost_full;
-    end else if (read_request) begin
-      full <= 1'b0;
+      level_full <= 1'b0;
+    end else if (write_valid & ~read_last) begin
+      level_full <= level_almost_full;
+    end else if (read_last & ~write_valid) begin
+      level_full <= 1'b0;
     end
   end
+
+  // Full output
+  // A queue at 256 whose oldest packet is in the read bus stage holds 255 in
+  // the SRAM and can take the next write, so that packet is left out here.
+  assign full = level_full & ~read_last;
 
 endmodule

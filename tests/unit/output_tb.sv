@@ -134,6 +134,15 @@ module output_tb;
     .reg_rdata         (reg_rdata)
   );
 
+  // Read select and SRAM read of each queue
+  logic [1:0] queue_read_select [10];
+  logic [9:0] queue_sram_read;
+
+  for (genvar q = 0; q < 10; q++) begin : g_probe
+    assign queue_read_select[q] = g_queue[q].u_queue.read_select;
+    assign queue_sram_read[q]   = g_queue[q].u_queue.u_sram.chip_enable & ~g_queue[q].u_queue.u_sram.write_enable;
+  end
+
   // Standalone home placement, driven with any pattern of full queues
   logic [1:0]   select_valid = '0;
   logic [255:0] select_data  = '0;
@@ -177,6 +186,9 @@ module output_tb;
   int          hold_returns = 0;
   int          home_picks_both = 0;
   bit          release_reset   = 0;
+  int          neighbor_room   = 255;
+  int          full_reads      = 0;
+  bit          queue_checks    = 0;
 
   function automatic void fail(string what);
     errors++;
@@ -313,6 +325,39 @@ module output_tb;
     end
   endtask
 
+  // Each queue against the drain's own count of the packets in its SRAM. A
+  // packet counts in the level from its arrival at the write stage until its
+  // read select has passed, and the full flag is that of the count without
+  // the read select. The SRAM may read only while the drain counts a packet
+  // in it.
+  task automatic check_queues();
+    int stored;
+    int level;
+    int selected;
+    for (int q = 0; q < 10; q++) begin
+      stored   = int'(u_drain.stored[q]);
+      level    = int'(queue_level[9*q +: 9]);
+      selected = $countones(queue_read_select[q]);
+      if (level != stored + int'(queue_written[q]) + selected)
+        fail($sformatf("queue %0d level %0d, expected %0d stored, %0d in the write stage and %0d in the read select", q,
+                       level, stored, queue_written[q], selected));
+      if (queue_sram_read[q] && stored == 0)
+        fail($sformatf("queue %0d SRAM reads with no packet stored", q));
+      if (queue_full[q] != (stored + int'(queue_written[q]) == 256))
+        fail($sformatf("queue %0d full flag %0b with %0d stored and %0d in the write stage", q, queue_full[q], stored,
+                       queue_written[q]));
+      if (level == 256 && selected != 0)
+        full_reads++;
+    end
+  endtask
+
+  // The flags and chip enable come from registers alone, so every falling
+  // edge may judge them, from the first one after the reset has acted.
+  always @(negedge clk) begin
+    if (queue_checks)
+      check_queues();
+  end
+
   // Packets written into the queues in this cycle
   task automatic drive_writes();
     home_valid     = '0;
@@ -320,7 +365,7 @@ module output_tb;
     for (int d = 1; d < 8; d++) begin
       int q;
       q = int'(NEIGHBOR_QUEUE[4*d +: 4]);
-      if (want_neighbor[d] && queue_count[q] < 255) begin
+      if (want_neighbor[d] && queue_count[q] < neighbor_room) begin
         neighbor_valid[d] = 1'b1;
         neighbor_data[d]  = make_packet(d);
         expect_neighbor[d].push_back(neighbor_data[d]);
@@ -475,6 +520,43 @@ module output_tb;
     delay_max = 20;
     random_traffic(3000, 60, 25);
     settle("random, wide limits");
+    fill_neighbors();
+  endtask
+
+  // Every neighbor queue filled to 256 behind held credits, then drained while
+  // it is refilled, so that packets arrive in the cycle after a full queue is
+  // read
+  task automatic fill_neighbors();
+    int value;
+    int q;
+    set_limits(4, 8);
+    delay_max     = 6;
+    hold_returns  = 1;
+    neighbor_room = 256;
+    repeat (300) begin
+      for (int d = 1; d < 8; d++)
+        want_neighbor[d] = 1;
+      step();
+    end
+    run(4);
+    for (int d = 1; d < 8; d++) begin
+      q = int'(NEIGHBOR_QUEUE[4*d +: 4]);
+      if (!queue_full[q])
+        fail($sformatf("fill: queue %0d not full after 300 cycles of writes", q));
+      read_register(8'h18 + 8'(q), value);
+      if (value != 256)
+        fail($sformatf("fill: queue %0d level %0d, expected 256", q, value));
+    end
+    hold_returns = 0;
+    repeat (600) begin
+      for (int d = 1; d < 8; d++)
+        want_neighbor[d] = 1;
+      step();
+    end
+    neighbor_room = 255;
+    settle("neighbor queues filled");
+    if (full_reads == 0)
+      fail("fill: no full queue was read");
   endtask
 
   // Both ports may not spend the last home credit (R2).
@@ -644,8 +726,9 @@ module output_tb;
       queue_count[q] = 0;
     repeat (4)
       @(negedge clk);
-    reset      = 1'b0;
-    reset_both = 1'b0;
+    reset        = 1'b0;
+    reset_both   = 1'b0;
+    queue_checks = 1;
     @(negedge clk);
     case (test)
       "random":      test_random();
