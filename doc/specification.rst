@@ -1123,39 +1123,19 @@ M1, M2  rails along the rows, reaching M9 by via stacks where they cross
 M5      straps over each SRAM, 0.408 um wide at 4.0 um pitch, joining its
         M4 supply bars
 M8      straps over the SRAMs only, at 21.6 um pitch, from M5 up to M9
-M9      strap pairs (1.6 um wide, 2.0 um apart) over every SRAM, in every
-        channel, at 14.4 um pitch over the rows west and east of the bank
-        and at both ends of the core; they are the block's supply pins
+M9      strap pairs (1.6 um wide, 2.0 um apart), the block's supply pins,
+        spread evenly over the rows west and east of the bank, over the
+        rows of each channel and over each SRAM, with centres at most
+        10.8 um apart and at most half that from the core edges and from
+        the ends of the channel rows
 ======= ===================================================================
 
 M8 runs along the rows. An M8 strap over the standard-cell rows covered whole
 rails of the other net, and the grid generator failed, so M8 is used only over
 the SRAMs. The stacks from M5 to M8 land on M6 only under the M8 straps, which
-keeps M6 free along the bank (section 11.4).
-
-Static IR drop must be at most 2% per rail (14 mV at the typical 0.7 V at
-which sign-off measures it) with each SRAM taken as 3 mW. The limit applies
-to this macro from its M9 supply pins. The grid is derived from run T1,
-whose sign-off measured 93.7 mW and a drop of 10.03% on VDD and 8.48% on
-VSS. Its voltage files split the drop as follows.
-
-* At the south-east corner, 70 mV: the rails ran 21 um east of the last M9
-  pair to the core edge, fed from one side, under the packet port buffers.
-  A pair now stands at each end of the core.
-* Over the SRAMs, up to 22 mV on VSS: the current of each SRAM crosses its
-  M4 bars to 0.216 um M5 straps at 8 um pitch. The straps are now 0.408 um
-  wide at 4 um pitch, about a quarter of the resistance from a bar to its
-  strap.
-* In the rows, up to 10.4 mV, of which up to 4.7 mV at the stacks and the
-  rest along the rails between two M9 pairs. The logic draws
-  (93.7 - 30) mW / 0.7 V = 91 mA over 36,000 um2 of rows, 1.4 uA per um of
-  rail on average. The drop along a rail grows with the square of the strap
-  pitch and the drop in a stack with the pitch, so the pitch of 14.4 um
-  instead of 21.6 um gives about 0.44 x 5.7 + 0.67 x 4.7 = 5.7 mV, 0.8% of
-  the supply, with the rest of the 2% as margin for denser logic.
-
-The extra M9 pairs cost no M6 track over the bank, since they stand over the
-rows west and east of it.
+keeps M6 free along the bank (section 11.4). The pairs over the SRAMs stack
+down to the rails only in the rows of the south band, and over the SRAMs
+they reach only the M8 straps.
 
 The kit's deck asks for V6 cuts 45 nm apart (rule V6.S.1-2-3), and the grid
 generator's arrays stand them 34 nm apart by default. Every grid stack that
@@ -1164,6 +1144,209 @@ legal, and the grid stage fails on any narrower V6 array. The final stage no
 longer respaces the cuts.
 
 Cells may use LVT and RVT freely. SLVT cells must be at most 32% of the cells.
+
+12.1 Static IR drop
+-------------------
+
+Static IR drop must be at most 2% per rail, 14 mV at the typical 0.7 V at
+which sign-off measures it, from the M9 supply pins. The grid is sized for
+1.4%, so that the load of a routed run can differ from the estimate below.
+Run T1's sign-off, on an earlier grid, measured 10.03% on VDD and 8.48% on
+VSS. Its worst point, 70 mV, lay at the south-east corner, where the rails
+ran 21 um past the last pair, and the SRAMs dropped up to 22 mV through M5
+straps of 0.216 um at 8 um pitch, now 0.408 um at 4 um pitch.
+
+Sign-off adds the 3 mW per SRAM of its configuration to each SRAM's Liberty
+power of 3.0 mW, so each SRAM counts as 6.0 mW. Run T1's sign-off drew
+93.7 mW: 60.0 mW in the SRAMs and 33.7 mW in the logic, at the activity of
+the sustained workload. The grid is derived on that basis. With 3.0 mW per
+SRAM the worst points of the chosen grid do not move (I14).
+
+The estimate runs I0 to I9 use OpenROAD's analysis on run T4's database after
+hold repair, with the grid of the database (I1, I5) or rebuilt on it by the
+grid script (the others). Run T4's grid rebuilt so (I0) gives the figures
+of I1 to the last digit. Layers have the resistances that sign-off applied
+in run T1, listed below, and every node on an M9 pin is held at 0.7 V or 0 V.
+
+===== ============= ===== ==============
+Layer Ohm / square  Cut   Ohm / cut
+===== ============= ===== ==============
+M1    1.268         V1    17.2
+M2    0.832         V2    17.2
+M3    0.654         V3    17.2
+M4    0.487         V4    11.8
+M5    0.463         V5    11.8
+M6    0.380         V6    8.2
+M7    0.401         V7    8.2
+M8    0.401         V8    6.3
+M9    0.401
+===== ============= ===== ==============
+
+Each SRAM is set to 6.0 mW, and the logic to 33.7 mW in all, in one of two
+shapes. Load A scales every cell's power from a vectorless analysis (input
+activity 0.1, SS). Load B scales each unit to its share in run T1's
+sign-off, so it has the workload's shape. The two differ most in the spline
+unit and the lanes, as the table below shows, and a grid is judged by the
+worse of the two.
+
+==================================== =========== ======== ========
+Unit                                 Vectorless  Load A   Load B
+==================================== =========== ======== ========
+Spline unit                          99.2 mW     11.8 mW  2.4 mW
+Lanes                                58.8 mW     7.0 mW   5.0 mW
+Top-level cells                      57.2 mW     6.8 mW   12.5 mW
+Slices                               30.7 mW     3.6 mW   1.6 mW
+Queue logic                          6.1 mW      0.7 mW   2.4 mW
+Other logic                          31.8 mW     3.8 mW   9.8 mW
+==================================== =========== ======== ========
+
+The top-level cells are the buffers that repair, hold repair and the clock
+tree added, about 25,500 in run T4, which the netlist holds outside the
+units.
+
+The project's earlier estimate gave 14.44% on VDD and 15.50% on VSS for the
+grid of run T4 at 314 mW. That figure is not comparable with sign-off. It
+is taken at SS (0.63 V, 100 C) with vectorless activity, which puts 284 mW
+in the logic against 33.7 mW in the workload, and the SRAMs at their Liberty
+power of 3.0 mW each. Its current is 498 mA against sign-off's 134 mA, and
+its share of the current in the logic is 90% against 36%. Scaling its drop
+by power (4.3%) is not valid, because the worst points and their current
+change with the shape of the load. On sign-off's basis the same grid gives
+1.39% on VDD and 1.49% on VSS with load A (I1), and 2.43% and 2.60% with
+load B (I5).
+
+12.2 Where the drop comes from
+------------------------------
+
+The M9 straps are the sources, so they add no drop. Along the main current
+path of the worst points of run I1, the drop splits as follows.
+
+============================== ======== ============ =========== =========
+Worst point, load A            Drop     Rails M1, M2 Stack       SRAM path
+============================== ======== ============ =========== =========
+VDD, channel 4 rows            9.72 mV  7.67 mV      2.05 mV     none
+VSS, channel 4 rows            10.44 mV 8.59 mV      1.85 mV     none
+VDD, rows west of the bank     8.75 mV  4.38 mV      4.37 mV     none
+VSS, rows west of the bank     10.22 mV 6.75 mV      3.47 mV     none
+VSS, SRAM supply pin           5.02 mV  none         none        5.02 mV
+============================== ======== ============ =========== =========
+
+The rails carry most of the drop. An M2 rail of 0.018 um has 46.2 ohm per
+um and its M1 rail 70.4 ohm per um, 27.9 ohm per um together, since they are
+joined along their length. A rail fed from both ends over a length L with a
+current i per um drops r i L^2 / 8 in the middle, and a rail end that runs L
+past its last feed drops r i L^2 / 2. In run I1 each channel had one pair in
+the middle of its rows, so channel 5's 38 um of rows ended 19 um from their
+feed, seven times the drop of a rail between two pairs 14.4 um apart at the
+same current. With load B the worst point of run I5, 18.1 mV on VSS, lies at
+the east end of channel 4's rows, 15 um from their only pair, under a group
+of nine repeaters beside the pins of SRAM 7. With pairs at most 14.4 um apart
+in the channels it moves to the rows of the south band under SRAMs 7 and 8
+(I10), which were fed only by the pair over each SRAM, 16.7 um apart under an
+abutting pair.
+
+A stack from M2 to M9 has 46 ohm: V2 and V3 8.6 ohm each (two cuts), V4
+5.9, V5 11.8 (one cut), V6 and V7 4.1 each and V8 3.2. Its share grows
+with the current that each stack collects, which is highest over the spline
+unit with load A.
+
+An SRAM's current crosses its M4 bars to the M5 straps, then the M5 to M8
+stacks under the M8 straps and the M8 straps to M9. At 6.0 mW the worst SRAM
+pin drops 5.02 mV on VSS, of which 1.15 mV is in the M4 bars, 2.77 mV in
+the stacks (V4 to V7) and 1.08 mV in the M8 strap. The SRAM path is not the
+worst point of any run, so it is left as it is.
+
+12.3 Choice of grid
+-------------------
+
+The candidates were judged with both loads. Figures are in percent of
+0.7 V, VDD before VSS. Runs I10 to I14 solve the grid netlist that OpenROAD
+wrote for the run named, with the load or the resistances changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Load A
+     - Load B
+     - Pairs
+   * - Run T4's grid: 14.4 um west and east, one pair in each channel and over each SRAM (I1, I5)
+     - 1.39 / 1.49
+     - 2.43 / 2.60
+     - 33
+   * - Channel pairs at most 14.4 um apart (I2, I10)
+     - 1.25 / 1.46
+     - 1.22 / 1.65
+     - 40
+   * - As I2, with two pairs over each SRAM (I4, I11)
+     - 1.25 / 1.46
+     - 0.97 / 1.05
+     - 50
+   * - As I4, with twice the cuts from V2 to V7 in each stack outside the SRAMs (I12)
+     - 1.01 / 1.25
+     - not run
+     - 50
+   * - As I4, with M2 rails twice as wide (I13)
+     - 1.00 / 1.11
+     - not run
+     - 50
+   * - As I4, with pairs at most 10.8 um apart (I3, I6)
+     - 0.87 / 0.95
+     - 0.73 / 1.04
+     - 56
+   * - Chosen: as I3, spread evenly out to the core edges (I8, I9)
+     - 0.92 / 0.98
+     - 0.73 / 1.04
+     - 57
+
+The cost of a pair is in the routing tracks that its stacks block. Each
+stack's landings block the tracks listed below, on the vertical layers over
+the whole height of the rows that the pair crosses, and on the horizontal
+layers at each rail crossing. The horizontal loss is local, but it takes
+about a quarter of the M4 and M6 tracks of each routing cell that a stack
+stands in, so a pair costs most where the buses along the strip are
+densest. The pairs over the SRAMs add no stack over the SRAMs and leave M6
+there free.
+
+===================== ========== =============== ====================
+Layer (direction)     Pitch      Per row stack   Per pair
+===================== ========== =============== ====================
+M3 (vertical)         0.036 um   5.4 tracks      10.9 tracks
+M5 (vertical)         0.048 um   5.0 tracks      10.1 tracks
+M7 (vertical)         0.064 um   4.0 tracks      8.1 tracks
+M4 (horizontal)       0.048 um   2.7 tracks      at each rail crossing
+M6 (horizontal)       0.064 um   2.6 tracks      at each rail crossing
+===================== ========== =============== ====================
+
+Twice the cuts in every row stack needs landings about 0.37 um wide, which
+block 23.6, 19.8 and 15.1 tracks per pair on M3, M5 and M7 at every pair of
+the grid, and gains less than the six more pairs of run I3. M2 rails twice
+as wide take one more M2 track per rail, 13% of M2 in every row, where M2
+carries the pin access of the rows. Both were rejected.
+
+The chosen grid has 57 pairs against 33. The channels hold 14 pairs against
+5, which block 153 M3 tracks against 55, 3.5% to 3.7% of a channel's M3
+tracks. The rows west of the bank hold 21 pairs against 16, which block
+3.8% of their M3 tracks against 2.9%, the rows east of it 2 as before, and
+the SRAMs 20 against 10. Its worst points are in the rows west of the bank
+with load A (6.89 mV on VSS) and in channel 4 with load B (7.28 mV on VSS),
+at 1.04% the highest of the four figures. The block has 57 VDD and 57 VSS
+pins on M9, against 33 of each.
+
+Global routing of run T4's placement with the chosen grid (run G1, with the
+settings of the flow) lost 0.7% of the routing resources (M3 1.2%, M4 0.4%,
+M5 0.8%, M6 0.5%, M7 1.2%) and overflowed by 126, against 14 for run T4.
+Of the 112 that its congestion report places, 70 lie at the west side of
+channel 4, where its first pair stands about 6 um from the pins of SRAM 6 in
+a column that already overflowed in run T4, 21 in the south rows of channel 4
+beside its third pair, 17 in channel 5 and 4 in channel 3. The overflow is on M6 (75), M4 (36), M2 (14)
+and M5 (1), and the wire length rose by 1.4%. That placement was made on the
+earlier grid. Where the channel pairs stand against the busiest columns is
+not settled.
+
+Not yet run with the chosen grid: placement, detailed routing, DRC and a
+sign-off run. The loads are scaled from run T1's sign-off and a
+vectorless analysis of run T4, not from a workload on run T4's netlist.
 
 13. Budgets
 ===========

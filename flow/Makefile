@@ -82,7 +82,8 @@ SCAN_VARS      = SCAN_ENABLE SCAN_TIE CELL_LEFS
 FLOORPLAN_VARS = CORE_UTIL_PCT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL CHANNEL_MIN \
                  SRAM_ORDER CHANNELS WEST_UNITS SPLINE_UNITS LANE_UNITS EAST_UNITS \
                  PIN_LAYER_NS PIN_LAYER_WE PIN_PITCH_N PIN_PITCH_S
-PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH GRID_CUT_PITCH V6_SPACING_MIN
+PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH CHANNEL_PAIR_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH GRID_CUT_PITCH \
+                 V6_SPACING_MIN
 GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_UNITS EAST_UNITS MACRO_HALO SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
                  SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
@@ -183,6 +184,17 @@ image-final: $(BUILD)/final.odb scripts/layout_image.py
 .PHONY: run
 run:
 	$(OPENROAD) $(SCRIPT)
+
+# Own static IR estimate of a placed database on sign-off's basis, with loads
+# A and B, for comparing grids (not sign-off). IR_GRID=1 first replaces the
+# database's grid with the one that pdn.tcl builds now. The database is not
+# a prerequisite, so that the target never starts the flow.
+.PHONY: ir-estimate
+ir-estimate:
+	$(call stage,ir_power,$(OPENROAD) $(SCRIPTS)/ir_power.tcl)
+	$(call stage,ir_load_a,IR_LOAD=A $(OPENROAD) $(SCRIPTS)/ir_estimate.tcl)
+	$(call stage,ir_load_b,IR_LOAD=B $(OPENROAD) $(SCRIPTS)/ir_estimate.tcl)
+	@cat $(REPORTS)/ir_A.txt $(REPORTS)/ir_B.txt
 
 # Nets across each cut of the SRAM bank, by layer and by bus, from the
 # global route

@@ -124,16 +124,20 @@ export PIN_PITCH_S   = 0.144
 # Power grid
 # ============================================================================
 
-export STRAP_WIDTH      = 1.600
-export STRAP_SPACING    = 2.000
-export M9_PITCH         = 14.400
-export M8_PITCH         = 21.600
-export SRAM_STRAP_WIDTH = 0.408
-export SRAM_STRAP_PITCH = 4.000
+# The straps of a pair stand the deck's wide-metal spacing apart (M9.S.8,
+# 1.0 um). At 2.0 um the inner stack of a channel's end pair stood inside
+# the first slice's bus columns and raised the overflow beside it (run G2).
+export STRAP_WIDTH        = 1.600
+export STRAP_SPACING      = 1.000
+export M9_PITCH           = 10.800
+export CHANNEL_PAIR_PITCH = 16.800
+export M8_PITCH           = 21.600
+export SRAM_STRAP_WIDTH   = 0.408
+export SRAM_STRAP_PITCH   = 4.000
 # Cut pitch of every grid stack that passes V6 (V6.S.1-2-3 asks for 45 nm
 # between 32 nm cuts) and V8 (40 nm cuts on a 97 nm pitch)
-export GRID_CUT_PITCH   = 0.114
-export V6_SPACING_MIN   = 45
+export GRID_CUT_PITCH     = 0.114
+export V6_SPACING_MIN     = 45
 
 # ============================================================================
 # Placement and routing layers
@@ -236,3 +240,20 @@ export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
 export ECO_REPAIR_TNS_PCT = 10
+
+# ============================================================================
+# Static IR estimate
+# ============================================================================
+
+# Sign-off's power basis of run T1: each SRAM at 6.0 mW (its Liberty power
+# plus the configured 3 mW) and the logic at 33.7 mW. Load A spreads the
+# logic in proportion to each cell's vectorless power. Load B gives each
+# unit its share of run T1's workload in mW (top stands for the cells
+# outside the units), and the cells of the other units share the rest.
+export IR_DB          ?= 6_cts
+export IR_GRID        ?= 0
+export IR_SRAM_MW      = 6.0
+export IR_LOGIC_MW     = 33.7
+export IR_WORKLOAD_MW  = top 12.53 g_lane 4.98 g_queue 2.39 u_spline 2.38 u_drain 1.81 \
+                         g_slice 1.60 u_sequencer 1.22 u_slice_home 1.11 u_split 1.01 \
+                         u_cfg 0.25 u_home_select 0.19 u_intake 0.05

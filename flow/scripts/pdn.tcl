@@ -2,7 +2,10 @@
 # pdn.tcl : power grid on M1, M2, M8 and M9
 # ----------------------------------------------------------------------------
 
-read_db $::env(BUILD)/2_floorplan.odb
+# The IR estimate sources this script on the database that it has open.
+if {![info exists grid_on_open_database]} {
+    read_db $::env(BUILD)/2_floorplan.odb
+}
 
 # ============================================================================
 # Supplies
@@ -20,8 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 straps are the block's supply pins, and every M2 rail reaches them by
 # a via stack where they cross. No strap runs along the rails, because a
 # horizontal strap would stand over whole rails of the other net and cut
-# their stacks. Channel rows are short, so each channel gets a strap pair of
-# its own.
+# their stacks. Most of the drop is along the rails between two stacks and
+# grows with the square of the distance between pairs. The pairs stand at
+# most M9_PITCH apart over the rows west and east of the bank, and at most
+# CHANNEL_PAIR_PITCH apart in the channels, whose rows are less full.
 set width   $::env(STRAP_WIDTH)
 set spacing $::env(STRAP_SPACING)
 set pair    [expr {2 * $width + $spacing}]
@@ -35,10 +40,11 @@ set core   [$block getCoreArea]
 set dbu    [$block getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $dbu}]
 
+# The offset places the centre line of the pair's first strap.
 proc strap_pair {centre} {
     global width spacing pair core_x
     add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch [expr {2 * $pair}] \
-        -offset [expr {$centre - $core_x - $pair / 2}] -number_of_straps 1
+        -offset [expr {$centre - $core_x - $pair / 2 + $width / 2}] -number_of_straps 1
 }
 
 set srams {}
@@ -50,43 +56,53 @@ foreach inst [$block getInsts] {
 }
 set srams [lsort -real -index 0 $srams]
 
-# One pair over each SRAM and one in every gap between SRAMs that holds rows
+# Pairs spread evenly over a span, at most M9_PITCH apart and at most half
+# that from either end
+proc spread_pairs {left right} {
+    set span  [expr {$right - $left}]
+    set count [expr {max(1, int(ceil($span / $::env(M9_PITCH) - 1e-6)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        strap_pair [expr {$left + ($index + 0.5) * $span / $count}]
+    }
+}
+
+# Pairs over the rows of a channel, one at each end of the rows and the
+# rest evenly between them, at most CHANNEL_PAIR_PITCH apart. A stack takes
+# about a quarter of the M4 and M6 tracks of its routing cell, and the buses
+# are densest inside the slice columns, while the queue columns beside the
+# SRAM pins and the boundary between two slices carry little (run G1). The
+# end pairs stand 0.2 um inside the rows, because a strap that reached the
+# ends of the rails lost its stacks in two thirds of the rows (run I15).
+proc channel_pairs {left right} {
+    global pair
+    set first [expr {$left + $pair / 2 + 0.2}]
+    set last  [expr {$right - $pair / 2 - 0.2}]
+    set count [expr {max(1, int(ceil(($last - $first) / $::env(CHANNEL_PAIR_PITCH) - 1e-6)))}]
+    for {set index 0} {$index <= $count} {incr index} {
+        strap_pair [expr {$first + $index * ($last - $first) / $count}]
+    }
+}
+
+# Over each SRAM and over the rows of each channel. The rails of a channel
+# end at its keep-outs and are fed only from the channel's own pairs, and
+# the rows of the south band under the bank are fed only where a pair
+# crosses them.
 set previous {}
 foreach sram $srams {
     lassign $sram left right
-    strap_pair [expr {($left + $right) / 2}]
+    spread_pairs $left $right
     if {$previous ne {} && $left - $previous > 2 * $::env(MACRO_HALO)} {
-        strap_pair [expr {($previous + $left) / 2}]
+        channel_pairs [expr {$previous + $::env(MACRO_HALO)}] [expr {$left - $::env(MACRO_HALO)}]
     }
     set previous $right
 }
 
-# Regular pitch over the rows west and east of the bank
-set pitch  $::env(M9_PITCH)
-set bank_x [lindex $srams 0 0]
+# Over the rows west and east of the bank, out to the core edges. In run T1
+# the rails east of the last pair ran 21 um to the core edge, fed from one
+# side, and the port buffers there dropped 70 mV of VDD.
 set core_r [expr {double([$core xMax]) / $dbu}]
-set reach  [expr {($bank_x - $::env(MACRO_HALO) - $core_x - $pair) / $pitch}]
-for {set strap 0} {$strap <= int($reach)} {incr strap} {
-    strap_pair [expr {$bank_x - $::env(MACRO_HALO) - $pair / 2 - $strap * $pitch}]
-}
-set west_last [expr {$bank_x - $::env(MACRO_HALO) - $pair / 2 - int($reach) * $pitch}]
-set bank_r [lindex $srams end 1]
-set reach  [expr {($core_r - $bank_r - $::env(MACRO_HALO) - $pair) / $pitch}]
-for {set strap 0} {$strap <= int($reach)} {incr strap} {
-    strap_pair [expr {$bank_r + $::env(MACRO_HALO) + $pair / 2 + $strap * $pitch}]
-}
-set east_last [expr {$bank_r + $::env(MACRO_HALO) + $pair / 2 + int($reach) * $pitch}]
-
-# A pair at each end of the core, where the last pair of the regular pitch
-# stands more than half a pitch from the edge. In run T1 the rails east of
-# the last pair ran 21 um to the core edge, fed from one side, and the
-# port buffers there dropped 70 mV of VDD (ir, VDD.voltage.csv).
-if {$west_last - $core_x > $pitch / 2 + $pair / 2} {
-    strap_pair [expr {$core_x + $pair / 2}]
-}
-if {$core_r - $east_last > $pitch / 2 + $pair / 2} {
-    strap_pair [expr {$core_r - $pair / 2}]
-}
+spread_pairs $core_x [expr {[lindex $srams 0 0] - $::env(MACRO_HALO)}]
+spread_pairs [expr {[lindex $srams end 1] + $::env(MACRO_HALO)}] $core_r
 
 # The kit's deck wants V6 cuts 45 nm apart, and pdngen's arrays stand 34 nm
 # apart by default, so every connection whose stack passes V6 gets a cut
@@ -122,4 +138,6 @@ check_power_grid -net VSS
 
 source $::env(SCRIPTS)/grid_cut_check.tcl
 
-write_db $::env(BUILD)/3_pdn.odb
+if {![info exists grid_on_open_database]} {
+    write_db $::env(BUILD)/3_pdn.odb
+}
