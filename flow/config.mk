@@ -98,8 +98,12 @@ export SRAM_ORDER    = g_queue[0].u_queue.u_sram.u_macro g_queue[1].u_queue.u_sr
 # Channel widths hold each channel's units at the placement density, with
 # the placer's padding, beside the 2 um keep-outs (section 11.3). Channel 5
 # also carries the queues' read data to the drain, and held 2,162 of the
-# 2,411 overflow of run T3's global route at 30 um.
-export CHANNELS      = 22.0 22.0 32.0 34.0 42.0
+# 2,411 overflow of run T3's global route at 30 um. After setup and hold
+# repair the middle rows of channels 1 to 4 held 71 to 78% cell area in run
+# T4 (22, 22, 32, 34 um), where detailed routing did not close, and channel
+# 5 59%; each of the four is widened by its worst row use over 60%, taken
+# from the rows west of the bank (34% at synthesis).
+export CHANNELS      = 28.0 26.0 42.0 40.0 42.0
 # Units held in each channel during global placement, each in a column of
 # its own from west to east: the west SRAM's queue, the slices, the east
 # SRAM's queue

@@ -10,9 +10,13 @@
 # specification), and an SRAM's read data leaves later than any register's,
 # so its clock may come early. Each SRAM clock buffer is fed from a net
 # higher in the tree, the lowest one whose arrival is at least
-# CLOCK_SRAM_EARLY_PS ahead of the SRAM's clock pin as built, at the slow
-# corner with placement parasitics, each net measured in turn, or else the
-# net that gives the earliest arrival. The walk stops at a clock gate or the
+# CLOCK_SRAM_EARLY_PS ahead of the earliest clock of the registers that
+# drive the SRAM's inputs (or of the SRAM's clock pin as built, if that is
+# earlier), at the slow corner with placement parasitics, each net measured
+# in turn, or else the net that gives the earliest arrival. In run T5 the
+# advance was counted from the SRAM's own clock as built; queue 4's came
+# 54 ps earlier but still after its write stage's, and 1,486 hold buffers
+# stood ahead of its pins. The walk stops at a clock gate or the
 # port. In run T3 the SRAM buffers hung on the upper nets directly, and the
 # long wires to them slowed the register branches of those nets (largest
 # register latency 625.6 to 674.0 ps). Each chosen net now feeds its SRAMs
@@ -39,6 +43,70 @@ proc sram_pin_arrival {iterm} {
     return $arrival
 }
 
+# Earliest clock arrival (min, rise) among the registers whose outputs reach
+# the SRAM's signal inputs, found by walking back through at most eight
+# levels of logic in the database. Clock pins of registers are named CLK.
+proc sram_launch_arrival {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    set seen [dict create]
+    set registers [dict create]
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set master [$driver getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                set clock [$driver findITerm CLK]
+                if {$clock ne "NULL" && $clock ne ""} {
+                    dict set registers [$driver getName] $clock
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    set input_net [$input getNet]
+                    if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] eq "SIGNAL"} {
+                        lappend next $input_net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set earliest ""
+    dict for {name clock} $registers {
+        set pin [sta::find_pin "$name/CLK"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no timing pin for $name/CLK"
+        }
+        set arrival [get_property $pin arrival_min_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    if {$earliest eq ""} {
+        error "no clocked register found ahead of [$inst getName]"
+    }
+    return [list $earliest [dict size $registers]]
+}
+
 set advanced 0
 set sram_report {}
 set sram_moves {}
@@ -48,6 +116,8 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm clk]
     set built [sram_pin_arrival $clock_pin]
+    lassign [sram_launch_arrival $inst] launch launchers
+    set reference [expr {min($built, $launch)}]
     # The SRAM's own buffer and the net that feeds it
     set buffer ""
     foreach iterm [[$clock_pin getNet] getITerms] {
@@ -89,7 +159,7 @@ foreach inst [$block getInsts] {
             set chosen $candidate
             set best $arrival
         }
-        if {$built - $arrival >= $sram_early} {
+        if {$reference - $arrival >= $sram_early} {
             break
         }
     }
@@ -99,8 +169,8 @@ foreach inst [$block getInsts] {
         incr advanced
         lappend sram_moves [list $buffer_input $chosen]
     }
-    lappend sram_report [format "%-40s built %6.1f ps, fed from %s, %6.1f ps" \
-        [$inst getName] $built [$chosen getName] $best]
+    lappend sram_report [format "%-40s built %6.1f ps, registers ahead %6.1f ps (%d), fed from %s, %6.1f ps" \
+        [$inst getName] $built $launch $launchers [$chosen getName] $best]
 }
 
 # Feed buffers, one for each chosen net, beside the net's driver. They are
@@ -142,7 +212,7 @@ foreach inst [$block getInsts] {
     }
 }
 set handle [open $::env(REPORTS)/sram_clock.txt w]
-puts $handle "SRAM clocks taken ahead by at least $sram_early ps (slow corner, placement parasitics)"
+puts $handle "SRAM clocks taken ahead of the registers that drive them by at least $sram_early ps (slow corner, placement parasitics)"
 puts $handle [join $sram_report \n]
 close $handle
 puts [join $sram_report \n]
