@@ -150,8 +150,14 @@ proc hold_unit_regions {} {
         error "[llength $members] unit lists for [llength $boxes] regions"
     }
     set ::unit_region_cells {}
+    set ::unit_region_blockages {}
     foreach box $boxes groups $members {
         lassign $box low high
+
+        # Other units kept out while the held cells stay. With channels of
+        # 26 to 42 um at a third full, the placer filled the free rows of
+        # channel 1 with 3,800 lane cells (run T7 without this blockage).
+        lappend ::unit_region_blockages [odb::dbBlockage_create $block $low [$core yMin] $high [$core yMax]]
         set low  [expr {[$core xMin] + (($low - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
         set high [expr {[$core xMin] + (($high - [$core xMin]) / $site_width) * $site_width}]
         set widths {}
@@ -180,6 +186,10 @@ proc hold_unit_regions {} {
 }
 
 proc release_unit_regions {} {
+    foreach blockage $::unit_region_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    set ::unit_region_blockages {}
     foreach inst $::unit_region_cells {
         $inst setPlacementStatus PLACED
     }
