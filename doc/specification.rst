@@ -1005,10 +1005,19 @@ overflowed by 2,435 after ten passes, 2,162 of it in channel 5, whose
 middle is crossed by 2,051 nets: besides its own units, the two chains that
 carry every queue's read data to the drain (512 nets) and the split's copies
 for slices 6 and 7. The channels were widened to 22, 22, 32, 34 and 42 um,
-channel 5 most, and the overflow fell to 14 (run T4). The bank is
-10 x 16.72 + 2 x 22 + 32 + 34 + 42 = 319.2 um long, which leaves 238.9 um of
+channel 5 most, and the overflow fell to 14 (run T4). Detailed routing of
+T4 still did not close, every violation in a channel, because setup, slew
+and hold repair had filled the middle rows of channels 1 to 4 to 68 to 78%
+of their area (channel 5 to 59%), against 41 to 46% as laid out. Most of the
+added cells are repeaters on the nets that cross the bank, which can stand
+only in the channels and the south band. Each of channels 1 to 4 is
+therefore widened by its worst row use over 60%, to 28, 26, 42 and 40 um,
+and channel 5 stays at 42 um. The bank is
+10 x 16.72 + 28 + 26 + 42 + 40 + 42 = 345.2 um long, which leaves 212.9 um of
 the frozen core length for the west end, the intake, the spline unit, the
-lanes and the east end, where those units fill about a third of the rows.
+lanes and the east end, where those units fill about 39% of the rows at
+synthesis. The channels' columns then fill their rows to 32 to 35% as laid
+out (run T7).
 In run T1 the channels were 14 and 18 um wide, and the placer put four of
 the seven neighbor slices, the home slice, the write stages of six queues
 and the drain outside their regions.
@@ -1019,9 +1028,10 @@ of the cells, from west to east the queue of the west SRAM, the slices and
 the queue of the east SRAM, so that each queue stands beside its SRAM's pins.
 The unit's cells are laid into its column's rows in the order of that
 placement and held there while the rest is placed again around them, and
-released before the timing repairs. The drain takes the east end. The
-columns fill their rows to 41 to 46%, those of channel 5 to 33%, and the
-east end to 38% (run T4).
+released before the timing repairs. While they are held, each channel is a
+placement blockage to every other cell. Without it, the wider channels of
+run T7a took 3,800 lane cells into channel 1, whose rows reached 75% after
+global placement. The drain takes the east end.
 
 11.4 Routing over the bank
 --------------------------

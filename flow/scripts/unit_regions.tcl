@@ -156,7 +156,7 @@ proc hold_unit_regions {} {
 
         # Other units kept out while the held cells stay. With channels of
         # 26 to 42 um at a third full, the placer filled the free rows of
-        # channel 1 with 3,800 lane cells (run T7 without this blockage).
+        # channel 1 with 3,800 lane cells (run T7a).
         lappend ::unit_region_blockages [odb::dbBlockage_create $block $low [$core yMin] $high [$core yMax]]
         set low  [expr {[$core xMin] + (($low - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
         set high [expr {[$core xMin] + (($high - [$core xMin]) / $site_width) * $site_width}]
