@@ -84,7 +84,7 @@ FLOORPLAN_VARS = CORE_UTIL_PCT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP
                  PIN_LAYER_NS PIN_LAYER_WE PIN_PITCH_N PIN_PITCH_S
 PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH CHANNEL_PAIR_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH GRID_CUT_PITCH \
                  V6_SPACING_MIN
-GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_UNITS EAST_UNITS MACRO_HALO SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
+GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_UNITS CHANNEL_FOLLOWERS EAST_UNITS MACRO_HALO SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
                  SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT

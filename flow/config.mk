@@ -112,6 +112,8 @@ export CHANNEL_UNITS = g_queue[0] u_slice_home u_home_select g_queue[1]; \
                        g_queue[4] g_slice[2] g_slice[4] g_queue[5]; \
                        g_queue[6] g_slice[3] g_slice[5] g_queue[7]; \
                        g_queue[8] g_slice[6] g_slice[7] g_queue[9]
+# Cells of these units whose loads all lie in one held unit join its column
+export CHANNEL_FOLLOWERS = u_split
 
 # Units by instance prefix, west to east, for the regions outside the bank.
 export WEST_UNITS    = u_cfg u_core_reset_sync u_cfg_reset_sync u_cfg_reset_core_sync

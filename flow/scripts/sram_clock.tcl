@@ -19,9 +19,8 @@
 # stood ahead of its pins. The walk stops at a clock gate or the
 # port. In run T3 the SRAM buffers hung on the upper nets directly, and the
 # long wires to them slowed the register branches of those nets (largest
-# register latency 625.6 to 674.0 ps). Each chosen net now feeds its SRAMs
-# through a buffer of their own beside the net's driver, so the register
-# branch sees one more input pin and a short wire.
+# register latency 625.6 to 674.0 ps), so each SRAM now hangs on its own
+# feed buffer beside the chosen net's driver.
 
 set sram_early $::env(CLOCK_SRAM_EARLY_PS)
 if {$sram_early <= 0} {
@@ -107,9 +106,10 @@ proc sram_launch_arrival {inst} {
     return [list $earliest [dict size $registers]]
 }
 
+set feed_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
 set advanced 0
 set sram_report {}
-set sram_moves {}
+set index 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
@@ -118,6 +118,7 @@ foreach inst [$block getInsts] {
     set built [sram_pin_arrival $clock_pin]
     lassign [sram_launch_arrival $inst] launch launchers
     set reference [expr {min($built, $launch)}]
+
     # The SRAM's own buffer and the net that feeds it
     set buffer ""
     foreach iterm [[$clock_pin getNet] getITerms] {
@@ -129,13 +130,14 @@ foreach inst [$block getInsts] {
         error "clock pin of [$inst getName] is not driven by its own buffer"
     }
     set buffer_input [$buffer findITerm A]
-    # Nets above the feed, up to a clock gate or the port
+
+    # Nets above the feed, up to a clock gate or the port, with their drivers
     set candidates {}
-    set feed [$buffer_input getNet]
-    set original $feed
+    set original [$buffer_input getNet]
+    set net $original
     for {set level 0} {$level < 8} {incr level} {
         set driver ""
-        foreach iterm [$feed getITerms] {
+        foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
@@ -143,16 +145,41 @@ foreach inst [$block getInsts] {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
-        set feed [[$driver findITerm A] getNet]
-        lappend candidates $feed
+        set net [[$driver findITerm A] getNet]
+        set upper ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upper [$iterm getInst]
+            }
+        }
+        if {$upper eq ""} {
+            break
+        }
+        lappend candidates [list $net $upper]
     }
-    # Each net is tried in turn, from the lowest, and the arrival measured
-    # with the wire to the buffer, which stays beside the SRAM's leaf.
-    set chosen $original
+
+    # Each SRAM gets a feed buffer of its own beside the driver of the net
+    # that it hangs on, so that the SRAM wire does not load the register
+    # branch. The feed is in place while each net is measured: in run T6 the
+    # feeds, added after the choice, made the SRAMs up to 45 ps later than
+    # measured. Nets are tried from the lowest. The feed is made in the
+    # database directly, because insert_buffer here left the parasitics
+    # estimate inconsistent (EST-0104, run T5).
+    set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$index]
+    set feed_net [odb::dbNet_create $block clknet_sram_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    $buffer_input disconnect
+    $buffer_input connect $feed_net
+    set chosen ""
     set best $built
     foreach candidate $candidates {
-        $buffer_input disconnect
-        $buffer_input connect $candidate
+        lassign $candidate net upper
+        lassign [$upper getLocation] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
         estimate_parasitics -placement
         set arrival [sram_pin_arrival $clock_pin]
         if {$arrival < $best} {
@@ -163,46 +190,27 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    $buffer_input disconnect
-    $buffer_input connect $chosen
-    if {$chosen ne $original} {
-        incr advanced
-        lappend sram_moves [list $buffer_input $chosen]
-    }
-    lappend sram_report [format "%-40s built %6.1f ps, registers ahead %6.1f ps (%d), fed from %s, %6.1f ps" \
-        [$inst getName] $built $launch $launchers [$chosen getName] $best]
-}
-
-# Feed buffers, one for each chosen net, beside the net's driver. They are
-# made in the database directly: insert_buffer here left the parasitics
-# estimate inconsistent (EST-0104, run T5).
-set feed_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
-set feeds [dict create]
-foreach move $sram_moves {
-    lassign $move buffer_input chosen
-    set name [$chosen getName]
-    if {![dict exists $feeds $name]} {
-        set driver ""
-        foreach iterm [$chosen getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        set index [dict size $feeds]
-        set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$index]
-        lassign [$driver getLocation] x y
+    if {$chosen eq ""} {
+        $buffer_input disconnect
+        $buffer_input connect $original
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+        set source [$original getName]
+    } else {
+        lassign $chosen net upper
+        lassign [$upper getLocation] x y
         $feed setLocation $x $y
-        $feed setPlacementStatus PLACED
-        set feed_net [odb::dbNet_create $block clknet_sram_feed_$index]
-        $feed_net setSigType CLOCK
-        [$feed findITerm A] connect $chosen
-        [$feed findITerm Y] connect $feed_net
-        dict set feeds $name $feed_net
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        set source [$net getName]
+        incr advanced
+        incr index
     }
-    $buffer_input disconnect
-    $buffer_input connect [dict get $feeds $name]
+    estimate_parasitics -placement
+    lappend sram_report [format "%-40s built %6.1f ps, registers ahead %6.1f ps (%d), fed from %s, %6.1f ps" \
+        [$inst getName] $built $launch $launchers $source [sram_pin_arrival $clock_pin]]
 }
-puts "SRAM feed buffers: [dict size $feeds]"
+puts "SRAM feed buffers: $index"
 
 estimate_parasitics -placement
 set index 0

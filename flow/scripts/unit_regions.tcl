@@ -74,6 +74,68 @@ proc unit_region_members {} {
             }
         }
     }
+
+    # The split's broadcast copies serve one slice each, and the channel's
+    # blockage would keep them west of the bank (run T7: TNS -129.8 ns at
+    # detailed placement). A cell of a unit in CHANNEL_FOLLOWERS joins the
+    # column of a held unit when every load of its outputs lies in that unit
+    # or in cells that joined it, found over a few passes so that clock gates
+    # follow their registers.
+    set joined [dict create]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set dot [string first . $name]
+        if {$dot > 0 && [string range $name 0 [expr {$dot - 1}]] in $::env(CHANNEL_FOLLOWERS)
+                && ![$inst isFixed]} {
+            lappend candidates $inst
+        }
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst $candidates {
+            if {[dict exists $joined [$inst getId]]} {
+                continue
+            }
+            set target ""
+            set valid 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal] && [[$sink getMTerm] getSigType] ne "CLOCK"} {
+                        continue
+                    }
+                    set load [$sink getInst]
+                    set load_name [string map {\\ {}} [$load getName]]
+                    set load_dot [string first . $load_name]
+                    set unit ""
+                    if {[dict exists $joined [$load getId]]} {
+                        set unit [dict get $joined [$load getId]]
+                    } elseif {$load_dot > 0 && [dict exists $owner [string range $load_name 0 [expr {$load_dot - 1}]]]} {
+                        set unit [string range $load_name 0 [expr {$load_dot - 1}]]
+                    }
+                    if {$unit eq "" || ($target ne "" && $unit ne $target)} {
+                        set valid 0
+                        break
+                    }
+                    set target $unit
+                }
+                if {!$valid} {
+                    break
+                }
+            }
+            if {$valid && $target ne ""} {
+                dict set joined [$inst getId] $target
+                lassign [dict get $owner $target] region position
+                set cells [lindex $members $region $position]
+                lappend cells $inst
+                lset members $region $position $cells
+            }
+        }
+    }
+    puts "cells that follow a held unit: [dict size $joined] of [llength $candidates]"
     return $members
 }
 
