@@ -1461,6 +1461,249 @@ module cmu_tb;
     wait_quiet("held queues");
   endtask
 
+  // ==========================================================================
+  // Home queue full
+  // ==========================================================================
+
+  localparam int HOME_COMMIT_LIMIT     = 2041;
+  localparam int NEIGHBOR_COMMIT_LIMIT = 1021;
+  localparam int HOME_QUEUE_DEPTH      = 256;
+
+  int          home_segment = 0;
+  int unsigned home_steps   = 0;
+
+  function automatic int words_to(logic [95:0] atom, int destination);
+    logic [2:0]  code [POINTS];
+    logic [31:0] word [POINTS];
+    int          count;
+    count = 0;
+    if (!atom_contributions(atom, code, word))
+      for (int p = 0; p < POINTS; p++)
+        count += (code[p] == 3'(destination)) ? 1 : 0;
+    return count;
+  endfunction
+
+  // Integer position `plus` in x (dimension 0) or y (dimension 1), the rest
+  // of the stencil at home. A large charge keeps every packet distinct.
+  function automatic logic [95:0] split_atom(int dimension, int plus);
+    logic [19:0] position_of [3];
+    logic [23:0] charge;
+    for (int d = 0; d < 3; d++)
+      position_of[d] = (d == dimension) ? rng.position(plus, plus + 1) : rng.position(0, 5);
+    charge = 24'(rng.range(1 << 20, (1 << 22) - 1));
+    if (rng.chance(50))
+      charge = -charge;
+    return make_atom(position_of[0], position_of[1], position_of[2], charge);
+  endfunction
+
+  // COMMITTED_D of the section's box while no pick is on its way to a port
+  function automatic int committed(int destination);
+    int slice;
+    slice = u_scoreboard.expected.key(home_segment, 3'(destination));
+    return u_scoreboard.expected.words_in[slice] - 4 * u_scoreboard.expected.packets_in[slice];
+  endfunction
+
+  // Queue room rule for an atom not yet taken; the first destination without room, or -1
+  function automatic int no_room(logic [95:0] atom);
+    int limit;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      limit = (d == 0) ? HOME_COMMIT_LIMIT : NEIGHBOR_COMMIT_LIMIT;
+      if (committed(d) + words_to(atom, d) > limit)
+        return d;
+    end
+    return -1;
+  endfunction
+
+  function automatic int home_level(int queue);
+    return u_scoreboard.expected.packing.queue_level(queue);
+  endfunction
+
+  function automatic int neighbor_level(int destination);
+    return u_scoreboard.expected.packing.neighbor_tail[destination]
+         - u_scoreboard.expected.packing.neighbor_head[destination];
+  endfunction
+
+  task automatic take_atom(logic [95:0] atom);
+    int unsigned count;
+    count = u_scoreboard.expected.atoms_accepted;
+    u_source.push(atom);
+    wait_accepted(count + 1, 400);
+  endtask
+
+  // One read from each of home queues 0 and 1. A credit to x and one to y in
+  // the same cycle leave the two ports' last picks on queues 3 and 4, so the
+  // two home credits returned in the next cycle are taken from queue 0 by
+  // port 0 and from queue 1 by port 1. Every other destination is empty.
+  task automatic read_home_pair(int unsigned wait_cycles);
+    u_router.release_one(1);
+    u_router.release_one(2);
+    @(negedge clk_core);
+    u_router.release_one(0);
+    u_router.release_one(0);
+    repeat (wait_cycles) @(negedge clk_core);
+    home_steps++;
+  endtask
+
+  // Home, x and y held at two, one and one credits, with the router
+  // returning only what the test releases. Rounds of atoms split between
+  // home and x or y, each followed by reads from queues 0 and 1 alone, bring
+  // queue 2 to 256 packets. Home is then filled to the queue room limit, an
+  // atom that does not fit must wait until reads make room, and reads of
+  // queue 2 are timed into the home writes of later atoms.
+  task automatic home_full();
+    localparam int HOME   = 0;
+    localparam int X      = 1;
+    localparam int Y      = 2;
+    localparam int ROUNDS = 40;
+    localparam int BURSTS = 12;
+    logic [95:0] atom;
+    logic [31:0] value;
+    int          blocked;
+    int          expected_level;
+    longint      first_cycle;
+    longint      aim;
+    int          load;
+    int unsigned taken;
+
+    first_cycle = u_monitor.core_cycle;
+    u_router.withheld[HOME] = 1'b1;
+    u_router.withheld[X]    = 1'b1;
+    u_router.withheld[Y]    = 1'b1;
+    set_credits(HOME, 2);
+    set_credits(X, 1);
+    set_credits(Y, 1);
+
+    // One atom writes at a time, so that no two home packets form in one cycle
+    u_source.spacing = 12;
+    home_segment     = u_scoreboard.expected.current;
+    home_steps       = 0;
+
+    // Queue 2 to 256
+    for (int round = 0; round < ROUNDS && home_level(2) < HOME_QUEUE_DEPTH; round++) begin
+      for (int n = 0; n < 6; n++) begin
+        atom = split_atom(n % 2, 6);
+        atom[ATOM_BOX_START] = (round == 0 && n == 0);
+        if (no_room(atom) >= 0)
+          break;
+        take_atom(atom);
+      end
+      repeat (40) @(negedge clk_core);
+      for (int step = 0; step < 16 && home_level(2) < HOME_QUEUE_DEPTH; step++) begin
+        if (home_level(0) == 0 || home_level(1) == 0 || neighbor_level(X) == 0
+            || neighbor_level(Y) == 0)
+          break;
+        read_home_pair(10);
+      end
+    end
+    $display("HOMEFULL after %0d reads of two: home levels %0d %0d %0d, x %0d, y %0d", home_steps,
+             home_level(0), home_level(1), home_level(2), neighbor_level(X), neighbor_level(Y));
+    if (home_level(2) != HOME_QUEUE_DEPTH)
+      fail("home full", "home queue 2 never reached 256 packets");
+
+    // Home to the room limit, then one atom more
+    blocked = -1;
+    while (blocked < 0) begin
+      atom    = split_atom(int'(rng.below(2)), 5);
+      blocked = no_room(atom);
+      if (blocked < 0)
+        take_atom(atom);
+    end
+    if (blocked != HOME)
+      fail("home full", $sformatf("the atom that did not fit was held by destination %0d", blocked));
+    taken = u_scoreboard.expected.atoms_accepted;
+    u_source.push(atom);
+    repeat (100) @(negedge clk_core);
+    if (u_scoreboard.expected.atoms_accepted != taken)
+      fail("home full", $sformatf("atom of %0d home words taken with COMMITTED_0 at %0d",
+                                  words_to(atom, HOME), committed(HOME)));
+
+    // Levels and status with queue 2 full
+    for (int q = 0; q < QUEUES; q++) begin
+      expected_level = (q < 3) ? home_level(q) : (q == 3) ? neighbor_level(X)
+                     : (q == 4) ? neighbor_level(Y) : 0;
+      u_cfg.read(ADDR_QUEUE_LEVEL + 8'(q), value);
+      if (int'(value) != expected_level)
+        fail("home full", $sformatf("QUEUE_LEVEL[%0d] reads %0d, expected %0d", q, value,
+                                    expected_level));
+    end
+    u_cfg.read(ADDR_STATUS, value);
+    if (value != 32'h8)
+      fail("home full", $sformatf("STATUS 0x%08h with queues held, expected ports idle only", value));
+    $display("HOMEFULL held: home levels %0d %0d %0d, COMMITTED_0 %0d, atom of %0d home words waiting",
+             home_level(0), home_level(1), home_level(2), committed(HOME), words_to(atom, HOME));
+
+    // Single reads until the waiting atom fits. Every atom of the section
+    // has a multiple of 4 home words, so each read moves the sum by one step
+    // of 4 across the limit.
+    load = 0;
+    for (int read = 0; read < 24 && u_scoreboard.expected.atoms_accepted == taken; read++) begin
+      u_router.release_one(HOME);
+      repeat (16) @(negedge clk_core);
+      load = committed(HOME);
+      if (u_scoreboard.expected.atoms_accepted == taken) begin
+        load += words_to(atom, HOME);
+        if (no_room(atom) < 0)
+          fail("home full", $sformatf("atom held with COMMITTED_0 and its words at %0d, within %0d",
+                                      load, HOME_COMMIT_LIMIT));
+      end else if (load > HOME_COMMIT_LIMIT) begin
+        fail("home full", $sformatf("atom taken with COMMITTED_0 and its words at %0d, above %0d",
+                                    load, HOME_COMMIT_LIMIT));
+      end
+    end
+    if (u_scoreboard.expected.atoms_accepted == taken)
+      fail("home full", "the waiting atom was never taken");
+    $display("HOMEFULL waiting atom taken at COMMITTED_0 %0d with its words", load);
+
+    // Reads of the full queue timed into the home writes of an atom. With
+    // queue 2 full, the writes alternate between queues 0 and 1, and in every
+    // other cycle the round-robin turn is queue 2's. Reads from queues 0 and
+    // 1 make room, and one more read leaves port 0's last pick on queue 1.
+    // A return sampled at edge c gives a packet sampled at c + 6, whose read
+    // meets the home write of edge c + 4, here write cycle 8 or 9 of the atom.
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      atom = split_atom(burst % 2, 5);
+      while (no_room(atom) >= 0 && home_level(0) > 0 && home_level(1) > 0
+             && neighbor_level(X) > 0 && neighbor_level(Y) > 0)
+        read_home_pair(10);
+      u_router.release_one(HOME);
+      repeat (10) @(negedge clk_core);
+      taken = u_scoreboard.expected.atoms_accepted;
+      u_source.push(atom);
+      wait_accepted(taken + 1, 400);
+      aim = accept_log[$] + 3 + 8 + burst % 2;
+      if (core_edge >= aim)
+        fail("home full", $sformatf("atom taken at edge %0d, too late to aim a read at it",
+                                    accept_log[$]));
+      while (core_edge < aim)
+        @(posedge clk_core);
+      #0.1;
+      u_router.release_one(HOME);
+      repeat (30) @(negedge clk_core);
+    end
+
+    // Box closed with every credit returning
+    u_router.withheld = '0;
+    set_credits(HOME, 512);
+    set_credits(X, 512);
+    set_credits(Y, 512);
+    atom               = split_atom(0, 5);
+    atom[ATOM_BOX_END] = 1'b1;
+    take_atom(atom);
+    wait_quiet("home full");
+    u_source.spacing = 0;
+
+    $display("HOMEFULL peaks %0d %0d %0d, %0d placements skipped a full queue, %0d placed in a full queue in the cycle of its read, %0d cycles",
+             u_scoreboard.expected.packing.home_peak[0], u_scoreboard.expected.packing.home_peak[1],
+             u_scoreboard.expected.packing.home_peak[2], u_scoreboard.expected.packing.full_skips,
+             u_scoreboard.expected.packing.full_meets, u_monitor.core_cycle - first_cycle);
+    if (u_scoreboard.expected.packing.full_meets == 0)
+      fail("home full", "no home packet was placed in a full queue in the cycle of its read");
+  endtask
+
+  task automatic test_home_full();
+    home_full();
+  endtask
+
   task automatic test_queue_full();
     logic [95:0] atoms [$];
     hold_all_queues();
@@ -1473,6 +1716,7 @@ module cmu_tb;
     set_credits(1, 512);
     fill_queue("xyz full at box-end", 1, 7);
     set_credits(7, 512);
+    home_full();
     box_of_atoms(atoms, 10, 5, 8);
     atoms[$][ATOM_BOX_END] = 1'b1;
     foreach (atoms[n])
@@ -1652,6 +1896,7 @@ module cmu_tb;
       "reset_sweep":   test_reset_sweep();
       "reset_alone":   test_reset_alone();
       "queue_full":    test_queue_full();
+      "home_full":     test_home_full();
       "credit_reinit": test_credit_reinit();
       "random":        test_random();
       "worked":        test_worked();

@@ -12,6 +12,7 @@ package cmu_tb_packing_pkg;
   localparam int TRAVERSAL    = 16;
   localparam int GROUP_LANES  = 4;
   localparam int HOME_QUEUES  = 3;
+  localparam int QUEUE_DEPTH  = 256;
   localparam int STATE_LIMIT  = 64;
 
   // ==========================================================================
@@ -42,12 +43,14 @@ package cmu_tb_packing_pkg;
 
   // One reading of which home queue each packet so far came from
   class cmu_tb_home_state;
-    int head [HOME_QUEUES];
-    int first_taken [int];
+    int     head [HOME_QUEUES];
+    longint taken_at [HOME_QUEUES];
+    int     first_taken [int];
 
     function cmu_tb_home_state copy();
       copy             = new();
       copy.head        = head;
+      copy.taken_at    = taken_at;
       copy.first_taken = first_taken;
     endfunction
 
@@ -71,7 +74,8 @@ package cmu_tb_packing_pkg;
   // slot 0 in that order, so the words of each packet, their slots and the
   // order of the packets per destination follow from the acceptance edges
   // and the paddings alone. Neighbor packets leave in that order, and home
-  // packets go round-robin over three queues that each leave in order.
+  // packets go round-robin over three queues, skipping a full one, and each
+  // queue leaves in order.
   class cmu_tb_packing;
 
     // ========================================================================
@@ -89,6 +93,8 @@ package cmu_tb_packing_pkg;
     cmu_tb_home_entry home [longint];
     int               home_size [HOME_QUEUES];
     int               home_next    = 0;
+    cmu_tb_formed     home_due [$];
+    longint           edge_now     = 0;
     int               pair_count   = 0;
     cmu_tb_home_state states [$];
     longint           last_accept  = -1;
@@ -99,8 +105,13 @@ package cmu_tb_packing_pkg;
     int unsigned      home_pairs      = 0;
     int unsigned      home_open       = 0;
     int unsigned      states_peak     = 1;
+    int               home_peak [HOME_QUEUES];
+    int unsigned      full_skips      = 0;
+    int unsigned      full_meets      = 0;
 
     function new();
+      for (int q = 0; q < HOME_QUEUES; q++)
+        home_peak[q] = 0;
       clear();
     endfunction
 
@@ -118,6 +129,7 @@ package cmu_tb_packing_pkg;
       end
       neighbor.delete();
       home.delete();
+      home_due.delete();
       for (int q = 0; q < HOME_QUEUES; q++)
         home_size[q] = 0;
       pad_due.delete();
@@ -125,8 +137,10 @@ package cmu_tb_packing_pkg;
       home_next   = 0;
       last_accept = -1;
       start       = new();
-      for (int q = 0; q < HOME_QUEUES; q++)
-        start.head[q] = 0;
+      for (int q = 0; q < HOME_QUEUES; q++) begin
+        start.head[q]     = 0;
+        start.taken_at[q] = -1;
+      end
       states.delete();
       states.push_back(start);
     endfunction
@@ -184,26 +198,94 @@ package cmu_tb_packing_pkg;
       return (longint'(owner) << 32) | longint'(index);
     endfunction
 
-    function void push_home(cmu_tb_home_entry entry);
-      home[place(home_next, home_size[home_next])] = entry;
-      home_size[home_next]++;
-      home_next = (home_next + 1) % HOME_QUEUES;
+    // Packets in a home queue, from entering its write stage until its
+    // read. A picked packet is read in the cycle before it is on its port,
+    // which is two edges before the scoreboard samples it.
+    function int home_level(cmu_tb_home_state state, int queue);
+      return home_size[queue] - state.head[queue];
+    endfunction
+
+    function int queue_level(int queue);
+      return home_level(states[0], queue);
+    endfunction
+
+    function bit home_full(int queue);
+      bit full_any;
+      bit full_all;
+      full_any = 0;
+      full_all = 1;
+      foreach (states[n]) begin
+        if (home_level(states[n], queue) > QUEUE_DEPTH)
+          fail("packing", $sformatf("home queue %0d holds %0d packets", queue,
+                                    home_level(states[n], queue)));
+        if (home_level(states[n], queue) >= QUEUE_DEPTH)
+          full_any = 1;
+        else
+          full_all = 0;
+      end
+      if (full_any && !full_all)
+        fail("packing", $sformatf("home queue %0d is full in one reading of the queues and not in another",
+                                  queue));
+      return full_any;
+    endfunction
+
+    // The first queue from `start` in round-robin order that is not full
+    function int open_queue(int start, int taken, longint cycle);
+      int queue;
+      for (int step = 0; step < HOME_QUEUES; step++) begin
+        queue = (start + step) % HOME_QUEUES;
+        if (queue == taken)
+          continue;
+        if (!home_full(queue))
+          return queue;
+        full_skips++;
+      end
+      fail("packing", $sformatf("no open home queue for a packet formed at edge %0d", cycle));
+      return start;
+    endfunction
+
+    function void push_home(cmu_tb_home_entry entry, int queue, longint cycle);
+      if (home_level(states[0], queue) == QUEUE_DEPTH - 1 && states[0].taken_at[queue] == cycle + 2)
+        full_meets++;
+      home[place(queue, home_size[queue])] = entry;
+      home_size[queue]++;
+      if (home_level(states[0], queue) > home_peak[queue])
+        home_peak[queue] = home_level(states[0], queue);
+      home_next = (queue + 1) % HOME_QUEUES;
+    endfunction
+
+    // Home selection places the packets formed at edge F in cycle F. A queue
+    // then holds every packet placed before F less those sampled on a port up
+    // to edge F + 2, so the packets of F are placed once edge F + 2 is seen.
+    function void place_home(longint seen);
+      cmu_tb_formed formed [$];
+      while (home_due.size() > 0 && home_due[0].cycle + 2 <= seen) begin
+        formed.delete();
+        formed.push_back(home_due.pop_front());
+        while (home_due.size() > 0 && home_due[0].cycle == formed[0].cycle)
+          formed.push_back(home_due.pop_front());
+        take_home(formed);
+      end
     endfunction
 
     function void take_home(cmu_tb_formed formed [$]);
       cmu_tb_home_entry entry;
+      int               first;
+      int               second;
       if (formed.size() == 1) begin
         entry           = new();
         entry.packet[0] = formed[0];
         entry.pair      = 0;
-        push_home(entry);
+        push_home(entry, open_queue(home_next, -1, formed[0].cycle), formed[0].cycle);
       end else if (formed.size() == 2) begin
+        first  = open_queue(home_next, -1, formed[0].cycle);
+        second = open_queue((first + 1) % HOME_QUEUES, first, formed[0].cycle);
         for (int n = 0; n < 2; n++) begin
           entry           = new();
           entry.packet    = '{formed[0], formed[1]};
           entry.pair      = 1;
           entry.pair_id   = pair_count;
-          push_home(entry);
+          push_home(entry, (n == 0) ? first : second, formed[0].cycle);
         end
         pair_count++;
         home_pairs++;
@@ -214,7 +296,8 @@ package cmu_tb_packing_pkg;
 
     function void queue_formed(int destination, cmu_tb_formed formed [$]);
       if (destination == 0)
-        take_home(formed);
+        foreach (formed[n])
+          home_due.push_back(formed[n]);
       else
         foreach (formed[n]) begin
           neighbor[place(destination, neighbor_tail[destination])] = formed[n];
@@ -231,7 +314,8 @@ package cmu_tb_packing_pkg;
       open_word[destination].push_back(word);
     endfunction
 
-    // Writes of edge `cycle`, then a padding due at it.
+    // Home packets that the ports now allow to be placed, then the writes of
+    // edge `cycle` and a padding due at it.
     function void tick(longint cycle);
       cmu_tb_formed formed [DESTINATIONS][$];
       cmu_tb_spread spread;
@@ -239,6 +323,9 @@ package cmu_tb_packing_pkg;
       int           t;
       int           point;
       bit           pad;
+
+      edge_now = cycle;
+      place_home(cycle - 1);
 
       for (int g = 0; g < 2; g++) begin
         while (in_group[g].size() > 0
@@ -322,6 +409,7 @@ package cmu_tb_packing_pkg;
               continue;
             state = states[n].copy();
             state.head[q]++;
+            state.taken_at[q] = edge_now;
             if (entry.pair && !known)
               state.first_taken[entry.pair_id] = side;
             else if (entry.pair)

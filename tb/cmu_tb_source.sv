@@ -20,6 +20,8 @@ module cmu_tb_source
 
   logic [95:0]  backlog [$];
   int unsigned  gap_percent = 0;
+  int unsigned  spacing     = 0;
+  int unsigned  held_off    = 0;
   bit           paused      = 0;
   bit           taken       = 0;
   cmu_tb_random rng         = new(1);
@@ -80,9 +82,13 @@ module cmu_tb_source
     if (taken) begin
       void'(backlog.pop_front());
       atom_valid = 1'b0;
+      held_off   = spacing;
     end
     if (!atom_valid) begin
-      if (backlog.size() > 0 && !paused && !rng.chance(gap_percent)) begin
+      if (held_off > 0) begin
+        held_off--;
+        atom_data = {rng.next(), rng.next(), rng.next()};
+      end else if (backlog.size() > 0 && !paused && !rng.chance(gap_percent)) begin
         atom_valid = 1'b1;
         atom_data  = backlog[0];
       end else begin
