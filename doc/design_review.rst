@@ -248,7 +248,9 @@ placement of that RTL.
        2) bring home queue 2 to 256. The first build cleared the full
        register when a write met a counted read, and this check failed on
        it in those five runs. A copy that drives the register out fails it
-       too. No top-level run fills a home queue
+       too. Since run B7, ``test=queue_full`` fills home queue 2 at the top
+       level and times its reads into home writes, and it fails on that
+       change (run B8)
    * - P3. Software reads QUEUE_LEVEL in the cycle after a pick and gets a
        value (2) that today's design never holds (1). The interface document
        does not say when a picked packet leaves the level.
@@ -278,7 +280,7 @@ placement of that RTL.
        each assertion failing once.
      - Run R6: both checks and the full check of P2 in ``output_tb``, each
        seen failing once on a copy of ``cmu_queue`` outside the repository
-       (Gaylord-CMU testbench notes, section 6): the queue of run R5, a
+       (Gaylord-CMU testbench notes, section 7): the queue of run R5, a
        chip enable without the P1 gate and a full output without the P2
        gate
    * - P6. Section 6.1 says the queue room rule sees the level at once; the

@@ -161,8 +161,8 @@ yet closed.
   the specification leaves open: a model with the other order fails the same
   way. The probe is not in the repository, so this is not proven. A queue
   probe found no bad SRAM read in 61,601 reads.
-- The packing model at the packet ports does not model a full home queue,
-  and no run fills one. The pick order is compared exactly only in its own
+- Only home queue 2 is ever filled, in `test=queue_full`, with one home
+  packet formed per cycle. The pick order is compared exactly only in its own
   section of `test=directed`, and CONTROL bit 0 is observable only with the
   core clock slowed to 40 ns.
 - The admission check against the reference model holds only for a box in
