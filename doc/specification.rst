@@ -543,13 +543,28 @@ the queues' write clocks and cross the strip to the drain's write stage flags.
 In run T4 the valids were taken from the end of the select buffering, 13
 repeaters in series, and the drain's flag missed setup by 375.9 ps at SS after
 hold repair. The copies are equal by construction, and a sequential equivalence
-check of the unit against its single-copy form passed (run P2).
+check of the unit against its single-copy form passed (run H1).
 A queue write takes priority over a read of the same SRAM. The drain never picks
 a queue whose write stage holds a packet, which it knows from the stage register
 at the start of the cycle. The level and the full and empty flags count a packet
-when it enters the stage, so home selection and the queue room rule see it at
-once. A packet that enters in the cycle of a read from the same queue leaves the
-level unchanged.
+when it enters the stage, so home selection sees it at once. They count a read
+in the cycle after the pick, from the queue's registered read select
+(``read_select``), so that the pick across the bank ends in that register alone.
+A packet therefore counts in the level from the cycle after it enters the stage
+until the cycle in which it is on its packet port. In every cycle the level
+equals the drain's count of the packets in the SRAM (section 6.3), plus the
+packet in the write stage, plus the packet in the read select. A packet that
+enters while the read select holds a read of the same queue leaves the level
+and the full register unchanged.
+
+The packet in the read select has already been read from the SRAM, so two
+signals leave it out. The full output that home selection sees is the full
+register gated by the read select, so a queue of 256 whose oldest packet is in
+the read select takes the next write, and its level stays at 256 with the full
+register set. The chip enable leaves out the cycle after the pick of the last
+packet (section 6.3). Both equal in every cycle the signals that a count from
+the pick gives. The empty flag serves only STATUS bit 2 and is not gated, so
+the bit rises in the cycle after the last packet is on its port.
 
 6.2 Queue room
 --------------
@@ -585,7 +600,11 @@ read data passes the read bus into the port register at E(c+2). The SRAM of a
 queue that holds a packet and is not written reads its oldest packet in every
 cycle, picked or not, and only a picked read passes the read bus stage. Chip
 enable and address therefore come from registers beside the SRAM, and the pick
-reaches only the queue's read bus stage, level and flags. The price is an SRAM
+reaches only the queue's read select register, which drives the read bus stage
+and counts the read in the level and flags a cycle later (section 6.1). The
+chip enable is ``written | ~empty & ~(read_last & level_one)``, where
+``read_last`` is the read select and ``level_one`` a level of 1, so the SRAM
+reads nothing in the cycle after the pick of a queue's last packet. The price is an SRAM
 read in every cycle in which a queue holds a packet that is not picked, for
 example while its destination has no credit. Each
 ``cmu_queue`` contains one AND-OR stage of each of the two read buses. The
@@ -1251,16 +1270,15 @@ beside their slices, so the lane values travel at most about 270 um in the
 cycle before a copy, 110 ps on M6, and the copy reaches its slice within
 the channel. The broadcast therefore keeps one cycle per hop and the latency
 stays at 23 cycles. The drain's pick is different: it leaves about 600 ps of
-pick logic and crosses up to 275 um to the farthest queue, where the level
-and flags are updated in the same cycle (section 6.1). With 110 ps of wire
-and 140 ps of level logic it exceeds the stage budget above, and in run T2
-it was the worst path at placement (-235.4 ps). Counting a read in the
-queue's level from the registered read select, a cycle after the pick,
-would leave the crossing with only the read select register behind it. That
-changes when the level and flags see a read, a change of the pipeline. Its
-review (Gaylord-CMU design review, section 2.1) found it safe at the ports
-with two gates beside each SRAM, and within the stage budget only with the
-pick wires buffered on M6. It has not been built.
+pick logic and crosses up to 275 um to the farthest queue. Up to run R5 the
+queue also updated its level and flags from the pick in the same cycle, which
+with 110 ps of wire and 140 ps of level logic exceeded the stage budget above,
+and in run T2 it was the worst path at placement (-235.4 ps). From run R6 the
+queue counts a read from its registered read select, a cycle after the pick
+(section 6.1), so the crossing ends in the read select register alone. Its
+review (Gaylord-CMU design review, section 2.1) puts that path at about
+960 ps as placed in T2, within the stage budget only with the pick wires
+buffered on M6 (about 710 ps). The RTL of run R6 has not been placed.
 
 13.2 Port paths
 ---------------
@@ -1370,8 +1388,13 @@ global routing. Run T3 added the chain order along the tree and reached
 detailed routing on a route that overflowed by 2,435, which did not
 converge and was stopped. Run T4 widened the channels and its global route
 overflows by 14, at a setup cost of -373.7 ps after repair on the tree (home
-selection to the drain); its detailed route left 84,233 violations after the
-first pass and was stopped. No run after T1 has been routed to the end, so the
+selection to the drain); its detailed route left 18,659 violations after five
+passes, all in the channels, and was stopped. The RTL then took the register
+stages of the design review, sections 2.1 to 2.3 (runs R5 and R6), and home
+selection's second copy of its targets (H1). Run T5, with R5 and H1 and early
+SRAM clocks, reached -119.9 ps after hold repair at the flow's estimate with
+9,255 hold buffers, and a global route that overflowed by 258 in channel 3.
+T6_SPEC_PLACEHOLDER No run after T1 has been routed to the end, so the
 sign-off figures above remain those of run T1.
 
 14.1 Own checks

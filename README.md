@@ -29,83 +29,73 @@ those of run T1 (RTL 22b0b2f): SIGNOFF FAIL, with setup missed by 358.9 ps
 and hold by 130.0 ps, a global route overflow of 991 at the bank entry, 928
 router violations after four passes and a static IR drop of 10.03% against
 2%. Release 1.0 has not been made, because no routed database of the
-current RTL exists (see below).
+current RTL exists.
 
-Since then (records T2, T3 and T4 in `runs/runs.rst`):
+Since then (records T2 to T6 in `runs/runs.rst`):
 
-- The placement follows the floorplan. In T1 four of the seven neighbour
-  slices, the home slice, six queue write stages and the drain stood outside
-  their regions; the flow now holds each channel's units and the drain in
-  their regions during global placement, each unit in a column of its
-  channel, inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2,
-  unchanged). Across the SRAMs, M6 now carries 308 to 732 nets against 655
-  to 1,251 in T1 (T4).
-- The scan chains are ordered again along the built clock tree (a stage of
-  its own). With the order taken from SS arrivals, hold buffers fell from
-  15,676 (T2d) to 12,643 (T3), those serving only scan inputs from 6,516 to
-  3,431. Taking the order from the FF arrivals, where hold binds, gave
-  12,953 in T4; a single arrival per flop cannot order for hold (see
-  Known weaknesses).
-- Global route of the column layout after ten passes overflows by 2,435
-  (T3), 2,162 of it in channel 5, where two slices, two queue write stages
-  and the queues' read data to the drain share 30 um. Detailed routing of
-  T3 was started anyway and stopped after two passes at 111,976 violations.
-  Run T4 widens the channels to 22, 22, 32, 34 and 42 um inside the same
-  outline, and its global route overflows by 14 after ten passes. The price
-  is setup: home selection's result now crosses about 300 um to the drain
-  in one cycle (-385.6 ps at placement, -373.7 ps after repair on the
-  tree). Detailed routing of T4 was started at the end of the session and
-  stopped in its second pass; its first pass left 84,233 violations
-  (T3 139,562, T1 35,374), of a kind not yet reported.
-- The RTL register arrays that the sign-off rtl check paired wrongly by name
-  are packed (a67f94a, no change of function, proven equivalent). The rtl
-  check passes on the synthesized database (run L2).
-- The grid has M9 pairs at 14.4 um and at both core ends, wider SRAM straps,
-  and V6 arrays that are legal as generated (the grid stage fails otherwise).
-  An own estimate puts T2's grid at 16.5% against 25.7% for T1's under the
-  same load, which scaled to sign-off's power is still about 5%.
-- The testbench checks packets exactly against a packing model, reads
-  LATENCY_MAX exactly, and has directed tests of the pick order, credit and
-  limit timing, CONTROL bit 0 and a flush among neighbour atoms (run V5,
-  mutants 90.0% and 90.0%).
+- The units are placed in their regions, each channel's units in columns,
+  inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2). With
+  the channels widened to 22, 22, 32, 34 and 42 um, T4's global route
+  overflowed by 14. Its detailed route did not close: after five passes
+  18,659 violations were left, every one in a channel, where repair and
+  hold buffers fill the middle rows to 68 to 78% (T4). Detailed routing
+  needs fewer cells in the channels.
+- Setup: the results that crossed the strip to the drain in one cycle are
+  registered or split. Home selection computes its queue targets twice, so
+  that the valids to the drain no longer hang on the data selects' repeater
+  chain (H1: -385.6 to -70.0 ps at placement). Every unit registers its own
+  reset, and the register port's writes to the drain pass a stage beside
+  the drain (design review, sections 2.2 and 2.3, run R5). With both, T5
+  reaches -119.9 ps and 73 failing endpoints after hold repair (T4: -376.0
+  ps, TNS -11.1 ns), the rest being the drain's pick into the queue levels,
+  built away in run R6 (design review, section 2.1), and the eastern chains'
+  scan ports, which now start and end at the west end (S3).
+- Hold: the SRAM clocks come 55 to 90 ps ahead of their registers through
+  buffers of their own, and hold buffers fell from 12,953 (T4) to 9,255
+  (T5). The scan chains are ordered along the built tree.
+- IR drop: on sign-off's basis the own estimate puts the current grid at
+  1.4 to 2.6% and a grid with M9 pairs at most 10.8 um apart at 0.7 to 1.0%,
+  which costs routing tracks in the channels (specification, section 12).
+- The ECO stage ran on T1's routed database up to its incremental route
+  (E1): it mended the slew misses, and hold on the routed clocks needed
+  11,270 more buffers, so hold must be met before routing.
 - `make signoff` fails unless the verdict is PASS, or OPEN with every failure
   pending, and the scan simulation and every own check pass.
 
-Open, with the best figures: setup (T2d -175.0 ps at placement; after setup
-repair on the tree -105.9 ps in T2d, -145.8 ps in T3 and -373.7 ps in T4;
-the worst paths are results that cross the strip to the drain in one cycle,
-home selection's, the synchronized core reset, the register port's writes,
-and the drain's pick to a queue level; the design review, sections 2.1 to
-2.3, works register stages for three of them, none built), the clock tree (mean insertion 559.7 ps and skew 64.7 ps
-at SS after balancing, no scripted trunk and spine yet), hold (12,643 hold
-buffers in T3, 12,953 in T4), global route overflow, detailed routing, IR drop, and the
-release. Every open item stands in `signoff/pending`.
+T6_STATUS_PLACEHOLDER
+
+Open, with the best figures: setup (T5 -119.9 ps after hold repair at the
+flow's estimate, not routed), the clock tree (T5: mean 580.1 ps and skew
+131.7 ps at SS after balancing, no scripted trunk and spine), hold (9,255
+buffers in T5, not routed), global route overflow (T5: 258 in channel 3),
+detailed routing (T4: 18,659 after five passes), IR drop, and the release.
+Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F2, a67f94a | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F4, b0f0867 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`) | T1, 22b0b2f | met for T1 | Not run on the RTL of a67f94a |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the RTL and on the synthesized netlist) | R5, 1819669 | met | Not run on the RTL of R6 or on a placed database since T1 |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -385.6 ps, TNS -52.3 ns; worst home selection's result crossing about 300 um to the drain (T4, wider channels) | T4, a67f94a | open | T2d with the narrower channels: -175.0 ps, TNS -42.7 ns, worst a credit limit written from the register port 540 um away; -235.4 ps in T2, -138.9 ps in T1 with the units out of their regions |
 | Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -76.4, to tails -50.3, to handoff -112.1, slots to handoff +604.3, tails to handoff -80.7, handoff to write stage -116.9, write stage to SRAM +512.2 ps (placed, ideal clocks) | T2d, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
 | Register-file cell area | reported | 3,568.2 um2 (placed) | T2d, a67f94a | reported | 3,544.8 um2 in T1's final database |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
 | SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
-| Standard cells | about 50,000 (estimate) | 85,806 after synthesis | T2, a67f94a | reported | Per unit, with causes, in the specification, section 3 |
+| Standard cells | about 50,000 (estimate) | 85,652 after synthesis | T6, b0f0867 | reported | T2 85,806, T5 85,615. Per unit, with causes, in the specification, section 3 (T2) |
 | Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops (702 to 703 on clk_core, 77 on clk_cfg), none ending on a synchronizer, ordered along the built tree | T4, a67f94a | met | Floorplan check on T4's placed database |
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the database after hold repair, chains ordered along the tree) | T3, a67f94a | met for T3 | Zero-delay cell models: this proves the connections, not hold in shift. T1's final netlist passed too. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 90.0% of 30, 90.0% of 20 | V5, 4eaa6cf | met | 90.0% and 70.0% before the new tests (F2) |
-| Line and branch coverage of the RTL | at least 90% each | 99.65% of lines, 99.35% of branches | F2, a67f94a | met | The unreachable lane saturation is left out with its proof. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 85.0% of 20 | F4, b0f0867 | met | Control survivor 96 (home queue 2's full register) is caught only by the output unit bench (`tb/notes.rst`) |
+| Line and branch coverage of the RTL | at least 90% each | 99.67% of lines, 99.36% of branches | F4, b0f0867 | met | The unreachable lane saturation is left out with its proof. |
 | clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2d after balancing: mean 559.7 ps, skew 64.7 ps at SS |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T3: 12,643 hold buffers (T2d 15,676), +5.6 ps after repair at the flow's estimate; T4: 12,953 (not routed) |
-| Global route | no overflow, signal on M2 to M7 | 14 after ten passes (M6 9) | T4, a67f94a | open | 2,435 in T3 with channels of 20 and 30 um, 2,162 of it in channel 5; 991 after ten passes in T1 |
-| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T3 (overflow 2,435) stopped after two passes at 111,976; T4 (overflow 14) 84,233 after its first pass, then stopped |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate 25.7% for T1's grid and 16.5% for T2's under the same load |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T5: 9,255 hold buffers, +8.5 ps after repair at the flow's estimate (T4 12,953); on T1's routed parasitics 11,270 more were needed (E1) |
+| Global route | no overflow, signal on M2 to M7 | 14 after ten passes (M6 9) | T4, a67f94a | open | T5 (register stages, early SRAM clocks): 258 in channel 3; 2,435 in T3 with channels of 20 and 30 um; 991 in T1 |
+| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T4 (overflow 14) stopped after five passes at 18,659, all in the channels; T3 (overflow 2,435) stopped after two at 111,976 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate on sign-off's basis: current grid 1.39 to 2.60%, M9 pairs at most 10.8 um apart 0.73 to 1.04% (runs I1 to I9); sign-off adds the limit's 3 mW to each SRAM's own 3 mW |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
@@ -129,13 +119,20 @@ yet closed.
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
   same names (run L2); a routed database of that RTL has not been checked.
-- Hold repair after the tree left -46.7 ps at a scan input (RSZ-0064), and
-  the repair of slew, hold and setup on routed parasitics (the ECO stage) has
-  not run on a routed database yet.
+- The ECO stage has run only on T1's routed database and only up to its
+  incremental route (E1). On the routed clocks hold needed 11,270 more
+  buffers and 23,127 nets to be routed again, so the stage cannot mend hold
+  that was missed before routing. Its legalization, detailed route and
+  setup passes have not been seen to work.
 - The static IR drop of T1 is 10.03% on VDD and 8.48% on VSS against 2%.
-  The grid of T2 has not been measured by sign-off; an own estimate under
-  the same load gives 16.5% against T1's 25.7%, which suggests about 5% at
-  sign-off's power.
+  The current grid has not been measured by sign-off. The own estimate on
+  sign-off's basis gives it 1.39 to 2.60% depending on the load shape, most
+  of it along the M1 and M2 rails between strap pairs, and a grid with M9
+  pairs at most 10.8 um apart 0.73 to 1.04%; that grid cost a global route
+  of T4's placement 112 more overflows (specification, section 12). The
+  loads are scaled estimates, not a workload on the netlist. Sign-off adds
+  the locked limit's 3 mW to each SRAM's own 3 mW, so it takes 6 mW per SRAM
+  where the specification says 3 mW.
 - Ordering the scan chains along the built tree cut the hold buffers on
   scan inputs alone from 6,516 (T2d) to 3,431 (T3), but 2,835 scan inputs
   still miss the 10 ps hold margin at FF before repair when the order comes
@@ -147,11 +144,23 @@ yet closed.
   buffers in front of SRAM inputs (3,603 in T4) and logic (5,533) are not
   addressed; an early SRAM clock fed from higher in the tree loaded the
   register tree and was left off (record T3).
-- Home selection's result, the register port's writes and the synchronized
-  core reset each cross the strip to the drain in one cycle. With the
-  channels widened in T4 the first is the worst path (-373.7 ps after
-  repair on the tree); the design review, sections 2.2 and 2.3, works
-  register stages for the other two, and none is built.
+- The register stages of the design review, sections 2.1 to 2.3, and home
+  selection's second copy of its targets are built (R5, R6, H1), but no
+  database with them has been routed. In R5 the case W3 (a reset of both
+  domains of one cycle during a limit write) is reachable only in the unit
+  bench, the output unit bench's timing changes pass on the old RTL too,
+  STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
+  cycle, and the drain's registered address and data load in every cycle
+  without a clock gate.
+- No top-level run fills a home queue. The full register of a home queue at
+  256 is checked only by the output unit bench, and mutant 96 of the CI
+  check at b0f0867, which breaks it, survives the bench (`tb/notes.rst`).
+- The channels between SRAMs are the routing limit. After repair and hold
+  their middle rows hold 68 to 81% cell area (T4, T5), about a fifth of it
+  hold buffers, and T4's detailed route kept 18,659 violations there after
+  five passes. The early SRAM clocks are advanced from each SRAM's own clock
+  as built, not from its write stage's clock, so queue 4, the latest, still
+  took 1,486 hold buffers in T5.
 - The broadcast clock gates drive their registers through long leaf nets, so
   824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
   421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
@@ -228,13 +237,13 @@ yet closed.
   Flops behind clock gates share chains with free-running ones, and their skew
   after the clock tree is left to hold repair with the scan enable free and to
   the shift mode's timing.
-- Both scan ports of every chain are on the west edge, so the eastern chains
-  need about 450 um of wire to each port. After detailed placement in run S2
-  the worst scan input path has 2.6 ps of slack in func, before any clock
-  tree.
+- Both scan ports of every chain are on the west edge. Chains 1 to 14 now
+  start and end on flops at the west end and cross the strip by 28 links of
+  up to about 540 um (S3), which are timed flop to flop; in T5, before the
+  change, `scan_in[14]` missed its budget by 89.8 ps.
 - The clock tree is the stock builder's with balancing after it. In T2d it
   gave a mean insertion of 559.7 ps and a skew of 64.7 ps at SS after
-  balancing. The builder pads ungated branches with about 130 ps of delay
+  balancing, in T5 580.1 and 131.7 ps, for a cause not found. The builder pads ungated branches with about 130 ps of delay
   buffers to meet the branches behind clock gates, and its root stands
   97 um from the clock pin, not at the middle of the strip; a trunk repeater
   alone added 14 ps (run T2h). The trunk and spine of section 11.5 are not
@@ -276,8 +285,8 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit c249293, with an empty HOME and six cores, it passed in
-1,233 s beside a detailed route on the other cores. The mutant survivors and the reason for each are
+checkout of commit b0f0867, with an empty HOME and three cores, it passed in
+1,962 s beside a flow run on the other twelve (run F4). The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
