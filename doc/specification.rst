@@ -1035,8 +1035,9 @@ and channel 5 stays at 42 um. The bank is
 10 x 16.72 + 28 + 26 + 42 + 40 + 42 = 345.2 um long, which leaves 212.9 um of
 the frozen core length for the west end, the intake, the spline unit, the
 lanes and the east end, where those units fill about 39% of the rows at
-synthesis. The channels' columns then fill their rows to 32 to 35% as laid
-out (run T7).
+synthesis. The channels' columns then fill their rows to 37 to 41% as laid
+out, and after repair and hold the busiest 10 um of each channel holds 53 to
+62% of its rows (run T8).
 In run T1 the channels were 14 and 18 um wide, and the placer put four of
 the seven neighbor slices, the home slice, the write stages of six queues
 and the drain outside their regions.
@@ -1050,7 +1051,11 @@ placement and held there while the rest is placed again around them, and
 released before the timing repairs. While they are held, each channel is a
 placement blockage to every other cell. Without it, the wider channels of
 run T7a took 3,800 lane cells into channel 1, whose rows reached 75% after
-global placement. The drain takes the east end.
+global placement. The blockage also kept out the split's broadcast copies,
+which serve one slice each and need to stand beside it (run T7: -129.8 ns of
+TNS at detailed placement), so every cell of the split whose loads all lie
+in one held unit is laid into that unit's column with it. The drain takes
+the east end.
 
 11.4 Routing over the bank
 --------------------------
@@ -1202,11 +1207,12 @@ M1, M2  rails along the rows, reaching M9 by via stacks where they cross
 M5      straps over each SRAM, 0.408 um wide at 4.0 um pitch, joining its
         M4 supply bars
 M8      straps over the SRAMs only, at 21.6 um pitch, from M5 up to M9
-M9      strap pairs (1.6 um wide, 2.0 um apart), the block's supply pins,
-        spread evenly over the rows west and east of the bank, over the
-        rows of each channel and over each SRAM, with centres at most
-        10.8 um apart and at most half that from the core edges and from
-        the ends of the channel rows
+M9      strap pairs (1.6 um wide, 1.0 um apart), the block's supply pins,
+        spread evenly over the rows west and east of the bank and over
+        each SRAM with centres at most 10.8 um apart and at most half that
+        from the core edges, and over the rows of each channel with one
+        pair 0.2 um inside each end of the rows and the rest at most
+        16.8 um apart
 ======= ===================================================================
 
 M8 runs along the rows. An M8 strap over the standard-cell rows covered whole
@@ -1373,10 +1379,14 @@ wrote for the run named, with the load or the resistances changed.
      - 0.87 / 0.95
      - 0.73 / 1.04
      - 56
-   * - Chosen: as I3, spread evenly out to the core edges (I8, I9)
+   * - As I3, spread evenly out to the core edges (I8, I9)
      - 0.92 / 0.98
      - 0.73 / 1.04
      - 57
+   * - Chosen: as I8 with the pairs' straps 1.0 um apart, and the channel pairs at each end of the rows and at most 16.8 um apart, on run T8's placement (I16)
+     - 1.25 / 1.36
+     - 0.73 / 0.73
+     - 55
 
 The cost of a pair is in the routing tracks that its stacks block. Each
 stack's landings block the tracks listed below, on the vertical layers over
@@ -1403,7 +1413,7 @@ the grid, and gains less than the six more pairs of run I3. M2 rails twice
 as wide take one more M2 track per rail, 13% of M2 in every row, where M2
 carries the pin access of the rows. Both were rejected.
 
-The chosen grid has 57 pairs against 33. The channels hold 14 pairs against
+Grid I8 has 57 pairs against 33. The channels hold 14 pairs against
 5, which block 153 M3 tracks against 55, 3.5% to 3.7% of a channel's M3
 tracks. The rows west of the bank hold 21 pairs against 16, which block
 3.8% of their M3 tracks against 2.9%, the rows east of it 2 as before, and
@@ -1423,9 +1433,21 @@ and M5 (1), and the wire length rose by 1.4%. That placement was made on the
 earlier grid. Where the channel pairs stand against the busiest columns is
 not settled.
 
-Not yet run with the chosen grid: placement, detailed routing, DRC and a
-sign-off run. The loads are scaled from run T1's sign-off and a
-vectorless analysis of run T4, not from a workload on run T4's netlist.
+The grid of the flow differs from I8 in two ways. The straps of a pair
+stand 1.0 um apart, the deck's wide-metal spacing (M9.S.8), and a channel's
+pairs stand at the two ends of its rows and at most 16.8 um apart between
+them, since the buses are densest inside the slice columns and the queue
+columns beside the SRAM pins carry little. Its estimate (I16) was taken on
+run T8's placement after hold repair, whose rows west of the bank are fuller
+than T4's (39% against 34% at synthesis), and its worst point with load A
+lies there, in the spline unit (9.53 mV on VSS). With load B the worst
+point, 5.10 mV, lies in channel 4. Run T8's global route with this grid and
+the wider channels of section 11.3 overflowed by 22.
+
+Not yet run with the grid of the flow: detailed routing to the end, DRC and
+a sign-off run. The loads are scaled from run T1's sign-off and a
+vectorless analysis of the run's placement, not from a workload on its
+netlist.
 
 13. Budgets
 ===========
@@ -1587,8 +1609,16 @@ stages of the design review, sections 2.1 to 2.3 (runs R5 and R6), and home
 selection's second copy of its targets (H1). Run T5, with R5 and H1 and early
 SRAM clocks, reached -119.9 ps after hold repair at the flow's estimate with
 9,255 hold buffers, and a global route that overflowed by 258 in channel 3.
-T6_SPEC_PLACEHOLDER No run after T1 has been routed to the end, so the
-sign-off figures above remain those of run T1.
+Run T6 took R6's RTL to global route with an overflow of 8, but its
+channels' middle rows were 62 to 78% full after repair and hold, as in T4.
+Run T8 widened the channels to 28 to 42 um (section 11.3), held the split's
+broadcast copies beside their slices, took every SRAM clock ahead of the
+registers that drive it, and used the grid of section 12: after hold repair
+it reaches -156.6 ps with 4,021 hold buffers at the flow's placement
+estimate, its channels' rows hold 40 to 62%, and its global route overflows
+by 22. On global-route parasitics its setup falls to -532.9 ps, in the read
+data chains into the drain. No run after T1 has been routed to the end, so
+the sign-off figures above remain those of run T1.
 
 14.1 Own checks
 ---------------

@@ -13,13 +13,13 @@ It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 
 The picture shows the routed and filled block of run T1 (see
 `runs/runs.rst`), drawn from its final DEF without wires. The placed block of
-run T4, with each unit in its region and the wider channels, is below:
-register port (magenta), spline unit (brown), lanes and sequencer (blue),
-the split's broadcast copies (teal) beside the slices (green) in the
+run T8, with each unit in its region and the channels of 28 to 42 um, is
+below: register port (magenta), spline unit (brown), lanes and sequencer
+(blue), the split's broadcast copies (teal) beside the slices (green) in the
 channels, each queue (purple) beside its SRAM (orange), and the drain
 (yellow) at the east end.
 
-![Placed cmu, run T4, cells coloured by unit](runs/cmu_placed.png)
+![Placed cmu, run T8, cells coloured by unit](runs/cmu_placed.png)
 
 ## Status
 
@@ -31,45 +31,54 @@ router violations after four passes and a static IR drop of 10.03% against
 2%. Release 1.0 has not been made, because no routed database of the
 current RTL exists.
 
-Since then (records T2 to T6 in `runs/runs.rst`):
+Since then (records T2 to T8 in `runs/runs.rst`):
 
 - The units are placed in their regions, each channel's units in columns,
   inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2). With
-  the channels widened to 22, 22, 32, 34 and 42 um, T4's global route
-  overflowed by 14. Its detailed route did not close: after five passes
-  18,659 violations were left, every one in a channel, where repair and
-  hold buffers fill the middle rows to 68 to 78% (T4). Detailed routing
-  needs fewer cells in the channels.
+  channels of 22 to 42 um, T4's detailed route kept 18,659 violations after
+  five passes, all in the channels, whose middle rows repair and hold had
+  filled to 68 to 78% (T6: 62 to 78%). The channels are now 28, 26, 42, 40
+  and 42 um, each blocked to other units while its own are held, with the
+  split's broadcast copies in their slices' columns. After hold repair the
+  channels' rows hold 40 to 62% (T8), and its global route overflows by 22.
 - Setup: the results that crossed the strip to the drain in one cycle are
-  registered or split. Home selection computes its queue targets twice, so
-  that the valids to the drain no longer hang on the data selects' repeater
-  chain (H1: -385.6 to -70.0 ps at placement). Every unit registers its own
-  reset, and the register port's writes to the drain pass a stage beside
-  the drain (design review, sections 2.2 and 2.3, run R5). With both, T5
-  reaches -119.9 ps and 73 failing endpoints after hold repair (T4: -376.0
-  ps, TNS -11.1 ns), the rest being the drain's pick into the queue levels,
-  built away in run R6 (design review, section 2.1), and the eastern chains'
-  scan ports, which now start and end at the west end (S3).
-- Hold: the SRAM clocks come 55 to 90 ps ahead of their registers through
-  buffers of their own, and hold buffers fell from 12,953 (T4) to 9,255
-  (T5). The scan chains are ordered along the built tree.
-- IR drop: on sign-off's basis the own estimate puts the current grid at
-  1.4 to 2.6% and a grid with M9 pairs at most 10.8 um apart at 0.7 to 1.0%,
-  which costs routing tracks in the channels (specification, section 12).
+  registered or split (design review, sections 2.1 to 2.3, runs R5 and R6,
+  and home selection's second copy of its targets, H1). At the flow's
+  placement estimate T8 reaches -156.6 ps after hold repair (TNS -1.6 ns),
+  worst the drain's pick into the queues' read selects (design review,
+  section 2.1, case P4). On global-route parasitics it falls to -532.9 ps
+  and -129.3 ns, in the read data chains into the drain, the read selects
+  and the slices' handoff registers. Repair on those parasitics (T6r, T8r)
+  narrows but does not close that gap.
+- Hold: every SRAM clock is taken 90 to 175 ps ahead of the register mean,
+  counted from the registers that drive it, and hold buffers fell from
+  12,953 (T4) to 4,021 (T8). The scan chains are ordered along the built
+  tree and start and end at the west end (S3).
+- IR drop: the grid now has 55 M9 pairs (33 before), spread evenly at most
+  10.8 um apart outside the channels and 16.8 um inside them. The own
+  estimate on sign-off's basis gives 1.25% on VDD and 1.36% on VSS with the
+  vectorless load shape and 0.73% with the workload's (I16, on T8's
+  placement; specification, section 12).
+- Testbench: `test=queue_full` now fills home queue 2 to 256 packets and
+  times reads into its writes, so mutant 96 of the b0f0867 check is caught;
+  CI on a clean checkout of the integration commit 902a2d6 gave 28 of 30
+  mutants and 18 of 20 in control logic, and 100% of lines and branches
+  (run F5).
 - The ECO stage ran on T1's routed database up to its incremental route
   (E1): it mended the slew misses, and hold on the routed clocks needed
   11,270 more buffers, so hold must be met before routing.
 - `make signoff` fails unless the verdict is PASS, or OPEN with every failure
   pending, and the scan simulation and every own check pass.
 
-T6_STATUS_PLACEHOLDER
+T8_STATUS_DRT
 
-Open, with the best figures: setup (T5 -119.9 ps after hold repair at the
-flow's estimate, not routed), the clock tree (T5: mean 580.1 ps and skew
-131.7 ps at SS after balancing, no scripted trunk and spine), hold (9,255
-buffers in T5, not routed), global route overflow (T5: 258 in channel 3),
-detailed routing (T4: 18,659 after five passes), IR drop, and the release.
-Every open item stands in `signoff/pending`.
+Open, with the best figures: setup (T8 -156.6 ps after hold repair at the
+flow's estimate and -532.9 ps at global route, not routed), the clock tree
+(T8: mean 588.5 ps and skew 60.4 ps at SS after balancing, no scripted
+trunk and spine), hold (4,021 buffers in T8, not routed), global route
+overflow (T8: 22; T6 8 with the narrower channels), detailed routing (T4:
+18,659 after five passes), IR drop (not measured by sign-off since T1),
+and the release. Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
@@ -79,23 +88,23 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F4, b0f0867 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
 | Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the RTL and on the synthesized netlist) | R5, 1819669 | met | Not run on the RTL of R6 or on a placed database since T1 |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -385.6 ps, TNS -52.3 ns; worst home selection's result crossing about 300 um to the drain (T4, wider channels) | T4, a67f94a | open | T2d with the narrower channels: -175.0 ps, TNS -42.7 ns, worst a credit limit written from the register port 540 um away; -235.4 ps in T2, -138.9 ps in T1 with the units out of their regions |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -179.1 ps, TNS -4.4 ns; worst the drain's pick into queue 3's read select | T8, 00737f3 | open | T6: -188.7 ps, TNS -0.21 ns; T5 -229.3 ps; T4 -385.6 ps (home selection to the drain); -138.9 ps in T1 with the units out of their regions |
 | Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -76.4, to tails -50.3, to handoff -112.1, slots to handoff +604.3, tails to handoff -80.7, handoff to write stage -116.9, write stage to SRAM +512.2 ps (placed, ideal clocks) | T2d, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
 | Register-file cell area | reported | 3,568.2 um2 (placed) | T2d, a67f94a | reported | 3,544.8 um2 in T1's final database |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
 | SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
 | Standard cells | about 50,000 (estimate) | 85,652 after synthesis | T6, b0f0867 | reported | T2 85,806, T5 85,615. Per unit, with causes, in the specification, section 3 (T2) |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,617 flops (702 to 703 on clk_core, 77 on clk_cfg), none ending on a synchronizer, ordered along the built tree | T4, a67f94a | met | Floorplan check on T4's placed database |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (706 to 707 on clk_core, 77 on clk_cfg), none ending on a synchronizer | F5, 902a2d6 | met | Floorplan check on CI's globally placed database; the chains are ordered along the built tree in the scan stage (S3, T8) |
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the database after hold repair, chains ordered along the tree) | T3, a67f94a | met for T3 | Zero-delay cell models: this proves the connections, not hold in shift. T1's final netlist passed too. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 85.0% of 20 | F4, b0f0867 | met | Control survivor 96 (home queue 2's full register) is caught only by the output unit bench (`tb/notes.rst`) |
-| Line and branch coverage of the RTL | at least 90% each | 99.67% of lines, 99.36% of branches | F4, b0f0867 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T2d after balancing: mean 559.7 ps, skew 64.7 ps at SS |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T2 not routed |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T5: 9,255 hold buffers, +8.5 ps after repair at the flow's estimate (T4 12,953); on T1's routed parasitics 11,270 more were needed (E1) |
-| Global route | no overflow, signal on M2 to M7 | 14 after ten passes (M6 9) | T4, a67f94a | open | T5 (register stages, early SRAM clocks): 258 in channel 3; 2,435 in T3 with channels of 20 and 30 um; 991 in T1 |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | F5, 902a2d6 | met | Mutant 96 of the b0f0867 check (home queue 2's full register) is now caught by `test=queue_full` (`tb/notes.rst`) |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | F5, 902a2d6 | met | The unreachable lane saturation is left out with its proof. F4 (b0f0867): 99.67% and 99.36% |
+| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T8 after balancing: mean 588.5 ps, skew 60.4 ps at SS (placement parasitics) |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T8 not routed: -156.6 ps after hold repair at the placement estimate, -532.9 ps on global-route parasitics |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T8: 4,021 hold buffers, +9.2 ps after repair at the placement estimate, -119.3 ps on global-route parasitics (T4 12,953 buffers); on T1's routed parasitics 11,270 more were needed (E1) |
+| Global route | no overflow, signal on M2 to M7 | 22 after ten passes (M6 12, M4 5, M2 4, M5 1) | T8, 00737f3 | open | T6 (channels of 22 to 42 um): 8; T4 14; T5 258 in channel 3; 2,435 in T3; 991 in T1 |
 | Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T4 (overflow 14) stopped after five passes at 18,659, all in the channels; T3 (overflow 2,435) stopped after two at 111,976 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate on sign-off's basis: current grid 1.39 to 2.60%, M9 pairs at most 10.8 um apart 0.73 to 1.04% (runs I1 to I9); sign-off adds the limit's 3 mW to each SRAM's own 3 mW |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate on sign-off's basis for the grid of the flow: 1.25% VDD, 1.36% VSS with the vectorless load shape, 0.73% with the workload's (I16, T8's placement); sign-off adds the limit's 3 mW to each SRAM's own 3 mW |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
@@ -141,9 +150,7 @@ yet closed.
   them within 3 ps: the order reads one arrival per flop, while the check
   compares the launch's early arrival with the capture's late one, which at
   FF differ by up to 13.5 ps at one pin (record T4). The hold
-  buffers in front of SRAM inputs (3,603 in T4) and logic (5,533) are not
-  addressed; an early SRAM clock fed from higher in the tree loaded the
-  register tree and was left off (record T3).
+  buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
   selection's second copy of its targets are built (R5, R6, H1), but no
   database with them has been routed. In R5 the case W3 (a reset of both
@@ -152,15 +159,21 @@ yet closed.
   STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
   cycle, and the drain's registered address and data load in every cycle
   without a clock gate.
-- No top-level run fills a home queue. The full register of a home queue at
-  256 is checked only by the output unit bench, and mutant 96 of the CI
-  check at b0f0867, which breaks it, survives the bench (`tb/notes.rst`).
-- The channels between SRAMs are the routing limit. After repair and hold
-  their middle rows hold 68 to 81% cell area (T4, T5), about a fifth of it
-  hold buffers, and T4's detailed route kept 18,659 violations there after
-  five passes. The early SRAM clocks are advanced from each SRAM's own clock
-  as built, not from its write stage's clock, so queue 4, the latest, still
-  took 1,486 hold buffers in T5.
+- The channels between SRAMs were the routing limit up to T6 (middle rows
+  68 to 81% after repair and hold, T4's detailed route left 18,659
+  violations there after five passes). The wider channels of T8 hold 40 to
+  62%, but no database with them has been routed to the end, and the rows
+  west of the bank are fuller (39% at synthesis against 34%).
+- Timing on global-route parasitics is about 400 ps worse than at the
+  flow's placement estimate (T6, T8): the read data chains into the drain,
+  the read selects and the drain's clock branch show slews over the limit
+  there that placement does not see. The cause is not yet found, and repair
+  on the global route's parasitics takes about 50 minutes and is undone in
+  part by the incremental route that follows it (T6r).
+- The SRAM clocks are fed from higher in the tree through a feed buffer
+  each, chosen with placement parasitics at SS; five of ten stay 6 to 45
+  ps short of their target in T8 (queues 8 and 9 by 44 and 45 ps), and the
+  feeds have not been checked on a routed database.
 - The broadcast clock gates drive their registers through long leaf nets, so
   824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
   421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
@@ -243,7 +256,8 @@ yet closed.
   change, `scan_in[14]` missed its budget by 89.8 ps.
 - The clock tree is the stock builder's with balancing after it. In T2d it
   gave a mean insertion of 559.7 ps and a skew of 64.7 ps at SS after
-  balancing, in T5 580.1 and 131.7 ps, for a cause not found. The builder pads ungated branches with about 130 ps of delay
+  balancing, in T5 580.1 and 131.7 ps, for a cause not found, and in T8
+  588.5 and 60.4 ps. The builder pads ungated branches with about 130 ps of delay
   buffers to meet the branches behind clock gates, and its root stands
   97 um from the clock pin, not at the middle of the strip; a trunk repeater
   alone added 14 ps (run T2h). The trunk and spine of section 11.5 are not
@@ -303,7 +317,7 @@ timing-driven and routability-driven global placement off.
 | `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`) |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
-| `make -C flow run SCRIPT=scripts/ir_estimate.tcl IR_DB=6_cts` | own static IR drop estimate of a placed database, for comparing grids (not sign-off) |
+| `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
 | `make -C flow clocks timing-final` | clock report (insertion delay, skew, port registers against the mean at SS and FF) and timing per unit and register-file port group of the final database |
 | `make handoff` | the final database and the hand-off views in `build/cmu/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC of each mode at SS and FF, register-file report), each read back |
 | `make signoff` | every stage to GDS, the whole sign-off run in both modes, the scan shift simulation and the own checks; fails unless the verdict is PASS, or OPEN with every failure pending, and the scan simulation and every own check pass |
