@@ -167,7 +167,9 @@ yet closed.
 - Timing on global-route parasitics is about 400 ps worse than at the
   flow's placement estimate (T6, T8): the read data chains into the drain,
   the read selects and the drain's clock branch show slews over the limit
-  there that placement does not see. The cause is not yet found, and repair
+  there that placement does not see. The chain nets cross the SRAM pairs
+  on M6 and detour to free tracks (T8: about 90 um routed for 47 um of
+  span), which the placement estimate does not model. Repair
   on the global route's parasitics takes about 50 minutes and is undone in
   part by the incremental route that follows it (T6r).
 - The SRAM clocks are fed from higher in the tree through a feed buffer
