@@ -70,14 +70,17 @@ Since then (records T2 to T8 in `runs/runs.rst`):
 - `make signoff` fails unless the verdict is PASS, or OPEN with every failure
   pending, and the scan simulation and every own check pass.
 
-T8_STATUS_DRT
+T8's detailed route, started as a routability probe before its timing
+closes, left 16,243 violations after two passes, where T4 had 47,738 after
+two and 18,659 after five. It was stopped at landing, so whether it
+converges is not known.
 
 Open, with the best figures: setup (T8 -156.6 ps after hold repair at the
 flow's estimate and -532.9 ps at global route, not routed), the clock tree
 (T8: mean 588.5 ps and skew 60.4 ps at SS after balancing, no scripted
 trunk and spine), hold (4,021 buffers in T8, not routed), global route
 overflow (T8: 22; T6 8 with the narrower channels), detailed routing (T4:
-18,659 after five passes), IR drop (not measured by sign-off since T1),
+18,659 after five passes; T8 16,243 after two, stopped), IR drop (not measured by sign-off since T1),
 and the release. Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
@@ -103,7 +106,7 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T8 not routed: -156.6 ps after hold repair at the placement estimate, -532.9 ps on global-route parasitics |
 | Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T8: 4,021 hold buffers, +9.2 ps after repair at the placement estimate, -119.3 ps on global-route parasitics (T4 12,953 buffers); on T1's routed parasitics 11,270 more were needed (E1) |
 | Global route | no overflow, signal on M2 to M7 | 22 after ten passes (M6 12, M4 5, M2 4, M5 1) | T8, 00737f3 | open | T6 (channels of 22 to 42 um): 8; T4 14; T5 258 in channel 3; 2,435 in T3; 991 in T1 |
-| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T4 (overflow 14) stopped after five passes at 18,659, all in the channels; T3 (overflow 2,435) stopped after two at 111,976 |
+| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T8 (channels of 28 to 42 um, overflow 22) stopped after two passes at 16,243, most in the channels; T4 (overflow 14) stopped after five at 18,659; T3 stopped after two at 111,976 |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate on sign-off's basis for the grid of the flow: 1.25% VDD, 1.36% VSS with the vectorless load shape, 0.73% with the workload's (I16, T8's placement); sign-off adds the limit's 3 mW to each SRAM's own 3 mW |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
