@@ -304,8 +304,10 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit b0f0867, with an empty HOME and three cores, it passed in
-1,962 s beside a flow run on the other twelve (run F4). The mutant survivors and the reason for each are
+checkout of commit c9303c0 (later commits change documents and pending
+reasons only), with an
+empty HOME and three cores, it passed in 1,798 s beside a detailed route on
+seven others (run F6). The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
