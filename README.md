@@ -305,9 +305,8 @@ beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
 checkout of commit c9303c0 (later commits change documents and pending
-reasons only), with an
-empty HOME and three cores, it passed in 1,798 s beside a detailed route on
-seven others (run F6). The mutant survivors and the reason for each are
+reasons only), with an empty HOME and three cores, it passed in 1,798 s
+beside a detailed route on seven others (run F6). The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
