@@ -85,16 +85,16 @@ FLOORPLAN_VARS = CORE_UTIL_PCT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO TAP
 PDN_VARS       = STRAP_WIDTH STRAP_SPACING M9_PITCH CHANNEL_PAIR_PITCH M8_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH GRID_CUT_PITCH \
                  V6_SPACING_MIN
 GPL_VARS       = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_UNITS CHANNEL_FOLLOWERS EAST_UNITS MACRO_HALO SCAN_ENABLE SCAN_CORE_CLOCK SCAN_CFG_CLOCK SCAN_CORE_CHAINS \
-                 SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
+                 SCAN_COLUMN SCAN_END_EXCLUDE SCAN_TREE_CELL LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF SCAN_TREE_GROUP RESET_TREE_MIN RESET_TREE_GROUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPAIR_DONT_USE \
                  REPAIR_SLEW_MARGIN
 DPL_VARS       = REPAIR_PASSES REPAIR_TNS_PCT
 TREE_VARS      = SRAM_MASTER CLOCK_TRUNK_STEP CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
                  CTS_MACRO_CLUSTER_DIAMETER CTS_SRAM_BUF CLOCK_SRAM_EARLY_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX \
                  CLOCK_BALANCE_RAISE_PS CLOCK_BALANCE_PASSES
 SCAN_ORDER_VARS = SCAN_ORDER_STEP_PS SCAN_CORE_CHAINS SCAN_END_EXCLUDE
-CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN
+CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
-GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES
+GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
 ECO_VARS       = ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
@@ -118,7 +118,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb scripts/floorplan.py $(BUILD)/flo
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb scripts/pdn.tcl scripts/grid_cut_check.tcl $(BUILD)/pdn.vars
 	$(call stage,3_pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
 
-$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/unit_regions.tcl scripts/scan_stitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
+$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/long_wires.tcl scripts/unit_regions.tcl scripts/scan_stitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
 	$(call stage,4_gpl,$(OPENROAD) $(SCRIPTS)/global_place.tcl)
 
 $(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
@@ -130,13 +130,13 @@ $(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_bal
 $(BUILD)/6_scan.odb: $(BUILD)/6_tree.odb scripts/scan_restitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/scan_order.vars
 	$(call stage,6_scan,$(OPENROAD) $(SCRIPTS)/scan_restitch.tcl)
 
-$(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
+$(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
 	$(call stage,6_cts_repair,$(OPENROAD) $(SCRIPTS)/cts_repair.tcl)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)
 
-$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
 	$(call stage,7_grt,$(OPENROAD) $(SCRIPTS)/global_route.tcl)
 
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb scripts/detail_route.tcl scripts/setup.tcl $(BUILD)/route.vars

@@ -165,6 +165,12 @@ export REPAIR_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 export REPAIR_SLEW_MARGIN    = 50
 export REPAIR_PASSES         = 10
 export REPAIR_TNS_PCT        = 20
+# Serial repeater chains of repair_design over this length keep one
+# repeater in each step, upsized (long_wires.tcl). In run T8 the drain's
+# pick reached queue 3 through 20 BUFx2 about 13 um apart.
+export LONG_WIRE_MIN_UM      = 100
+export LONG_WIRE_STEP_UM     = 40
+export LONG_WIRE_BUF         = BUFx12f
 
 # ============================================================================
 # Clock tree

@@ -33,6 +33,8 @@ if {$::env(CTS_REPAIR_TNS_PCT) > 0} {
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+source $::env(SCRIPTS)/long_wires.tcl
+thin_long_wires
 
 detailed_placement
 optimize_mirroring

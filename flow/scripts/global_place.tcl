@@ -107,6 +107,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+source $::env(SCRIPTS)/long_wires.tcl
+thin_long_wires
 
 # Legal at the end of the stage, so that checks of keep-outs and taps hold
 detailed_placement

@@ -55,6 +55,8 @@ if {$::env(GRT_REPAIR)} {
     set start [clock seconds]
     global_route -start_incremental
     repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    source $::env(SCRIPTS)/long_wires.tcl
+    thin_long_wires
     repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) \
         -skip_gate_cloning -skip_last_gasp -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS)
     detailed_placement
