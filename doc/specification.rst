@@ -1173,6 +1173,20 @@ the shift paths from each flop's QN to the next SI get their buffers too.
 The delay cells (HB1 to HB4) are allowed there and in the ECO, and nowhere
 else.
 
+repair_design buffers a long net with its smallest buffer at the spacing
+that its slew margin allows. In run T8 this gave the drain's pick into queue
+3's read select 20 BUFx2 about 13 um apart, 507 ps for 260 um. After each
+repair_design, every serial chain of such repeaters longer than 100 um keeps
+one repeater in each 40 um of its length, upsized to BUFx12f in its own
+threshold voltage, and loses the rest. The kept repeaters stand where
+repair_design placed them, which is always in rows and never over an SRAM.
+A BUFx12f driving 40 um of wire and the next repeater is estimated at about
+40 ps at SS, so such a chain costs about 1 ps/um against 2 ps/um before. On T8's
+database after hold repair, the thinning kept 1,461 repeaters in 343 chains,
+and the repair on global-route parasitics then left -73.2 ps and 185
+failing endpoints (-1.7 ns), against -221.0 ps and 1,257 (-38.6 ns) without
+it (runs T10 and T8r).
+
 The ECO stage takes the routed database with parasitics extracted in a
 session of its own, since extraction drops the router's patches. It repairs
 slew, then hold at SS and FF with a 5 ps margin, then setup by sizing and
@@ -1184,10 +1198,15 @@ Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above, in ten
 passes. The double-width rule of the trunk and spine clock nets is taken
 off before it, because with overflow left the router drops the rule from
-one net at a time and runs every pass again. The repair of slew and setup
-on global-route parasitics can follow (``GRT_REPAIR``), but it is off: on
-runs T1 and T3 its first repair_design pass had not ended after 32 and 7
-minutes. Detailed routing runs to the router's own limit of 64 passes, and
+one net at a time and runs every pass again. Slew and setup are then
+repaired on the global route's parasitics, because the placement estimate
+misses the detours of the nets that cross the SRAM pairs on M6, about
+400 ps of setup in runs T6 and T8. On the grid of run T3, which overflowed
+by 2,435, the first repair_design pass had not ended after 7 minutes; on T8's
+database the whole repair took about half an hour at four threads. The incremental route
+that follows the repair gets the same ten passes and may end with overflow
+left. By default it runs 50 passes and then stops with an error on any
+overflow, which ended run T10 after 35 minutes. Detailed routing runs to the router's own limit of 64 passes, and
 starts only on a route without overflow. On run T3 (overflow 2,435) it
 gave 139,562 violations after its first pass and 111,976 after its second.
 The route density report gives the use of each layer over the SRAM bank and

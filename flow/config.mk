@@ -226,11 +226,12 @@ export GRT_ADJUST_M3    = 0.25
 export GRT_ADJUST_UPPER = 0.10
 export GRT_ITERATIONS   = 10
 export GRT_CLOCK_NDR   ?= 0
-# Repair on global-route parasitics is off: in run T3 its repair_design had
-# not finished its first pass over 107,810 nets after seven minutes, as in T1
-# (32 minutes). That repair belongs to the ECO stage on extracted
-# parasitics, which is not yet part of the chain (FINAL_INPUT).
-export GRT_REPAIR       ?= 0
+# Repair on global-route parasitics: the placement estimate misses the
+# detours of the nets that cross the SRAM pairs on M6, which cost about
+# 400 ps between detailed placement and global route in runs T6 and T8.
+# With the long repeater chains thinned, this repair took T8's database from
+# -567.3 ps to -73.2 ps on the first route's parasitics (run T10).
+export GRT_REPAIR      ?= 1
 export GRT_REPAIR_TNS_PCT    = 20
 export GRT_REPAIR_ITERATIONS = 1000
 # Detailed routing runs to the router's own limit of 64 passes. Run T1 was

@@ -107,7 +107,8 @@ foreach inst $changed {
 }
 puts "ECO: $rerouted nets routed again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
 set_thread_count $::env(NUM_THREADS)
 detailed_route \

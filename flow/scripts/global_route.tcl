@@ -60,7 +60,11 @@ if {$::env(GRT_REPAIR)} {
     repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) \
         -skip_gate_cloning -skip_last_gasp -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_grt_repair.rpt
+    # Without these options the incremental route runs 50 congestion passes
+    # and stops with an error on any overflow left, which held T8r's and
+    # T9's incremental routes for over an hour.
+    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+        -congestion_report_file $::env(REPORTS)/congestion_grt_repair.rpt
     puts "repair on global-route parasitics took [expr {[clock seconds] - $start}] s"
 }
 
