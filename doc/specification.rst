@@ -1206,7 +1206,13 @@ by 2,435, the first repair_design pass had not ended after 7 minutes; on T8's
 database the whole repair took about half an hour at four threads. The incremental route
 that follows the repair gets the same ten passes and may end with overflow
 left. By default it runs 50 passes and then stops with an error on any
-overflow, which ended run T10 after 35 minutes. Detailed routing runs to the router's own limit of 64 passes, and
+overflow, which ended run T10 after 35 minutes. A fresh global route of the
+repaired placement, in a session of its own, follows it, since in run T10b
+it left -33.0 ns of TNS and a hold WNS of -96.2 ps where the incremental
+route left -61.2 ns and -196.0 ps. Both left a WNS of -301 ps, against
+-33.9 ps on the parasitics that the repair saw, in the read chain nets
+that cross the SRAM pairs on M6 and take another detour on each route.
+Detailed routing runs to the router's own limit of 64 passes, and
 starts only on a route without overflow. On run T3 (overflow 2,435) it
 gave 139,562 violations after its first pass and 111,976 after its second.
 The route density report gives the use of each layer over the SRAM bank and

@@ -136,8 +136,9 @@ $(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/lon
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)
 
-$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/global_reroute.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
 	$(call stage,7_grt,$(OPENROAD) $(SCRIPTS)/global_route.tcl)
+	$(if $(filter 1,$(GRT_REPAIR)),$(call stage,7_grt_reroute,$(OPENROAD) $(SCRIPTS)/global_reroute.tcl))
 
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb scripts/detail_route.tcl scripts/setup.tcl $(BUILD)/route.vars
 	$(call stage,8_route,$(OPENROAD) $(SCRIPTS)/detail_route.tcl)

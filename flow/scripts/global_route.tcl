@@ -61,8 +61,8 @@ if {$::env(GRT_REPAIR)} {
         -skip_gate_cloning -skip_last_gasp -skip_buffer_removal -max_iterations $::env(GRT_REPAIR_ITERATIONS)
     detailed_placement
     # Without these options the incremental route runs 50 congestion passes
-    # and stops with an error on any overflow left, which held T8r's and
-    # T9's incremental routes for over an hour.
+    # and stops with an error on any overflow left, which kept T9's running
+    # for over an hour and ended T10's with GRT-0232.
     global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
         -congestion_report_file $::env(REPORTS)/congestion_grt_repair.rpt
     puts "repair on global-route parasitics took [expr {[clock seconds] - $start}] s"
@@ -84,6 +84,12 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 
-write_global_route_segments $::env(REPORTS)/route_segments.txt
-write_guides $::env(BUILD)/7_grt.guide
-write_db $::env(BUILD)/7_grt.odb
+# With the repair, the route is made again in a session of its own
+# (global_reroute.tcl), which reads this database.
+if {$::env(GRT_REPAIR)} {
+    write_db $::env(BUILD)/7_grt_repair.odb
+} else {
+    write_global_route_segments $::env(REPORTS)/route_segments.txt
+    write_guides $::env(BUILD)/7_grt.guide
+    write_db $::env(BUILD)/7_grt.odb
+}
