@@ -1047,8 +1047,13 @@ placement, each unit of a channel takes a column of it as wide as its share
 of the cells, from west to east the queue of the west SRAM, the slices and
 the queue of the east SRAM, so that each queue stands beside its SRAM's pins.
 The unit's cells are laid into its column's rows in the order of that
-placement and held there while the rest is placed again around them, and
-released before the timing repairs. While they are held, each channel is a
+placement, rows by y and each row by x, and held there while the rest is
+placed again around them, and released before the timing repairs. Until run
+T12 each row took its cells in y order alone, which scrambled them along x:
+in T8 two-pin nets inside a slice column spanned 5.26 um in x on average,
+as random points would. Keeping the x order cut this to 2.87 um and the
+whole design's placed wire length from 958,298 um to 863,897 um (runs T11
+and T12, both with the thinned repeater chains of section 11.6). While they are held, each channel is a
 placement blockage to every other cell. Without it, the wider channels of
 run T7a took 3,800 lane cells into channel 1, whose rows reached 75% after
 global placement. The blockage also kept out the split's broadcast copies,

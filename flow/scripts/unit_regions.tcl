@@ -182,6 +182,44 @@ proc lay_cells {cells low high rows row_height site_width core row_orient} {
         }
         set fill [expr {$fill * 1.05}]
     }
+
+    # Each row takes its cells in the order of their first x, so that the
+    # unit's first placement is compressed into the column, not scrambled
+    # along it. In run T8 two-pin nets inside a slice column spanned 89 to
+    # 96% of the x distance of random points. Rounding to sites can push the
+    # last cell of a row past its end in the new order, so such a row is
+    # spaced a little tighter.
+    set by_row [dict create]
+    foreach entry $order place $places {
+        dict lappend by_row [lindex $place 1] $entry
+    }
+    set order {}
+    set places {}
+    dict for {row entries} $by_row {
+        set sorted [lsort -integer -index 1 $entries]
+        set row_fill $fill
+        while 1 {
+            set cursor $low
+            set row_places {}
+            foreach entry $sorted {
+                set width [[[lindex $entry 2] getMaster] getWidth]
+                set x [expr {[$core xMin] + int(($cursor - [$core xMin]) / $site_width) * $site_width}]
+                lappend row_places [list $x $row]
+                set cursor [expr {$x + $width / $row_fill}]
+            }
+            if {$x + $width <= $high || $row_fill >= 1.0} {
+                break
+            }
+            set row_fill [expr {min(1.0, $row_fill * 1.02)}]
+            incr ::unit_region_rows_tightened
+        }
+        if {$x + $width > $high} {
+            error "a unit column row from $low to $high does not hold its cells"
+        }
+        lappend order {*}$sorted
+        lappend places {*}$row_places
+    }
+
     foreach entry $order place $places {
         set inst [lindex $entry 2]
         lassign $place x row
@@ -213,6 +251,7 @@ proc hold_unit_regions {} {
     }
     set ::unit_region_cells {}
     set ::unit_region_blockages {}
+    set ::unit_region_rows_tightened 0
     foreach box $boxes groups $members {
         lassign $box low high
 
@@ -245,6 +284,7 @@ proc hold_unit_regions {} {
         puts [format "unit region %.1f to %.1f um: %d units, columns %s" \
             [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength $groups] [join $fills ", "]]
     }
+    puts "unit column rows spaced tighter to hold x order: $::unit_region_rows_tightened steps"
 }
 
 proc release_unit_regions {} {
