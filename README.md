@@ -9,9 +9,9 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T1: standard cells and fill in blue, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T10b: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T1 (see
+The picture shows the routed and filled block of run T10b (see
 `runs/runs.rst`), drawn from its final DEF without wires. The placed block of
 run T8, with each unit in its region and the channels of 28 to 42 um, is
 below: register port (magenta), spline unit (brown), lanes and sequencer
@@ -23,65 +23,51 @@ channels, each queue (purple) beside its SRAM (orange), and the drain
 
 ## Status
 
-The design is **not signed off**, and no run of the current RTL has been
-routed to the end. The last routed database and whole sign-off run are
-those of run T1 (RTL 22b0b2f): SIGNOFF FAIL, with setup missed by 358.9 ps
-and hold by 130.0 ps, a global route overflow of 991 at the bank entry, 928
-router violations after four passes and a static IR drop of 10.03% against
-2%. Release 1.0 has not been made, because no routed database of the
-current RTL exists.
+The design is **not signed off**. Run T10b gave the first routed database
+of the current RTL (b0f0867) since T1, capped at four passes of detailed
+routing to reach sign-off within its session: 1,894 router violations
+left, setup -439.3 ps and hold -95.5 ps at the flow's final extraction.
+SIGNOFF_SUMMARY
+Release 1.0 has not been made: T10b is not a product of one `make signoff`
+from a clean checkout, because its thinned repeater chains were applied by
+a script to T8's database after hold repair and its fresh global route was
+made in a session of its own before the stage existed (record T10).
 
-Since then (records T2 to T8 in `runs/runs.rst`):
+Since T8 (records T10 to T12 in `runs/runs.rst`):
 
-- The units are placed in their regions, each channel's units in columns,
-  inside the frozen outline (die 560.304 x 91.800 um, 51,435.9 um2). With
-  channels of 22 to 42 um, T4's detailed route kept 18,659 violations after
-  five passes, all in the channels, whose middle rows repair and hold had
-  filled to 68 to 78% (T6: 62 to 78%). The channels are now 28, 26, 42, 40
-  and 42 um, each blocked to other units while its own are held, with the
-  split's broadcast copies in their slices' columns. After hold repair the
-  channels' rows hold 40 to 62% (T8), and its global route overflows by 22.
-- Setup: the results that crossed the strip to the drain in one cycle are
-  registered or split (design review, sections 2.1 to 2.3, runs R5 and R6,
-  and home selection's second copy of its targets, H1). At the flow's
-  placement estimate T8 reaches -156.6 ps after hold repair (TNS -1.6 ns),
-  worst the drain's pick into the queues' read selects (design review,
-  section 2.1, case P4). On global-route parasitics it falls to -532.9 ps
-  and -129.3 ns, in the read data chains into the drain, the read selects
-  and the slices' handoff registers. Repair on those parasitics (T6r, T8r)
-  narrows but does not close that gap.
-- Hold: every SRAM clock is taken 90 to 175 ps ahead of the register mean,
-  counted from the registers that drive it, and hold buffers fell from
-  12,953 (T4) to 4,021 (T8). The scan chains are ordered along the built
-  tree and start and end at the west end (S3).
-- IR drop: the grid now has 55 M9 pairs (33 before), spread evenly at most
-  10.8 um apart outside the channels and 16.8 um inside them. The own
-  estimate on sign-off's basis gives 1.25% on VDD and 1.36% on VSS with the
-  vectorless load shape and 0.73% with the workload's (I16, on T8's
-  placement; specification, section 12).
-- Testbench: `test=queue_full` now fills home queue 2 to 256 packets and
-  times reads into its writes, so mutant 96 of the b0f0867 check is caught;
-  CI on a clean checkout of the integration commit 902a2d6 gave 28 of 30
-  mutants and 18 of 20 in control logic, and 100% of lines and branches
-  (run F5).
-- The ECO stage ran on T1's routed database up to its incremental route
-  (E1): it mended the slew misses, and hold on the routed clocks needed
-  11,270 more buffers, so hold must be met before routing.
-- `make signoff` fails unless the verdict is PASS, or OPEN with every failure
-  pending, and the scan simulation and every own check pass.
+- Long repeater chains: repair_design had buffered long nets with BUFx2
+  about 13 um apart (the drain's pick reached queue 3 through 20 of them,
+  507 ps for 260 um). Each chain over 100 um now keeps one BUFx12f in 40
+  um. On T8's database this took the TNS of the first global route from
+  -129.3 ns to -47.5 ns (T10), and in the full flow the WNS at detailed
+  placement from -179.1 ps to -42.6 ps (T11).
+- Repair on global-route parasitics is on. It reaches -33.9 ps (T10b) to
+  -84.7 ps (T11) on the route that it sees, but the next route of the
+  repaired placement gives about -300 ps again (T10b -301.0 ps, T11
+  -285.0 ps), in the read chain nets that cross the SRAM pairs on M6 and
+  detour differently on each route. The incremental route after the repair
+  had stopped with GRT-0232 after 35 minutes (T10), so it now gets ten
+  passes and may end with overflow, and a fresh route in a session of its
+  own follows it (halving the TNS and the hold WNS against the incremental
+  route in T10b and T11).
+- Channels: the violations of T8's detailed route followed the global
+  route's use of M2 to M4, 92% of it from nets inside the channels, which
+  were long because the unit columns took each row's cells in y order
+  alone. The rows now keep the first placement's x order, which shortened
+  the nets inside the slice columns from 5.26 um to 2.87 um in x and the
+  placed wire length by 9.9% (T12, at global placement only). T10b, still
+  with the old order, fell from 55,401 violations after its first pass to
+  1,894 after its fourth.
+- Hold and clocks stand as in T8 up to the route: 4,021 hold buffers and
+  a tree of 588.5 ps mean and 60.4 ps skew at SS after balancing, on
+  placement parasitics. The grid of 55 M9 pairs meets the IR limit at
+  sign-off (T10b).
 
-T8's detailed route, started as a routability probe before its timing
-closes, left 16,243 violations after two passes, where T4 had 47,738 after
-two and 18,659 after five. It was stopped at landing, so whether it
-converges is not known.
-
-Open, with the best figures: setup (T8 -156.6 ps after hold repair at the
-flow's estimate and -532.9 ps at global route, not routed), the clock tree
-(T8: mean 588.5 ps and skew 60.4 ps at SS after balancing, no scripted
-trunk and spine), hold (4,021 buffers in T8, not routed), global route
-overflow (T8: 22; T6 8 with the narrower channels), detailed routing (T4:
-18,659 after five passes; T8 16,243 after two, stopped), IR drop (not measured by sign-off since T1),
-and the release. Every open item stands in `signoff/pending`.
+Open, with the best figures: setup and hold (T10b routed, above), the
+detailed route (T10b, 1,894 after four capped passes), the clock tree (no
+scripted trunk and spine), DRC and LVS (T10b, below), and the release.
+The static IR drop now meets its limit (T10b: 1.54% on VDD, 1.43% on VSS).
+Every open item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
@@ -91,23 +77,23 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F4, b0f0867 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
 | Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the RTL and on the synthesized netlist) | R5, 1819669 | met | Not run on the RTL of R6 or on a placed database since T1 |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -179.1 ps, TNS -4.4 ns; worst the drain's pick into queue 3's read select | T8, 00737f3 | open | T6: -188.7 ps, TNS -0.21 ns; T5 -229.3 ps; T4 -385.6 ps (home selection to the drain); -138.9 ps in T1 with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -76.4, to tails -50.3, to handoff -112.1, slots to handoff +604.3, tails to handoff -80.7, handoff to write stage -116.9, write stage to SRAM +512.2 ps (placed, ideal clocks) | T2d, a67f94a | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
-| Register-file cell area | reported | 3,568.2 um2 (placed) | T2d, a67f94a | reported | 3,544.8 um2 in T1's final database |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -42.6 ps, TNS -1.7 ns | T11, aa151c7 | met | T8 (before the repeater chains were thinned): -179.1 ps, TNS -4.4 ns; -138.9 ps in T1 with the units out of their regions |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -99.9, to tails -21.8, to handoff -189.3, slots to handoff +432.7, tails to handoff -192.9, handoff to write stage +91.5, write stage to SRAM +227.5 ps (routed, the flow's extraction at SS) | T10b, 2e0afeb | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
+| Register-file cell area | reported | 3,553.6 um2 (routed) | T10b, 2e0afeb | reported | 3,544.8 um2 in T1's final database |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
 | SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
 | Standard cells | about 50,000 (estimate) | 85,652 after synthesis | T6, b0f0867 | reported | T2 85,806, T5 85,615. Per unit, with causes, in the specification, section 3 (T2) |
 | Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (706 to 707 on clk_core, 77 on clk_cfg), none ending on a synchronizer | F5, 902a2d6 | met | Floorplan check on CI's globally placed database; the chains are ordered along the built tree in the scan stage (S3, T8) |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,133 shift cycles (`make scan` on the database after hold repair, chains ordered along the tree) | T3, a67f94a | met for T3 | Zero-delay cell models: this proves the connections, not hold in shift. T1's final netlist passed too. |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T10b, 2e0afeb | met | Zero-delay cell models: this proves the connections, not hold in shift. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | F5, 902a2d6 | met | Mutant 96 of the b0f0867 check (home queue 2's full register) is now caught by `test=queue_full` (`tb/notes.rst`) |
 | Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | F5, 902a2d6 | met | The unreachable lane saturation is left out with its proof. F4 (b0f0867): 99.67% and 99.36% |
 | clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T8 after balancing: mean 588.5 ps, skew 60.4 ps at SS (placement parasitics) |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -358.9 ps, TT -118.2 ps, FF -17.0 ps | T1, 22b0b2f | open | T8 not routed: -156.6 ps after hold repair at the placement estimate, -532.9 ps on global-route parasitics |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -118.8 ps, TT -114.4 ps, FF -130.0 ps | T1, 22b0b2f | open | T8: 4,021 hold buffers, +9.2 ps after repair at the placement estimate, -119.3 ps on global-route parasitics (T4 12,953 buffers); on T1's routed parasitics 11,270 more were needed (E1) |
-| Global route | no overflow, signal on M2 to M7 | 22 after ten passes (M6 12, M4 5, M2 4, M5 1) | T8, 00737f3 | open | T6 (channels of 22 to 42 um): 8; T4 14; T5 258 in channel 3; 2,435 in T3; 991 in T1 |
-| Detailed route | no violation | 928 after four passes | T1, 22b0b2f | open | T8 (channels of 28 to 42 um, overflow 22) stopped after two passes at 16,243, most in the channels; T4 (overflow 14) stopped after five at 18,659; T3 stopped after two at 111,976 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 10.03% on VDD, 8.48% on VSS (sign-off) | T1, 22b0b2f | open | Own estimate on sign-off's basis for the grid of the flow: 1.25% VDD, 1.36% VSS with the vectorless load shape, 0.73% with the workload's (I16, T8's placement); sign-off adds the limit's 3 mW to each SRAM's own 3 mW |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -439.3 ps (1,284 endpoints, 68.9 ns), TT -95.3 ps, FF met | T10b, 2e0afeb | open | worst queue 5's read select through the read data chain into `pkt0_data`; the route has 1,894 router violations left; T1: SS -358.9 ps, TT -118.2 ps, FF -17.0 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -70.6 ps, TT -88.3 ps, FF -95.4 ps (914 endpoints); shift FF -102.2 ps | T10b, 2e0afeb | open | no ECO on the routed database; T1: SS -118.8 ps, TT -114.4 ps, FF -130.0 ps |
+| Global route | no overflow, signal on M2 to M7 | 20 after ten passes on the fresh route of the repaired placement (M6 14, M4 4, M2 2) | T11, 709db9f | open | T10b 87; T8 22 before repair; 991 in T1 |
+| Detailed route | no violation | 1,894 after four passes, stopped by a pass cap (55,401, 18,959, 18,519, 1,894) | T10b, 2e0afeb | open | 552 in channel 4 and 307 in channel 1; T1 928 after four passes; T4 stalled at 18,659 after five |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.54% on VDD, 1.43% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T10b, 2e0afeb | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. Own estimate before routing: 1.25% and 1.36% (I16). T1: 10.03% and 8.48% |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
@@ -136,15 +122,10 @@ yet closed.
   buffers and 23,127 nets to be routed again, so the stage cannot mend hold
   that was missed before routing. Its legalization, detailed route and
   setup passes have not been seen to work.
-- The static IR drop of T1 is 10.03% on VDD and 8.48% on VSS against 2%.
-  The current grid has not been measured by sign-off. The own estimate on
-  sign-off's basis gives it 1.39 to 2.60% depending on the load shape, most
-  of it along the M1 and M2 rails between strap pairs, and a grid with M9
-  pairs at most 10.8 um apart 0.73 to 1.04%; that grid cost a global route
-  of T4's placement 112 more overflows (specification, section 12). The
-  loads are scaled estimates, not a workload on the netlist. Sign-off adds
-  the locked limit's 3 mW to each SRAM's own 3 mW, so it takes 6 mW per SRAM
-  where the specification says 3 mW.
+- The static IR drop meets the 2% limit at sign-off on T10b (1.54% on VDD,
+  1.43% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
+  supplies. The chip's own grid adds its drop to this, and the block has
+  not been judged with bumps or a share of the limit.
 - Ordering the scan chains along the built tree cut the hold buffers on
   scan inputs alone from 6,516 (T2d) to 3,431 (T3), but 2,835 scan inputs
   still miss the 10 ps hold margin at FF before repair when the order comes
@@ -168,13 +149,27 @@ yet closed.
   62%, but no database with them has been routed to the end, and the rows
   west of the bank are fuller (39% at synthesis against 34%).
 - Timing on global-route parasitics is about 400 ps worse than at the
-  flow's placement estimate (T6, T8): the read data chains into the drain,
-  the read selects and the drain's clock branch show slews over the limit
-  there that placement does not see. The chain nets cross the SRAM pairs
-  on M6 and detour to free tracks (T8: about 90 um routed for 47 um of
-  span), which the placement estimate does not model. Repair
-  on the global route's parasitics takes about 50 minutes and is undone in
-  part by the incremental route that follows it (T6r).
+  flow's placement estimate (T6, T8), because the nets that cross the SRAM
+  pairs on M6 detour to free tracks (T8: about 90 um routed for 47 um of
+  span), which the placement estimate does not model. With the long
+  repeater chains thinned, the repair on the first route's parasitics now
+  reaches -33.9 ps (T10b), but a new route of the repaired placement, the
+  incremental one or a fresh one, gives about -300 ps again (T10b -301.0 ps,
+  T11 -285.0 ps), worst in the read chain stages of queues 5 to 7, whose
+  nets take another detour over the SRAM pairs on each route. The repair
+  and the route do not yet agree.
+- Thinning the repeater chains at every repair_design (T11) gained 136 ps
+  at detailed placement, but its first global route kept -121.3 ns of TNS,
+  where T10, thinned once after hold repair, had -47.5 ns. The cause is not
+  known. T11's global route stage ended with a segmentation fault in
+  report_clock_skew after its database was written.
+- In the channels, AO221x1 cells (8.7% of the cells there) carry 39% of the
+  router's violations on cells, because their five inputs can be reached
+  from only three M2 tracks, and 1,887 markers of T8's route lie at the M2
+  to M9 grid stacks, most of them M3 shorts (record T11 and T12). Neither is
+  addressed. Keeping the unit columns in x order (T12) shortened the nets
+  inside the slice columns by 45% at global placement, but no database with
+  it has been routed.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
   each, chosen with placement parasitics at SS; five of ten stay 6 to 45
   ps short of their target in T8 (queues 8 and 9 by 44 and 45 ps), and the
@@ -304,9 +299,9 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit c9303c0 (later commits change documents and pending
-reasons only), with an empty HOME and three cores, it passed in 1,798 s
-beside a detailed route on seven others (run F6). The mutant survivors and the reason for each are
+checkout of commit 00bcd08 (later commits change documents and records
+only), with an empty HOME and three cores, it passed in 1,612 s beside a
+detailed route on eleven others (run F7). The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
