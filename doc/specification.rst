@@ -1610,17 +1610,22 @@ their figures in ``signoff/pending``, and fifteen others failed only on
 pending rows that no longer had a failure under them. The main figures of
 the run are listed below.
 
-====================================== ===========================================
-Item                                   Run T1
-====================================== ===========================================
-Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps
-Hold, func and shift, SS / TT / FF     -118.8 / -114.4 / -130.0 ps
-Port registers against the mean        up to 94.8 ps (FF), limit 47.15 ps
-Clock slew                             up to 421.0 ps at TT, limit 60 ps
-Router violations                      924 after four detailed-route passes
-Static IR drop, VDD / VSS              10.03% / 8.48%, limit 2%
-Power at the signed-off period         93.7 mW
-====================================== ===========================================
+====================================== ========================== ==========================
+Item                                   Run T1                     Run T10b
+====================================== ========================== ==========================
+Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -439.3 / -95.3 ps / met
+Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -70.6 / -88.3 / -95.4 ps
+Port registers against the mean        up to 94.8 ps (FF)         up to 138.3 ps (SS)
+Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 107.2 ps, 84 pins
+Router violations                      924 after four passes      1,894 after four passes
+Static IR drop, VDD / VSS              10.03% / 8.48%             1.54% / 1.43%
+====================================== ========================== ==========================
+
+Run T10b routed the RTL of commit b0f0867 with the flow of 2e0afeb, but its
+repeater chains were thinned by a script on T8's database after hold repair
+and its route was capped at four passes, so it is not a rebuild of one
+checkout. The limit of 2% on the IR drop is met, with sign-off taking 6 mW
+for each SRAM.
 
 The timing figures are those of the route as placed, since the repair on
 extracted parasitics (the ECO stage) has not run on a routed database.

@@ -92,14 +92,14 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T10b, 2e0afeb | met | Zero-delay cell models: this proves the connections, not hold in shift. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | F5, 902a2d6 | met | Mutant 96 of the b0f0867 check (home queue 2's full register) is now caught by `test=queue_full` (`tb/notes.rst`) |
 | Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | F5, 902a2d6 | met | The unreachable lane saturation is left out with its proof. F4 (b0f0867): 99.67% and 99.36% |
-| clk_core tree, port registers | within 47 ps of the mean latency | T1 routed: -45.4 to +86.5 ps at SS, -32.9 to +69.1 ps at FF | T1, 22b0b2f | open | T8 after balancing: mean 588.5 ps, skew 60.4 ps at SS (placement parasitics) |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 138.3 ps at SS, 119.3 ps at FF (412 of 418 port registers over at SS, the packet registers late); clock slew up to 107.2 ps at TT on 84 pins | T10b, 2e0afeb | open | Routed: mean insertion 652.8 ps, skew 416.6 ps at SS (T8 on placement parasitics 588.5 and 60.4 ps). T1: up to 94.8 ps, 824 clock pins over 60 ps |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS -439.3 ps (1,284 endpoints, 68.9 ns), TT -95.3 ps, FF met | T10b, 2e0afeb | open | worst queue 5's read select through the read data chain into `pkt0_data`; the route has 1,894 router violations left; T1: SS -358.9 ps, TT -118.2 ps, FF -17.0 ps |
 | Hold, routed | no violation in either mode at SS and FF | sign-off func SS -70.6 ps, TT -88.3 ps, FF -95.4 ps (914 endpoints); shift FF -102.2 ps | T10b, 2e0afeb | open | no ECO on the routed database; T1: SS -118.8 ps, TT -114.4 ps, FF -130.0 ps |
 | Global route | no overflow, signal on M2 to M7 | 20 after ten passes on the fresh route of the repaired placement (M6 14, M4 4, M2 2) | T11, 709db9f | open | T10b 87; T8 22 before repair; 991 in T1 |
 | Detailed route | no violation | 1,894 after four passes, stopped by a pass cap (55,401, 18,959, 18,519, 1,894) | T10b, 2e0afeb | open | 552 in channel 4 and 307 in channel 1; T1 928 after four passes; T4 stalled at 18,659 after five |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.54% on VDD, 1.43% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T10b, 2e0afeb | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. Own estimate before routing: 1.25% and 1.36% (I16). T1: 10.03% and 8.48% |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 13 deck rules in the sample; LVS: 101 shorts | T1, 22b0b2f | open | |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 6 deck rules in the 114-window sample (2 to 24 markers each); LVS: 189 shorts | T10b, 2e0afeb | open | Both where the route stopped by its cap left violations. T1: 13 rules, 101 shorts |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | |
 
