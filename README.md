@@ -31,7 +31,8 @@ Sign-off on it (record T10b, sign-off) gives setup at SS -439.3 ps, worst
 in the read data chain into the drain, hold at FF -95.4 ps, 87 pins over
 the slew limit at SS and 189 LVS shorts from the capped route, and a static
 IR drop of 1.54% on VDD and 1.43% on VSS, which meets the 2% limit. Its
-equivalence, RTL, crossing, grid, macro, placement and bench checks pass.
+equivalence, RTL, crossing, grid, macro, placement, bench and gate-level
+simulation checks pass.
 Release 1.0 has not been made: T10b is not a product of one `make signoff`
 from a clean checkout, because its thinned repeater chains were applied by
 a script to T8's database after hold repair and its fresh global route was
