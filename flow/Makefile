@@ -94,7 +94,7 @@ TREE_VARS      = SRAM_MASTER CLOCK_TRUNK_STEP CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUS
 SCAN_ORDER_VARS = SCAN_ORDER_STEP_PS SCAN_CORE_CHAINS SCAN_END_EXCLUDE
 CTS_REPAIR_VARS = REPAIR_PASSES CTS_REPAIR_TNS_PCT CTS_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
-GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
+GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_CLOCK_BALANCE GRT_CLOCK_RAISE_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX CLOCK_BALANCE_PASSES CTS_ROOT_BUF GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
 ECO_VARS       = GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
@@ -136,8 +136,10 @@ $(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/lon
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)
 
-$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/global_reroute.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
-	$(call stage,7_grt,$(OPENROAD) $(SCRIPTS)/global_route.tcl)
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/clock_grt_balance.tcl scripts/clock_balance.tcl scripts/global_reroute.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
+	$(if $(filter 1,$(GRT_CLOCK_BALANCE)),$(call stage,7_grt_latency,GRT_BALANCE_STEP=measure $(OPENROAD) $(SCRIPTS)/clock_grt_balance.tcl))
+	$(if $(filter 1,$(GRT_CLOCK_BALANCE)),$(call stage,7_grt_balance,GRT_BALANCE_STEP=apply $(OPENROAD) $(SCRIPTS)/clock_grt_balance.tcl))
+	$(call stage,7_grt,GRT_INPUT=$(if $(filter 1,$(GRT_CLOCK_BALANCE)),6_cts_balanced,6_cts) $(OPENROAD) $(SCRIPTS)/global_route.tcl)
 	$(if $(filter 1,$(GRT_REPAIR)),$(call stage,7_grt_reroute,$(OPENROAD) $(SCRIPTS)/global_reroute.tcl))
 
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb scripts/detail_route.tcl scripts/setup.tcl $(BUILD)/route.vars

@@ -234,6 +234,10 @@ export GRT_CLOCK_NDR   ?= 0
 export GRT_REPAIR      ?= 1
 export GRT_REPAIR_TNS_PCT    = 20
 export GRT_REPAIR_ITERATIONS = 1000
+# Clock balanced again on global-route parasitics ahead of the repair, with
+# the mean allowed to rise by GRT_CLOCK_RAISE_PS (specification 11.5)
+export GRT_CLOCK_BALANCE  ?= 1
+export GRT_CLOCK_RAISE_PS ?= 80
 # Detailed routing runs to the router's own limit of 64 passes. Run T1 was
 # capped at four passes on an overflowing grid and kept 928 violations.
 export DRT_END_ITER     ?= 64

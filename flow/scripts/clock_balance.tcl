@@ -4,7 +4,25 @@
 
 set balance_clock  clk_core
 set balance_delay  $::env(CLOCK_DELAY_BUF)
-set balance_raise  $::env(CLOCK_BALANCE_RAISE_PS)
+# The tree stage balances on placement parasitics. The global route stage
+# sets balance_parasitics to -global_routing and its own raise budget.
+#
+# On global-route parasitics the tree is measured in a session of its own
+# (balance_measure_only, write_latencies), because insert_buffer stops with
+# EST-0104 in a session that holds a global route, and
+# estimate_parasitics -global_routing is refused inside an incremental one
+# (EST-0005). The session that edits the tree reads those latencies
+# (balance_latency_file) and changes it in one pass, since its new nets have
+# no route until the next stage routes the whole design again.
+if {![info exists balance_parasitics]} {
+    set balance_parasitics -placement
+}
+set balance_once [info exists balance_latency_file]
+if {[info exists balance_raise_ps]} {
+    set balance_raise $balance_raise_ps
+} else {
+    set balance_raise $::env(CLOCK_BALANCE_RAISE_PS)
+}
 set balance_passes $::env(CLOCK_BALANCE_PASSES)
 
 # ============================================================================
@@ -14,8 +32,11 @@ set balance_passes $::env(CLOCK_BALANCE_PASSES)
 # Register latencies at the slow corner, keyed by the clock pin's iterm,
 # midway between early and late as the port budgets count them.
 proc sink_latencies {clock} {
+    if {[info exists ::balance_latency_file]} {
+        return [read_latencies $::balance_latency_file]
+    }
     set_propagated_clock [get_clocks $clock]
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
     set found {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
         if {[dict exists $corners slow]} {
@@ -26,6 +47,36 @@ proc sink_latencies {clock} {
         dict set found [sta::sta_to_db_pin $pin] [expr {1e12 * $time}]
     }
     return $found
+}
+
+# Latencies written by another session: one line per clock pin, with the
+# instance, the pin and the latency in ps.
+proc read_latencies {file} {
+    set block [ord::get_db_block]
+    set found {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        lassign $line inst_name pin_name time
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "clock latency file $file names no instance $inst_name"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "clock latency file $file names no pin $inst_name/$pin_name"
+        }
+        dict set found $iterm $time
+    }
+    close $in
+    return $found
+}
+
+proc write_latencies {clock file} {
+    set out [open $file w]
+    dict for {iterm time} [sink_latencies $clock] {
+        puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $time]
+    }
+    close $out
 }
 
 # The clock pin is the one input of a buffer, or CLK of a clock gate.
@@ -112,6 +163,9 @@ proc latency_summary {label} {
 # Target
 # ============================================================================
 
+if {[info exists balance_measure_only]} {
+    return
+}
 set root [measure_tree $balance_clock]
 set start_mean [latency_summary "as built"]
 set cells_before [llength [[ord::get_db_block] getInsts]]
@@ -137,6 +191,9 @@ proc pick_target {budget} {
 }
 set target [pick_target $balance_raise]
 puts [format "clock balance target %.1f ps" $target]
+if {$balance_once} {
+    set balance_passes 1
+}
 
 # ============================================================================
 # Late leaves
@@ -165,7 +222,7 @@ proc speed_up {net} {
 set delay_step $::env(CLOCK_DELAY_STEP_PS)
 speed_up $root
 puts "clock balance: $resized late leaf buffers resized to $balance_strong"
-if {$resized > 0} {
+if {$resized > 0 && !$balance_once} {
     set root [measure_tree $balance_clock]
     latency_summary "late resized"
 }
@@ -248,6 +305,9 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         break
     }
     detailed_placement
+    if {$balance_once} {
+        break
+    }
     set root [measure_tree $balance_clock]
     latency_summary "pass $pass"
 }
@@ -256,6 +316,11 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 # Result
 # ============================================================================
 
-set end_mean [latency_summary "balanced"]
-puts [format "clock balance: %d cells added, %d resized, mean raised %.1f ps" \
-    [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $resized [expr {$end_mean - $start_mean}]]
+if {$balance_once} {
+    puts [format "clock balance: %d cells added, %d resized, not measured again in this pass" \
+        [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $resized]
+} else {
+    set end_mean [latency_summary "balanced"]
+    puts [format "clock balance: %d cells added, %d resized, mean raised %.1f ps" \
+        [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] $resized [expr {$end_mean - $start_mean}]]
+}

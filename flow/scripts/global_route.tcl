@@ -2,7 +2,9 @@
 # global_route.tcl : global routing and repair on its parasitics
 # ----------------------------------------------------------------------------
 
-set stage_input 6_cts
+# The input is 6_cts, or 6_cts_balanced when the clock was balanced on
+# global-route parasitics first (clock_grt_balance.tcl, GRT_CLOCK_BALANCE).
+set stage_input $::env(GRT_INPUT)
 source $::env(SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
