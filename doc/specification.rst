@@ -1143,6 +1143,19 @@ b. The latency of every clk_core register is measured at SS, midway between
    is wholly early, and the early registers on a net that also feeds later
    branches get a chain of their own. Every pass is legalized and measured
    again, for at most three passes.
+c. After hold repair, step b is applied once more on the parasitics of a
+   global route, with the mean allowed to rise by up to 80 ps. Placement
+   parasitics do not see the detours that the tree's upper nets take in the
+   channels, where M4 and M6, the only clock layers along the strip, are
+   full: in run T10b a net whose pins lay within 34.6 um was routed over
+   123 um, and the routed tree rose by about 160 ps from the west end to the
+   east end where the placement parasitics had shown it flat. A global
+   route of the same placement showed the same slope, 19 ps later on average
+   with a spread of 14 ps (record X1 to X4). One session routes the design
+   globally and writes each register's latency; the next applies the step
+   in one pass on those latencies, in a session without the route, since
+   insert_buffer stops with EST-0104 in a session that holds one. The
+   global route stage then routes the design again.
 
 The latencies after each step are listed below at both corners, on the same
 placement, from the clock report of runs K1 and K2.
@@ -1156,10 +1169,16 @@ Balanced, mean raise of 40 ps  551.1   79.6    350.1   78.9    K1
 Balanced, mean raise of 55 ps  564.2   67.8    356.4   62.6    K2
 As built, units in regions     508.6   115.2   not run not run T2d
 Balanced, units in regions     559.7   64.7    not run not run T2d
+Routed, without step c         652.8   416.6   429.0   299.7   T10b
+Fresh global route, no step c  631.3   372.8   not run not run T13
+Fresh global route, step c     695.5   165.4   not run not run T14
+Routed, step c                 668.4   135.4   423.4   103.7   T14r
 ============================== ======= ======= ======= ======= ===========
 
 Values are in ps. The registers on port paths stay within 34.5 ps of the
-mean at both corners, against the 47 ps that sign-off allows. The skew is set
+mean at both corners on placement parasitics (K2), against the 47 ps that
+sign-off allows; routed, T14r has them within 61.4 ps at SS (four drain
+registers over) and within the limit at TT and FF. The skew is set
 by the register leaves over the SRAM bank, which are fed by long nets from one
 branch and spread by about 30 ps within a leaf.
 
@@ -1197,7 +1216,11 @@ session of its own, since extraction drops the router's patches. It repairs
 slew, then hold at SS and FF with a 5 ps margin, then setup by sizing and
 swaps only. Cells that the repair left unchanged are locked while the rest
 are legalized, and only the nets of new or resized cells are routed again.
-The final stage writes the database before extraction.
+The final stage writes the database before extraction. On run T14 the
+stage added 10,764 hold buffers, routed 17,741 nets again, and its detailed
+route stopped in its third pass with DRT-1231, a pin without access point
+on a net that the ECO had not touched; it is therefore not yet part of the
+chain (``FINAL_INPUT`` is ``8_route``).
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above, in ten
@@ -1220,6 +1243,9 @@ that cross the SRAM pairs on M6 and take another detour on each route.
 Detailed routing runs to the router's own limit of 64 passes, and
 starts only on a route without overflow. On run T3 (overflow 2,435) it
 gave 139,562 violations after its first pass and 111,976 after its second.
+On run T14, whose fresh global route ended with 27 overflows in the
+channels, it ended clean after eight passes (38,207, 10,326, 8,997, 425,
+21, 11, 11 and 0 violations, 64 minutes at eleven threads).
 The route density report gives the use of each layer over the SRAM bank and
 a map of each channel, and the bank cut report counts the nets across each
 cut of the bank by layer and by bus (section 11.4), both from the global
@@ -1611,24 +1637,28 @@ pending rows that no longer had a failure under them. The main figures of
 the run are listed below.
 
 ====================================== ========================== ==========================
-Item                                   Run T1                     Run T10b
+Item                                   Run T1                     Run T14r
 ====================================== ========================== ==========================
-Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -439.3 / -95.3 ps / met
-Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -70.6 / -88.3 / -95.4 ps
-Port registers against the mean        up to 94.8 ps (FF)         up to 138.3 ps (SS)
-Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 107.2 ps, 84 pins
-Router violations                      924 after four passes      1,894 after four passes
-Static IR drop, VDD / VSS              10.03% / 8.48%             1.54% / 1.43%
+Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -198.4 ps / met / met
+Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -92.7 / -107.9 / -113.4 ps
+Port registers against the mean        up to 94.8 ps (FF)         up to 61.4 ps (SS)
+Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 136.6 ps, 64 pins
+Router violations                      924 after four passes      none, after eight passes
+LVS                                    101 shorts                 clean
+DRC rules in the 114-window sample      13                         none beyond a stock block's
+Static IR drop, VDD / VSS              10.03% / 8.48%             1.35% / 1.37%
 ====================================== ========================== ==========================
 
-Run T10b routed the RTL of commit b0f0867 with the flow of 2e0afeb, but its
-repeater chains were thinned by a script on T8's database after hold repair
-and its route was capped at four passes, so it is not a rebuild of one
-checkout. The limit of 2% on the IR drop is met, with sign-off taking 6 mW
-for each SRAM.
+Run T14r is the route of run T14, the RTL of commit b0f0867 with the flow
+of 81dec5f, through the final stage without the ECO. Its global route
+stages ran on T13's database after hold repair, so it is not a rebuild of
+one checkout either, but every stage that made it is the committed flow's.
+Run T10b before it had -439.3 ps of setup, 1,894 router violations after
+four capped passes and 189 LVS shorts; its IR drop of 1.54% and 1.43%, with
+sign-off taking 6 mW for each SRAM, met the 2% limit.
 
-The timing figures are those of the route as placed, since the repair on
-extracted parasitics (the ECO stage) has not run on a routed database.
+The timing figures are those of the route as placed, since the ECO stage
+on T14 stopped in its detailed route (DRT-1231) before writing a database.
 
 The register arrays that the rtl check paired wrongly by name were packed at
 commit a67f94a, without a change of function, and the rtl check passes on

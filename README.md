@@ -9,9 +9,9 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T10b: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T14r: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T10b (see
+The picture shows the routed and filled block of run T14r (see
 `runs/runs.rst`), drawn from its final DEF without wires. The placed block of
 run T8, with each unit in its region and the channels of 28 to 42 um, is
 below: register port (magenta), spline unit (brown), lanes and sequencer
@@ -23,56 +23,60 @@ channels, each queue (purple) beside its SRAM (orange), and the drain
 
 ## Status
 
-The design is **not signed off**. Run T10b gave the first routed database
-of the current RTL (b0f0867) since T1, capped at four passes of detailed
-routing to reach sign-off within its session: 1,894 router violations
-left, setup -439.3 ps and hold -95.5 ps at the flow's final extraction.
-Sign-off on it (record T10b, sign-off) gives setup at SS -439.3 ps, worst
-in the read data chain into the drain, hold at FF -95.4 ps, 87 pins over
-the slew limit at SS and 189 LVS shorts from the capped route, and a static
-IR drop of 1.54% on VDD and 1.43% on VSS, which meets the 2% limit. Its
-equivalence, RTL, crossing, grid, macro, placement, bench and gate-level
-simulation checks pass.
-Release 1.0 has not been made: T10b is not a product of one `make signoff`
-from a clean checkout, because its thinned repeater chains were applied by
-a script to T8's database after hold repair and its fresh global route was
-made in a session of its own before the stage existed (record T10).
+The design is **not signed off**. Run T14 gave the first detailed route of
+this design without violations: the flow of 81dec5f on the current RTL
+(b0f0867), routed clean after eight passes (38,207, 10,326, 8,997, 425, 21,
+11, 11, 0) in 64 minutes at eleven threads, with no antenna violation.
+Sign-off's physical checks on its final database without the ECO stage
+(run T14r, record T13 and T14) find the routing, LVS (T10b: 189 shorts)
+and DRC clean (no judged marker in the sample of 114 windows; 49,797
+markers lie in 19 rules that stock blocks break too, which sign-off does
+not judge), and a static IR drop of 1.35% on VDD and 1.37% on VSS (met;
+T10b 1.54% and 1.43%). Open: setup at SS -198.4 ps (323 endpoints, worst
+the read data chain of queue 0 into `pkt0_data[83]`; TT and FF met), hold
+at FF -113.4 ps (2,187 endpoints, worst the SRAM write data of queue 6),
+13 pins over the slew limit at SS (T10b 87), port registers up to 61.4 ps
+from the mean at SS (4 of 418 over the 47.15 ps limit; T10b 138.3 ps, 412
+over) and 64 clock pins over 60 ps of slew at TT. The ECO stage on T14 added
+10,764 hold buffers and its detailed route then stopped with DRT-1231 (a
+pin without access point on a net that it had not touched), so no ECO
+database exists yet.
+Release 1.0 has not been made: T14 is not a product of one `make signoff`
+from a clean checkout (its global route stages ran on T13's database after
+hold repair, and its detailed route was capped at ten passes, of which it
+used eight), and its setup and hold are not met.
 
-Since T8 (records T10 to T12 in `runs/runs.rst`):
+Since T10b (records X1 to X4, T13 and T14 in `runs/runs.rst`):
 
-- Long repeater chains: repair_design had buffered long nets with BUFx2
-  about 13 um apart (the drain's pick reached queue 3 through 20 of them,
-  507 ps for 260 um). Each chain over 100 um now keeps one BUFx12f in 40
-  um. On T8's database this took the TNS of the first global route from
-  -129.3 ns to -47.5 ns (T10), and in the full flow the WNS at detailed
-  placement from -179.1 ps to -42.6 ps (T11).
-- Repair on global-route parasitics is on. It reaches -33.9 ps (T10b) to
-  -84.7 ps (T11) on the route that it sees, but the next route of the
-  repaired placement gives about -300 ps again (T10b -301.0 ps, T11
-  -285.0 ps), in the read chain nets that cross the SRAM pairs on M6 and
-  detour differently on each route. The incremental route after the repair
-  had stopped with GRT-0232 after 35 minutes (T10), so it now gets ten
-  passes and may end with overflow, and a fresh route in a session of its
-  own follows it (halving the TNS and the hold WNS against the incremental
-  route in T10b and T11).
-- Channels: the violations of T8's detailed route followed the global
-  route's use of M2 to M4, 92% of it from nets inside the channels, which
-  were long because the unit columns took each row's cells in y order
-  alone. The rows now keep the first placement's x order, which shortened
-  the nets inside the slice columns from 5.26 um to 2.87 um in x and the
-  placed wire length by 9.9% (T12, at global placement only). T10b, still
-  with the old order, fell from 55,401 violations after its first pass to
-  1,894 after its fourth.
-- Hold and clocks stand as in T8 up to the route: 4,021 hold buffers and
-  a tree of 588.5 ps mean and 60.4 ps skew at SS after balancing, on
-  placement parasitics. The grid of 55 M9 pairs meets the IR limit at
-  sign-off (T10b).
+- Unit columns in x order (T12) at the route: the fresh global route of
+  T13 has 1,242,837 um of wire against 1,438,331 um for T11, and the first
+  route's TNS fell from -121.3 ns to -42.7 ns. T14's detailed route, on
+  the same placement, ended clean after eight passes.
+- Clock: the routed tree of T10b rose by about 160 ps from the west end to
+  the east end, where its placement parasitics showed it flat, because the
+  tree's upper nets detour in the channels, where M4 and M6 are full; a
+  global route shows the same slope (X3). The tree is now balanced once
+  more on a global route's parasitics after hold repair (specification
+  11.5, step c). On the fresh global route this took the spread of the
+  register latencies from 372.8 ps (T13) to 165.4 ps (T14), for a mean
+  64 ps later, and the routed tree of T14r has a mean of 668.4 ps and a
+  skew of 135.4 ps at SS (flow's report; T10b 652.8 and 416.6 ps), with
+  the port registers 61.4 ps before to 10.4 ps after the mean at SS and
+  31.5 ps before to 22.0 ps after it at FF.
+- Hold: that balance comes after the hold stage, so hold misses again on
+  the routed database (2,187 endpoints at FF), and the ECO stage added
+  10,764 hold buffers and routed 17,741 nets again. A hold repair inside
+  the global route stage after the balance (run T15) found 2,704 failing
+  endpoints and had not made a pass after 35 minutes; it was stopped and
+  not kept.
+- Tried and not taken: the clock nets on M2 to M7 (X2, every bin later),
+  `-critical_nets_percentage` in the global route (X1, no effect), a second
+  repair on the fresh route (X4, GRT-0232 inside repair_design).
 
-Open, with the best figures: setup and hold (T10b routed, above), the
-detailed route (T10b, 1,894 after four capped passes), the clock tree (no
-scripted trunk and spine), DRC and LVS (T10b, below), and the release.
-The static IR drop now meets its limit (T10b: 1.54% on VDD, 1.43% on VSS).
-Every open item stands in `signoff/pending`.
+Open, with the best figures: setup and hold (T14r above), the clock's port
+registers at SS and the clock slew at TT, the slew limit at 13 pins, the
+ECO stage, and the release. Every open
+item stands in `signoff/pending`.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
@@ -83,8 +87,8 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
 | Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the RTL and on the synthesized netlist) | R5, 1819669 | met | Not run on the RTL of R6 or on a placed database since T1 |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -42.6 ps, TNS -1.7 ns | T11, aa151c7 | met | T8 (before the repeater chains were thinned): -179.1 ps, TNS -4.4 ns; -138.9 ps in T1 with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots -99.9, to tails -21.8, to handoff -189.3, slots to handoff +432.7, tails to handoff -192.9, handoff to write stage +91.5, write stage to SRAM +227.5 ps (routed, the flow's extraction at SS) | T10b, 2e0afeb | open | T1 routed: worst -358.9 ps (broadcast to handoff) |
-| Register-file cell area | reported | 3,553.6 um2 (routed) | T10b, 2e0afeb | reported | 3,544.8 um2 in T1's final database |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +7.2, to tails -14.0, to handoff -39.0, slots to handoff +513.2, tails to handoff -40.7, handoff to write stage +132.0, write stage to SRAM +454.6 ps (routed, the flow's extraction at SS) | T14r, 81dec5f | open | T10b: worst -192.9 ps; T1: -358.9 ps |
+| Register-file cell area | reported | 3,550.3 um2 (routed) | T14r, 81dec5f | reported | 3,553.6 um2 in T10b, 3,544.8 um2 in T1 |
 | Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
 | SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
@@ -93,16 +97,16 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T10b, 2e0afeb | met | Zero-delay cell models: this proves the connections, not hold in shift. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | F5, 902a2d6 | met | Mutant 96 of the b0f0867 check (home queue 2's full register) is now caught by `test=queue_full` (`tb/notes.rst`) |
 | Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | F5, 902a2d6 | met | The unreachable lane saturation is left out with its proof. F4 (b0f0867): 99.67% and 99.36% |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 138.3 ps at SS, 119.3 ps at FF (412 of 418 port registers over at SS, the packet registers late); clock slew up to 107.2 ps at TT on 84 pins | T10b, 2e0afeb | open | Routed: mean insertion 652.8 ps, skew 416.6 ps at SS (T8 on placement parasitics 588.5 and 60.4 ps). T1: up to 94.8 ps, 824 clock pins over 60 ps |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -439.3 ps (1,284 endpoints, 68.9 ns), TT -95.3 ps, FF met | T10b, 2e0afeb | open | worst queue 5's read select through the read data chain into `pkt0_data`; the route has 1,894 router violations left; T1: SS -358.9 ps, TT -118.2 ps, FF -17.0 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS -70.6 ps, TT -88.3 ps, FF -95.4 ps (914 endpoints); shift FF -102.2 ps | T10b, 2e0afeb | open | no ECO on the routed database; T1: SS -118.8 ps, TT -114.4 ps, FF -130.0 ps |
-| Global route | no overflow, signal on M2 to M7 | 20 after ten passes on the fresh route of the repaired placement (M6 14, M4 4, M2 2) | T11, 709db9f | open | T10b 87; T8 22 before repair; 991 in T1 |
-| Detailed route | no violation | 1,894 after four passes, stopped by a pass cap (55,401, 18,959, 18,519, 1,894) | T10b, 2e0afeb | open | 552 in channel 4 and 307 in channel 1; T1 928 after four passes; T4 stalled at 18,659 after five |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.54% on VDD, 1.43% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T10b, 2e0afeb | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. Own estimate before routing: 1.25% and 1.36% (I16). T1: 10.03% and 8.48% |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 61.4 ps at SS (4 of 418 over, `u_drain.return0_valid` early), TT and FF within; clock slew over 60 ps at TT on 64 of 10,668 pins (worst 136.6 ps) | T14r, 81dec5f | open | Flow's report: mean insertion 668.4 ps, skew 135.4 ps at SS, after the balance on global-route parasitics. T10b: 138.3 ps, skew 416.6 ps; T1: 94.8 ps |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -198.4 ps (323 endpoints, 19.0 ns), TT and FF met, shift met | T14r, 81dec5f | open | worst queue 0's SRAM read data through the read chain into `pkt0_data[83]`; no ECO; T10b: -439.3 ps; T1: -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off SS -92.7 ps, TT -107.9 ps, FF -113.4 ps (2,187 endpoints), both modes | T14r, 81dec5f | open | the balance on the global route moved the tree after hold repair; the ECO stage's 10,764 hold buffers were not routed (DRT-1231); T10b: FF -95.4 ps |
+| Global route | no overflow, signal on M2 to M7 | 27 after ten passes on the fresh route of the repaired placement | T14, 81dec5f | open | detailed route clean all the same; T13 21, T11 20, T10b 87, T1 991 |
+| Detailed route | no violation | 0 after eight passes (38,207, 10,326, 8,997, 425, 21, 11, 11, 0), 64 minutes at eleven threads; sign-off routing passes | T14, 81dec5f | met | T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.35% on VDD, 1.37% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T14r, 81dec5f | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T10b: 1.54% and 1.43%; T1: 10.03% and 8.48% |
 | Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: 6 deck rules in the 114-window sample (2 to 24 markers each); LVS: 189 shorts | T10b, 2e0afeb | open | Both where the route stopped by its cap left violations. T1: 13 rules, 101 shorts |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (49,797 markers in 19 rules that stock blocks break too); LVS: clean | T14r, 81dec5f | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | T14r, physical checks only: open on slack, clocks and electrical; routing, drc, lvs, ir, corners, parasitics, sdc, constrained and exceptions pass |
 
 ## Known weaknesses
 
@@ -122,11 +126,16 @@ yet closed.
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
   same names (run L2); a routed database of that RTL has not been checked.
-- The ECO stage has run only on T1's routed database and only up to its
-  incremental route (E1). On the routed clocks hold needed 11,270 more
-  buffers and 23,127 nets to be routed again, so the stage cannot mend hold
-  that was missed before routing. Its legalization, detailed route and
-  setup passes have not been seen to work.
+- The ECO stage has not yet written a database. On T14's clean route it
+  repaired slew, added 10,764 hold buffers and took setup from -198.4 ps to
+  -96.5 ps by sizing in its session, legalized 12,088 cells and routed
+  17,741 nets again, and its detailed route then stopped in its third pass
+  with DRT-1231 (a pin without access point) on a net that it had not
+  touched (record T13 and T14). On T1 it had needed 11,270 hold buffers
+  (E1). So many hold buffers mean that hold was missed before routing: the
+  balance on global-route parasitics moves the tree after the hold stage,
+  and a hold repair inside the incremental global route after the balance
+  (T15) had not made a pass after 35 minutes.
 - The static IR drop meets the 2% limit at sign-off on T10b (1.54% on VDD,
   1.43% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
@@ -141,47 +150,43 @@ yet closed.
   FF differ by up to 13.5 ps at one pin (record T4). The hold
   buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
-  selection's second copy of its targets are built (R5, R6, H1), but no
-  database with them has been routed. In R5 the case W3 (a reset of both
+  selection's second copy of its targets are built (R5, R6, H1) and routed
+  in T14, whose setup misses by 198.4 ps at SS before any ECO. In R5 the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
   STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
   cycle, and the drain's registered address and data load in every cycle
   without a clock gate.
-- The channels between SRAMs were the routing limit up to T6 (middle rows
-  68 to 81% after repair and hold, T4's detailed route left 18,659
-  violations there after five passes). The wider channels of T8 hold 40 to
-  62%, but no database with them has been routed to the end, and the rows
-  west of the bank are fuller (39% at synthesis against 34%).
-- Timing on global-route parasitics is about 400 ps worse than at the
-  flow's placement estimate (T6, T8), because the nets that cross the SRAM
-  pairs on M6 detour to free tracks (T8: about 90 um routed for 47 um of
-  span), which the placement estimate does not model. With the long
-  repeater chains thinned, the repair on the first route's parasitics now
-  reaches -33.9 ps (T10b), but a new route of the repaired placement, the
-  incremental one or a fresh one, gives about -300 ps again (T10b -301.0 ps,
-  T11 -285.0 ps), worst in the read chain stages of queues 5 to 7, whose
-  nets take another detour over the SRAM pairs on each route. The repair
-  and the route do not yet agree.
+- The channels between SRAMs were the routing limit up to T10b (T4 kept
+  18,659 violations after five passes, T10b 1,894 after four). With the
+  unit columns in x order, T14 routed clean after eight passes, but the
+  global route of the channels still reads 82% on M2 and 63% on M4 (T13),
+  and the fresh route ends with an overflow of 27.
+- Timing on global-route parasitics is worse than at the flow's placement
+  estimate, because nets in and across the channels detour to free tracks,
+  which the placement estimate does not model. The repair on the first
+  route's parasitics reaches -41.3 ps in its session (T14), but the next
+  route of the repaired placement gives -131.2 ps after the incremental
+  route and -165.4 ps on the fresh one, and the routed database -198.4 ps,
+  worst in the read chain into the drain (T10b: -33.9, -301.3, -301.0 and
+  -439.3 ps). The repair and the route do not yet agree. A second repair
+  on the fresh route stops with GRT-0232 inside repair_design (X4).
 - Thinning the repeater chains at every repair_design (T11) gained 136 ps
   at detailed placement, but its first global route kept -121.3 ns of TNS,
   where T10, thinned once after hold repair, had -47.5 ns. The cause is not
   known. T11's global route stage ended with a segmentation fault in
   report_clock_skew after its database was written.
-- In the channels, AO221x1 cells (8.7% of the cells there) carry 39% of the
-  router's violations on cells, because their five inputs can be reached
-  from only three M2 tracks, and 1,887 markers of T8's route lie at the M2
-  to M9 grid stacks, most of them M3 shorts (record T11 and T12). Neither is
-  addressed. Keeping the unit columns in x order (T12) shortened the nets
-  inside the slice columns by 45% at global placement, but no database with
-  it has been routed.
+- In T8's route, AO221x1 cells (8.7% of the channel cells) carried 39% of
+  the router's violations on cells, and 1,887 markers lay at the M2 to M9
+  grid stacks (record T11 and T12). Neither was changed; with the unit
+  columns in x order the router cleared them all in T14, in eight passes.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
   each, chosen with placement parasitics at SS; five of ten stay 6 to 45
   ps short of their target in T8 (queues 8 and 9 by 44 and 45 ps), and the
   feeds have not been checked on a routed database.
-- The broadcast clock gates drive their registers through long leaf nets, so
-  824 of 10,617 clock pins exceed the 60 ps clock slew limit at TT (worst
-  421.0 ps), and the packet port registers end up to 94.8 ps from the mean.
+- Clock slew at TT exceeds 60 ps at 64 of 10,668 clock pins in T14r (worst
+  136.6 ps at a slice register), and four port registers of the drain are
+  up to 61.4 ps from the mean at SS (T1: 824 pins, 94.8 ps).
 - A probe once reported packet data that disagreed with its own per-queue
   model in `test=directed`. The likely cause is the order in which
   `cmu_home_select` gives two home packets of one cycle their queues, which
@@ -266,7 +271,10 @@ yet closed.
   buffers to meet the branches behind clock gates, and its root stands
   97 um from the clock pin, not at the middle of the strip; a trunk repeater
   alone added 14 ps (run T2h). The trunk and spine of section 11.5 are not
-  yet built as structures of their own.
+  yet built as structures of their own. The routed tree's upper nets detour
+  in the channels, which made T10b's east half up to 170 ps late; the tree
+  is now balanced once more on a global route's parasitics (T14), which
+  raises the mean by about 64 ps.
 - The hand-off views and their read-back (`make -C flow handoff`) have run
   only on a copy of T1's final database.
 
@@ -304,9 +312,11 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 00bcd08 (later commits change documents and records
-only), with an empty HOME and three cores, it passed in 1,612 s beside a
-detailed route on eleven others (run F7). The mutant survivors and the reason for each are
+checkout of commit 81dec5f (later commits change documents, records and
+pending rows only), with an empty HOME and three cores, it passed in
+1,521 s beside a detailed route on eleven others (run F8): bench 16 of 16
+at 97.01%, lines and branches 100%, mutants 93.3% and 90.0%, floorplan
+check and early sign-off PASS. The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
 
@@ -319,8 +329,8 @@ timing-driven and routability-driven global placement off.
 | `make place` | flow through detailed placement, floorplan check and placed timing report |
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
-| `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
-| `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`) |
+| `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, the clock balanced again on a global route's parasitics, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
+| `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`); on T14 its detailed route stopped with DRT-1231 |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
 | `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
