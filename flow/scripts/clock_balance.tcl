@@ -30,10 +30,16 @@ set balance_passes $::env(CLOCK_BALANCE_PASSES)
 # ============================================================================
 
 # Register latencies at the slow corner, keyed by the clock pin's iterm,
-# midway between early and late as the port budgets count them.
+# midway between early and late as the port budgets count them. The SRAMs'
+# clock pins count as registers in OpenSTA, but their clocks come early on
+# purpose (sram_clock.tcl) and are no sinks of the balance. Run T14's
+# balance on global-route parasitics took them for early branches and raised
+# them to the target: its sign-off hold missed at the SRAM inputs (worst
+# queue 6's wd_in, -113.4 ps at FF, 2,187 endpoints) and its worst setup
+# began at an SRAM's read data.
 proc sink_latencies {clock} {
     if {[info exists ::balance_latency_file]} {
-        return [read_latencies $::balance_latency_file]
+        return [registers_only [read_latencies $::balance_latency_file]]
     }
     set_propagated_clock [get_clocks $clock]
     estimate_parasitics $::balance_parasitics
@@ -46,7 +52,21 @@ proc sink_latencies {clock} {
         }
         dict set found [sta::sta_to_db_pin $pin] [expr {1e12 * $time}]
     }
-    return $found
+    return [registers_only $found]
+}
+
+proc registers_only {latencies} {
+    set kept {}
+    set macros 0
+    dict for {iterm time} $latencies {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr macros
+            continue
+        }
+        dict set kept $iterm $time
+    }
+    puts "clock balance: [dict size $kept] register clock pins, $macros macro clock pins left out"
+    return $kept
 }
 
 # Latencies written by another session: one line per clock pin, with the
