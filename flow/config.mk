@@ -259,6 +259,9 @@ export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
 export ECO_REPAIR_TNS_PCT = 10
+# Detailed route attempts of the ECO: after DRT-1231 the named pins' nets are
+# taken up and routed again.
+export ECO_ROUTE_TRIES    = 4
 
 # ============================================================================
 # Static IR estimate
