@@ -262,6 +262,9 @@ export ECO_REPAIR_TNS_PCT = 10
 # Detailed route attempts of the ECO: after DRT-1231 the named pins' nets are
 # taken up and routed again.
 export ECO_ROUTE_TRIES    = 4
+# Clock pins slower than this at SS on the extracted wires get a stronger
+# driver in the ECO (sign-off's limit is 60 ps at TT).
+export ECO_CLOCK_SLEW_PS  = 70
 
 # ============================================================================
 # Static IR estimate

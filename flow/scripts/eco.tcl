@@ -45,6 +45,49 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock slew: the tree's leaf buffers (BUFx8, about 22 registers each) over
+# the queue and drain columns gave 92 register clock pins over 60 ps at SS on
+# placement parasitics in run R16, and T14r's sign-off found 64 over the
+# 60 ps limit at TT. Every buffer that drives a clock pin slower than
+# ECO_CLOCK_SLEW_PS at SS on the extracted wires takes the next stronger
+# size of its family; clock gates are listed, not changed.
+set stronger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx12f
+              BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+proc clock_pins_over {limit} {
+    set over {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set over [clock_pins_over $clock_slew_limit]
+puts "ECO: [llength $over] register clock pins over $clock_slew_limit ps of slew at SS before"
+# Up to three rounds, since one size step may not be enough
+for {set round 1} {$round <= 3 && [llength $over]} {incr round} {
+set drivers [dict create]
+foreach pin $over {
+    set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
+    }
+}
+set upsized 0
+dict for {name master} $drivers {
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master - size flavour] || ![dict exists $stronger $size]} {
+        puts "ECO: clock driver $name ($master) left as it is"
+        continue
+    }
+    replace_cell $name [dict get $stronger $size]_$flavour
+    incr upsized
+}
+set over [clock_pins_over $clock_slew_limit]
+puts "ECO: round $round, $upsized clock buffers upsized; [llength $over] register clock pins over $clock_slew_limit ps after"
+}
+
 # Slew, capacitance and hold with the scan enable free, as after the tree,
 # and hold with the delay cells
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
