@@ -15,7 +15,7 @@ HANDOFF_VIEWS = $(HANDOFF)/cmu.gds $(HANDOFF)/cmu.lef $(HANDOFF)/cmu.v $(HANDOFF
 
 .PHONY: handoff handoff-views handoff-readback
 
-handoff: handoff-views $(HANDOFF)/register_file.txt handoff-readback
+handoff: handoff-views $(HANDOFF)/register_file.txt $(HANDOFF)/pinmap.txt handoff-readback
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -61,6 +61,14 @@ $(HANDOFF)/cmu_%.lib: $(HANDOFF)/cmu_func_%.sdc $(BUILD)/final.odb scripts/hando
 $(HANDOFF)/register_file.txt: $(BUILD)/final.odb $(SDC_FUNC) scripts/report_timing.tcl scripts/handoff_register_file.tcl
 	@mkdir -p $(HANDOFF)/register_file
 	$(call stage,handoff_register_file,HANDOFF=$(HANDOFF) $(OPENROAD) $(SCRIPTS)/handoff_register_file.tcl)
+
+# ============================================================================
+# Outline, pin map and supply straps, for the integration notes
+# ============================================================================
+
+$(HANDOFF)/pinmap.txt: $(BUILD)/final.odb scripts/handoff_pinmap.py
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_pinmap,$(PYROAD) $(SCRIPTS)/handoff_pinmap.py $(BUILD)/final.odb $@)
 
 # ============================================================================
 # Read-back
