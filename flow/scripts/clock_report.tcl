@@ -33,9 +33,18 @@ set latencies [::clock_arrival::latencies]
 if {![dict exists $latencies clk_core]} {
     error "no clk_core register latencies"
 }
+# The SRAMs' clock pins count as registers in OpenSTA, but their clocks come
+# early on purpose (sram_clock.tcl), so they are reported apart and left out
+# of the mean and skew, as sign-off leaves them out of its mean.
 set arrival {}
+set sram_arrival {}
 dict for {pin corners} [dict get $latencies clk_core] {
-    dict set arrival [get_full_name $pin] [expr {1e12 * [lindex [dict values $corners] 0]}]
+    set time [expr {1e12 * [lindex [dict values $corners] 0]}]
+    if {[get_property [$pin instance] ref_name] eq $::env(SRAM_MASTER)} {
+        dict set sram_arrival [get_full_name $pin] $time
+    } else {
+        dict set arrival [get_full_name $pin] $time
+    }
 }
 set values [dict values $arrival]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -46,6 +55,13 @@ puts $report [format "  %-28s %8.1f ps" "insertion delay, mean" $mean]
 puts $report [format "  %-28s %8.1f ps" "insertion delay, least" [tcl::mathfunc::min {*}$values]]
 puts $report [format "  %-28s %8.1f ps" "insertion delay, largest" [tcl::mathfunc::max {*}$values]]
 puts $report [format "  %-28s %8.1f ps" "skew" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+if {[dict size $sram_arrival] == 0} {
+    error "no SRAM clock pins found among the clk_core sinks"
+}
+set sram_values [dict values $sram_arrival]
+puts $report [format "  %-28s %8d" "SRAM clock pins" [llength $sram_values]]
+puts $report [format "  %-28s %8.1f ps" "SRAM clock, least" [tcl::mathfunc::min {*}$sram_values]]
+puts $report [format "  %-28s %8.1f ps" "SRAM clock, largest" [tcl::mathfunc::max {*}$sram_values]]
 
 # ============================================================================
 # Port registers
