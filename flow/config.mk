@@ -250,11 +250,12 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # ECO on the routed database
 # ============================================================================
 
-# Hold and setup are repaired once more on extracted parasitics at both
-# corners. Only the new and resized cells move, and only their nets are
-# routed again. The ECO stage has not yet run on a routed database, so the
-# final stage reads the detailed route until it has.
-export FINAL_INPUT        = 8_route
+# Clock slew, slew, hold and setup are repaired once more on extracted
+# parasitics at both corners. Only the new and resized cells move, and only
+# their nets are routed again. The final stage reads the ECO's database
+# (run E16 on R16's route: hold buffers 2,300, setup -382.1 -> -90.4 ps in
+# its session).
+export FINAL_INPUT        = 9_eco
 export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
