@@ -43,7 +43,7 @@ tree:      $(BUILD)/6_tree.odb
 cts:       $(BUILD)/6_cts.odb
 grt:       $(BUILD)/7_grt.odb
 route:     $(BUILD)/8_route.odb
-eco:       $(BUILD)/9_eco.odb
+eco:       $(BUILD)/$(FINAL_INPUT).odb
 final:     $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/cmu_slow.lib $(BUILD)/cmu_fast.lib
 place:     dpl check timing
 
@@ -149,7 +149,15 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
 	$(call stage,8_extract,EXTRACT_INPUT=8_route $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call stage,9_eco,ECO_INPUT=8_route ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+# Second round on the first round's routed wires: the hold buffers and sizes
+# of the first round move the clock and data arrivals that it was judged on.
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb scripts/extract.tcl
+	$(call stage,9_extract,EXTRACT_INPUT=9_eco $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_eco2,ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

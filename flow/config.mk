@@ -252,10 +252,12 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 
 # Clock slew, slew, hold and setup are repaired once more on extracted
 # parasitics at both corners. Only the new and resized cells move, and only
-# their nets are routed again. The final stage reads the ECO's database
-# (run E16 on R16's route: hold buffers 2,300, setup -382.1 -> -90.4 ps in
-# its session).
-export FINAL_INPUT        = 9_eco
+# their nets are routed again. A second round (9_eco2) repeats the ECO on
+# the first round's own extraction, and the final stage reads its database
+# (run T16e on T16's route: hold buffers 2,300, setup -382.1 -> -90.4 ps in
+# its session, routed -93.6 ps and hold -12.0 ps; the second round, run
+# T16e2: routed -51.8 ps and hold +2.9 ps, flow's extraction at SS).
+export FINAL_INPUT        = 9_eco2
 export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5

@@ -6,7 +6,10 @@
 # at both corners. Cells that the repair leaves as they were are locked while
 # the new and resized ones are legalized, and only the nets whose pins
 # changed are routed again.
-set stage_input  8_route
+# ECO_INPUT and ECO_OUTPUT name the round: 8_route into 9_eco, then 9_eco
+# into 9_eco2 on the first round's own extraction.
+set stage_input  $::env(ECO_INPUT)
+set stage_output $::env(ECO_OUTPUT)
 set stage_corners {slow fast}
 source $::env(SCRIPTS)/setup.tcl
 
@@ -20,8 +23,8 @@ set block [ord::get_db_block]
 
 # Extracted in a session of their own, which leaves the router's patches on
 # the wires of this one
-read_spef -corner slow $::env(BUILD)/8_route.spef
-read_spef -corner fast $::env(BUILD)/8_route.spef
+read_spef -corner slow $::env(BUILD)/$stage_input.spef
+read_spef -corner fast $::env(BUILD)/$stage_input.spef
 
 proc eco_report {label} {
     puts "== ECO $label"
@@ -47,7 +50,7 @@ global_route -start_incremental
 
 # Clock slew: the tree's leaf buffers (BUFx8, about 22 registers each) over
 # the queue and drain columns gave 92 register clock pins over 60 ps at SS on
-# placement parasitics in run R16, and T14r's sign-off found 64 over the
+# placement parasitics in run T16, and T14r's sign-off found 64 over the
 # 60 ps limit at TT. Every buffer that drives a clock pin slower than
 # ECO_CLOCK_SLEW_PS at SS on the extracted wires takes the next stronger
 # size of its family; clock gates are listed, not changed.
@@ -195,12 +198,12 @@ proc take_up_pin_net {pin} {
 }
 
 set_thread_count $::env(NUM_THREADS)
-set stage_log $::env(LOGS)/9_eco.log
+set stage_log $::env(LOGS)/$stage_output.log
 set handled {}
 for {set try 1} {1} {incr try} {
     set failed [catch {
         detailed_route \
-            -output_drc $::env(REPORTS)/route_drc_eco.rpt \
+            -output_drc $::env(REPORTS)/route_drc_$stage_output.rpt \
             -droute_end_iter $::env(DRT_END_ITER) \
             -verbose 1
     } message]
@@ -235,4 +238,4 @@ check_supplies
 # Timing after the ECO is reported by the final stage, on a new extraction.
 report_design_area
 
-write_db $::env(BUILD)/9_eco.odb
+write_db $::env(BUILD)/$stage_output.odb

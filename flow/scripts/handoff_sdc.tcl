@@ -118,6 +118,25 @@ if {$count != 1} {
     error "$source_sdc: the helper is not sourced once"
 }
 
+# The reset bounds add the mean arrival of their clock, which the flow's proc
+# measures; the proc gives way to this corner's figures as constants.
+if {[llength [info procs earliest_mean_arrival]]} {
+    set section [list "# Mean register arrival at this corner, added to the reset bounds"]
+    foreach clock $clocks {
+        lappend section [format "set %-14s %6.1f" ${clock}_mean [earliest_mean_arrival $clock]]
+    }
+    set count [regsub {\nproc earliest_mean_arrival \{clock\} \{\n.*?\n\}\n} $text "\n[join $section \n]\n" text]
+    if {$count != 1} {
+        error "$source_sdc: the proc earliest_mean_arrival was not found once"
+    }
+    regsub -line {^# With several corners loaded, as in the flow, the earliest mean is taken\.$} $text \
+        "# In this standalone file the mean is that of its own corner." text
+    set count [regsub -all {\[earliest_mean_arrival (\w+)\]} $text {$\1_mean} text]
+    if {$count < 1} {
+        error "$source_sdc: no reset bound uses the mean arrival"
+    }
+}
+
 set edges {}
 foreach {- variable clock} [regexp -all -inline -line {^set (\w+)\s+\[at_mean_arrival (\w+)\]} $text] {
     dict set edges $variable $clock
@@ -140,7 +159,7 @@ foreach line [split $text \n] {
 }
 set text [join $lines \n]
 
-foreach leftover {clock_tree_built at_mean_arrival mean_clock_arrival /opt/signoff} {
+foreach leftover {clock_tree_built at_mean_arrival mean_clock_arrival earliest_mean_arrival clock_arrival:: /opt/signoff} {
     if {[string first $leftover $text] >= 0} {
         error "$name still refers to $leftover"
     }
