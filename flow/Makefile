@@ -97,7 +97,7 @@ CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
 GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_CLOCK_BALANCE GRT_CLOCK_RAISE_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX CLOCK_BALANCE_PASSES CTS_ROOT_BUF GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
-ECO_VARS       = ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
+ECO_VARS       = ECO_CLOCK_SLEW_PS ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
 	@mkdir -p $(BUILD)

@@ -48,6 +48,137 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock nets: repair_design leaves clock nets alone, and on T16s's routed
+# database three clock buffer inputs exceeded the 320 ps slew limit at every
+# corner (the SRAM feed of queue 9, BUFx12f over 289 um, 366 ps at SS; a
+# BUFx16f repeater over 143 um to eight leaves, 325 ps), while leaf buffers
+# already at BUFx24 left register clock pins up to 120 ps at TT (a leaf of
+# 21 registers over 110 um). A clock net with a sink slower than
+# ECO_CLOCK_NET_SLEW_PS at SS gets one more buffer of ECO_CLOCK_NET_BUFFER
+# on that net: with one sink, half-way along the net; with more, at the
+# middle of the sinks farther than half the farthest one, which move to it.
+# A register clock pin slower than ECO_CLOCK_SLEW_PS behind a leaf already
+# at BUFx24 splits that leaf: a second BUFx24 on the leaf's input net takes
+# its far sinks in the same way. The old net's wires are
+# taken up with those of the changed cells.
+set clock_nets_rerouted {}
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc sink_slew {iterm} {
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "ECO: no timing pin for [$iterm getName]"
+    }
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+proc split_clock_net {net master tag clone} {
+    global block clock_nets_rerouted
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    lassign [pin_location $driver] dx dy
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [pin_location $iterm] x y
+        lappend sinks [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    if {![llength $sinks] || ($clone && [llength $sinks] == 1)} {
+        return 0
+    }
+    set far [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 3}]]
+    if {[llength $sinks] == 1} {
+        lassign [lindex $sinks 0] - x y
+        set moved [list [lindex $sinks 0 0]]
+        set bx [expr {($x + $dx) / 2}]
+        set by [expr {($y + $dy) / 2}]
+    } else {
+        set moved {}
+        set sx 0
+        set sy 0
+        foreach sink $sinks {
+            lassign $sink iterm x y d
+            if {$d > $far / 2} {
+                lappend moved $iterm
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+        }
+        if {![llength $moved] || [llength $moved] == [llength $sinks]} {
+            return 0
+        }
+        set bx [expr {$sx / [llength $moved]}]
+        set by [expr {$sy / [llength $moved]}]
+    }
+    set name "eco_clkbuf_${tag}_[$net getId]"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($bx)}] [expr {int($by)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    # A repeater hangs on the net itself; a clone of a leaf on its input net
+    if {$clone} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        [$inst findITerm A] connect $input
+        lappend clock_nets_rerouted $input
+    } else {
+        [$inst findITerm A] connect $net
+    }
+    [$inst findITerm Y] connect $output
+    lappend clock_nets_rerouted $net
+    puts [format "ECO: %s (%s) at (%.1f, %.1f) takes %d of %d sinks of %s, farthest %.1f um" \
+        $name $master [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [llength $moved] [llength $sinks] [$net getName] [expr {$far / 1000.0}]]
+    return 1
+}
+set clock_buffers_added 0
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [sink_slew $iterm])}]
+        }
+    }
+    if {$worst > $::env(ECO_CLOCK_NET_SLEW_PS)} {
+        puts [format "ECO: clock net %s, worst sink slew %.1f ps at SS" [$net getName] $worst]
+        incr clock_buffers_added [split_clock_net $net $::env(ECO_CLOCK_NET_BUFFER) net 0]
+    }
+}
+set leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+        continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+        continue
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUFx24_* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
+        lappend leaves $net
+    }
+}
+foreach net $leaves {
+    incr clock_buffers_added [split_clock_net $net [[[[$net getFirstOutput] getInst] getMaster] getName] leaf 1]
+}
+puts "ECO: $clock_buffers_added clock buffers added on [llength $clock_nets] clock nets"
+
 # Clock slew: the tree's leaf buffers (BUFx8, about 22 registers each) over
 # the queue and drain columns gave 92 register clock pins over 60 ps at SS on
 # placement parasitics in run T16, and T14r's sign-off found 64 over the
@@ -149,6 +280,16 @@ foreach inst $changed {
             }
             incr rerouted
         }
+    }
+}
+foreach net $clock_nets_rerouted {
+    if {![info exists done([$net getName])]} {
+        set done([$net getName]) 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
 }
 puts "ECO: $rerouted nets routed again"
