@@ -148,8 +148,16 @@ $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb scripts/detail_route.tcl scripts/setup.
 $(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
 	$(call stage,8_extract,EXTRACT_INPUT=8_route $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_eco,ECO_INPUT=8_route ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
+# Clock stage: slow clock nets get a repeater and slow leaves at BUFx24 are
+# split, then the repair rounds see the new clock nets on their extraction.
+$(BUILD)/9_clock.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_clock,ECO_STEP=clock ECO_INPUT=8_route ECO_OUTPUT=9_clock $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+$(BUILD)/9_clock.spef: $(BUILD)/9_clock.odb scripts/extract.tcl
+	$(call stage,9_clock_extract,EXTRACT_INPUT=9_clock $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_clock.odb $(BUILD)/9_clock.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_eco,ECO_STEP=repair ECO_INPUT=9_clock ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # Second round on the first round's routed wires: the hold buffers and sizes
 # of the first round move the clock and data arrivals that it was judged on.
@@ -157,7 +165,7 @@ $(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb scripts/extract.tcl
 	$(call stage,9_extract,EXTRACT_INPUT=9_eco $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_eco2,ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call stage,9_eco2,ECO_STEP=repair ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

@@ -269,7 +269,8 @@ export ECO_ROUTE_TRIES    = 4
 # driver in the ECO (sign-off's limit is 60 ps at TT).
 export ECO_CLOCK_SLEW_PS  = 70
 # A clock net with a sink slower than this at SS gets a buffer of this kind
-# in the ECO (repair_design leaves clock nets alone; the slew limit is 320 ps).
+# in the ECO's clock stage (repair_design leaves clock nets alone; the slew
+# limit is 320 ps; run T18: no pin over it, against 3 in T17).
 export ECO_CLOCK_NET_SLEW_PS = 250
 export ECO_CLOCK_NET_BUFFER  = BUFx12f_ASAP7_75t_L
 

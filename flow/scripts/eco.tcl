@@ -6,8 +6,10 @@
 # at both corners. Cells that the repair leaves as they were are locked while
 # the new and resized ones are legalized, and only the nets whose pins
 # changed are routed again.
-# ECO_INPUT and ECO_OUTPUT name the round: 8_route into 9_eco, then 9_eco
-# into 9_eco2 on the first round's own extraction.
+# ECO_INPUT and ECO_OUTPUT name the round and ECO_STEP its kind: the clock
+# stage (clock) takes 8_route into 9_clock, and the repair rounds (repair)
+# take 9_clock into 9_eco and 9_eco into 9_eco2, each on the extraction of
+# its input. Every round sizes the clock leaves for slew.
 set stage_input  $::env(ECO_INPUT)
 set stage_output $::env(ECO_OUTPUT)
 set stage_corners {slow fast}
@@ -140,44 +142,6 @@ proc split_clock_net {net master tag clone} {
         $name $master [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [llength $moved] [llength $sinks] [$net getName] [expr {$far / 1000.0}]]
     return 1
 }
-set clock_buffers_added 0
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_nets $net
-    }
-}
-foreach net $clock_nets {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set worst [expr {max($worst, [sink_slew $iterm])}]
-        }
-    }
-    if {$worst > $::env(ECO_CLOCK_NET_SLEW_PS)} {
-        puts [format "ECO: clock net %s, worst sink slew %.1f ps at SS" [$net getName] $worst]
-        incr clock_buffers_added [split_clock_net $net $::env(ECO_CLOCK_NET_BUFFER) net 0]
-    }
-}
-set leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
-        continue
-    }
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
-        continue
-    }
-    set net [sta::sta_to_db_net [$pin net]]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUFx24_* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
-        lappend leaves $net
-    }
-}
-foreach net $leaves {
-    incr clock_buffers_added [split_clock_net $net [[[[$net getFirstOutput] getInst] getMaster] getName] leaf 1]
-}
-puts "ECO: $clock_buffers_added clock buffers added on [llength $clock_nets] clock nets"
 
 # Clock slew: the tree's leaf buffers (BUFx8, about 22 registers each) over
 # the queue and drain columns gave 92 register clock pins over 60 ps at SS on
@@ -222,20 +186,69 @@ set over [clock_pins_over $clock_slew_limit]
 puts "ECO: round $round, $upsized clock buffers upsized; [llength $over] register clock pins over $clock_slew_limit ps after"
 }
 
-# Slew, capacitance and hold with the scan enable free, as after the tree,
-# and hold with the delay cells
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+# The clock nets and leaves are split only in the clock stage (9_clock),
+# since a net that changes in a session loses its extracted parasitics there:
+# with the split in the first repair round (run T18) hold and setup were
+# repaired against clocks without wire, and the routed result was worse
+# (hold -22.1 ps, setup -71.4 ps against +2.9 and -51.8 ps in T17). The
+# repair rounds that follow see the split tree on its own extraction.
+if {$::env(ECO_STEP) eq "clock"} {
+    set clock_buffers_added 0
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        }
+    }
+    foreach net $clock_nets {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set worst [expr {max($worst, [sink_slew $iterm])}]
+            }
+        }
+        if {$worst > $::env(ECO_CLOCK_NET_SLEW_PS)} {
+            puts [format "ECO: clock net %s, worst sink slew %.1f ps at SS" [$net getName] $worst]
+            incr clock_buffers_added [split_clock_net $net $::env(ECO_CLOCK_NET_BUFFER) net 0]
+        }
+    }
+    set leaves {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+            continue
+        }
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+            continue
+        }
+        set net [sta::sta_to_db_net [$pin net]]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUFx24_* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
+            lappend leaves $net
+        }
+    }
+    foreach net $leaves {
+        incr clock_buffers_added [split_clock_net $net [[[[$net getFirstOutput] getInst] getMaster] getName] leaf 1]
+    }
+    puts "ECO: $clock_buffers_added clock buffers added on [llength $clock_nets] clock nets"
+}
 
-# Setup by sizing, threshold and pin swaps only, so that the routed nets keep
-# their shape
-if {$::env(ECO_SETUP_PASSES) > 0} {
-    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
-        -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_passes $::env(ECO_SETUP_PASSES)
+if {$::env(ECO_STEP) eq "repair"} {
+    # Slew, capacitance and hold with the scan enable free, as after the tree,
+    # and hold with the delay cells
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+    set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+    # Setup by sizing, threshold and pin swaps only, so that the routed nets keep
+    # their shape
+    if {$::env(ECO_SETUP_PASSES) > 0} {
+        repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+            -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_passes $::env(ECO_SETUP_PASSES)
+    }
 }
 
 # ============================================================================
