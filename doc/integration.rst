@@ -13,10 +13,13 @@ south edge, and its register port, clocks, resets and scan ports enter on the
 west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
-The figures in this document come from run T1 (RTL 22b0b2f, flow 65488b4),
-and each names it. Run T1 is not signed off, so its timing and supply figures are
-those of a block that still misses its targets (Gaylord-CMU specification,
-section 14). Figures that rest on the SRAM's typical-only Liberty are marked
+The figures in this document come from run T17 (RTL b0f0867, flow d659718),
+the run of release 1.0, and each names it. Run T17 is not signed off: setup
+at SS misses by 51.8 ps at 63 endpoints, two port registers stand 65.7 ps
+from the mean clock arrival at SS, 23 register clock pins exceed 60 ps of
+slew at TT and three clock buffer inputs exceed the 320 ps slew limit
+(Gaylord-CMU specification, section 14). Its hold, routing, DRC, LVS and IR
+drop are met. Figures that rest on the SRAM's typical-only Liberty are marked
 as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,
@@ -35,7 +38,15 @@ File                   Contents
 ``cmu_MODE_C.sdc``     constraints of mode ``func`` or ``shift`` at corner ``ss`` or ``ff``
 ``register_file.txt``  packing register file: cell kinds, area, slack per port group
 ``readback.txt``       result of reading every view back
+``pinmap.txt``         outline, pin map by edge and the M9 straps, from the final database
 ====================== ==============================================================
+
+The views of run T17, with their sizes in bytes: ``cmu.gds`` 176,278,094,
+``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,111, ``cmu_ff.lib`` 425,830,
+``cmu.v`` 24,453,440, ``cmu.spef`` 210,728,122, ``cmu_func_ss.sdc`` and
+``cmu_func_ff.sdc`` 7,386 each, ``cmu_shift_ss.sdc`` and
+``cmu_shift_ff.sdc`` 5,174 each. Every line of their read-back passed
+(section 9).
 
 The kit's SRAM has no layout, so the SRAM cell of the GDS is empty and DRC and
 LVS treat it as a black box, as in the block's own sign-off. The kit has one
@@ -57,11 +68,11 @@ the SPEF with the ``shift`` constraints.
 2.1 Outline
 -----------
 
-The outline of run T1, which is the outline frozen with the RTL, is listed
-below.
+The outline, frozen with the RTL in run T1, is listed below as
+``pinmap.txt`` of run T17 gives it.
 
 =================== ==========================================================
-Item                Value (run T1)
+Item                Value (run T17)
 =================== ==========================================================
 Die                 560.304 x 91.800 um, origin at the south-west corner
 Core                558.144 x 89.640 um, 1.08 um inside the die on every side
@@ -79,7 +90,7 @@ chip's rules for rows beside a macro.
 -----------
 
 Every signal pin is a rectangle of 0.024 by 0.240 um on the die edge. The pins
-of run T1 are listed below by edge, in order from west to east on the north
+of run T17 are listed below by edge, in order from west to east on the north
 and south edges and from north to south on the west edge. Coordinates are pin
 centers in um.
 
@@ -95,7 +106,7 @@ centers in um.
    * - North
      - M5
      - ``atom_valid``, ``atom_ready``, ``atom_data[0]`` to ``atom_data[95]``
-     - x = 60.108 to 83.388
+     - x = 38.268 to 61.548
      - 0.240 um
    * - South
      - M5
@@ -170,7 +181,10 @@ The budgets assume that inputs are driven by ``BUFx2_ASAP7_75t_R`` and the
 clocks by ``BUFx4_ASAP7_75t_R``, and output loads of 2 fF on the atom port,
 10 fF on the packet ports and 5 fF elsewhere. The resets feed only two-flop
 synchronizers, so each is bounded by one period of its own clock with hold
-released. The crossings between clk_core and clk_cfg are bounded by one clk_core
+released; the bound ignores clock latency and so adds the mean register
+arrival of its clock, which the hand-off constraints hold as the constants
+``clk_core_mean`` and ``clk_cfg_mean`` of their corner (677.8 and 174.3 ps at
+SS in run T17). The crossings between clk_core and clk_cfg are bounded by one clk_core
 period and released from hold. In ``shift`` mode both clocks run at 10 ns and
 every port has 40% of it.
 
@@ -187,27 +201,33 @@ every port group under both sets of constraints.
 4. Clocks
 =========
 
-The clocks enter on the west edge. clk_core runs on a trunk to the middle of
-the strip and a spine along it, and clk_cfg serves only the port side of the
-register-port crossing (Gaylord-CMU specification, section 11.5). The insertion
-delay from the clock pin to the registers in the final database of run T1 is
-listed below.
+The clocks enter on the west edge. clk_core's tree is built by the stock
+tree builder and balanced by the flow's scripts, first on placement
+parasitics and again on a global route's, and the ECO then sizes and splits
+its leaves for slew; the trunk and spine of Gaylord-CMU specification,
+section 11.5, are not built as structures of their own. clk_cfg serves only
+the port side of the register-port crossing. The insertion
+delay from the clock pin to the registers in the final database of run T17
+is listed below.
 
 ==================================== ============ ============ =====
 Figure                               SS           FF           Run
 ==================================== ============ ============ =====
-clk_core mean insertion              581.2        373.4        T1
-clk_core early and late mean         540.6, 621.6 348.4, 398.4 T1
-clk_core least and largest           520.5, 717.8 333.5, 507.7 T1
-clk_core skew                        197.3        174.2        T1
-clk_cfg mean insertion               176.1        100.2        T1
-clk_cfg early and late mean          162.4, 189.8 92.9, 107.5  T1
+clk_core mean insertion              677.8        427.7        T17
+clk_core early and late mean         631.9, 723.6 400.0, 455.4 T17
+clk_core least and largest           610.2, 733.0 391.8, 504.7 T17
+clk_core skew                        122.9        112.9        T17
+SRAM clock pins, least and largest   386.8, 483.4 252.0, 335.1 T17
+clk_cfg mean insertion               174.3        100.3        T17
+clk_cfg early and late mean          160.5, 188.1 92.9, 107.6  T17
 ==================================== ============ ============ =====
 
-Values are in ps. The mean is taken over the flops of the clock (10,540 on
+Values are in ps. The mean is taken over the flops of the clock (10,591 on
 clk_core and 77 on clk_cfg, the SRAMs left out), midway between the early and
 late arrival with the 5% derates. The early and late means are the constants of
-the hand-off constraints.
+the hand-off constraints. The SRAM clocks arrive about 200 ps ahead of the
+registers at SS on purpose (Gaylord-CMU specification, section 11.5), and the
+SRAM figures are estimates, since the SRAM has a typical view only.
 
 The chip's tree must balance its registers that talk to the block against the
 block's mean register arrival, which is the clock's arrival at the ``clk_core``
@@ -215,28 +235,33 @@ pin plus the mean insertion. The timing models carry the insertion in their
 arcs, so the chip's timing sees it, but a tree builder that does not read the
 models must be given the mean insertion as the insertion delay of the
 ``clk_core`` pin.
-The SRAM clock pins are balanced with the register tree inside the block and
-need nothing from the chip. In run T1 the packet port registers end up to
-86.5 ps after the mean at SS, against the 47 ps that sign-off allows, so the
-packet budget is not yet met inside the block.
+The SRAM clock pins are set against the register tree inside the block and
+need nothing from the chip. In run T17 the port registers stand 65.7 ps before
+to 5.4 ps after the mean at SS (two registers of ``crd1_*`` and ``pkt0_*``
+beyond the 47.15 ps that sign-off allows) and 29.3 ps before to 16.0 ps after
+it at FF, so at SS the credit and packet budgets of port 1 and port 0 are not
+yet met by those two registers inside the block.
 
 5. Supply
 =========
 
 ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, across the full height of
-the block. In run T1 there are 29 VDD and 30 VSS straps, in pairs 2.0 um
-apart, at a pitch of 21.6 um west of the SRAM bank and over every SRAM and
-channel in it. The chip joins them from above (V9 and Pad) or with M9 of its
+the block. In run T17 there are 55 VDD and 55 VSS straps, in pairs 2.6 um
+apart (VSS x = 4.320 to 552.952 um, VDD x = 6.920 to 555.552 um), with gaps of
+8.343 to 16.700 um between neighbouring straps of one rail. The chip joins them from above (V9 and Pad) or with M9 of its
 own that lines up with them. The straps stop about 1 um inside the north and
 south die edges, so they cannot be joined by abutment.
 
 The specification allows a static drop of 2% per rail (12.6 mV at 0.63 V)
 inside the block, measured from its M9 supply pins, with each SRAM taken as
 3 mW. This is the block's own share of the chip's budget, because the drop of
-the chip's grid up to those pins adds to it. Run T1 measured 10.03% on VDD and
-8.48% on VSS with the supply applied at every M9 strap, so the block's share
-is not yet met. The sign-off power of run T1 is 93.7 mW (estimate, resting on
-the SRAM's typical model).
+the chip's grid up to those pins adds to it. Run T17 measured 1.17% on VDD
+(8.17 mV) and 1.27% on VSS (8.89 mV), both worst at a clock leaf buffer at
+x = 436.8 um near the south edge, static, with the supply applied at every M9
+strap, so the block's share is met with 0.7 points to spare. Sign-off takes
+each SRAM at 6 mW, twice the specification's 3 mW. The sign-off power of run
+T17 is 95.74 mW at TT on ``test=workload`` (estimate, resting on the SRAM's
+typical model; 60.05 mW of it is the SRAMs as sign-off takes them).
 
 6. Placement on the node chip
 =============================
@@ -262,26 +287,27 @@ its own, and the two share no signal inside the block.
 
 Every flop is a scan flop, and the SRAMs are not on the chains. In ``shift``
 mode ``scan_en`` is held at 1, which also opens every clock gate, and both
-clocks run at 100 MHz from the tester. The chains of run T1 are listed below
+clocks run at 100 MHz from the tester. The chains of run T17 are listed below
 (Gaylord-CMU specification, section 9.2).
 
 ====== ========= ============= ==========================================
-Chains Clock     Length (T1)   Region
+Chains Clock     Length (T17)  Region
 ====== ========= ============= ==========================================
-0-14   clk_core  702 to 703    along the strip from west to east
+0-14   clk_core  706 to 707    along the strip, ordered along the clock tree
 15     clk_cfg   77            register port, clk_cfg side
 ====== ========= ============= ==========================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. No chain mixes
-clocks, so no lockup latch is needed. A shift takes 703 cycles, 7.03 us at
+clocks, so no lockup latch is needed. A shift takes 707 cycles, 7.07 us at
 100 MHz. Each stage inverts, so a chain of odd length returns its input
 inverted and the tester must expect that. In ``func`` mode ``scan_en`` must be
 0, and ``scan_in`` is then ignored.
 
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 in ``shift`` mode the registers behind the clock gates are untimed there,
-under the block's own constraints and the hand-off ones alike (14,185
-endpoints in run T1). The sign-off run times them.
+under the block's own constraints and the hand-off ones alike (14,177
+endpoints in run T17). The sign-off run times them, and shift setup and hold
+are met at SS, TT and FF in run T17.
 
 8. Resets and register port
 ===========================

@@ -9,104 +9,103 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T14r: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T17: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T14r (see
-`runs/runs.rst`), drawn from its final DEF without wires. The placed block of
-run T8, with each unit in its region and the channels of 28 to 42 um, is
-below: register port (magenta), spline unit (brown), lanes and sequencer
-(blue), the split's broadcast copies (teal) beside the slices (green) in the
-channels, each queue (purple) beside its SRAM (orange), and the drain
-(yellow) at the east end.
+The picture shows the routed and filled block of run T17, the release run
+(see `runs/runs.rst`), drawn from its final DEF without wires. The placed
+block of run T8, with each unit in its region and the channels of 28 to 42
+um, is below: register port (magenta), spline unit (brown), lanes and
+sequencer (blue), the split's broadcast copies (teal) beside the slices
+(green) in the channels, each queue (purple) beside its SRAM (orange), and
+the drain (yellow) at the east end.
 
 ![Placed cmu, run T8, cells coloured by unit](runs/cmu_placed.png)
 
 ## Status
 
-The design is **not signed off**. Run T14 gave the first detailed route of
-this design without violations: the flow of 81dec5f on the current RTL
-(b0f0867), routed clean after eight passes (38,207, 10,326, 8,997, 425, 21,
-11, 11, 0) in 64 minutes at eleven threads, with no antenna violation.
-Sign-off's physical checks on its final database without the ECO stage
-(run T14r, record T13 and T14) find the routing, LVS (T10b: 189 shorts)
-and DRC clean (no judged marker in the sample of 114 windows; 49,797
-markers lie in 19 rules that stock blocks break too, which sign-off does
-not judge), and a static IR drop of 1.35% on VDD and 1.37% on VSS (met;
-T10b 1.54% and 1.43%). Open: setup at SS -198.4 ps (323 endpoints, worst
-the read data chain of queue 0 into `pkt0_data[83]`; TT and FF met), hold
-at FF -113.4 ps (2,187 endpoints, worst the SRAM write data of queue 6),
-13 pins over the slew limit at SS (T10b 87), port registers up to 61.4 ps
-from the mean at SS (4 of 418 over the 47.15 ps limit; T10b 138.3 ps, 412
-over) and 64 clock pins over 60 ps of slew at TT. The ECO stage on T14 added
-10,764 hold buffers and its detailed route then stopped with DRT-1231 (a
-pin without access point on a net that it had not touched), so no ECO
-database exists yet.
-Release 1.0 has not been made: T14 is not a product of one `make signoff`
-from a clean checkout (its global route stages ran on T13's database after
-hold repair, and its detailed route was capped at ten passes, of which it
-used eight), and its setup and hold are not met.
+The design is **not signed off**. Release 1.0 is the annotated tag `v1.0`
+on commit d659718 (RTL b0f0867). `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of that commit (run T17, eight threads) ended:
 
-Since T10b (records X1 to X4, T13 and T14 in `runs/runs.rst`):
+    SIGNOFF OPEN cmu (not signed off): 25 passed; open: slack, clocks, electrical
+    SCAN PASS 16 chains, 2145 shift cycles
+    FAIL  own checks  FAIL     7 checks, failed: register_file, exit status 2
+    make signoff FAILED
 
-- Unit columns in x order (T12) at the route: the fresh global route of
-  T13 has 1,242,837 um of wire against 1,438,331 um for T11, and the first
-  route's TNS fell from -121.3 ns to -42.7 ns. T14's detailed route, on
-  the same placement, ended clean after eight passes.
-- Clock: the routed tree of T10b rose by about 160 ps from the west end to
-  the east end, where its placement parasitics showed it flat, because the
-  tree's upper nets detour in the channels, where M4 and M6 are full; a
-  global route shows the same slope (X3). The tree is now balanced once
-  more on a global route's parasitics after hold repair (specification
-  11.5, step c). On the fresh global route this took the spread of the
-  register latencies from 372.8 ps (T13) to 165.4 ps (T14), for a mean
-  64 ps later, and the routed tree of T14r has a mean of 668.4 ps and a
-  skew of 135.4 ps at SS (flow's report; T10b 652.8 and 416.6 ps), with
-  the port registers 61.4 ps before to 10.4 ps after the mean at SS and
-  31.5 ps before to 22.0 ps after it at FF.
-- Hold: that balance comes after the hold stage, so hold misses again on
-  the routed database (2,187 endpoints at FF), and the ECO stage added
-  10,764 hold buffers and routed 17,741 nets again. A hold repair inside
-  the global route stage after the balance (run T15) found 2,704 failing
-  endpoints and had not made a pass after 35 minutes; it was stopped and
-  not kept.
-- Tried and not taken: the clock nets on M2 to M7 (X2, every bin later),
-  `-critical_nets_percentage` in the global route (X1, no effect), a second
-  repair on the fresh route (X4, GRT-0232 inside repair_design).
+Its build folder held run T16's databases through the detailed route, whose
+inputs the commits from 4a7a7ee to d659718 leave unchanged (make found them
+up to date); make ran the two ECO rounds, the final stage, the reports, the
+whole sign-off run in both modes (900 s), the scan shift simulation and the
+own checks. Every sign-off failure is on the pending list, so the verdict
+is OPEN, and `make signoff` fails because the own check `register_file`
+fails (2 of 7 port groups below zero), as the build requires.
+`signoff run signoff/cmu.toml --release` on the same checkout, which takes
+no pending row: RELEASE_RESULT.
 
-Open, with the best figures: setup and hold (T14r above), the clock's port
-registers at SS and the clock slew at TT, the slew limit at 13 pins, the
-ECO stage, and the release. Every open
-item stands in `signoff/pending`.
+Open, each with its best figure (run T17, sign-off) and its row in
+`signoff/pending`:
+
+- Setup, func, SS: -51.8 ps, 63 of 22,856 endpoints, TNS 0.50 ns; TT
+  (+126.8 ps) and FF (+221.2 ps) and the shift mode are met. The worst
+  paths carry the atom's floor from the sequencer to the split across the
+  strip and the split's index and hit terms out to the far broadcast copies:
+  about 940 ps of data in the 943 ps period, most of it wire and repeaters
+  (record T16e2 and T17). Sizing in the ECO takes no more from them.
+- Clocks: the drain's `return1_dest[2]` and one more port register stand
+  65.7 ps before the mean at SS (limit 47.15 ps; TT and FF within), behind
+  a leaf that the ECO upsized for clock slew; 23 of 10,668 register clock
+  pins exceed 60 ps of slew at TT (worst 120.1 ps at queue 6's `level[5]`),
+  behind leaves already at `BUFx24` whose registers spread over 50 to 120
+  um. The scripted trunk and spine of the specification, section 11.5, are
+  not built.
+- Electrical: slew over 320 ps at 3 pins in every mode and corner, the
+  inputs of clock buffers on long clock nets (queue 9's SRAM feed, 365.4 ps
+  at SS), which repair_design leaves alone.
+- Register file (own check): broadcast to handoff -13.2 ps and tails to
+  handoff -4.2 ps at SS; the other five groups are met.
+- Cell count and outline: 85,642 cells after synthesis against the estimate
+  of about 50,000, so the outline is 6.23:1 against about 5:1.
+
+Met in T17's sign-off: hold in both modes at SS, TT and FF (worst +2.9 ps at
+FF, after 2,378 hold buffers in the two ECO rounds), routing, LVS (0 shorts,
+0 of 103,044 nets open), DRC (nothing judged in the 114-window sample),
+static IR drop 1.17% on VDD and 1.27% on VSS, rtl (7 of 7), gatesim (24 of
+24), equiv, bench, coverage, mutants, crossings and the rest.
+
+The hand-off views of T17's final database were built by `make handoff` and
+read back, every line PASS (`doc/integration.rst`, section 1).
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (signoff bench, `test=workload`) | F4, b0f0867 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
-| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX) | V5, 4eaa6cf | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the RTL and on the synthesized netlist) | R5, 1819669 | met | Not run on the RTL of R6 or on a placed database since T1 |
-| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -42.6 ps, TNS -1.7 ns | T11, aa151c7 | met | T8 (before the repeater chains were thinned): -179.1 ps, TNS -4.4 ns; -138.9 ps in T1 with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +7.2, to tails -14.0, to handoff -39.0, slots to handoff +513.2, tails to handoff -40.7, handoff to write stage +132.0, write stage to SRAM +454.6 ps (routed, the flow's extraction at SS) | T14r, 81dec5f | open | T10b: worst -192.9 ps; T1: -358.9 ps |
-| Register-file cell area | reported | 3,550.3 um2 (routed) | T14r, 81dec5f | reported | 3,553.6 um2 in T10b, 3,544.8 um2 in T1 |
-| Starting utilization | 53% | 53.04% at the floorplan, in the outline frozen with T1 | T2, a67f94a | met | |
-| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 and T2 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 7.2% of the placed cells | T2d, a67f94a | met | 8.5% in T1's final database |
-| Standard cells | about 50,000 (estimate) | 85,652 after synthesis | T6, b0f0867 | reported | T2 85,806, T5 85,615. Per unit, with causes, in the specification, section 3 (T2) |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (706 to 707 on clk_core, 77 on clk_cfg), none ending on a synchronizer | F5, 902a2d6 | met | Floorplan check on CI's globally placed database; the chains are ordered along the built tree in the scan stage (S3, T8) |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T10b, 2e0afeb | met | Zero-delay cell models: this proves the connections, not hold in shift. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | F5, 902a2d6 | met | Mutant 96 of the b0f0867 check (home queue 2's full register) is now caught by `test=queue_full` (`tb/notes.rst`) |
-| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | F5, 902a2d6 | met | The unreachable lane saturation is left out with its proof. F4 (b0f0867): 99.67% and 99.36% |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 61.4 ps at SS (4 of 418 over, `u_drain.return0_valid` early), TT and FF within; clock slew over 60 ps at TT on 64 of 10,668 pins (worst 136.6 ps) | T14r, 81dec5f | open | Flow's report: mean insertion 668.4 ps, skew 135.4 ps at SS, after the balance on global-route parasitics. T10b: 138.3 ps, skew 416.6 ps; T1: 94.8 ps |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -198.4 ps (323 endpoints, 19.0 ns), TT and FF met, shift met | T14r, 81dec5f | open | worst queue 0's SRAM read data through the read chain into `pkt0_data[83]`; no ECO; T10b: -439.3 ps; T1: -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off SS -92.7 ps, TT -107.9 ps, FF -113.4 ps (2,187 endpoints), both modes | T14r, 81dec5f | open | the balance on the global route moved the tree after hold repair; the ECO stage's 10,764 hold buffers were not routed (DRT-1231); T10b: FF -95.4 ps |
-| Global route | no overflow, signal on M2 to M7 | 27 after ten passes on the fresh route of the repaired placement | T14, 81dec5f | open | detailed route clean all the same; T13 21, T11 20, T10b 87, T1 991 |
-| Detailed route | no violation | 0 after eight passes (38,207, 10,326, 8,997, 425, 21, 11, 11, 0), 64 minutes at eleven threads; sign-off routing passes | T14, 81dec5f | met | T10b 1,894 after four capped passes; T1 928 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.35% on VDD, 1.37% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T14r, 81dec5f | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T10b: 1.54% and 1.43%; T1: 10.03% and 8.48% |
-| Antennas | no violation | none found (sign-off antenna) | T1, 22b0b2f | met, no rules | The kit's technology LEF holds no antenna rules |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (49,797 markers in 19 rules that stock blocks break too); LVS: clean | T14r, 81dec5f | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
-| RTL against the netlist (sign-off rtl) | every register's next state equal | passes on the synthesized database, 11,192 of 11,195 proved, 3 by random runs | L2, a67f94a | met on synthesis | 3,151 of 11,118 differed in T1 |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL | T1, 22b0b2f | open | T14r, physical checks only: open on slack, clocks and electrical; routing, drc, lvs, ir, corners, parasitics, sdc, constrained and exceptions pass |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T17, d659718 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T17, d659718 | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T17, d659718 | met | Func mode only |
+| clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -25.1 ps, TNS -0.9 ns at detailed placement | T16, 4a7a7ee | met | T11 -42.6 ps; T1 -138.9 ps with the units out of their regions |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +22.4, to tails +62.8, to handoff -13.2, slots to handoff +509.8, tails to handoff -4.2, handoff to write stage +141.9, write stage to SRAM +168.7 ps (routed, flow's extraction at SS, `register_file.txt` of the hand-off) | T17, d659718 | open | T16s: worst -36.4 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
+| Register-file cell area | reported | 3,550.1 um2 (routed), 3,348 flip-flops, no latch, no memory | T17, d659718 | reported | 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
+| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.46% at the end | T17, d659718 | met | outline frozen with T1 |
+| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T17 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
+| SLVT share | at most 32% of cells | 13.8% of the placed cells (14,092 of 102,380) | T17, d659718 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
+| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,380 placed with buffers, ties and the clock tree | T17 (synthesis of T16), d659718 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T17, d659718 | met | ordered along the built tree in the scan stage |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T17, d659718 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T17, d659718 | met | survivors and their reasons in `tb/notes.rst` |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T17, d659718 | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 65.7 ps at SS (2 of 418 over, `u_drain.return1_dest[2]` early), TT and FF within; clock slew over 60 ps at TT on 23 of 10,668 pins (worst 120.1 ps) | T17, d659718 | open | Flow's report: mean insertion 677.8 ps, skew 122.9 ps at SS (427.7 and 112.9 ps at FF). T14r: 61.4 ps, 64 pins; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -51.8 ps (63 endpoints, 0.50 ns), TT +126.8 ps, FF +221.2 ps, shift met | T17, d659718 | open | worst the atom's floor from the sequencer into the split's broadcast copies (`bc_index[68]`); T16s -93.6 ps; T14r -198.4 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off SS +5.8 ps, TT +8.6 ps, FF +2.9 ps, both modes | T17, d659718 | met | hold buffers: 4,451 in the hold stage, 2,300 and 78 in the two ECO rounds; T16s -12.0 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
+| Global route | no overflow, signal on M2 to M7 | 15 on the first route, 19 on the fresh route of the repaired placement | T16, 4a7a7ee | open | detailed route clean all the same; T14 27, T10b 87, T1 991 |
+| Detailed route | no violation | 0 after eight passes (37,846, 10,191, 9,167, 556, 31, 3, 3, 0); each ECO round's route 0 after seven; sign-off routing passes | T16, T17 | met | T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.17% on VDD, 1.27% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T17, d659718 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T1: 10.03% and 8.48% |
+| Electrical | slew at most 320 ps, capacitance within Liberty | 3 pins over 320 ps in every mode and corner (worst 365.4 ps at SS, `clkbuf_sram_912141/A`); capacitance met | T17, d659718 | open | clock buffer inputs on long clock nets; T16r 24 pins, T1 196 |
+| Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T16 | met, no rules | |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (50,167 markers in 19 rules that stock blocks break too); LVS: 0 shorts, 0 of 103,044 nets open | T17, d659718 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T17, d659718 | met | 3,151 of 11,118 differed in T1 |
+| Power, `test=workload` at TT | reported | 95.74 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T17, d659718 | reported | |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open: slack, clocks, electrical) | T17, d659718 | open | `make signoff` fails on the own check register_file |
 
 ## Known weaknesses
 
@@ -125,19 +124,24 @@ yet closed.
 - The sign-off rtl check pairs registers by name and reports a register
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
-  same names (run L2); a routed database of that RTL has not been checked.
-- The ECO stage has not yet written a database. On T14's clean route it
-  repaired slew, added 10,764 hold buffers and took setup from -198.4 ps to
-  -96.5 ps by sizing in its session, legalized 12,088 cells and routed
-  17,741 nets again, and its detailed route then stopped in its third pass
-  with DRT-1231 (a pin without access point) on a net that it had not
-  touched (record T13 and T14). On T1 it had needed 11,270 hold buffers
-  (E1). So many hold buffers mean that hold was missed before routing: the
-  balance on global-route parasitics moves the tree after the hold stage,
-  and a hold repair inside the incremental global route after the balance
-  (T15) had not made a pass after 35 minutes.
-- The static IR drop meets the 2% limit at sign-off on T10b (1.54% on VDD,
-  1.43% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
+  same names (run L2), and the check passes on the routed database of
+  T17 (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
+- The ECO repairs setup by sizing and threshold swaps only, so that the
+  routed nets keep their shape; it takes the routed -382.1 ps of T16 to
+  -93.6 ps in one round and -51.8 ps in two (T16e, T17), and the rest lies in
+  wire-dominated paths across the strip that sizing does not shorten. A net
+  that changes in an ECO session has no extracted parasitics there, so the
+  repair after a change of the clock nets works against clocks without wire:
+  run T18 split clock nets inside its first round and ended with hold -22.1
+  ps and setup -71.4 ps where T17 had +2.9 and -51.8 ps. The clock nets are
+  now split in a stage of their own ahead of the repair rounds (fbaa983).
+- Sizing the clock leaves for slew makes their registers earlier: the two
+  port registers that miss the 47.15 ps bound at SS in T17 (65.7 ps early)
+  sit behind a leaf that the ECO upsized, and T16 before the ECO had them
+  at 53.2 ps. Nothing moves a register back toward the mean after the
+  balance on the global route.
+- The static IR drop meets the 2% limit at sign-off on T17 (1.17% on VDD,
+  1.27% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
   not been judged with bumps or a share of the limit.
 - Ordering the scan chains along the built tree cut the hold buffers on
@@ -151,7 +155,7 @@ yet closed.
   buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
   selection's second copy of its targets are built (R5, R6, H1) and routed
-  in T14, whose setup misses by 198.4 ps at SS before any ECO. In R5 the case W3 (a reset of both
+  in T17, whose setup misses by 51.8 ps at SS after two ECO rounds. In R5 the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
   STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
@@ -181,12 +185,14 @@ yet closed.
   grid stacks (record T11 and T12). Neither was changed; with the unit
   columns in x order the router cleared them all in T14, in eight passes.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
-  each, chosen with placement parasitics at SS; five of ten stay 6 to 45
-  ps short of their target in T8 (queues 8 and 9 by 44 and 45 ps), and the
-  feeds have not been checked on a routed database.
-- Clock slew at TT exceeds 60 ps at 64 of 10,668 clock pins in T14r (worst
-  136.6 ps at a slice register), and four port registers of the drain are
-  up to 61.4 ps from the mean at SS (T1: 824 pins, 94.8 ps).
+  each, chosen with placement parasitics at SS. On T17's routed database
+  they arrive at 386.8 to 483.4 ps at SS against a register mean of 677.8
+  ps, and the feeds of queues 8 and 9 run over 200 to 290 um of wire from a
+  BUFx12f, which left queue 9's feed net at 365.4 ps of slew, over the
+  320 ps limit. The SRAM figures rest on the SRAM's typical-only view.
+- Clock slew at TT exceeds 60 ps at 23 of 10,668 clock pins in T17 (worst
+  120.1 ps at queue 6's `level[5]`), behind leaves already at BUFx24 whose
+  registers spread over 50 to 120 um (T14r 64 pins, T1 824).
 - A probe once reported packet data that disagreed with its own per-queue
   model in `test=directed`. The likely cause is the order in which
   `cmu_home_select` gives two home packets of one cycle their queues, which
@@ -275,8 +281,11 @@ yet closed.
   in the channels, which made T10b's east half up to 170 ps late; the tree
   is now balanced once more on a global route's parasitics (T14), which
   raises the mean by about 64 ps.
-- The hand-off views and their read-back (`make -C flow handoff`) have run
-  only on a copy of T1's final database.
+- The hand-off views and their read-back ran on T17's final database. The
+  reset bounds of the constraints gained the mean clock arrival in c0eba29,
+  and `make handoff` stopped on them until d659718; the read-back compares
+  port slacks, so a wrong constant in those bounds shows only at the reset
+  ports. The timing models cover the func mode only.
 
 ## Layout of the repository
 
@@ -312,10 +321,8 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 81dec5f (later commits change documents, records and
-pending rows only), with an empty HOME and three cores, it passed in
-1,521 s beside a detailed route on eleven others (run F8): bench 16 of 16
-at 97.01%, lines and branches 100%, mutants 93.3% and 90.0%, floorplan
+checkout of commit 47e9ad0, with an empty HOME and three cores, it passed
+in 681 s (run F9): bench 16 of 16 at 97.01%, coverage, mutants, floorplan
 check and early sign-off PASS. The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
@@ -330,7 +337,7 @@ timing-driven and routability-driven global placement off.
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
 | `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, the clock balanced again on a global route's parasitics, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
-| `make -C flow eco` | the ECO stage on the routed database (extraction in a session of its own, repair of slew, hold and setup, incremental routing), not yet part of the chain (`FINAL_INPUT`); on T14 its detailed route stopped with DRT-1231 |
+| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: the clock stage (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split, leaves sized for slew), then two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`) |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
 | `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
