@@ -40,7 +40,8 @@ own checks. Every sign-off failure is on the pending list, so the verdict
 is OPEN, and `make signoff` fails because the own check `register_file`
 fails (2 of 7 port groups below zero), as the build requires.
 `signoff run signoff/cmu.toml --release` on the same checkout, which takes
-no pending row: RELEASE_RESULT.
+no pending row, ended `SIGNOFF FAIL cmu (not signed off): 26 passed;
+failed: slack, clocks, electrical`.
 
 Open, each with its best figure (run T17, sign-off) and its row in
 `signoff/pending`:
