@@ -97,7 +97,7 @@ CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
 GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_CLOCK_BALANCE GRT_CLOCK_RAISE_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX CLOCK_BALANCE_PASSES CTS_ROOT_BUF GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
-ECO_VARS       = ECO_CLOCK_SLEW_PS ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
+ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
 	@mkdir -p $(BUILD)
@@ -156,8 +156,12 @@ $(BUILD)/9_clock.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl
 $(BUILD)/9_clock.spef: $(BUILD)/9_clock.odb scripts/extract.tcl
 	$(call stage,9_clock_extract,EXTRACT_INPUT=9_clock $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
-$(BUILD)/9_eco.odb: $(BUILD)/9_clock.odb $(BUILD)/9_clock.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_eco,ECO_STEP=repair ECO_INPUT=9_clock ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
+# The first repair round reads the clock stage's database, or the route's
+# with ECO_CLOCK_STAGE = 0.
+REPAIR_INPUT = $(if $(filter 1,$(ECO_CLOCK_STAGE)),9_clock,8_route)
+
+$(BUILD)/9_eco.odb: $(BUILD)/$(REPAIR_INPUT).odb $(BUILD)/$(REPAIR_INPUT).spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_eco,ECO_STEP=repair ECO_INPUT=$(REPAIR_INPUT) ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # Second round on the first round's routed wires: the hold buffers and sizes
 # of the first round move the clock and data arrivals that it was judged on.

@@ -268,6 +268,10 @@ export ECO_ROUTE_TRIES    = 4
 # Clock pins slower than this at SS on the extracted wires get a stronger
 # driver in the ECO (sign-off's limit is 60 ps at TT).
 export ECO_CLOCK_SLEW_PS  = 70
+# ECO_CLOCK_STAGE = 1 runs the ECO's clock stage (9_clock) ahead of the
+# repair rounds; 0 leaves it out, and the first repair round reads the
+# route (run T17's chain).
+export ECO_CLOCK_STAGE       = 1
 # A clock net with a sink slower than this at SS gets a buffer of this kind
 # in the ECO's clock stage (repair_design leaves clock nets alone; the slew
 # limit is 320 ps; run T18: no pin over it, against 3 in T17).
