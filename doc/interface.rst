@@ -498,6 +498,55 @@ each reset at each port is listed below.
        kept.
      - Port idle, every register at its reset value.
 
+7.1 Bench tests of the resets
+-----------------------------
+
+Each case below is driven by the named test of the block's testbench
+(``test=NAME``; the test list is in the Gaylord-CMU testbench notes, section
+1). In these tests the scoreboard checks every packet and register read
+against the bench's expected model, and the monitor checks the port rules
+around each reset of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Case
+     - Bench test
+     - What the test does
+   * - Core reset alone in traffic
+     - ``core_reset``, ``reset_alone``
+     - ``core_reset``: a core reset at 16 offsets across a home burst with
+       credits returning, the limits read back afterwards. ``reset_alone``: a
+       core reset of 6 cycles in three boxes of mixed atoms.
+   * - Core reset during a register access or an atom transfer
+     - ``reset_sweep``
+     - A core reset at 64 clk_core offsets of a read of CREDIT_LIMIT[5], ID or
+       ATOM_COUNT, and the reset pin falling at 13 offsets around an atom
+       transfer.
+   * - Configuration reset alone in traffic
+     - ``reset_alone``, ``credit_reinit``
+     - ``reset_alone``: a read cut short two clk_cfg cycles after its request,
+       then ID and every CREDIT_LIMIT read back. ``credit_reinit``: CREDIT_LIMIT
+       written again after the reset, and once more in traffic.
+   * - Reset of both domains in traffic
+     - ``reset_alone``
+     - Credit returns during the reset; every CREDIT_LIMIT and
+       CREDIT_OUTSTANDING read 0 and CREDIT_ERRORS read afterwards.
+   * - An access in the first cycle after a reset ends
+     - ``reset_alone``, ``core_reset``, ``reset_sweep``
+     - Atom port: the source holds atoms through each core reset, so that one
+       is offered in the first cycle after it. Credit port: after the reset of
+       both domains a return is checked to be sampled at the first edge after
+       the core leaves reset. Register port: reads of ID and CREDIT_LIMIT are
+       requested as each reset pin rises and wait for the reset to end; the
+       bench does not check that such a request reaches the core in exactly
+       the first cycle after the reset.
+   * - Reset of both domains during a register write
+     - none
+     - Not driven by the bench: the outcome in section 8 is the design's and is
+       not checked by a test.
+
 8. Requests that meet
 =====================
 
