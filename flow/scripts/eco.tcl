@@ -48,7 +48,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# Incremental updates inside the repairs take these options (run T20's first
+# try stopped with GRT-0232 inside repair_design without them).
+global_route -start_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
 # Clock nets: repair_design leaves clock nets alone, and on T16s's routed
 # database three clock buffer inputs exceeded the 320 ps slew limit at every

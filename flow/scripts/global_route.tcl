@@ -55,7 +55,11 @@ report_tns
 
 if {$::env(GRT_REPAIR)} {
     set start [clock seconds]
-    global_route -start_incremental
+    # The router's incremental updates inside repair_design take the options
+    # given here: without them they run 50 congestion passes and stop with
+    # GRT-0232 on any overflow left, as in run T20's first try (overflow 27
+    # on the first route) and probe X4.
+    global_route -start_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
     repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
     source $::env(SCRIPTS)/long_wires.tcl
     thin_long_wires
