@@ -270,8 +270,11 @@ export ECO_ROUTE_TRIES    = 4
 export ECO_CLOCK_SLEW_PS  = 70
 # ECO_CLOCK_STAGE = 1 runs the ECO's clock stage (9_clock) ahead of the
 # repair rounds; 0 leaves it out, and the first repair round reads the
-# route (run T17's chain).
-export ECO_CLOCK_STAGE       = 1
+# route (run T17's chain). On one route (run T20) the clock stage met the
+# slew limit on the clock nets but left port registers up to 72.7 ps from
+# the mean, hold at SS -35.3 ps and setup -61.4 ps, against 44.2 ps, -8.5 ps
+# (FF) and -39.7 ps without it, so it is left out.
+export ECO_CLOCK_STAGE       = 0
 # A clock net with a sink slower than this at SS gets a buffer of this kind
 # in the ECO's clock stage (repair_design leaves clock nets alone; the slew
 # limit is 320 ps; run T18: no pin over it, against 3 in T17).

@@ -175,7 +175,10 @@ yet closed.
   route and -165.4 ps on the fresh one, and the routed database -198.4 ps,
   worst in the read chain into the drain (T10b: -33.9, -301.3, -301.0 and
   -439.3 ps). The repair and the route do not yet agree. A second repair
-  on the fresh route stops with GRT-0232 inside repair_design (X4).
+  on the fresh route stopped with GRT-0232 inside repair_design (X4), as
+  did the repair on the first route of T20's first try; the router's
+  incremental updates took no options then, and now take the stage's own
+  (808aee2). The second repair has not been tried again since.
 - Thinning the repeater chains at every repair_design (T11) gained 136 ps
   at detailed placement, but its first global route kept -121.3 ns of TNS,
   where T10, thinned once after hold repair, had -47.5 ns. The cause is not
@@ -338,7 +341,7 @@ timing-driven and routability-driven global placement off.
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
 | `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, the clock balanced again on a global route's parasitics, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
-| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: the clock stage (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split, leaves sized for slew), then two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`) |
+| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: the clock stage (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split, leaves sized for slew), then two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`); `ECO_CLOCK_STAGE=0` leaves the clock stage out, so that the first repair round reads the route |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
 | `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
