@@ -171,6 +171,14 @@ $(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb scripts/extract.tcl
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
 	$(call stage,9_eco2,ECO_STEP=repair ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
+# Third round, on the second round's routed wires, for FINAL_INPUT = 9_eco3:
+# the second round's route can leave hold misses of its own (run T20b).
+$(BUILD)/9_eco2.spef: $(BUILD)/9_eco2.odb scripts/extract.tcl
+	$(call stage,9_extract2,EXTRACT_INPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/9_eco3.odb: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+	$(call stage,9_eco3,ECO_STEP=repair ECO_INPUT=9_eco2 ECO_OUTPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)
 
