@@ -257,7 +257,9 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # (run T16e on T16's route: hold buffers 2,300, setup -382.1 -> -90.4 ps in
 # its session, routed -93.6 ps and hold -12.0 ps; the second round, run
 # T16e2: routed -51.8 ps and hold +2.9 ps, flow's extraction at SS).
-export FINAL_INPUT        = 9_eco2
+# A third round (run T20c) mends the hold misses that the second round's
+# route leaves.
+export FINAL_INPUT        = 9_eco3
 export ECO_SLEW_MARGIN    = 10
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
