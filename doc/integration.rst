@@ -13,14 +13,14 @@ south edge, and its register port, clocks, resets and scan ports enter on the
 west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
-The figures in this document come from run T17 (RTL b0f0867, flow d659718),
-the run of release 1.0, and each names it. Run T17 is not signed off: setup
-at SS misses by 51.8 ps at 63 endpoints, two port registers stand 65.7 ps
-from the mean clock arrival at SS, 23 register clock pins exceed 60 ps of
-slew at TT and three clock buffer inputs exceed the 320 ps slew limit
-(Gaylord-CMU specification, section 14). Its hold, routing, DRC, LVS and IR
-drop are met. Figures that rest on the SRAM's typical-only Liberty are marked
-as estimates.
+The figures in this document come from run T20c (RTL b0f0867, flow d457450),
+the run of release 1.0, and each names it. Run T20c is not signed off: setup
+at SS misses by 34.3 ps at 22 endpoints, one input port path misses hold by
+6.1 ps at FF in the shift mode, 12 register clock pins exceed 60 ps of slew
+at TT and one SRAM clock buffer input exceeds the 320 ps slew limit
+(Gaylord-CMU specification, section 14). Its port registers, routing, DRC,
+LVS and IR drop are met. Figures that rest on the SRAM's typical-only Liberty
+are marked as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,
 which runs the flow's hand-off target, into ``build/cmu/handoff``. They are
@@ -41,9 +41,9 @@ File                   Contents
 ``pinmap.txt``         outline, pin map by edge and the M9 straps, from the final database
 ====================== ==============================================================
 
-The views of run T17, with their sizes in bytes: ``cmu.gds`` 176,278,094,
-``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,111, ``cmu_ff.lib`` 425,830,
-``cmu.v`` 24,453,440, ``cmu.spef`` 210,728,122, ``cmu_func_ss.sdc`` and
+The views of run T20c, with their sizes in bytes: ``cmu.gds`` 176,087,334,
+``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,286, ``cmu_ff.lib`` 425,832,
+``cmu.v`` 24,342,778, ``cmu.spef`` 210,342,205, ``cmu_func_ss.sdc`` and
 ``cmu_func_ff.sdc`` 7,386 each, ``cmu_shift_ss.sdc`` and
 ``cmu_shift_ff.sdc`` 5,174 each. Every line of their read-back passed
 (section 9).
@@ -69,10 +69,10 @@ the SPEF with the ``shift`` constraints.
 -----------
 
 The outline, frozen with the RTL in run T1, is listed below as
-``pinmap.txt`` of run T17 gives it.
+``pinmap.txt`` of run T20c gives it.
 
 =================== ==========================================================
-Item                Value (run T17)
+Item                Value (run T20c)
 =================== ==========================================================
 Die                 560.304 x 91.800 um, origin at the south-west corner
 Core                558.144 x 89.640 um, 1.08 um inside the die on every side
@@ -90,7 +90,7 @@ chip's rules for rows beside a macro.
 -----------
 
 Every signal pin is a rectangle of 0.024 by 0.240 um on the die edge. The pins
-of run T17 are listed below by edge, in order from west to east on the north
+of run T20c are listed below by edge, in order from west to east on the north
 and south edges and from north to south on the west edge. Coordinates are pin
 centers in um.
 
@@ -183,8 +183,8 @@ clocks by ``BUFx4_ASAP7_75t_R``, and output loads of 2 fF on the atom port,
 synchronizers, so each is bounded by one period of its own clock with hold
 released; the bound ignores clock latency and so adds the mean register
 arrival of its clock, which the hand-off constraints hold as the constants
-``clk_core_mean`` and ``clk_cfg_mean`` of their corner (677.8 and 174.3 ps at
-SS in run T17). The crossings between clk_core and clk_cfg are bounded by one clk_core
+``clk_core_mean`` and ``clk_cfg_mean`` of their corner (665.4 and 183.7 ps at
+SS in run T20c). The crossings between clk_core and clk_cfg are bounded by one clk_core
 period and released from hold. In ``shift`` mode both clocks run at 10 ns and
 every port has 40% of it.
 
@@ -207,19 +207,19 @@ parasitics and again on a global route's, and the ECO then sizes and splits
 its leaves for slew; the trunk and spine of Gaylord-CMU specification,
 section 11.5, are not built as structures of their own. clk_cfg serves only
 the port side of the register-port crossing. The insertion
-delay from the clock pin to the registers in the final database of run T17
+delay from the clock pin to the registers in the final database of run T20c
 is listed below.
 
 ==================================== ============ ============ =====
 Figure                               SS           FF           Run
 ==================================== ============ ============ =====
-clk_core mean insertion              677.8        427.7        T17
-clk_core early and late mean         631.9, 723.6 400.0, 455.4 T17
-clk_core least and largest           610.2, 733.0 391.8, 504.7 T17
-clk_core skew                        122.9        112.9        T17
-SRAM clock pins, least and largest   386.8, 483.4 252.0, 335.1 T17
-clk_cfg mean insertion               174.3        100.3        T17
-clk_cfg early and late mean          160.5, 188.1 92.9, 107.6  T17
+clk_core mean insertion              665.4        422.5        T20c
+clk_core early and late mean         620.4, 710.4 395.2, 449.9 T20c
+clk_core least and largest           617.5, 709.6 392.8, 466.8 T20c
+clk_core skew                        92.1         74.0         T20c
+SRAM clock pins, least and largest   357.1, 478.0 241.1, 346.4 T20c
+clk_cfg mean insertion               183.7        106.0        T20c
+clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T20c
 ==================================== ============ ============ =====
 
 Values are in ps. The mean is taken over the flops of the clock (10,591 on
@@ -236,17 +236,16 @@ arcs, so the chip's timing sees it, but a tree builder that does not read the
 models must be given the mean insertion as the insertion delay of the
 ``clk_core`` pin.
 The SRAM clock pins are set against the register tree inside the block and
-need nothing from the chip. In run T17 the port registers stand 65.7 ps before
-to 5.4 ps after the mean at SS (two registers of ``crd1_*`` and ``pkt0_*``
-beyond the 47.15 ps that sign-off allows) and 29.3 ps before to 16.0 ps after
-it at FF, so at SS the credit and packet budgets of port 1 and port 0 are not
-yet met by those two registers inside the block.
+need nothing from the chip. In run T20c the port registers stand
+28.9 ps before to 39.9 ps after the mean at SS and 24.2 ps before to
+44.3 ps after it at FF, within the 47.15 ps that sign-off allows, so
+the port budgets of section 3 hold inside the block.
 
 5. Supply
 =========
 
 ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, across the full height of
-the block. In run T17 there are 55 VDD and 55 VSS straps, in pairs 2.6 um
+the block. In run T20c there are 55 VDD and 55 VSS straps, in pairs 2.6 um
 apart (VSS x = 4.320 to 552.952 um, VDD x = 6.920 to 555.552 um), with gaps of
 8.343 to 16.700 um between neighbouring straps of one rail. The chip joins them from above (V9 and Pad) or with M9 of its
 own that lines up with them. The straps stop about 1 um inside the north and
@@ -255,13 +254,14 @@ south die edges, so they cannot be joined by abutment.
 The specification allows a static drop of 2% per rail (12.6 mV at 0.63 V)
 inside the block, measured from its M9 supply pins, with each SRAM taken as
 3 mW. This is the block's own share of the chip's budget, because the drop of
-the chip's grid up to those pins adds to it. Run T17 measured 1.17% on VDD
-(8.17 mV) and 1.27% on VSS (8.89 mV), both worst at a clock leaf buffer at
-x = 436.8 um near the south edge, static, with the supply applied at every M9
-strap, so the block's share is met with 0.7 points to spare. Sign-off takes
-each SRAM at 6 mW, twice the specification's 3 mW. The sign-off power of run
-T17 is 95.74 mW at TT on ``test=workload`` (estimate, resting on the SRAM's
-typical model; 60.05 mW of it is the SRAMs as sign-off takes them).
+the chip's grid up to those pins adds to it. Run T20c measured 1.38% on VDD
+(9.66 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.21%
+on VSS (8.45 mV, at queue 8's SRAM clock buffer near the north edge),
+static, with the supply applied at every M9 strap, so the block's share is
+met with 0.6 points to spare. Sign-off takes each SRAM at 6 mW, twice the
+specification's 3 mW. The sign-off power of run T20c is 95.68 mW at TT on
+``test=workload`` (estimate, resting on the SRAM's typical model; 60.05 mW
+of it is the SRAMs as sign-off takes them).
 
 6. Placement on the node chip
 =============================
@@ -287,11 +287,11 @@ its own, and the two share no signal inside the block.
 
 Every flop is a scan flop, and the SRAMs are not on the chains. In ``shift``
 mode ``scan_en`` is held at 1, which also opens every clock gate, and both
-clocks run at 100 MHz from the tester. The chains of run T17 are listed below
+clocks run at 100 MHz from the tester. The chains of run T20c are listed below
 (Gaylord-CMU specification, section 9.2).
 
 ====== ========= ============= ==========================================
-Chains Clock     Length (T17)  Region
+Chains Clock     Length (T20c) Region
 ====== ========= ============= ==========================================
 0-14   clk_core  706 to 707    along the strip, ordered along the clock tree
 15     clk_cfg   77            register port, clk_cfg side
@@ -306,8 +306,10 @@ inverted and the tester must expect that. In ``func`` mode ``scan_en`` must be
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 in ``shift`` mode the registers behind the clock gates are untimed there,
 under the block's own constraints and the hand-off ones alike (14,177
-endpoints in run T17). The sign-off run times them, and shift setup and hold
-are met at SS, TT and FF in run T17.
+endpoints in run T20c). The sign-off run times them; shift setup is met at SS, TT and FF in run T20c, and
+shift hold at SS and TT; at FF two endpoints miss hold by up to 6.1 ps in
+shift, the worst from the input ``crd1_dest[1]`` (Gaylord-CMU
+specification, section 14).
 
 8. Resets and register port
 ===========================

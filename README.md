@@ -9,9 +9,9 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T17: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T20c: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T17, the release run
+The picture shows the routed and filled block of run T20c, the release run
 (see `runs/runs.rst`), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
@@ -24,89 +24,94 @@ the drain (yellow) at the east end.
 ## Status
 
 The design is **not signed off**. Release 1.0 is the annotated tag `v1.0`
-on commit d659718 (RTL b0f0867). `make signoff SIGNOFF_ARGS=--record` on a
-clean clone of that commit (run T17, eight threads) ended:
+on commit d457450 (RTL b0f0867). Its build is run T20c (record T20): the
+whole flow from an empty build folder on a clean checkout to the detailed
+route (run T20, twelve threads), two ECO rounds on that route without the
+ECO's clock stage (run T20b, seven threads), and then `make signoff` of
+d457450 on a clean checkout (eight threads), which ran the third ECO round,
+the final stage, the reports, the whole sign-off run in both modes, the
+scan shift simulation and the own checks, and ended:
 
-    SIGNOFF OPEN cmu (not signed off): 25 passed; open: slack, clocks, electrical
-    SCAN PASS 16 chains, 2145 shift cycles
-    FAIL  own checks  FAIL     7 checks, failed: register_file, exit status 2
-    make signoff FAILED
+    SIGNOFF OPEN cmu (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    ok    signoff     OPEN     every failing item pending
+    ok    scan        PASS     SCAN PASS 16 chains, 2145 shift cycles, exit status 0
+    ok    own checks  PASS     7 checks, failed: none, exit status 0
+    make signoff accepted with SIGNOFF OPEN, which is not signed off
 
-Its build folder held run T16's databases through the detailed route, whose
-inputs the commits from 4a7a7ee to d659718 leave unchanged (make found them
-up to date); make ran the two ECO rounds, the final stage, the reports, the
-whole sign-off run in both modes (900 s), the scan shift simulation and the
-own checks. Every sign-off failure is on the pending list, so the verdict
-is OPEN, and `make signoff` fails because the own check `register_file`
-fails (2 of 7 port groups below zero), as the build requires.
-`signoff run signoff/cmu.toml --release` on the same checkout, which takes
-no pending row, ended `SIGNOFF FAIL cmu (not signed off): 26 passed;
-failed: slack, clocks, electrical`.
+Every sign-off failure is on the pending list, so the verdict is OPEN; the
+scan shift simulation and all seven own checks pass, the register file's
+seven port groups among them. That checkout's build folder held T20b's
+databases through the second ECO round, whose inputs d457450 leaves as they
+were (record T20). `signoff run signoff/cmu.toml --release`, which takes no
+pending row, is quoted in the record T20 and below.
 
-Open, each with its best figure (run T17, sign-off) and its row in
+Open, each with its best figure (run T20c, sign-off) and its row in
 `signoff/pending`:
 
-- Setup, func, SS: -51.8 ps, 63 of 22,856 endpoints, TNS 0.50 ns; TT
-  (+126.8 ps) and FF (+221.2 ps) and the shift mode are met. The worst
+- Setup, func, SS: -34.3 ps, 22 of 22,856 endpoints, TNS 0.28 ns; TT
+  (+152.2 ps), FF (+250.9 ps) and the shift mode are met. The worst
   paths carry the atom's floor from the sequencer to the split across the
   strip and the split's index and hit terms out to the far broadcast copies:
   about 940 ps of data in the 943 ps period, most of it wire and repeaters
-  (record T16e2 and T17). Sizing in the ECO takes no more from them.
-- Clocks: the drain's `return1_dest[2]` and one more port register stand
-  65.7 ps before the mean at SS (limit 47.15 ps; TT and FF within), behind
-  a leaf that the ECO upsized for clock slew; 23 of 10,668 register clock
-  pins exceed 60 ps of slew at TT (worst 120.1 ps at queue 6's `level[5]`),
-  behind leaves already at `BUFx24` whose registers spread over 50 to 120
-  um. The scripted trunk and spine of the specification, section 11.5, are
-  not built.
-- Electrical: slew over 320 ps at 3 pins in every mode and corner, the
-  inputs of clock buffers on long clock nets (queue 9's SRAM feed, 365.4 ps
-  at SS), which repair_design leaves alone.
-- Register file (own check): broadcast to handoff -13.2 ps and tails to
-  handoff -4.2 ps at SS; the other five groups are met.
+  (records T16e2 and T17, T20). Sizing in the ECO takes no more from them.
+- Hold, shift mode at FF: -6.1 ps at 2 endpoints (0.011 ns), from the input
+  `crd1_dest[1]` to the drain's `return1_dest[1]`. The ECO repairs hold
+  under the func constraints only, where this path has +2.9 ps; hold in the
+  func mode is met at SS, TT and FF (worst +2.9 ps at FF).
+- Clocks: 12 of 10,668 register clock pins exceed 60 ps of slew at TT
+  (worst 113.9 ps at queue 7's `level[2]`), behind leaves already at
+  `BUFx24` whose registers spread over 50 to 120 um. The port registers are
+  within the 47.15 ps bound at SS, TT and FF (worst 44.3 ps at FF). The
+  scripted trunk and spine of the specification, section 11.5, are not
+  built.
+- Electrical: slew over 320 ps at 1 pin in every mode and corner, the input
+  of queue 9's SRAM clock buffer at the end of its feed net (391.3 ps at
+  SS), which repair_design leaves alone. The ECO's clock stage buffers that
+  net, but on the same route it made port skew, hold and setup worse (run
+  T20a), so it is off.
 - Cell count and outline: 85,642 cells after synthesis against the estimate
   of about 50,000, so the outline is 6.23:1 against about 5:1.
 
-Met in T17's sign-off: hold in both modes at SS, TT and FF (worst +2.9 ps at
-FF, after 2,378 hold buffers in the two ECO rounds), routing, LVS (0 shorts,
-0 of 103,044 nets open), DRC (nothing judged in the 114-window sample),
-static IR drop 1.17% on VDD and 1.27% on VSS, rtl (7 of 7), gatesim (24 of
-24), equiv, bench, coverage, mutants, crossings and the rest.
+Met in T20c's sign-off: the port registers' skew, hold in the func mode,
+routing, LVS (0 shorts, 0 of 102,100 nets open), DRC (nothing judged in the
+114-window sample), static IR drop 1.38% on VDD and 1.21% on VSS, rtl (7 of
+7), gatesim (24 of 24), equiv, bench, coverage, mutants, crossings and the
+rest.
 
-The hand-off views of T17's final database were built by `make handoff` and
-read back, every line PASS (`doc/integration.rst`, section 1).
+The hand-off views of T20c's final database were built by `make handoff`
+and read back (`doc/integration.rst`, section 1).
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T17, d659718 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
-| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T17, d659718 | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T17, d659718 | met | Func mode only |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T20c, d457450 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T20c, d457450 | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T20c, d457450 | met | Func mode only |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -25.1 ps, TNS -0.9 ns at detailed placement | T16, 4a7a7ee | met | T11 -42.6 ps; T1 -138.9 ps with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +22.4, to tails +62.8, to handoff -13.2, slots to handoff +509.8, tails to handoff -4.2, handoff to write stage +141.9, write stage to SRAM +168.7 ps (routed, flow's extraction at SS, `register_file.txt` of the hand-off) | T17, d659718 | open | T16s: worst -36.4 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
-| Register-file cell area | reported | 3,550.1 um2 (routed), 3,348 flip-flops, no latch, no memory | T17, d659718 | reported | 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
-| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.46% at the end | T17, d659718 | met | outline frozen with T1 |
-| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T17 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 13.8% of the placed cells (14,092 of 102,380) | T17, d659718 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
-| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,380 placed with buffers, ties and the clock tree | T17 (synthesis of T16), d659718 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T17, d659718 | met | ordered along the built tree in the scan stage |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T17, d659718 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T17, d659718 | met | survivors and their reasons in `tb/notes.rst` |
-| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T17, d659718 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 65.7 ps at SS (2 of 418 over, `u_drain.return1_dest[2]` early), TT and FF within; clock slew over 60 ps at TT on 23 of 10,668 pins (worst 120.1 ps) | T17, d659718 | open | Flow's report: mean insertion 677.8 ps, skew 122.9 ps at SS (427.7 and 112.9 ps at FF). T14r: 61.4 ps, 64 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -51.8 ps (63 endpoints, 0.50 ns), TT +126.8 ps, FF +221.2 ps, shift met | T17, d659718 | open | worst the atom's floor from the sequencer into the split's broadcast copies (`bc_index[68]`); T16s -93.6 ps; T14r -198.4 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off SS +5.8 ps, TT +8.6 ps, FF +2.9 ps, both modes | T17, d659718 | met | hold buffers: 4,451 in the hold stage, 2,300 and 78 in the two ECO rounds; T16s -12.0 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
-| Global route | no overflow, signal on M2 to M7 | 15 on the first route, 19 on the fresh route of the repaired placement | T16, 4a7a7ee | open | detailed route clean all the same; T14 27, T10b 87, T1 991 |
-| Detailed route | no violation | 0 after eight passes (37,846, 10,191, 9,167, 556, 31, 3, 3, 0); each ECO round's route 0 after seven; sign-off routing passes | T16, T17 | met | T10b 1,894 after four capped passes; T1 928 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.17% on VDD, 1.27% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T17, d659718 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T1: 10.03% and 8.48% |
-| Electrical | slew at most 320 ps, capacitance within Liberty | 3 pins over 320 ps in every mode and corner (worst 365.4 ps at SS, `clkbuf_sram_912141/A`); capacitance met | T17, d659718 | open | clock buffer inputs on long clock nets; T16r 24 pins, T1 196 |
-| Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T16 | met, no rules | |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (50,167 markers in 19 rules that stock blocks break too); LVS: 0 shorts, 0 of 103,044 nets open | T17, d659718 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
-| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T17, d659718 | met | 3,151 of 11,118 differed in T1 |
-| Power, `test=workload` at TT | reported | 95.74 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T17, d659718 | reported | |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (25 passed; open: slack, clocks, electrical) | T17, d659718 | open | `make signoff` fails on the own check register_file |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +13.2, to tails +34.8, to handoff +2.0, slots to handoff +522.7, tails to handoff +4.6, handoff to write stage +126.2, write stage to SRAM +162.0 ps (routed, flow's extraction at SS, own check `register_file`) | T20c, d457450 | met | T17: two groups below zero, worst -13.2 ps; T16s -36.4 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
+| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T20c, d457450 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
+| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.31% at the end | T20c, d457450 | met | outline frozen with T1 |
+| Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T20 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
+| SLVT share | at most 32% of cells | 15.1% of the placed cells (15,271 of 101,362) | T20c, d457450 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
+| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 101,362 placed with buffers, ties and the clock tree | T20c, d457450 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T20c, d457450 | met | ordered along the built tree in the scan stage |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T20c, d457450 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T20c, d457450 | met | survivors and their reasons in `tb/notes.rst` |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T20c, d457450 | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.9 ps at SS, 42.4 ps at TT, 44.3 ps at FF (none of 418 over); clock slew over 60 ps at TT on 12 of 10,668 pins (worst 113.9 ps) | T20c, d457450 | open (clock slew) | Flow's report: mean insertion 665.4 ps, skew 92.1 ps at SS (422.5 and 74.0 ps at FF). T17: 65.7 ps, 23 pins; T14r: 61.4 ps, 64 pins; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -34.3 ps (22 endpoints, 0.28 ns), TT +152.2 ps, FF +250.9 ps, shift met | T20c, d457450 | open | worst the atom's floor from the sequencer into the split's broadcast copies (`bc_index[68]`); T20b -39.7 ps; T17 -51.8 ps; T16s -93.6 ps; T14r -198.4 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.4 ps, TT +5.3 ps, FF +2.9 ps; shift FF -6.1 ps at 2 endpoints (input `crd1_dest[1]`) | T20c, d457450 | open | hold buffers: 4,671 in the hold stage, 1,203, 79 and 12 in the three ECO rounds; T20b -8.5 ps at FF; T17 met (+2.9 ps at FF); T14r -113.4 ps; T1 -130.0 ps after 15,728 |
+| Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
+| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's route 0; sign-off routing passes | T20c, d457450 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.38% on VDD, 1.21% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T20c, d457450 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T17 1.17% and 1.27%; T1 10.03% and 8.48% |
+| Electrical | slew at most 320 ps, capacitance within Liberty | 1 pin over 320 ps in every mode and corner (391.3 ps at SS, `clkbuf_sram_911937/A`, queue 9's SRAM clock feed); capacitance met | T20c, d457450 | open | T20a with the ECO's clock stage: no clock pin over, one data pin at 322.2 ps; T17 3 pins; T1 196 |
+| Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T20 | met, no rules | |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,629 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,100 nets open | T20c, d457450 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T20c, d457450 | met | 3,151 of 11,118 differed in T1 |
+| Power, `test=workload` at TT | reported | 95.68 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T20c, d457450 | reported | |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | T20c, d457450 | open | `make signoff` accepts the verdict: scan and every own check pass |
 
 ## Known weaknesses
 
@@ -126,23 +131,36 @@ yet closed.
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
   same names (run L2), and the check passes on the routed database of
-  T17 (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
+  T20c (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
 - The ECO repairs setup by sizing and threshold swaps only, so that the
   routed nets keep their shape; it takes the routed -382.1 ps of T16 to
-  -93.6 ps in one round and -51.8 ps in two (T16e, T17), and the rest lies in
+  -93.6 ps in one round and -51.8 ps in two (T16e, T17; on another route
+  T20b from -274.6 ps to -39.7 ps in two, T20c -34.3 ps in three), and the rest lies in
   wire-dominated paths across the strip that sizing does not shorten. A net
   that changes in an ECO session has no extracted parasitics there, so the
   repair after a change of the clock nets works against clocks without wire:
   run T18 split clock nets inside its first round and ended with hold -22.1
-  ps and setup -71.4 ps where T17 had +2.9 and -51.8 ps. The clock nets are
-  now split in a stage of their own ahead of the repair rounds (fbaa983).
-- Sizing the clock leaves for slew makes their registers earlier: the two
-  port registers that miss the 47.15 ps bound at SS in T17 (65.7 ps early)
-  sit behind a leaf that the ECO upsized, and T16 before the ECO had them
-  at 53.2 ps. Nothing moves a register back toward the mean after the
-  balance on the global route.
-- The static IR drop meets the 2% limit at sign-off on T17 (1.17% on VDD,
-  1.27% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
+  ps and setup -71.4 ps where T17 had +2.9 and -51.8 ps. With the clock nets
+  split in a stage of their own ahead of the repair rounds (fbaa983, run
+  T20a), the clock nets met the slew limit, but the port registers spread
+  to 72.7 ps from the mean, hold at SS fell to -35.3 ps and setup to -61.4
+  ps, against 44.2 ps, +5.4 ps and -39.7 ps without the stage on the same
+  route (T20b); the stage is off by default (6150cb4). Why the split leaves
+  move the port registers so far was not traced.
+- Each ECO round's route leaves hold misses of its own: T20b's second
+  round ended its session with hold met at its 5 ps margin, and sign-off
+  found -8.5 ps at FF at 3 scan links on nets that the round routed again;
+  a third round (T20c, 12 hold buffers) met hold in the func mode. The
+  rounds repair hold under the func constraints only, so a shift-mode port
+  path (`crd1_dest[1]`, -6.1 ps at FF in shift, +2.9 ps in func) is not
+  seen by them.
+- Sizing the clock leaves for slew makes their registers earlier: in T17
+  two port registers missed the 47.15 ps bound at SS (65.7 ps early) behind
+  a leaf that the ECO upsized. T20c's port registers are within the bound
+  (44.3 ps at FF, 3 ps from it). Nothing moves a register back toward the
+  mean after the balance on the global route.
+- The static IR drop meets the 2% limit at sign-off on T20c (1.38% on VDD,
+  1.21% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
   not been judged with bumps or a share of the limit.
 - Ordering the scan chains along the built tree cut the hold buffers on
@@ -156,7 +174,8 @@ yet closed.
   buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
   selection's second copy of its targets are built (R5, R6, H1) and routed
-  in T17, whose setup misses by 51.8 ps at SS after two ECO rounds. In R5 the case W3 (a reset of both
+  in T20c, whose setup misses by 34.3 ps at SS after three ECO rounds. In R5
+  the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
   STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
@@ -189,13 +208,13 @@ yet closed.
   grid stacks (record T11 and T12). Neither was changed; with the unit
   columns in x order the router cleared them all in T14, in eight passes.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
-  each, chosen with placement parasitics at SS. On T17's routed database
-  they arrive at 386.8 to 483.4 ps at SS against a register mean of 677.8
-  ps, and the feeds of queues 8 and 9 run over 200 to 290 um of wire from a
-  BUFx12f, which left queue 9's feed net at 365.4 ps of slew, over the
-  320 ps limit. The SRAM figures rest on the SRAM's typical-only view.
-- Clock slew at TT exceeds 60 ps at 23 of 10,668 clock pins in T17 (worst
-  120.1 ps at queue 6's `level[5]`), behind leaves already at BUFx24 whose
+  each, chosen with placement parasitics at SS. On T20c's routed database
+  they arrive at 357.1 to 478.0 ps at SS against a register mean of 665.4
+  ps, and the feeds of queues 5 to 9 run over about 195 to 295 um of wire
+  from a BUFx12f, which left queue 9's feed net at 391.3 ps of slew, over
+  the 320 ps limit. The SRAM figures rest on the SRAM's typical-only view.
+- Clock slew at TT exceeds 60 ps at 12 of 10,668 clock pins in T20c (worst
+  113.9 ps at queue 7's `level[2]`; T17 23 pins), behind leaves already at BUFx24 whose
   registers spread over 50 to 120 um (T14r 64 pins, T1 824).
 - A probe once reported packet data that disagreed with its own per-queue
   model in `test=directed`. The likely cause is the order in which
@@ -285,7 +304,7 @@ yet closed.
   in the channels, which made T10b's east half up to 170 ps late; the tree
   is now balanced once more on a global route's parasitics (T14), which
   raises the mean by about 64 ps.
-- The hand-off views and their read-back ran on T17's final database. The
+- The hand-off views and their read-back ran on T20c's final database. The
   reset bounds of the constraints gained the mean clock arrival in c0eba29,
   and `make handoff` stopped on them until d659718; the read-back compares
   port slacks, so a wrong constant in those bounds shows only at the reset
@@ -325,8 +344,8 @@ It runs `signoff run signoff/cmu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and the floorplan check
 (`flow/scripts/check_floorplan.py`), followed on the flow's side by
 `signoff run signoff/cmu.toml --early build/cmu/4_gpl.odb`. On a clean
-checkout of commit 47e9ad0, with an empty HOME and three cores, it passed
-in 681 s (run F9): bench 16 of 16 at 97.01%, coverage, mutants, floorplan
+checkout of commit d457450, with an empty HOME and three cores, it passed
+in 504 s (run F11): bench 16 of 16 at 97.01%, coverage, mutants, floorplan
 check and early sign-off PASS. The mutant survivors and the reason for each are
 given in `tb/notes.rst`. CI places with the flow's settings, which leave
 timing-driven and routability-driven global placement off.
@@ -341,7 +360,7 @@ timing-driven and routability-driven global placement off.
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
 | `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, the clock balanced again on a global route's parasitics, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
-| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: the clock stage (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split, leaves sized for slew), then two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`); `ECO_CLOCK_STAGE=0` leaves the clock stage out, so that the first repair round reads the route |
+| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`). `ECO_CLOCK_STAGE=1` adds the clock stage ahead of them (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split), which is off since run T20; `FINAL_INPUT=9_eco3` adds a third repair round |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
 | `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
