@@ -113,6 +113,13 @@ names the run and commit that gave it (see `runs/runs.rst`).
 | Power, `test=workload` at TT | reported | 95.68 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T20c, d457450 | reported | |
 | Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | T20c, d457450 | open | `make signoff` accepts the verdict: scan and every own check pass |
 
+`signoff run signoff/cmu.toml --release -j 5` on the release checkout of
+run T20c, which takes no pending row, ended `SIGNOFF FAIL cmu (not signed
+off): 26 passed; failed: slack, clocks, electrical`. `runs/signoff.csv` was
+recorded from T20c's final database by `signoff run signoff/cmu.toml
+--record` (verdict OPEN, 25 passed). Report excerpts of runs T20 to T20c are
+in `runs/t20_reports.txt`.
+
 ## Known weaknesses
 
 The following weaknesses were found by tests, probes or reasoning and are not
