@@ -1212,15 +1212,38 @@ failing endpoints (-1.7 ns), against -221.0 ps and 1,257 (-38.6 ns) without
 it (runs T10 and T8r).
 
 The ECO stage takes the routed database with parasitics extracted in a
-session of its own, since extraction drops the router's patches. It repairs
-slew, then hold at SS and FF with a 5 ps margin, then setup by sizing and
-swaps only. Cells that the repair left unchanged are locked while the rest
-are legalized, and only the nets of new or resized cells are routed again.
-The final stage writes the database before extraction. On run T14 the
-stage added 10,764 hold buffers, routed 17,741 nets again, and its detailed
-route stopped in its third pass with DRT-1231, a pin without access point
-on a net that the ECO had not touched; it is therefore not yet part of the
-chain (``FINAL_INPUT`` is ``8_route``).
+session of its own, since extraction drops the router's patches. Each repair
+round repairs slew, then hold at SS and FF with a 5 ps margin, then setup by
+sizing and swaps only. Hold is repaired with the scan enable released and
+with each port at the lighter of its two modes' loads (the functional
+constraints load the packet and credit ports with 10 fF, the shift
+constraints every port with 5 fF), so that one repair holds in both modes.
+Cells that the repair left unchanged are locked while the rest are
+legalized, and only the nets of new or resized cells are routed again; a
+route that stops on a pin without access point (DRT-1231) takes up that
+net's wires too and starts again. The chain is: two repair rounds on the
+route, each on the extraction of its input; a clock stage on the second
+round's extraction; a third repair round on the clock stage's extraction;
+then the final stage.
+
+The clock stage plans on the extracted wires before it changes any net,
+since a changed net loses its extracted parasitics in the session. It
+splits the SRAM clock feeds whose sink is slower than 250 ps at SS with a
+repeater, and every leaf at BUFx24 that drives a register clock pin slower
+than 55 ps at SS with a second BUFx24 for the far half of its sinks (the
+flow's SS slew is about 1.04 times sign-off's TT slew at the same pin). Nets
+of the tree above the leaves are not split: on run T20's route a split of a
+third-level net put the drain's port registers up to 72.7 ps behind the
+mean. It then delays the capture clock of each endpoint within 10 ps of
+setup slack (useful skew). For each such endpoint it walks up to four
+clock cells above the capture register or clock gate and takes the highest
+one behind which every sequential cell can give the delay: paths out keep
+10 ps of setup slack after it, hold into the data or enable pin stays met
+at both corners, and no SRAM, no port register and no split leaf lies
+behind it, with at most 400 sequential cells. One or two BUFx4 cells go in
+front of that cell's clock input, each counted as 30 ps at SS and 20 ps at
+FF. The port registers stay on the tree as built, so that their skew to the
+mean is not moved. The third round repairs hold and setup on the result.
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above, in ten

@@ -97,7 +97,10 @@ CTS_VARS       = HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PCT FAST_LIBS
 GRT_VARS       = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_CLOCK_NDR GRT_CLOCK_BALANCE GRT_CLOCK_RAISE_PS CLOCK_DELAY_BUF CLOCK_DELAY_STEP_PS CLOCK_DELAY_CHAIN_MAX CLOCK_BALANCE_PASSES CTS_ROOT_BUF GRT_REPAIR GRT_REPAIR_TNS_PCT GRT_REPAIR_ITERATIONS REPAIR_SLEW_MARGIN REPAIR_PASSES LONG_WIRE_MIN_UM LONG_WIRE_STEP_UM LONG_WIRE_BUF
 ROUTE_VARS     = DRT_END_ITER FILL_CELLS
 FINAL_VARS     = FINAL_INPUT
-ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
+# The clock stages' own settings, so that they restart only those stages
+SKEW_VARS      = ECO_SKEW ECO_CLOCK_NET_PATTERN ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_CLOCK_SPLIT_SLEW_PS \
+                 ECO_SKEW_TARGET_PS ECO_SKEW_MARGIN_PS ECO_SKEW_HOLD_MARGIN_PS ECO_SKEW_LEVELS ECO_SKEW_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_STEP_FAST_PS ECO_SKEW_MAX_BUFFERS ECO_SKEW_MAX_CELLS
+ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
 	@mkdir -p $(BUILD)
@@ -150,8 +153,8 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb scripts/extract.tcl
 
 # Clock stage: slow clock nets get a repeater and slow leaves at BUFx24 are
 # split, then the repair rounds see the new clock nets on their extraction.
-$(BUILD)/9_clock.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_clock,ECO_STEP=clock ECO_INPUT=8_route ECO_OUTPUT=9_clock $(OPENROAD) $(SCRIPTS)/eco.tcl)
+$(BUILD)/9_clock.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef scripts/eco.tcl scripts/eco_clock.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars $(BUILD)/skew.vars
+	$(call stage,9_clock,ECO_STEP=clock ECO_SKEW=0 ECO_INPUT=8_route ECO_OUTPUT=9_clock $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(BUILD)/9_clock.spef: $(BUILD)/9_clock.odb scripts/extract.tcl
 	$(call stage,9_clock_extract,EXTRACT_INPUT=9_clock $(OPENROAD) $(SCRIPTS)/extract.tcl)
@@ -160,7 +163,7 @@ $(BUILD)/9_clock.spef: $(BUILD)/9_clock.odb scripts/extract.tcl
 # with ECO_CLOCK_STAGE = 0.
 REPAIR_INPUT = $(if $(filter 1,$(ECO_CLOCK_STAGE)),9_clock,8_route)
 
-$(BUILD)/9_eco.odb: $(BUILD)/$(REPAIR_INPUT).odb $(BUILD)/$(REPAIR_INPUT).spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+$(BUILD)/9_eco.odb: $(BUILD)/$(REPAIR_INPUT).odb $(BUILD)/$(REPAIR_INPUT).spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars
 	$(call stage,9_eco,ECO_STEP=repair ECO_INPUT=$(REPAIR_INPUT) ECO_OUTPUT=9_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # Second round on the first round's routed wires: the hold buffers and sizes
@@ -168,7 +171,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/$(REPAIR_INPUT).odb $(BUILD)/$(REPAIR_INPUT).spef s
 $(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb scripts/extract.tcl
 	$(call stage,9_extract,EXTRACT_INPUT=9_eco $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
-$(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
+$(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars
 	$(call stage,9_eco2,ECO_STEP=repair ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # Third round, on the second round's routed wires, for FINAL_INPUT = 9_eco3:
@@ -176,8 +179,26 @@ $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef scripts/eco.tcl scri
 $(BUILD)/9_eco2.spef: $(BUILD)/9_eco2.odb scripts/extract.tcl
 	$(call stage,9_extract2,EXTRACT_INPUT=9_eco2 $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
-$(BUILD)/9_eco3.odb: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars
-	$(call stage,9_eco3,ECO_STEP=repair ECO_INPUT=9_eco2 ECO_OUTPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/eco.tcl)
+# The late clock stage (ECO_SKEW = 1) on the second round's extraction:
+# clock nets and leaves, and useful skew at the setup misses that the two
+# rounds leave; the third round repairs on its extraction.
+$(BUILD)/9_skew.odb: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef scripts/eco.tcl scripts/eco_clock.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars $(BUILD)/skew.vars
+	$(call stage,9_skew,ECO_STEP=clock ECO_INPUT=9_eco2 ECO_OUTPUT=9_skew $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+$(BUILD)/9_skew.spef: $(BUILD)/9_skew.odb scripts/extract.tcl
+	$(call stage,9_skew_extract,EXTRACT_INPUT=9_skew $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+THIRD_INPUT = $(if $(filter 1,$(ECO_SKEW)),9_skew,9_eco2)
+
+$(BUILD)/9_eco3.odb: $(BUILD)/$(THIRD_INPUT).odb $(BUILD)/$(THIRD_INPUT).spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars $(BUILD)/skew.vars
+	$(call stage,9_eco3,ECO_STEP=repair ECO_INPUT=$(THIRD_INPUT) ECO_OUTPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+# A fourth round on the third round's routed wires, for FINAL_INPUT = 9_eco4
+$(BUILD)/9_eco3.spef: $(BUILD)/9_eco3.odb scripts/extract.tcl
+	$(call stage,9_extract3,EXTRACT_INPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+$(BUILD)/9_eco4.odb: $(BUILD)/9_eco3.odb $(BUILD)/9_eco3.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars
+	$(call stage,9_eco4,ECO_STEP=repair ECO_INPUT=9_eco3 ECO_OUTPUT=9_eco4 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

@@ -9,6 +9,7 @@
 export DESIGN        = cmu
 export RTL_FILES     = $(sort $(wildcard $(ROOT)/rtl/*.sv))
 export SDC_FUNC      = $(ROOT)/constraints/cmu_func.sdc
+export SDC_SHIFT     = $(ROOT)/constraints/cmu_shift.sdc
 
 export NUM_THREADS  ?= 8
 export CPUS         ?=
@@ -277,11 +278,34 @@ export ECO_CLOCK_SLEW_PS  = 70
 # the mean, hold at SS -35.3 ps and setup -61.4 ps, against 44.2 ps, -8.5 ps
 # (FF) and -39.7 ps without it, so it is left out.
 export ECO_CLOCK_STAGE       = 0
-# A clock net with a sink slower than this at SS gets a buffer of this kind
-# in the ECO's clock stage (repair_design leaves clock nets alone; the slew
-# limit is 320 ps; run T18: no pin over it, against 3 in T17).
+# A clock net whose name matches the pattern, with a sink slower than this
+# at SS, gets a buffer of this kind in the ECO's clock stages (repair_design
+# leaves clock nets alone; the slew limit is 320 ps; run T18: no pin over it,
+# against 3 in T17). Only the SRAM clock feeds: a split of the tree's upper
+# nets moved port registers off the mean (run T20a).
+export ECO_CLOCK_NET_PATTERN = clknet_sram_feed_*
 export ECO_CLOCK_NET_SLEW_PS = 250
 export ECO_CLOCK_NET_BUFFER  = BUFx12f_ASAP7_75t_L
+# A leaf already at BUFx24 that drives a register clock pin slower than this
+# at SS is split in the clock stages (run T20c: sign-off's 60 ps limit at TT
+# missed at 12 pins, worst 113.9 ps at TT and 118.5 ps at SS in the flow).
+export ECO_CLOCK_SPLIT_SLEW_PS = 55
+# The late clock stage (9_skew) runs between the second and the third repair
+# round, on the second round's extraction: besides the clock nets and leaves
+# it delays the capture clock of each setup miss where the registers behind
+# the delay have the time (useful skew; run T20c: setup -34.3 ps at 22
+# endpoints, whose capture registers had up to 567 ps of setup slack on
+# their own paths out). ECO_SKEW = 0 leaves the stage out.
+export ECO_SKEW               = 1
+export ECO_SKEW_TARGET_PS     = 10
+export ECO_SKEW_MARGIN_PS     = 10
+export ECO_SKEW_HOLD_MARGIN_PS = 0
+export ECO_SKEW_LEVELS        = 4
+export ECO_SKEW_BUFFER        = BUFx4_ASAP7_75t_L
+export ECO_SKEW_STEP_PS       = 30
+export ECO_SKEW_STEP_FAST_PS  = 20
+export ECO_SKEW_MAX_BUFFERS   = 2
+export ECO_SKEW_MAX_CELLS     = 400
 
 # ============================================================================
 # Static IR estimate

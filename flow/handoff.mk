@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF   ?= $(BUILD)/handoff
-SDC_SHIFT  = $(ROOT)/constraints/cmu_shift.sdc
 STA        = $(PIN) sta -no_init -exit
 
 corner_ss  = slow

@@ -6,10 +6,10 @@
 # at both corners. Cells that the repair leaves as they were are locked while
 # the new and resized ones are legalized, and only the nets whose pins
 # changed are routed again.
-# ECO_INPUT and ECO_OUTPUT name the round and ECO_STEP its kind: the clock
-# stage (clock) takes 8_route into 9_clock, and the repair rounds (repair)
-# take 9_clock into 9_eco and 9_eco into 9_eco2, each on the extraction of
-# its input. Every round sizes the clock leaves for slew.
+# ECO_INPUT and ECO_OUTPUT name the round and ECO_STEP its kind: a clock
+# stage (clock, eco_clock.tcl) or a repair round (repair), each on the
+# extraction of its input (the Makefile gives the chain). Every round sizes
+# the clock leaves for slew.
 set stage_input  $::env(ECO_INPUT)
 set stage_output $::env(ECO_OUTPUT)
 set stage_corners {slow fast}
@@ -52,98 +52,7 @@ remove_fillers
 # try stopped with GRT-0232 inside repair_design without them).
 global_route -start_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
-# Clock nets: repair_design leaves clock nets alone, and on T16s's routed
-# database three clock buffer inputs exceeded the 320 ps slew limit at every
-# corner (the SRAM feed of queue 9, BUFx12f over 289 um, 366 ps at SS; a
-# BUFx16f repeater over 143 um to eight leaves, 325 ps), while leaf buffers
-# already at BUFx24 left register clock pins up to 120 ps at TT (a leaf of
-# 21 registers over 110 um). A clock net with a sink slower than
-# ECO_CLOCK_NET_SLEW_PS at SS gets one more buffer of ECO_CLOCK_NET_BUFFER
-# on that net: with one sink, half-way along the net; with more, at the
-# middle of the sinks farther than half the farthest one, which move to it.
-# A register clock pin slower than ECO_CLOCK_SLEW_PS behind a leaf already
-# at BUFx24 splits that leaf: a second BUFx24 on the leaf's input net takes
-# its far sinks in the same way. The old net's wires are
-# taken up with those of the changed cells.
 set clock_nets_rerouted {}
-proc pin_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc sink_slew {iterm} {
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "ECO: no timing pin for [$iterm getName]"
-    }
-    set slew [get_property $pin slew_max]
-    return [expr {$slew eq "" ? 0.0 : $slew}]
-}
-proc split_clock_net {net master tag clone} {
-    global block clock_nets_rerouted
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    lassign [pin_location $driver] dx dy
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [pin_location $iterm] x y
-        lappend sinks [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
-    }
-    if {![llength $sinks] || ($clone && [llength $sinks] == 1)} {
-        return 0
-    }
-    set far [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 3}]]
-    if {[llength $sinks] == 1} {
-        lassign [lindex $sinks 0] - x y
-        set moved [list [lindex $sinks 0 0]]
-        set bx [expr {($x + $dx) / 2}]
-        set by [expr {($y + $dy) / 2}]
-    } else {
-        set moved {}
-        set sx 0
-        set sy 0
-        foreach sink $sinks {
-            lassign $sink iterm x y d
-            if {$d > $far / 2} {
-                lappend moved $iterm
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-            }
-        }
-        if {![llength $moved] || [llength $moved] == [llength $sinks]} {
-            return 0
-        }
-        set bx [expr {$sx / [llength $moved]}]
-        set by [expr {$sy / [llength $moved]}]
-    }
-    set name "eco_clkbuf_${tag}_[$net getId]"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {int($bx)}] [expr {int($by)}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    # A repeater hangs on the net itself; a clone of a leaf on its input net
-    if {$clone} {
-        set input [[[$driver getInst] findITerm A] getNet]
-        [$inst findITerm A] connect $input
-        lappend clock_nets_rerouted $input
-    } else {
-        [$inst findITerm A] connect $net
-    }
-    [$inst findITerm Y] connect $output
-    lappend clock_nets_rerouted $net
-    puts [format "ECO: %s (%s) at (%.1f, %.1f) takes %d of %d sinks of %s, farthest %.1f um" \
-        $name $master [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [llength $moved] [llength $sinks] [$net getName] [expr {$far / 1000.0}]]
-    return 1
-}
 
 # Clock slew: the tree's leaf buffers (BUFx8, about 22 registers each) over
 # the queue and drain columns gave 92 register clock pins over 60 ps at SS on
@@ -188,51 +97,38 @@ set over [clock_pins_over $clock_slew_limit]
 puts "ECO: round $round, $upsized clock buffers upsized; [llength $over] register clock pins over $clock_slew_limit ps after"
 }
 
-# The clock nets and leaves are split only in the clock stage (9_clock),
-# since a net that changes in a session loses its extracted parasitics there:
-# with the split in the first repair round (run T18) hold and setup were
-# repaired against clocks without wire, and the routed result was worse
-# (hold -22.1 ps, setup -71.4 ps against +2.9 and -51.8 ps in T17). The
-# repair rounds that follow see the split tree on its own extraction.
+# The clock stage (ECO_STEP clock) splits clock nets and leaves and delays
+# the clocks of chosen capture registers (eco_clock.tcl).
 if {$::env(ECO_STEP) eq "clock"} {
-    set clock_buffers_added 0
-    set clock_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            lappend clock_nets $net
-        }
-    }
-    foreach net $clock_nets {
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set worst [expr {max($worst, [sink_slew $iterm])}]
-            }
-        }
-        if {$worst > $::env(ECO_CLOCK_NET_SLEW_PS)} {
-            puts [format "ECO: clock net %s, worst sink slew %.1f ps at SS" [$net getName] $worst]
-            incr clock_buffers_added [split_clock_net $net $::env(ECO_CLOCK_NET_BUFFER) net 0]
-        }
-    }
-    set leaves {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+    source $::env(SCRIPTS)/eco_clock.tcl
+}
+
+# Hold in both modes: the functional constraints load the packet and credit
+# ports with 10 fF and the shift constraints every port with 5 fF, and the
+# lighter load brings an input's edge earlier (run T20c: hold in shift at FF
+# -6.1 ps from crd1_dest[1], met in func). Hold is repaired with each port at
+# the lighter of its two loads, read from the set_load lines of each mode's
+# constraints (a port that a mode does not load counts 0 fF there).
+proc port_loads {sdc} {
+    set loads [dict create]
+    set stream [open $sdc]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_load\s+(.*)$} $line - rest]} {
             continue
         }
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
-            continue
+        if {![regexp {^([0-9.]+)\s+(\[.*\])\s*$} $rest - value objects]} {
+            error "$sdc: set_load line not understood: $line"
         }
-        set net [sta::sta_to_db_net [$pin net]]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match BUFx24_* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
-            lappend leaves $net
+        foreach port [uplevel #0 [list subst $objects]] {
+            dict set loads [get_full_name $port] $value
         }
     }
-    foreach net $leaves {
-        incr clock_buffers_added [split_clock_net $net [[[[$net getFirstOutput] getInst] getMaster] getName] leaf 1]
+    if {![dict size $loads]} {
+        error "$sdc: no set_load line found"
     }
-    puts "ECO: $clock_buffers_added clock buffers added on [llength $clock_nets] clock nets"
+    return $loads
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
@@ -241,7 +137,23 @@ if {$::env(ECO_STEP) eq "repair"} {
     unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    set func_loads [port_loads $::env(SDC_FUNC)]
+    set shift_loads [port_loads $::env(SDC_SHIFT)]
+    set lighter {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set func [expr {[dict exists $func_loads $name] ? [dict get $func_loads $name] : 0.0}]
+        set shift [expr {[dict exists $shift_loads $name] ? [dict get $shift_loads $name] : 0.0}]
+        if {$shift < $func} {
+            set_load $shift $port
+            lappend lighter $port $func
+        }
+    }
+    puts "ECO: hold repaired with the shift mode's lighter load at [expr {[llength $lighter] / 2}] ports"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+    foreach {port func} $lighter {
+        set_load $func $port
+    }
     set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
     set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
