@@ -100,6 +100,7 @@ FINAL_VARS     = FINAL_INPUT
 # The clock stages' own settings, so that they restart only those stages
 SKEW_VARS      = ECO_SKEW ECO_CLOCK_NET_PATTERN ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_CLOCK_SPLIT_SLEW_PS \
                  ECO_SKEW_TARGET_PS ECO_SKEW_MARGIN_PS ECO_SKEW_HOLD_MARGIN_PS ECO_SKEW_LEVELS ECO_SKEW_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_STEP_FAST_PS ECO_SKEW_MAX_BUFFERS ECO_SKEW_MAX_CELLS
+ECO4_VARS      = ECO4_REPAIR_TNS_PCT ECO4_SETUP_PASSES
 ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
 $(BUILD)/%.vars: FORCE
@@ -193,12 +194,14 @@ THIRD_INPUT = $(if $(filter 1,$(ECO_SKEW)),9_skew,9_eco2)
 $(BUILD)/9_eco3.odb: $(BUILD)/$(THIRD_INPUT).odb $(BUILD)/$(THIRD_INPUT).spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars $(BUILD)/skew.vars
 	$(call stage,9_eco3,ECO_STEP=repair ECO_INPUT=$(THIRD_INPUT) ECO_OUTPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
-# A fourth round on the third round's routed wires, for FINAL_INPUT = 9_eco4
+# A fourth round on the third round's routed wires, for FINAL_INPUT = 9_eco4,
+# with a setup repair of its own reach (ECO4_REPAIR_TNS_PCT, ECO4_SETUP_PASSES)
 $(BUILD)/9_eco3.spef: $(BUILD)/9_eco3.odb scripts/extract.tcl
 	$(call stage,9_extract3,EXTRACT_INPUT=9_eco3 $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
-$(BUILD)/9_eco4.odb: $(BUILD)/9_eco3.odb $(BUILD)/9_eco3.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars
-	$(call stage,9_eco4,ECO_STEP=repair ECO_INPUT=9_eco3 ECO_OUTPUT=9_eco4 $(OPENROAD) $(SCRIPTS)/eco.tcl)
+$(BUILD)/9_eco4.odb: $(BUILD)/9_eco3.odb $(BUILD)/9_eco3.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars $(BUILD)/eco4.vars
+	$(call stage,9_eco4,ECO_STEP=repair ECO_INPUT=9_eco3 ECO_OUTPUT=9_eco4 ECO_REPAIR_TNS_PCT=$(ECO4_REPAIR_TNS_PCT) \
+	    ECO_SETUP_PASSES=$(ECO4_SETUP_PASSES) $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

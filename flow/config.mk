@@ -260,8 +260,13 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # T16e2: routed -51.8 ps and hold +2.9 ps, flow's extraction at SS).
 # A third round (run T20c) mends the hold misses that the second round's
 # route leaves.
-export FINAL_INPUT        = 9_eco3
+export FINAL_INPUT        = 9_eco4
 export ECO_SLEW_MARGIN    = 10
+# The fourth round (9_eco4) repairs setup at every failing endpoint: with 10%
+# the third round of run T21 worked on 1 of its 12 failing endpoints and
+# left 3 (-11.5 ps at SS in sign-off).
+export ECO4_REPAIR_TNS_PCT = 100
+export ECO4_SETUP_PASSES   = 20
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
 export ECO_REPAIR_TNS_PCT = 10
