@@ -13,14 +13,14 @@ south edge, and its register port, clocks, resets and scan ports enter on the
 west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
-The figures in this document come from run T20c (RTL b0f0867, flow d457450),
-the run of release 1.0, and each names it. Run T20c is not signed off: setup
-at SS misses by 34.3 ps at 22 endpoints, one input port path misses hold by
-6.1 ps at FF in the shift mode, 12 register clock pins exceed 60 ps of slew
-at TT and one SRAM clock buffer input exceeds the 320 ps slew limit
-(Gaylord-CMU specification, section 14). Its port registers, routing, DRC,
-LVS and IR drop are met. Figures that rest on the SRAM's typical-only Liberty
-are marked as estimates.
+The figures in this document come from run T21a (RTL b0f0867, flow
+e7638b4), the latest build, and each names it; release 1.0 (run T20c) is
+described in the run records. Run T21a is not signed off: 4 of the 418 port
+registers lie up to 0.5 ps beyond the 47.15 ps bound from the mean clock
+arrival at SS, and 4 register clock pins exceed 60 ps of slew at TT
+(Gaylord-CMU specification, section 14). Its setup, hold, electrical
+limits, routing, DRC, LVS and IR drop are met. Figures that rest on the
+SRAM's typical-only Liberty are marked as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,
 which runs the flow's hand-off target, into ``build/cmu/handoff``. They are
@@ -41,9 +41,9 @@ File                   Contents
 ``pinmap.txt``         outline, pin map by edge and the M9 straps, from the final database
 ====================== ==============================================================
 
-The views of run T20c, with their sizes in bytes: ``cmu.gds`` 176,087,334,
-``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,286, ``cmu_ff.lib`` 425,832,
-``cmu.v`` 24,342,778, ``cmu.spef`` 210,342,205, ``cmu_func_ss.sdc`` and
+The views of run T21a, with their sizes in bytes: ``cmu.gds`` 176,711,286,
+``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,307, ``cmu_ff.lib`` 425,832,
+``cmu.v`` 24,394,819, ``cmu.spef`` 211,312,654, ``cmu_func_ss.sdc`` and
 ``cmu_func_ff.sdc`` 7,386 each, ``cmu_shift_ss.sdc`` and
 ``cmu_shift_ff.sdc`` 5,174 each. Every line of their read-back passed
 (section 9).
@@ -69,10 +69,10 @@ the SPEF with the ``shift`` constraints.
 -----------
 
 The outline, frozen with the RTL in run T1, is listed below as
-``pinmap.txt`` of run T20c gives it.
+``pinmap.txt`` of run T21a gives it.
 
 =================== ==========================================================
-Item                Value (run T20c)
+Item                Value (run T21a)
 =================== ==========================================================
 Die                 560.304 x 91.800 um, origin at the south-west corner
 Core                558.144 x 89.640 um, 1.08 um inside the die on every side
@@ -90,7 +90,7 @@ chip's rules for rows beside a macro.
 -----------
 
 Every signal pin is a rectangle of 0.024 by 0.240 um on the die edge. The pins
-of run T20c are listed below by edge, in order from west to east on the north
+of run T21a are listed below by edge, in order from west to east on the north
 and south edges and from north to south on the west edge. Coordinates are pin
 centers in um.
 
@@ -183,8 +183,8 @@ clocks by ``BUFx4_ASAP7_75t_R``, and output loads of 2 fF on the atom port,
 synchronizers, so each is bounded by one period of its own clock with hold
 released; the bound ignores clock latency and so adds the mean register
 arrival of its clock, which the hand-off constraints hold as the constants
-``clk_core_mean`` and ``clk_cfg_mean`` of their corner (665.4 and 183.7 ps at
-SS in run T20c). The crossings between clk_core and clk_cfg are bounded by one clk_core
+``clk_core_mean`` and ``clk_cfg_mean`` of their corner (671.7 and 183.7 ps at
+SS in run T21a). The crossings between clk_core and clk_cfg are bounded by one clk_core
 period and released from hold. In ``shift`` mode both clocks run at 10 ns and
 every port has 40% of it.
 
@@ -203,23 +203,25 @@ every port group under both sets of constraints.
 
 The clocks enter on the west edge. clk_core's tree is built by the stock
 tree builder and balanced by the flow's scripts, first on placement
-parasitics and again on a global route's, and the ECO then sizes and splits
-its leaves for slew; the trunk and spine of Gaylord-CMU specification,
-section 11.5, are not built as structures of their own. clk_cfg serves only
+parasitics and again on a global route's, and the ECO then sizes its
+leaves for slew, splits slow leaves and two SRAM feeds, and delays the
+capture clocks of setup-critical registers (useful skew); the trunk and
+spine of Gaylord-CMU specification, section 11.5, are not built as
+structures of their own. clk_cfg serves only
 the port side of the register-port crossing. The insertion
-delay from the clock pin to the registers in the final database of run T20c
+delay from the clock pin to the registers in the final database of run T21a
 is listed below.
 
 ==================================== ============ ============ =====
 Figure                               SS           FF           Run
 ==================================== ============ ============ =====
-clk_core mean insertion              665.4        422.5        T20c
-clk_core early and late mean         620.4, 710.4 395.2, 449.9 T20c
-clk_core least and largest           617.5, 709.6 392.8, 466.8 T20c
-clk_core skew                        92.1         74.0         T20c
-SRAM clock pins, least and largest   357.1, 478.0 241.1, 346.4 T20c
-clk_cfg mean insertion               183.7        106.0        T20c
-clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T20c
+clk_core mean insertion              671.7        427.1        T21a
+clk_core early and late mean         626.3, 717.1 399.5, 454.7  T21a
+clk_core least and largest           617.4, 783.3 392.8, 507.4 T21a
+clk_core skew                        165.9        114.6        T21a
+SRAM clock pins, least and largest   350.0, 450.4 239.8, 288.9 T21a
+clk_cfg mean insertion               183.7        106.0        T21a
+clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T21a
 ==================================== ============ ============ =====
 
 Values are in ps. The mean is taken over the flops of the clock (10,591 on
@@ -236,16 +238,18 @@ arcs, so the chip's timing sees it, but a tree builder that does not read the
 models must be given the mean insertion as the insertion delay of the
 ``clk_core`` pin.
 The SRAM clock pins are set against the register tree inside the block and
-need nothing from the chip. In run T20c the port registers stand
-28.9 ps before to 39.9 ps after the mean at SS and 24.2 ps before to
-44.3 ps after it at FF, within the 47.15 ps that sign-off allows, so
-the port budgets of section 3 hold inside the block.
+need nothing from the chip. In run T21a sign-off finds the port registers
+up to 47.7 ps before the mean at SS, where 4 of the 418 are up to 0.5 ps
+beyond the 47.15 ps that it allows, and up to 42.4 ps at TT and 44.5 ps
+(after the mean) at FF, within it. The register tree's skew of 165.9 ps at
+SS is mostly the ECO's useful-skew delays, which stand behind registers
+that are not port registers (Gaylord-CMU specification, section 11.6).
 
 5. Supply
 =========
 
 ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, across the full height of
-the block. In run T20c there are 55 VDD and 55 VSS straps, in pairs 2.6 um
+the block. In run T21a there are 55 VDD and 55 VSS straps, in pairs 2.6 um
 apart (VSS x = 4.320 to 552.952 um, VDD x = 6.920 to 555.552 um), with gaps of
 8.343 to 16.700 um between neighbouring straps of one rail. The chip joins them from above (V9 and Pad) or with M9 of its
 own that lines up with them. The straps stop about 1 um inside the north and
@@ -254,12 +258,12 @@ south die edges, so they cannot be joined by abutment.
 The specification allows a static drop of 2% per rail (12.6 mV at 0.63 V)
 inside the block, measured from its M9 supply pins, with each SRAM taken as
 3 mW. This is the block's own share of the chip's budget, because the drop of
-the chip's grid up to those pins adds to it. Run T20c measured 1.38% on VDD
-(9.66 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.21%
-on VSS (8.45 mV, at queue 8's SRAM clock buffer near the north edge),
+the chip's grid up to those pins adds to it. Run T21a measured 1.39% on VDD
+(9.76 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.15%
+on VSS (8.03 mV, at queue 8's SRAM clock buffer near the north edge),
 static, with the supply applied at every M9 strap, so the block's share is
 met with 0.6 points to spare. Sign-off takes each SRAM at 6 mW, twice the
-specification's 3 mW. The sign-off power of run T20c is 95.68 mW at TT on
+specification's 3 mW. The sign-off power of run T21a is 95.79 mW at TT on
 ``test=workload`` (estimate, resting on the SRAM's typical model; 60.05 mW
 of it is the SRAMs as sign-off takes them).
 
@@ -287,11 +291,11 @@ its own, and the two share no signal inside the block.
 
 Every flop is a scan flop, and the SRAMs are not on the chains. In ``shift``
 mode ``scan_en`` is held at 1, which also opens every clock gate, and both
-clocks run at 100 MHz from the tester. The chains of run T20c are listed below
+clocks run at 100 MHz from the tester. The chains of run T21a are listed below
 (Gaylord-CMU specification, section 9.2).
 
 ====== ========= ============= ==========================================
-Chains Clock     Length (T20c) Region
+Chains Clock     Length (T21a) Region
 ====== ========= ============= ==========================================
 0-14   clk_core  706 to 707    along the strip, ordered along the clock tree
 15     clk_cfg   77            register port, clk_cfg side
@@ -306,10 +310,9 @@ inverted and the tester must expect that. In ``func`` mode ``scan_en`` must be
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 in ``shift`` mode the registers behind the clock gates are untimed there,
 under the block's own constraints and the hand-off ones alike (14,177
-endpoints in run T20c). The sign-off run times them; shift setup is met at SS, TT and FF in run T20c, and
-shift hold at SS and TT; at FF two endpoints miss hold by up to 6.1 ps in
-shift, the worst from the input ``crd1_dest[1]`` (Gaylord-CMU
-specification, section 14).
+endpoints in run T21a). The sign-off run times them; shift setup and hold
+are met at SS, TT and FF in run T21a (hold at FF +3.0 ps, from the input
+``crd1_dest[1]``; Gaylord-CMU specification, section 14).
 
 8. Resets and register port
 ===========================

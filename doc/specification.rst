@@ -1223,8 +1223,12 @@ legalized, and only the nets of new or resized cells are routed again; a
 route that stops on a pin without access point (DRT-1231) takes up that
 net's wires too and starts again. The chain is: two repair rounds on the
 route, each on the extraction of its input; a clock stage on the second
-round's extraction; a third repair round on the clock stage's extraction;
-then the final stage.
+round's extraction; a third and a fourth repair round; then the final
+stage. The fourth round repairs setup at every failing endpoint, the others
+at the worst 10% of the total negative slack. A clock trim on the fourth
+round's extraction and a fifth round can follow (``FINAL_INPUT`` of
+``9_eco5``); in run T21b they left setup 4.0 ps short, so they are not part
+of the default chain.
 
 The clock stage plans on the extracted wires before it changes any net,
 since a changed net loses its extracted parasitics in the session. It
@@ -1242,8 +1246,17 @@ one behind which every sequential cell can give the delay: paths out keep
 at both corners, and no SRAM, no port register and no split leaf lies
 behind it, with at most 400 sequential cells. One or two BUFx4 cells go in
 front of that cell's clock input, each counted as 30 ps at SS and 20 ps at
-FF. The port registers stay on the tree as built, so that their skew to the
-mean is not moved. The third round repairs hold and setup on the result.
+FF. The port registers stay on the tree as built; the delays move the mean
+itself, about 5 ps in run T21. The third round repairs hold and setup on
+the result.
+
+The clock trim is meant to mend what sign-off's clock checks still find. A leaf at
+BUFx24 with a register clock pin over 55 ps at SS gets a second BUFx24 for
+the sinks nearer to its slowest sink than to its driver, and a port
+register whose clock arrives more than 44 ps ahead of the mean of clk_core's
+registers at SS (late arrivals in the flow, about 1.09 times sign-off's
+distance from its midway mean) gets one BUFx2 in front of its clock pin if
+its paths out have the time.
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above, in ten

@@ -259,7 +259,11 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # its session, routed -93.6 ps and hold -12.0 ps; the second round, run
 # T16e2: routed -51.8 ps and hold +2.9 ps, flow's extraction at SS).
 # A third round (run T20c) mends the hold misses that the second round's
-# route leaves.
+# route leaves. Since run T21 the late clock stage (9_skew) runs before the
+# third round and a fourth round repairs setup at every failing endpoint
+# (run T21a). FINAL_INPUT = 9_eco5 adds the clock trim (9_trim) and a fifth
+# round; in run T21b its route left setup at -4.0 ps (flow's extraction), so
+# it is not the default.
 export FINAL_INPUT        = 9_eco4
 export ECO_SLEW_MARGIN    = 10
 # The fourth round (9_eco4) repairs setup at every failing endpoint: with 10%
@@ -267,6 +271,10 @@ export ECO_SLEW_MARGIN    = 10
 # left 3 (-11.5 ps at SS in sign-off).
 export ECO4_REPAIR_TNS_PCT = 100
 export ECO4_SETUP_PASSES   = 20
+# The clock trim (9_trim) delays port registers more than this ahead of the
+# mean at SS by one cell of this kind (sign-off's bound is 47.15 ps).
+export ECO_PORT_PULL_PS     = 44
+export ECO_PORT_PULL_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
 export ECO_REPAIR_TNS_PCT = 10

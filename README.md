@@ -9,10 +9,10 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T20c: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T21a: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T20c, the release run
-(see `runs/runs.rst`), drawn from its final DEF without wires. The placed
+The picture shows the routed and filled block of run T21a, the latest build
+(see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
 sequencer (blue), the split's broadcast copies (teal) beside the slices
@@ -23,102 +23,96 @@ the drain (yellow) at the east end.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the annotated tag `v1.0`
-on commit d457450 (RTL b0f0867). Its build is run T20c (record T20): the
-whole flow from an empty build folder on a clean checkout to the detailed
-route (run T20, twelve threads), two ECO rounds on that route without the
-ECO's clock stage (run T20b, seven threads), and then `make signoff` of
-d457450 on a clean checkout (eight threads), which ran the third ECO round,
-the final stage, the reports, the whole sign-off run in both modes, the
-scan shift simulation and the own checks, and ended:
+The design is **not signed off**: sign-off's clock checks are open, and
+setup, hold and every other check pass. Release 1.0 is the annotated tag
+`v1.0` on commit d457450 (run T20c). The latest build is run T21a (record
+T21, flow e7638b4, RTL b0f0867): T20's route (run T20) with the ECO chain of
+e7638b4, that is two repair rounds, the late clock stage with useful skew
+(5ca35d9), a third round, and a fourth round whose setup repair takes every
+failing endpoint. `make signoff` of e7638b4 (six threads) ended:
 
-    SIGNOFF OPEN cmu (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
-    ok    signoff     OPEN     every failing item pending
+    SIGNOFF FAIL cmu (not signed off): 25 passed; failed: slack, electrical, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  signoff     FAIL     build/signoff/cmu/report.json, exit status 1
     ok    scan        PASS     SCAN PASS 16 chains, 2145 shift cycles, exit status 0
     ok    own checks  PASS     7 checks, failed: none, exit status 0
-    make signoff accepted with SIGNOFF OPEN, which is not signed off
 
-Every sign-off failure is on the pending list, so the verdict is OPEN; the
-scan shift simulation and all seven own checks pass, the register file's
-seven port groups among them. That checkout's build folder held T20b's
-databases through the second ECO round, whose inputs d457450 leaves as they
-were (record T20). `signoff run signoff/cmu.toml --release`, which takes no
-pending row, is quoted in the record T20 and below.
+slack and electrical failed only because their pending rows had nothing
+left to cover (setup and hold are met in both modes at SS, TT and FF, and no
+pin is over the slew or capacitance limit), and record because setup moved
+by more than its tolerance from the recorded figure. The two rows were then
+removed (e4ba5fe), and `signoff run signoff/cmu.toml --record -j 5` on the
+same database ended
 
-Open, each with its best figure (run T20c, sign-off) and its row in
+    SIGNOFF OPEN cmu (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote `runs/signoff.csv`. The build folder was T20's route with T20c's
+databases, copied and dated in stage order, and the ECO chain ran from the
+first round on.
+
+Open, with its best figure (run T21a, sign-off) and its row in
 `signoff/pending`:
 
-- Setup, func, SS: -34.3 ps, 22 of 22,856 endpoints, TNS 0.28 ns; TT
-  (+152.2 ps), FF (+250.9 ps) and the shift mode are met. The worst
-  paths carry the atom's floor from the sequencer to the split across the
-  strip and the split's index and hit terms out to the far broadcast copies:
-  about 940 ps of data in the 943 ps period, most of it wire and repeaters
-  (records T16e2 and T17, T20). Sizing in the ECO takes no more from them.
-- Hold, shift mode at FF: -6.1 ps at 2 endpoints (0.011 ns), from the input
-  `crd1_dest[1]` to the drain's `return1_dest[1]`. The ECO repairs hold
-  under the func constraints only, where this path has +2.9 ps; hold in the
-  func mode is met at SS, TT and FF (worst +2.9 ps at FF).
-- Clocks: 12 of 10,668 register clock pins exceed 60 ps of slew at TT
-  (worst 113.9 ps at queue 7's `level[2]`), behind leaves already at
-  `BUFx24` whose registers spread over 50 to 120 um. The port registers are
-  within the 47.15 ps bound at SS, TT and FF (worst 44.3 ps at FF). The
-  scripted trunk and spine of the specification, section 11.5, are not
-  built.
-- Electrical: slew over 320 ps at 1 pin in every mode and corner, the input
-  of queue 9's SRAM clock buffer at the end of its feed net (391.3 ps at
-  SS), which repair_design leaves alone. The ECO's clock stage buffers that
-  net, but on the same route it made port skew, hold and setup worse (run
-  T20a), so it is off.
+- Clocks: the port registers lie up to 47.7 ps from the mean clock arrival
+  at SS, 4 of 418 beyond the 47.15 ps bound by up to 0.5 ps (the register
+  port's `stage1` the worst, early); 42.4 ps at TT and 44.5 ps at
+  FF are within. The late clock stage delayed about 1,570 registers by 30 to
+  60 ps for setup and moved the mean from 665.4 to 671.7 ps, while the port
+  registers stayed. Clock slew is over 60 ps at TT at 4 of 10,668 register
+  clock pins (worst 97.7 ps at queue 6's `level[3]`, 67 um from its leaf
+  driver). The scripted trunk and spine of the specification, section 11.5,
+  are not built.
 - Cell count and outline: 85,642 cells after synthesis against the estimate
   of about 50,000, so the outline is 6.23:1 against about 5:1.
 
-Met in T20c's sign-off: the port registers' skew, hold in the func mode,
-routing, LVS (0 shorts, 0 of 102,100 nets open), DRC (nothing judged in the
-114-window sample), static IR drop 1.38% on VDD and 1.21% on VSS, rtl (7 of
-7), gatesim (24 of 24), equiv, bench, coverage, mutants, crossings and the
-rest.
+Met in T21a's sign-off: setup (func SS +0.15 ps, TT +178.5 ps, FF +253.0
+ps; shift met), hold (func SS +5.9 ps, TT +5.8 ps, FF +5.0 ps; shift FF
++3.0 ps), electrical (no pin over 320 ps), routing, LVS (0 shorts, 0 of
+102,825 nets open), DRC (nothing judged in the 114-window sample), static
+IR drop 1.39% on VDD and 1.15% on VSS, rtl (7 of 7), gatesim (24 of 24),
+equiv, bench, coverage, mutants, crossings and the rest. A further clock
+trim stage and fifth round (run T21b, record T21) are described in the
+record and were not taken.
 
-The hand-off views of T20c's final database were built by `make handoff`
-and read back (`doc/integration.rst`, section 1).
+The hand-off views of T21a's final database were built by `make handoff`
+and read back, every line passing (Gaylord-CMU integration, section 1).
 
 The table below compares each target with the latest measured figure, which
-names the run and commit that gave it (see `runs/runs.rst`).
+names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T20c, d457450 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
-| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T20c, d457450 | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T20c, d457450 | met | Func mode only |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T21a, e7638b4 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T21a, e7638b4 | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T21a, e7638b4 | met | Func mode only |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -25.1 ps, TNS -0.9 ns at detailed placement | T16, 4a7a7ee | met | T11 -42.6 ps; T1 -138.9 ps with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +13.2, to tails +34.8, to handoff +2.0, slots to handoff +522.7, tails to handoff +4.6, handoff to write stage +126.2, write stage to SRAM +162.0 ps (routed, flow's extraction at SS, own check `register_file`) | T20c, d457450 | met | T17: two groups below zero, worst -13.2 ps; T16s -36.4 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
-| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T20c, d457450 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
-| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.31% at the end | T20c, d457450 | met | outline frozen with T1 |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +30.4, to tails +19.5, to handoff +2.7, slots to handoff +519.5, tails to handoff +5.2, handoff to write stage +161.9, write stage to SRAM +152.4 ps (routed, flow's extraction at SS, own check `register_file`) | T21a, e7638b4 | met | T20c worst +2.0 ps; T17: two groups below zero, worst -13.2 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
+| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T21a, e7638b4 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
+| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.42% at the end | T21a, e7638b4 | met | outline frozen with T1 |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T20 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 15.1% of the placed cells (15,271 of 101,362) | T20c, d457450 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
-| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 101,362 placed with buffers, ties and the clock tree | T20c, d457450 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T20c, d457450 | met | ordered along the built tree in the scan stage |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T20c, d457450 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T20c, d457450 | met | survivors and their reasons in `tb/notes.rst` |
-| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T20c, d457450 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.9 ps at SS, 42.4 ps at TT, 44.3 ps at FF (none of 418 over); clock slew over 60 ps at TT on 12 of 10,668 pins (worst 113.9 ps) | T20c, d457450 | open (clock slew) | Flow's report: mean insertion 665.4 ps, skew 92.1 ps at SS (422.5 and 74.0 ps at FF). T17: 65.7 ps, 23 pins; T14r: 61.4 ps, 64 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -34.3 ps (22 endpoints, 0.28 ns), TT +152.2 ps, FF +250.9 ps, shift met | T20c, d457450 | open | worst the atom's floor from the sequencer into the split's broadcast copies (`bc_index[68]`); T20b -39.7 ps; T17 -51.8 ps; T16s -93.6 ps; T14r -198.4 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.4 ps, TT +5.3 ps, FF +2.9 ps; shift FF -6.1 ps at 2 endpoints (input `crd1_dest[1]`) | T20c, d457450 | open | hold buffers: 4,671 in the hold stage, 1,203, 79 and 12 in the three ECO rounds; T20b -8.5 ps at FF; T17 met (+2.9 ps at FF); T14r -113.4 ps; T1 -130.0 ps after 15,728 |
+| SLVT share | at most 32% of cells | 14.9% of the placed cells (15,247 of 102,072) | T21a, e7638b4 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
+| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,072 placed with buffers, ties and the clock tree | T21a, e7638b4 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T21a, e7638b4 | met | ordered along the built tree in the scan stage |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T21a, e7638b4 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T21a, e7638b4 | met | survivors and their reasons in `tb/notes.rst` |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T21a, e7638b4 | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 47.7 ps at SS (4 of 418 beyond 47.15 ps), 42.4 ps at TT, 44.5 ps at FF; clock slew over 60 ps at TT on 4 of 10,668 pins (worst 97.7 ps) | T21a, e7638b4 | open | The late clock stage's delays moved the mean 6.3 ps later (record T21). Flow's report: mean insertion 671.7 ps, skew 165.9 ps at SS with the skew delays (427.1 and 114.6 ps at FF). T20c: 44.3 ps, 12 pins; T17: 65.7 ps, 23 pins; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +0.15 ps, TT +178.5 ps, FF +253.0 ps; shift met (SS +734.2 ps) | T21a, e7638b4 | met | useful skew at the capture clocks (late clock stage) and a fourth ECO round; T21 -11.5 ps at 3 endpoints; T20c -34.3 ps; T17 -51.8 ps; T14r -198.4 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.9 ps, TT +5.8 ps, FF +5.0 ps; shift SS +5.9 ps, TT +5.8 ps, FF +3.0 ps (input `crd1_dest[1]`) | T21a, e7638b4 | met | hold repaired at each port's lighter load of the two modes; hold buffers: 4,671 in the hold stage, 1,203, 81, 657 and 15 in the four ECO rounds; T20c shift FF -6.1 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
 | Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
-| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's route 0; sign-off routing passes | T20c, d457450 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.38% on VDD, 1.21% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T20c, d457450 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T17 1.17% and 1.27%; T1 10.03% and 8.48% |
-| Electrical | slew at most 320 ps, capacitance within Liberty | 1 pin over 320 ps in every mode and corner (391.3 ps at SS, `clkbuf_sram_911937/A`, queue 9's SRAM clock feed); capacitance met | T20c, d457450 | open | T20a with the ECO's clock stage: no clock pin over, one data pin at 322.2 ps; T17 3 pins; T1 196 |
+| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's and the clock stage's route 0; sign-off routing passes | T21a, e7638b4 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.39% on VDD, 1.15% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T21a, e7638b4 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
+| Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps and capacitance met in every mode and corner | T21a, e7638b4 | met | the SRAM clock feeds of queues 7 and 9 got a repeater in the late clock stage; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
 | Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T20 | met, no rules | |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,629 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,100 nets open | T20c, d457450 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
-| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T20c, d457450 | met | 3,151 of 11,118 differed in T1 |
-| Power, `test=workload` at TT | reported | 95.68 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T20c, d457450 | reported | |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | T20c, d457450 | open | `make signoff` accepts the verdict: scan and every own check pass |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,688 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,825 nets open | T21a, e7638b4 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T21a, e7638b4 | met | 3,151 of 11,118 differed in T1 |
+| Power, `test=workload` at TT | reported | 95.79 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T21a, e7638b4 | reported | T20c 95.68 mW |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (27 passed; open: clocks), `signoff run --record` with the pending rows of e4ba5fe | T21a, e7638b4 | open | `make signoff` of e7638b4, before the rows of slack and electrical were removed: SIGNOFF FAIL (failed: slack, electrical, record, each only for a pending row or the recorded figure); scan and every own check pass |
 
-`signoff run signoff/cmu.toml --release -j 5` on the release checkout of
-run T20c, which takes no pending row, ended `SIGNOFF FAIL cmu (not signed
-off): 26 passed; failed: slack, clocks, electrical`. `runs/signoff.csv` was
-recorded from T20c's final database by `signoff run signoff/cmu.toml
---record` (verdict OPEN, 25 passed). Report excerpts of runs T20 to T20c are
-in `runs/t20_reports.txt`.
+`signoff run signoff/cmu.toml --release` was last run on release 1.0 (run
+T20c: SIGNOFF FAIL, failed: slack, clocks, electrical), and not on T21a.
+`runs/signoff.csv` was recorded from T21a's final database by `signoff run
+signoff/cmu.toml --record` (verdict OPEN, 27 passed). Report excerpts of
+runs T21 and T21a are in `runs/t21_reports.txt`.
 
 ## Known weaknesses
 
@@ -138,36 +132,38 @@ yet closed.
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
   same names (run L2), and the check passes on the routed database of
-  T20c (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
+  T21a (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
 - The ECO repairs setup by sizing and threshold swaps only, so that the
-  routed nets keep their shape; it takes the routed -382.1 ps of T16 to
-  -93.6 ps in one round and -51.8 ps in two (T16e, T17; on another route
-  T20b from -274.6 ps to -39.7 ps in two, T20c -34.3 ps in three), and the rest lies in
-  wire-dominated paths across the strip that sizing does not shorten. A net
-  that changes in an ECO session has no extracted parasitics there, so the
-  repair after a change of the clock nets works against clocks without wire:
-  run T18 split clock nets inside its first round and ended with hold -22.1
-  ps and setup -71.4 ps where T17 had +2.9 and -51.8 ps. With the clock nets
-  split in a stage of their own ahead of the repair rounds (fbaa983, run
-  T20a), the clock nets met the slew limit, but the port registers spread
-  to 72.7 ps from the mean, hold at SS fell to -35.3 ps and setup to -61.4
-  ps, against 44.2 ps, +5.4 ps and -39.7 ps without the stage on the same
-  route (T20b); the stage is off by default (6150cb4). Why the split leaves
-  move the port registers so far was not traced.
+  routed nets keep their shape; by itself it took T20's route from -274.6
+  ps to -34.3 ps in three rounds (T20c), and the rest lay in wire-dominated
+  paths across the strip. Since T21 a late clock stage delays the capture
+  clocks of the setup misses where the registers behind the delay have the
+  time (useful skew), and a fourth round repairs every failing endpoint:
+  T21a meets setup at SS by 0.15 ps, which leaves no margin for a later
+  change of the routed database. The stage counts each BUFx4 as 30 ps at SS
+  and 20 ps at FF instead of timing it, and cannot delay a clock gate whose
+  registers have short hold paths in (the broadcast gate
+  `g_dest[0].g_group[1]`, 7.9 ps into `bc_index[40]`); that enable was met by
+  sizing in the fourth round. A net that changes in an ECO session has no
+  extracted parasitics there, so every change of the clock nets is planned
+  before the first change and repaired in a round of its own. A split of an
+  upper tree net (T20a) put the drain's port registers about 70 ps late;
+  the clock stage now splits only the SRAM feeds and leaves.
 - Each ECO round's route leaves hold misses of its own: T20b's second
   round ended its session with hold met at its 5 ps margin, and sign-off
-  found -8.5 ps at FF at 3 scan links on nets that the round routed again;
-  a third round (T20c, 12 hold buffers) met hold in the func mode. The
-  rounds repair hold under the func constraints only, so a shift-mode port
-  path (`crd1_dest[1]`, -6.1 ps at FF in shift, +2.9 ps in func) is not
-  seen by them.
-- Sizing the clock leaves for slew makes their registers earlier: in T17
-  two port registers missed the 47.15 ps bound at SS (65.7 ps early) behind
-  a leaf that the ECO upsized. T20c's port registers are within the bound
-  (44.3 ps at FF, 3 ps from it). Nothing moves a register back toward the
-  mean after the balance on the global route.
-- The static IR drop meets the 2% limit at sign-off on T20c (1.38% on VDD,
-  1.21% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
+  found -8.5 ps at FF at 3 scan links on nets that the round routed again.
+  The rounds now repair hold with each port at the lighter of its two
+  modes' loads, so the shift mode's port paths are seen too (T21a: shift FF
+  +3.0 ps at `crd1_dest[1]`, T20c -6.1 ps).
+- The port registers are held to the mean arrival of all registers, and
+  both the ECO's leaf sizing (T17: 65.7 ps early behind an upsized leaf) and
+  the late clock stage's delays (T21a: the mean 6.3 ps later, 4 of 418 port
+  registers up to 0.5 ps beyond the 47.15 ps bound at SS) move them against
+  it. The clock trim stage of run T21b, which delayed the early port
+  registers and split the slow leaves toward their slowest sink, was not
+  taken (record T21).
+- The static IR drop meets the 2% limit at sign-off on T21a (1.39% on VDD,
+  1.15% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
   not been judged with bumps or a share of the limit.
 - Ordering the scan chains along the built tree cut the hold buffers on
@@ -181,7 +177,7 @@ yet closed.
   buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
   selection's second copy of its targets are built (R5, R6, H1) and routed
-  in T20c, whose setup misses by 34.3 ps at SS after three ECO rounds. In R5
+  in T21a, whose setup is met at SS by 0.15 ps. In R5
   the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
@@ -215,14 +211,18 @@ yet closed.
   grid stacks (record T11 and T12). Neither was changed; with the unit
   columns in x order the router cleared them all in T14, in eight passes.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
-  each, chosen with placement parasitics at SS. On T20c's routed database
-  they arrive at 357.1 to 478.0 ps at SS against a register mean of 665.4
-  ps, and the feeds of queues 5 to 9 run over about 195 to 295 um of wire
-  from a BUFx12f, which left queue 9's feed net at 391.3 ps of slew, over
-  the 320 ps limit. The SRAM figures rest on the SRAM's typical-only view.
-- Clock slew at TT exceeds 60 ps at 12 of 10,668 clock pins in T20c (worst
-  113.9 ps at queue 7's `level[2]`; T17 23 pins), behind leaves already at BUFx24 whose
-  registers spread over 50 to 120 um (T14r 64 pins, T1 824).
+  each, chosen with placement parasitics at SS. On T21a's routed database
+  they arrive at 350.0 to 450.4 ps at SS against a register mean of 671.7
+  ps. The feeds of queues 5 to 9 run over about 195 to 295 um of wire; the
+  late clock stage put a repeater on those of queues 7 and 9, whose sinks
+  read over 250 ps of slew (queue 9's 391.8 ps at SS), and no pin is over
+  the 320 ps limit since. The SRAM figures rest on the SRAM's typical-only
+  view.
+- Clock slew at TT exceeds 60 ps at 4 of 10,668 clock pins in T21a (worst
+  97.7 ps at queue 6's `level[3]`; T20c 12 pins, T17 23, T14r 64, T1 824).
+  The clock stage's leaf split takes the sinks beyond half the farthest
+  one, which can lie on both sides of the driver, and puts the clone at
+  their middle.
 - A probe once reported packet data that disagreed with its own per-queue
   model in `test=directed`. The likely cause is the order in which
   `cmu_home_select` gives two home packets of one cycle their queues, which
@@ -311,7 +311,7 @@ yet closed.
   in the channels, which made T10b's east half up to 170 ps late; the tree
   is now balanced once more on a global route's parasitics (T14), which
   raises the mean by about 64 ps.
-- The hand-off views and their read-back ran on T20c's final database. The
+- The hand-off views and their read-back ran on T21a's final database. The
   reset bounds of the constraints gained the mean clock arrival in c0eba29,
   and `make handoff` stopped on them until d659718; the read-back compares
   port slacks, so a wrong constant in those bounds shows only at the reset
