@@ -1223,8 +1223,8 @@ legalized, and only the nets of new or resized cells are routed again; a
 route that stops on a pin without access point (DRT-1231) takes up that
 net's wires too and starts again. The chain is: two repair rounds on the
 route, each on the extraction of its input; a clock stage on the second
-round's extraction; a third and a fourth repair round; then the final
-stage. The fourth round repairs setup at every failing endpoint, the others
+round's extraction; a third and a fourth repair round; a clock fix on the
+fourth round's extraction; then the final stage. The fourth round repairs setup at every failing endpoint, the others
 at the worst 10% of the total negative slack. A clock trim on the fourth
 round's extraction and a fifth round can follow (``FINAL_INPUT`` of
 ``9_eco5``); in run T21b they left setup 4.0 ps short, so they are not part
@@ -1257,6 +1257,37 @@ register whose clock arrives more than 44 ps ahead of the mean of clk_core's
 registers at SS (late arrivals in the flow, about 1.09 times sign-off's
 distance from its midway mean) gets one BUFx2 in front of its clock pin if
 its paths out have the time.
+
+The clock fix (``9_clkfix``, the default since run T23) mends the same two
+checks at the leaves only, so that no net above a leaf gains load and no
+leaf with far registers is routed again, and it repairs nothing after it:
+
+a. A register clock pin over 75 ps of slew at SS (sign-off's 60 ps at TT
+   was over at 83 to 101 ps in the flow on run T21a, and the next pins, at
+   59.1 ps at TT, read 68 ps) moves to the leaf of a register within 15 um
+   behind the same clock gate, whose clock pin is at most 50 ps, if its
+   clock comes earlier there at both corners and its paths keep 10 ps
+   besides the move and 20 ps for the reconvergence credit that a move can
+   lose; otherwise the slow pins of one net get a BUFx4 beside them on that
+   net, if setup out and hold in keep 10 ps after 15 ps at both corners.
+   In run T23 queue 6's ``level[3]`` moved to leaf 81 (16.3 ps earlier at
+   SS, 41.2 ps at FF) and three registers of queue 7 went behind a BUFx4.
+b. A leaf with port registers more than 44 ps ahead of the mean at SS gets a
+   BUFx4 ahead of its driver. The buffer changes only the short net between
+   the leaf's driver and the cell ahead of it, so the session's own timing,
+   on the extracted wires of every other net, holds the change; it is kept
+   if every register of the leaf keeps 3 ps of setup and hold slack, or what
+   it had. In run T23 leaf 17 (the register port and the reset
+   synchronizers) came 23.4 ps later at SS and 13.5 ps at FF.
+
+The incremental global route takes the signal layers for a leaf that it
+routes again: in the first try of run T23 it laid leaf 17, 77 um on M4 in
+the fourth round's route, on M2 (71 um), and its far registers went from
+56.3 to 69.4 ps of slew at TT. The clones of the clock stage had been laid
+on M2 in the same way (120 um under the clone ahead of queue 6's
+``level[3]``, the cause of its 97.7 ps). Raising the signal layers to M4 for
+that route stopped the detailed router with DRT-0255 in its first pass
+(tries 2 and 4 of run T23).
 
 Global routing runs on M2 to M7 with a capacity reserve of 40% on M2, which
 carries the pin access of every row, 25% on M3 and 10% above, in ten

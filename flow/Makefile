@@ -101,6 +101,7 @@ FINAL_VARS     = FINAL_INPUT
 SKEW_VARS      = ECO_SKEW ECO_CLOCK_NET_PATTERN ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_NET_BUFFER ECO_CLOCK_SPLIT_SLEW_PS \
                  ECO_SKEW_TARGET_PS ECO_SKEW_MARGIN_PS ECO_SKEW_HOLD_MARGIN_PS ECO_SKEW_LEVELS ECO_SKEW_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_STEP_FAST_PS ECO_SKEW_MAX_BUFFERS ECO_SKEW_MAX_CELLS
 ECO4_VARS      = ECO4_REPAIR_TNS_PCT ECO4_SETUP_PASSES
+CLKFIX_VARS    = ECO_FIX_SLEW_PS ECO_FIX_RADIUS_UM ECO_FIX_TARGET_SLEW_PS ECO_FIX_BUFFER ECO_FIX_BUFFER_PS ECO_FIX_CRPR_PS ECO_PORT_PULL_PS ECO_PORT_DELAY_BUFFER ECO_PORT_KEEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
 TRIM_VARS      = ECO_CLOCK_SPLIT_SLEW_PS ECO_PORT_PULL_PS ECO_PORT_PULL_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
 ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
@@ -219,6 +220,15 @@ $(BUILD)/9_trim.spef: $(BUILD)/9_trim.odb scripts/extract.tcl
 $(BUILD)/9_eco5.odb: $(BUILD)/9_trim.odb $(BUILD)/9_trim.spef scripts/eco.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars $(BUILD)/eco4.vars
 	$(call stage,9_eco5,ECO_STEP=repair ECO_INPUT=9_trim ECO_OUTPUT=9_eco5 ECO_REPAIR_TNS_PCT=$(ECO4_REPAIR_TNS_PCT) \
 	    ECO_SETUP_PASSES=$(ECO4_SETUP_PASSES) $(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+# Clock fix on the fourth round's extraction (eco_clkfix.tcl): slow clock
+# pins moved to a neighbouring leaf and early port registers behind a delay
+# at their leaf, with no repair after it, for FINAL_INPUT = 9_clkfix.
+$(BUILD)/9_clkfix.odb: $(BUILD)/9_eco4.odb $(BUILD)/9_eco4.spef scripts/eco_clkfix.tcl scripts/eco_route.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars $(BUILD)/clkfix.vars
+	$(call stage,9_clkfix,ECO_INPUT=9_eco4 ECO_OUTPUT=9_clkfix $(OPENROAD) $(SCRIPTS)/eco_clkfix.tcl)
+
+$(BUILD)/9_clkfix.spef: $(BUILD)/9_clkfix.odb scripts/extract.tcl
+	$(call stage,9_clkfix_extract,EXTRACT_INPUT=9_clkfix $(OPENROAD) $(SCRIPTS)/extract.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

@@ -261,10 +261,13 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # A third round (run T20c) mends the hold misses that the second round's
 # route leaves. Since run T21 the late clock stage (9_skew) runs before the
 # third round and a fourth round repairs setup at every failing endpoint
-# (run T21a). FINAL_INPUT = 9_eco5 adds the clock trim (9_trim) and a fifth
-# round; in run T21b its route left setup at -4.0 ps (flow's extraction), so
-# it is not the default.
-export FINAL_INPUT        = 9_eco4
+# (run T21a). Since run T23 the clock fix (9_clkfix) follows the fourth
+# round: slow clock pins to a neighbouring leaf or behind a buffer, and a
+# delay ahead of the leaf of the early port registers, with no repair after
+# it. FINAL_INPUT = 9_eco5 adds the clock trim (9_trim) and a fifth round
+# instead; in run T21b its route left setup at -4.0 ps (flow's extraction),
+# so it is not the default.
+export FINAL_INPUT        = 9_clkfix
 export ECO_SLEW_MARGIN    = 10
 # The fourth round (9_eco4) repairs setup at every failing endpoint: with 10%
 # the third round of run T21 worked on 1 of its 12 failing endpoints and
@@ -275,6 +278,27 @@ export ECO4_SETUP_PASSES   = 20
 # mean at SS by one cell of this kind (sign-off's bound is 47.15 ps).
 export ECO_PORT_PULL_PS     = 44
 export ECO_PORT_PULL_BUFFER = BUFx2_ASAP7_75t_L
+# The clock fix (9_clkfix, eco_clkfix.tcl) moves register clock pins slower
+# than ECO_FIX_SLEW_PS at SS to the leaf of a register within
+# ECO_FIX_RADIUS_UM whose clock pin is at most ECO_FIX_TARGET_SLEW_PS, or,
+# where no leaf can take them, behind an ECO_FIX_BUFFER on their own net,
+# counted as ECO_FIX_BUFFER_PS.
+# Sign-off's limit is 60 ps at TT; on run T21a's routed tree the pins over it
+# read 83 to 101 ps at SS in the flow, and the next pins (59.1 ps at TT) 68
+# ps. The leaf of port registers ahead of the mean by more than
+# ECO_PORT_PULL_PS at SS gets an ECO_PORT_DELAY_BUFFER ahead of its driver
+# if each of its registers keeps ECO_PORT_KEEP_PS of setup and hold slack.
+export ECO_FIX_SLEW_PS        = 75
+export ECO_FIX_RADIUS_UM      = 15
+export ECO_FIX_TARGET_SLEW_PS = 50
+export ECO_FIX_BUFFER         = BUFx4_ASAP7_75t_L
+export ECO_FIX_BUFFER_PS      = 15
+# What a move to another leaf may cost besides its latency: the
+# reconvergence credit and derate of the clock path that the pin no longer
+# shares (16 ps in the first try of run T23).
+export ECO_FIX_CRPR_PS        = 20
+export ECO_PORT_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
+export ECO_PORT_KEEP_PS       = 3
 export ECO_HOLD_MARGIN    = 5
 export ECO_SETUP_PASSES   = 5
 export ECO_REPAIR_TNS_PCT = 10
