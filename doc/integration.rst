@@ -13,14 +13,12 @@ south edge, and its register port, clocks, resets and scan ports enter on the
 west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
-The figures in this document come from run T21a (RTL b0f0867, flow
-e7638b4), the latest build, and each names it; release 1.0 (run T20c) is
-described in the run records. Run T21a is not signed off: 4 of the 418 port
-registers lie up to 0.5 ps beyond the 47.15 ps bound from the mean clock
-arrival at SS, and 4 register clock pins exceed 60 ps of slew at TT
-(Gaylord-CMU specification, section 14). Its setup, hold, electrical
-limits, routing, DRC, LVS and IR drop are met. Figures that rest on the
-SRAM's typical-only Liberty are marked as estimates.
+The figures in this document come from run T23 (RTL b0f0867, flow
+51dabe1), the latest build, and each names it; release 1.0 (run T20c) is
+described in the run records. Run T23 is signed off: ``make signoff`` gave
+SIGNOFF PASS with the scan shift simulation and every own check passing
+(Gaylord-CMU specification, section 14). Figures that rest on the SRAM's
+typical-only Liberty are marked as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,
 which runs the flow's hand-off target, into ``build/cmu/handoff``. They are
@@ -41,9 +39,9 @@ File                   Contents
 ``pinmap.txt``         outline, pin map by edge and the M9 straps, from the final database
 ====================== ==============================================================
 
-The views of run T21a, with their sizes in bytes: ``cmu.gds`` 176,711,286,
+The views of run T23, with their sizes in bytes: ``cmu.gds`` 176,707,330,
 ``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,307, ``cmu_ff.lib`` 425,832,
-``cmu.v`` 24,394,819, ``cmu.spef`` 211,312,654, ``cmu_func_ss.sdc`` and
+``cmu.v`` 24,395,109, ``cmu.spef`` 211,304,975, ``cmu_func_ss.sdc`` and
 ``cmu_func_ff.sdc`` 7,386 each, ``cmu_shift_ss.sdc`` and
 ``cmu_shift_ff.sdc`` 5,174 each. Every line of their read-back passed
 (section 9).
@@ -69,10 +67,10 @@ the SPEF with the ``shift`` constraints.
 -----------
 
 The outline, frozen with the RTL in run T1, is listed below as
-``pinmap.txt`` of run T21a gives it.
+``pinmap.txt`` of run T23 gives it.
 
 =================== ==========================================================
-Item                Value (run T21a)
+Item                Value (run T23)
 =================== ==========================================================
 Die                 560.304 x 91.800 um, origin at the south-west corner
 Core                558.144 x 89.640 um, 1.08 um inside the die on every side
@@ -90,7 +88,7 @@ chip's rules for rows beside a macro.
 -----------
 
 Every signal pin is a rectangle of 0.024 by 0.240 um on the die edge. The pins
-of run T21a are listed below by edge, in order from west to east on the north
+of run T23 are listed below by edge, in order from west to east on the north
 and south edges and from north to south on the west edge. Coordinates are pin
 centers in um.
 
@@ -183,8 +181,8 @@ clocks by ``BUFx4_ASAP7_75t_R``, and output loads of 2 fF on the atom port,
 synchronizers, so each is bounded by one period of its own clock with hold
 released; the bound ignores clock latency and so adds the mean register
 arrival of its clock, which the hand-off constraints hold as the constants
-``clk_core_mean`` and ``clk_cfg_mean`` of their corner (671.7 and 183.7 ps at
-SS in run T21a). The crossings between clk_core and clk_cfg are bounded by one clk_core
+``clk_core_mean`` and ``clk_cfg_mean`` of their corner (671.8 and 183.7 ps at
+SS in run T23). The crossings between clk_core and clk_cfg are bounded by one clk_core
 period and released from hold. In ``shift`` mode both clocks run at 10 ns and
 every port has 40% of it.
 
@@ -204,24 +202,26 @@ every port group under both sets of constraints.
 The clocks enter on the west edge. clk_core's tree is built by the stock
 tree builder and balanced by the flow's scripts, first on placement
 parasitics and again on a global route's, and the ECO then sizes its
-leaves for slew, splits slow leaves and two SRAM feeds, and delays the
-capture clocks of setup-critical registers (useful skew); the trunk and
+leaves for slew, splits slow leaves and two SRAM feeds, delays the
+capture clocks of setup-critical registers (useful skew), and at the end
+moves or buffers the slowest register clock pins and delays the leaf of the
+earliest port registers (the clock fix); the trunk and
 spine of Gaylord-CMU specification, section 11.5, are not built as
 structures of their own. clk_cfg serves only
 the port side of the register-port crossing. The insertion
-delay from the clock pin to the registers in the final database of run T21a
+delay from the clock pin to the registers in the final database of run T23
 is listed below.
 
 ==================================== ============ ============ =====
 Figure                               SS           FF           Run
 ==================================== ============ ============ =====
-clk_core mean insertion              671.7        427.1        T21a
-clk_core early and late mean         626.3, 717.1 399.5, 454.7  T21a
-clk_core least and largest           617.4, 783.3 392.8, 507.4 T21a
-clk_core skew                        165.9        114.6        T21a
-SRAM clock pins, least and largest   350.0, 450.4 239.8, 288.9 T21a
-clk_cfg mean insertion               183.7        106.0        T21a
-clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T21a
+clk_core mean insertion              671.8        427.1        T23
+clk_core early and late mean         626.3, 717.2 399.5, 454.7  T23
+clk_core least and largest           617.4, 783.3 392.8, 507.4 T23
+clk_core skew                        165.9        114.6        T23
+SRAM clock pins, least and largest   350.0, 450.4 239.8, 288.9 T23
+clk_cfg mean insertion               183.7        106.0        T23
+clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T23
 ==================================== ============ ============ =====
 
 Values are in ps. The mean is taken over the flops of the clock (10,591 on
@@ -238,10 +238,11 @@ arcs, so the chip's timing sees it, but a tree builder that does not read the
 models must be given the mean insertion as the insertion delay of the
 ``clk_core`` pin.
 The SRAM clock pins are set against the register tree inside the block and
-need nothing from the chip. In run T21a sign-off finds the port registers
-up to 47.7 ps before the mean at SS, where 4 of the 418 are up to 0.5 ps
-beyond the 47.15 ps that it allows, and up to 42.4 ps at TT and 44.5 ps
-(after the mean) at FF, within it. The register tree's skew of 165.9 ps at
+need nothing from the chip. In run T23 sign-off finds the port registers
+within 39.8 ps of the mean at SS, 42.4 ps at TT and 44.5 ps at FF (the
+latest, the drain's packet registers, after the mean), against the 47.15 ps
+that it allows; a chip-level tree that moves the block's mean by more than
+2.6 ps at FF takes them beyond it. The register tree's skew of 165.9 ps at
 SS is mostly the ECO's useful-skew delays, which stand behind registers
 that are not port registers (Gaylord-CMU specification, section 11.6).
 
@@ -249,7 +250,7 @@ that are not port registers (Gaylord-CMU specification, section 11.6).
 =========
 
 ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, across the full height of
-the block. In run T21a there are 55 VDD and 55 VSS straps, in pairs 2.6 um
+the block. In run T23 there are 55 VDD and 55 VSS straps, in pairs 2.6 um
 apart (VSS x = 4.320 to 552.952 um, VDD x = 6.920 to 555.552 um), with gaps of
 8.343 to 16.700 um between neighbouring straps of one rail. The chip joins them from above (V9 and Pad) or with M9 of its
 own that lines up with them. The straps stop about 1 um inside the north and
@@ -258,12 +259,12 @@ south die edges, so they cannot be joined by abutment.
 The specification allows a static drop of 2% per rail (12.6 mV at 0.63 V)
 inside the block, measured from its M9 supply pins, with each SRAM taken as
 3 mW. This is the block's own share of the chip's budget, because the drop of
-the chip's grid up to those pins adds to it. Run T21a measured 1.39% on VDD
-(9.76 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.15%
+the chip's grid up to those pins adds to it. Run T23 measured 1.39% on VDD
+(9.74 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.15%
 on VSS (8.03 mV, at queue 8's SRAM clock buffer near the north edge),
 static, with the supply applied at every M9 strap, so the block's share is
 met with 0.6 points to spare. Sign-off takes each SRAM at 6 mW, twice the
-specification's 3 mW. The sign-off power of run T21a is 95.79 mW at TT on
+specification's 3 mW. The sign-off power of run T23 is 95.78 mW at TT on
 ``test=workload`` (estimate, resting on the SRAM's typical model; 60.05 mW
 of it is the SRAMs as sign-off takes them).
 
@@ -291,11 +292,11 @@ its own, and the two share no signal inside the block.
 
 Every flop is a scan flop, and the SRAMs are not on the chains. In ``shift``
 mode ``scan_en`` is held at 1, which also opens every clock gate, and both
-clocks run at 100 MHz from the tester. The chains of run T21a are listed below
+clocks run at 100 MHz from the tester. The chains of run T23 are listed below
 (Gaylord-CMU specification, section 9.2).
 
 ====== ========= ============= ==========================================
-Chains Clock     Length (T21a) Region
+Chains Clock     Length (T23)  Region
 ====== ========= ============= ==========================================
 0-14   clk_core  706 to 707    along the strip, ordered along the clock tree
 15     clk_cfg   77            register port, clk_cfg side
@@ -310,8 +311,8 @@ inverted and the tester must expect that. In ``func`` mode ``scan_en`` must be
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 in ``shift`` mode the registers behind the clock gates are untimed there,
 under the block's own constraints and the hand-off ones alike (14,177
-endpoints in run T21a). The sign-off run times them; shift setup and hold
-are met at SS, TT and FF in run T21a (hold at FF +3.0 ps, from the input
+endpoints in run T23). The sign-off run times them; shift setup and hold
+are met at SS, TT and FF in run T23 (hold at FF +3.0 ps, from the input
 ``crd1_dest[1]``; Gaylord-CMU specification, section 14).
 
 8. Resets and register port

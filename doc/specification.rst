@@ -1696,6 +1696,15 @@ of 53% is given in section 11.1: a die of 560.304 x 91.800 um (51,435.9 um2)
 around a core of 558.144 x 89.640 um, aspect 6.23. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
+Run T23 (RTL b0f0867, flow 51dabe1, record T23) is signed off: ``make
+signoff`` ended SIGNOFF PASS with 29 checks passed in both modes, the scan
+shift simulation and all seven own checks passing, and ``signoff run
+--release`` on the same database ended SIGNOFF PASS as well. Its route is
+run T20's, and its ECO chain is run T21a's with the clock fix of section
+11.6 after it. The rows left in ``signoff/pending`` are the project's own
+(cell count, outline, global-route overflow, the trunk and spine of section
+11.5), which sign-off does not judge.
+
 Run T1 took the frozen RTL to a routed database, GDS and the hand-off views,
 and the whole sign-off run in both modes ended in SIGNOFF FAIL. The slack,
 clocks, electrical, routing, drc, lvs, ir and rtl checks stand open with
@@ -1703,18 +1712,18 @@ their figures in ``signoff/pending``, and fifteen others failed only on
 pending rows that no longer had a failure under them. The main figures of
 the run are listed below.
 
-====================================== ========================== ==========================
-Item                                   Run T1                     Run T14r
-====================================== ========================== ==========================
-Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -198.4 ps / met / met
-Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -92.7 / -107.9 / -113.4 ps
-Port registers against the mean        up to 94.8 ps (FF)         up to 61.4 ps (SS)
-Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 136.6 ps, 64 pins
-Router violations                      924 after four passes      none, after eight passes
-LVS                                    101 shorts                 clean
-DRC rules in the 114-window sample      13                         none beyond a stock block's
-Static IR drop, VDD / VSS              10.03% / 8.48%             1.35% / 1.37%
-====================================== ========================== ==========================
+====================================== ========================== ========================== ==========================
+Item                                   Run T1                     Run T14r                   Run T23
+====================================== ========================== ========================== ==========================
+Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -198.4 ps / met / met      +0.36 / +178.3 / +253.0 ps
+Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -92.7 / -107.9 / -113.4 ps +5.9 / +5.8 / +3.6 ps
+Port registers against the mean        up to 94.8 ps (FF)         up to 61.4 ps (SS)         up to 44.5 ps (FF)
+Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 136.6 ps, 64 pins    up to 59.1 ps, none over
+Router violations                      924 after four passes      none, after eight passes   none
+LVS                                    101 shorts                 clean                      clean
+DRC rules in the 114-window sample     13                         none beyond a stock block  none beyond a stock block
+Static IR drop, VDD / VSS              10.03% / 8.48%             1.35% / 1.37%              1.39% / 1.15%
+====================================== ========================== ========================== ==========================
 
 Run T14r is the route of run T14, the RTL of commit b0f0867 with the flow
 of 81dec5f, through the final stage without the ECO. Its global route
@@ -1749,8 +1758,8 @@ registers that drive it, and used the grid of section 12: after hold repair
 it reaches -156.6 ps with 4,021 hold buffers at the flow's placement
 estimate, its channels' rows hold 40 to 62%, and its global route overflows
 by 22. On global-route parasitics its setup falls to -532.9 ps, in the read
-data chains into the drain. No run after T1 has been routed to the end, so
-the sign-off figures above remain those of run T1.
+data chains into the drain. Up to T8 no run after T1 had been routed to the
+end; the runs from T10b on are in the run records.
 
 14.1 Own checks
 ---------------

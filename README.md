@@ -9,9 +9,9 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T21a: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T23: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T21a, the latest build
+The picture shows the routed and filled block of run T23, the latest build
 (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
@@ -23,57 +23,56 @@ the drain (yellow) at the east end.
 
 ## Status
 
-The design is **not signed off**: sign-off's clock checks are open, and
-setup, hold and every other check pass. Release 1.0 is the annotated tag
-`v1.0` on commit d457450 (run T20c). The latest build is run T21a (record
-T21, flow e7638b4, RTL b0f0867): T20's route (run T20) with the ECO chain of
-e7638b4, that is two repair rounds, the late clock stage with useful skew
-(5ca35d9), a third round, and a fourth round whose setup repair takes every
-failing endpoint. `make signoff` of e7638b4 (six threads) ended:
+The design is **signed off** in run T23 (record T23, flow 51dabe1, RTL
+b0f0867): T20's route with the ECO chain of e7638b4 (two repair rounds, the
+late clock stage with useful skew, a third and a fourth round) and the clock
+fix of 51dabe1 after it, which moves or buffers the slow register clock pins
+at their leaves and delays the leaf of the early port registers. `make
+signoff` of 51dabe1 (twelve threads) ended:
 
-    SIGNOFF FAIL cmu (not signed off): 25 passed; failed: slack, electrical, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  signoff     FAIL     build/signoff/cmu/report.json, exit status 1
+    SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ok    signoff     PASS     build/signoff/cmu/report.json
     ok    scan        PASS     SCAN PASS 16 chains, 2145 shift cycles, exit status 0
     ok    own checks  PASS     7 checks, failed: none, exit status 0
+    make signoff accepted with SIGNOFF PASS
 
-slack and electrical failed only because their pending rows had nothing
-left to cover (setup and hold are met in both modes at SS, TT and FF, and no
-pin is over the slew or capacitance limit), and record because setup moved
-by more than its tolerance from the recorded figure. The two rows were then
-removed (e4ba5fe), and `signoff run signoff/cmu.toml --record -j 5` on the
-same database ended
+On the same database, `signoff run signoff/cmu.toml --release -j 6` ended
+`SIGNOFF PASS cmu: 29 passed`, and `signoff run signoff/cmu.toml --record
+-j 6` ended `SIGNOFF PASS cmu: 28 passed` (the record check not applicable
+while it writes) and wrote `runs/signoff.csv`.
 
-    SIGNOFF OPEN cmu (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The build folder held T21a's databases through the fourth round's
+extraction, copied and dated in stage order; the clock fix, the final stage
+and sign-off ran on them. Release 1.0 is the annotated tag `v1.0` on commit
+d457450 (run T20c, not signed off).
 
-and wrote `runs/signoff.csv`. The build folder was T20's route with T20c's
-databases, copied and dated in stage order, and the ECO chain ran from the
-first round on.
+Met in T23's sign-off, in both modes: setup (func SS +0.36 ps, TT +178.3
+ps, FF +253.0 ps; shift SS +734.2 ps), hold (func SS +5.9 ps, TT +5.8 ps, FF
++3.6 ps; shift FF +3.0 ps), clocks (port registers within 39.8 ps of the
+mean at SS, 42.4 ps at TT and 44.5 ps at FF against 47.15 ps; clock slew at
+most 59.1 ps at TT against 60 ps), electrical (no pin over 320 ps),
+routing, LVS (0 shorts, 0 of 102,827 nets open), DRC (nothing judged in the
+114-window sample), static IR drop 1.39% on VDD and 1.15% on VSS, rtl (7 of
+7), gatesim (24 of 24), equiv, bench, coverage, mutants, crossings, goals
+and the rest. Several of these have little margin; they are listed under
+the known weaknesses.
 
-Open, with its best figure (run T21a, sign-off) and its row in
-`signoff/pending`:
+Not met, with its best figure:
 
-- Clocks: the port registers lie up to 47.7 ps from the mean clock arrival
-  at SS, 4 of 418 beyond the 47.15 ps bound by up to 0.5 ps (the register
-  port's `stage1` the worst, early); 42.4 ps at TT and 44.5 ps at
-  FF are within. The late clock stage delayed about 1,570 registers by 30 to
-  60 ps for setup and moved the mean from 665.4 to 671.7 ps, while the port
-  registers stayed. Clock slew is over 60 ps at TT at 4 of 10,668 register
-  clock pins (worst 97.7 ps at queue 6's `level[3]`, 67 um from its leaf
-  driver). The scripted trunk and spine of the specification, section 11.5,
-  are not built.
 - Cell count and outline: 85,642 cells after synthesis against the estimate
-  of about 50,000, so the outline is 6.23:1 against about 5:1.
+  of about 50,000, so the outline is 6.23:1 against about 5:1 (rows
+  `cell_count` and `outline` in `signoff/pending`, the project's own, which
+  sign-off does not judge).
+- The scripted trunk and spine of the specification, section 11.5, are not
+  built; the tree is the stock builder's with the balancing steps and the
+  ECO's clock stages after it (row `clock_trunk`).
+- Global route overflow of 27 on the first route and 17 on the fresh route
+  (run T20); the detailed route is clean (row `grt_overflow`).
+- The signed-off database was not built from a clean checkout in one run:
+  the stages up to the fourth repair round are T20's and T21a's, whose
+  scripts 51dabe1 leaves unchanged.
 
-Met in T21a's sign-off: setup (func SS +0.15 ps, TT +178.5 ps, FF +253.0
-ps; shift met), hold (func SS +5.9 ps, TT +5.8 ps, FF +5.0 ps; shift FF
-+3.0 ps), electrical (no pin over 320 ps), routing, LVS (0 shorts, 0 of
-102,825 nets open), DRC (nothing judged in the 114-window sample), static
-IR drop 1.39% on VDD and 1.15% on VSS, rtl (7 of 7), gatesim (24 of 24),
-equiv, bench, coverage, mutants, crossings and the rest. A further clock
-trim stage and fifth round (run T21b, record T21) are described in the
-record and were not taken.
-
-The hand-off views of T21a's final database were built by `make handoff`
+The hand-off views of T23's final database were built by `make handoff`
 and read back, every line passing (Gaylord-CMU integration, section 1).
 
 The table below compares each target with the latest measured figure, which
@@ -81,38 +80,40 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T21a, e7638b4 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
-| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T21a, e7638b4 | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T21a, e7638b4 | met | Func mode only |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T23, 51dabe1 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T23, 51dabe1 | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T23, 51dabe1 | met | Func mode only |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -25.1 ps, TNS -0.9 ns at detailed placement | T16, 4a7a7ee | met | T11 -42.6 ps; T1 -138.9 ps with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +30.4, to tails +19.5, to handoff +2.7, slots to handoff +519.5, tails to handoff +5.2, handoff to write stage +161.9, write stage to SRAM +152.4 ps (routed, flow's extraction at SS, own check `register_file`) | T21a, e7638b4 | met | T20c worst +2.0 ps; T17: two groups below zero, worst -13.2 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
-| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T21a, e7638b4 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
-| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.42% at the end | T21a, e7638b4 | met | outline frozen with T1 |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +30.7, to tails +19.3, to handoff +2.9, slots to handoff +519.5, tails to handoff +5.4, handoff to write stage +161.9, write stage to SRAM +152.4 ps (routed, flow's extraction at SS, own check `register_file`) | T23, 51dabe1 | met | T21a worst +2.7 ps; T20c +2.0 ps; T17: two groups below zero, worst -13.2 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
+| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T23, 51dabe1 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
+| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.42% at the end | T23, 51dabe1 | met | outline frozen with T1 |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T20 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 14.9% of the placed cells (15,247 of 102,072) | T21a, e7638b4 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
-| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,072 placed with buffers, ties and the clock tree | T21a, e7638b4 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T21a, e7638b4 | met | ordered along the built tree in the scan stage |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T21a, e7638b4 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T21a, e7638b4 | met | survivors and their reasons in `tb/notes.rst` |
-| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T21a, e7638b4 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 47.7 ps at SS (4 of 418 beyond 47.15 ps), 42.4 ps at TT, 44.5 ps at FF; clock slew over 60 ps at TT on 4 of 10,668 pins (worst 97.7 ps) | T21a, e7638b4 | open | The late clock stage's delays moved the mean 6.3 ps later (record T21). Flow's report: mean insertion 671.7 ps, skew 165.9 ps at SS with the skew delays (427.1 and 114.6 ps at FF). T20c: 44.3 ps, 12 pins; T17: 65.7 ps, 23 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +0.15 ps, TT +178.5 ps, FF +253.0 ps; shift met (SS +734.2 ps) | T21a, e7638b4 | met | useful skew at the capture clocks (late clock stage) and a fourth ECO round; T21 -11.5 ps at 3 endpoints; T20c -34.3 ps; T17 -51.8 ps; T14r -198.4 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.9 ps, TT +5.8 ps, FF +5.0 ps; shift SS +5.9 ps, TT +5.8 ps, FF +3.0 ps (input `crd1_dest[1]`) | T21a, e7638b4 | met | hold repaired at each port's lighter load of the two modes; hold buffers: 4,671 in the hold stage, 1,203, 81, 657 and 15 in the four ECO rounds; T20c shift FF -6.1 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
+| SLVT share | at most 32% of cells | 14.9% of the placed cells (15,248 of 102,089) | T23, 51dabe1 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
+| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,089 placed with buffers, ties and the clock tree | T23, 51dabe1 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T23, 51dabe1 | met | ordered along the built tree in the scan stage |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T23, 51dabe1 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T23, 51dabe1 | met | survivors and their reasons in `tb/notes.rst` |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T23, 51dabe1 | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.4 ps at TT, 44.5 ps at FF (none of 418 beyond 47.15 ps, the latest the drain's packet registers); clock slew at TT at most 59.1 ps on 10,668 register pins (limit 60) | T23, 51dabe1 | met | the clock fix delayed leaf 17 (the register port and the reset synchronizers) by 23.4 ps at SS and moved or buffered 4 slow pins (record T23). Flow's report: mean insertion 671.8 ps, skew 165.9 ps at SS with the skew delays (427.1 and 114.6 ps at FF). T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +0.36 ps, TT +178.3 ps, FF +253.0 ps; shift met (SS +734.2 ps) | T23, 51dabe1 | met | useful skew at the capture clocks (late clock stage) and a fourth ECO round; the clock fix repairs nothing; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T14r -198.4 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.9 ps, TT +5.8 ps, FF +3.6 ps (scan input of `u_cfg.u_regs.box_count[8]`, behind the port delay); shift SS +5.9 ps, TT +5.8 ps, FF +3.0 ps (input `crd1_dest[1]`) | T23, 51dabe1 | met | hold repaired at each port's lighter load of the two modes; hold buffers: 4,671 in the hold stage, 1,203, 81, 657 and 15 in the four ECO rounds, none in the clock fix; T21a func FF +5.0 ps; T20c shift FF -6.1 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
 | Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
-| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's and the clock stage's route 0; sign-off routing passes | T21a, e7638b4 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.39% on VDD, 1.15% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T21a, e7638b4 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
-| Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps and capacitance met in every mode and corner | T21a, e7638b4 | met | the SRAM clock feeds of queues 7 and 9 got a repeater in the late clock stage; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
+| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's, the clock stage's and the clock fix's route 0 (T23: 77, 2, 4, 0); sign-off routing passes | T23, 51dabe1 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.39% on VDD, 1.15% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T23, 51dabe1 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T21a the same; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
+| Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps (worst 317.8 ps at SS, the input of the tree's delay buffer `clkdelay11972`) and capacitance met in every mode and corner | T23, 51dabe1 | met | the SRAM clock feeds of queues 7 and 9 got a repeater in the late clock stage; T21a worst 318.2 ps; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
 | Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T20 | met, no rules | |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,688 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,825 nets open | T21a, e7638b4 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
-| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T21a, e7638b4 | met | 3,151 of 11,118 differed in T1 |
-| Power, `test=workload` at TT | reported | 95.79 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T21a, e7638b4 | reported | T20c 95.68 mW |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN (27 passed; open: clocks), `signoff run --record` with the pending rows of e4ba5fe | T21a, e7638b4 | open | `make signoff` of e7638b4, before the rows of slack and electrical were removed: SIGNOFF FAIL (failed: slack, electrical, record, each only for a pending row or the recorded figure); scan and every own check pass |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,691 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,827 nets open | T23, 51dabe1 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T23, 51dabe1 | met | 3,151 of 11,118 differed in T1 |
+| Power, `test=workload` at TT | reported | 95.78 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T23, 51dabe1 | reported | T21a 95.79 mW; T20c 95.68 mW |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), `make signoff` with scan and every own check passing | T23, 51dabe1 | met | T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN (open: slack, clocks, electrical) |
 
-`signoff run signoff/cmu.toml --release` was last run on release 1.0 (run
-T20c: SIGNOFF FAIL, failed: slack, clocks, electrical), and not on T21a.
-`runs/signoff.csv` was recorded from T21a's final database by `signoff run
-signoff/cmu.toml --record` (verdict OPEN, 27 passed). Report excerpts of
-runs T21 and T21a are in `runs/t21_reports.txt`.
+`signoff run signoff/cmu.toml --release` on T23's final database ended
+SIGNOFF PASS (29 passed); on release 1.0 (run T20c) it had ended SIGNOFF
+FAIL (failed: slack, clocks, electrical). `runs/signoff.csv` was recorded
+from T23's final database by `signoff run signoff/cmu.toml --record`
+(verdict PASS, 28 passed). Report excerpts of run T23 and its tries are in
+`runs/t23_reports.txt`, and those of runs T21 to T21b in
+`runs/t21_reports.txt`.
 
 ## Known weaknesses
 
@@ -132,14 +133,14 @@ yet closed.
   whose name means another flop on the other side as differing, without
   matching it by function. The packed arrays of a67f94a give both sides the
   same names (run L2), and the check passes on the routed database of
-  T21a (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
+  T23 (7 of 7 items; 3 of 35,318 compare points rest on random cycles).
 - The ECO repairs setup by sizing and threshold swaps only, so that the
   routed nets keep their shape; by itself it took T20's route from -274.6
   ps to -34.3 ps in three rounds (T20c), and the rest lay in wire-dominated
   paths across the strip. Since T21 a late clock stage delays the capture
   clocks of the setup misses where the registers behind the delay have the
   time (useful skew), and a fourth round repairs every failing endpoint:
-  T21a meets setup at SS by 0.15 ps, which leaves no margin for a later
+  T23 meets setup at SS by 0.36 ps, which leaves no margin for a later
   change of the routed database. The stage counts each BUFx4 as 30 ps at SS
   and 20 ps at FF instead of timing it, and cannot delay a clock gate whose
   registers have short hold paths in (the broadcast gate
@@ -159,10 +160,25 @@ yet closed.
   both the ECO's leaf sizing (T17: 65.7 ps early behind an upsized leaf) and
   the late clock stage's delays (T21a: the mean 6.3 ps later, 4 of 418 port
   registers up to 0.5 ps beyond the 47.15 ps bound at SS) move them against
-  it. The clock trim stage of run T21b, which delayed the early port
-  registers and split the slow leaves toward their slowest sink, was not
-  taken (record T21).
-- The static IR drop meets the 2% limit at sign-off on T21a (1.39% on VDD,
+  it. The clock fix of T23 delays the early ones' leaf by 23.4 ps at SS
+  instead; the latest port registers, the drain's packet registers, stay
+  44.5 ps after the mean at FF, 2.6 ps inside the bound. The clock trim
+  stage of run T21b was not taken (record T21).
+- The ECO's incremental global route gives a leaf that it routes again the
+  signal layers, so the clock stage's clones and any rerouted leaf go on M2
+  (120 um of M2 under the clone that left queue 6's `level[3]` at 97.7 ps at
+  TT in T21a; leaf 17 from 77 um of M4 to 71 um of M2 in T23's first try).
+  Raising the signal layers for the clock fix's route stopped the detailed
+  router (DRT-0255), so the clock fix routes no leaf with far registers
+  again, and the clock stage's route is as it was (record T23).
+- Sign-off passes T23 with little to spare: clock slew 59.1 ps at TT
+  against 60 ps (queue 8's `level[6]` and `level[7]`, on a leaf that the
+  clock fix leaves), port registers 44.5 ps at FF against 47.15 ps, setup
+  +0.36 ps at SS, hold +3.0 ps (shift) and +3.6 ps (func) at FF, and a
+  slew of 317.8 ps against 320 ps at the input of the tree's delay buffer
+  `clkdelay11972`. A further change of the routed database can lose any of
+  them.
+- The static IR drop meets the 2% limit at sign-off on T23 (1.39% on VDD,
   1.15% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
   not been judged with bumps or a share of the limit.
@@ -177,7 +193,7 @@ yet closed.
   buffers in front of logic (5,533 in T4) are not addressed.
 - The register stages of the design review, sections 2.1 to 2.3, and home
   selection's second copy of its targets are built (R5, R6, H1) and routed
-  in T21a, whose setup is met at SS by 0.15 ps. In R5
+  in T23, whose setup is met at SS by 0.36 ps. In R5
   the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
@@ -211,18 +227,19 @@ yet closed.
   grid stacks (record T11 and T12). Neither was changed; with the unit
   columns in x order the router cleared them all in T14, in eight passes.
 - The SRAM clocks are fed from higher in the tree through a feed buffer
-  each, chosen with placement parasitics at SS. On T21a's routed database
-  they arrive at 350.0 to 450.4 ps at SS against a register mean of 671.7
+  each, chosen with placement parasitics at SS. On T23's routed database
+  they arrive at 350.0 to 450.4 ps at SS against a register mean of 671.8
   ps. The feeds of queues 5 to 9 run over about 195 to 295 um of wire; the
   late clock stage put a repeater on those of queues 7 and 9, whose sinks
   read over 250 ps of slew (queue 9's 391.8 ps at SS), and no pin is over
   the 320 ps limit since. The SRAM figures rest on the SRAM's typical-only
   view.
-- Clock slew at TT exceeds 60 ps at 4 of 10,668 clock pins in T21a (worst
-  97.7 ps at queue 6's `level[3]`; T20c 12 pins, T17 23, T14r 64, T1 824).
-  The clock stage's leaf split takes the sinks beyond half the farthest
-  one, which can lie on both sides of the driver, and puts the clone at
-  their middle.
+- Clock slew at TT was over 60 ps at 4 of 10,668 clock pins in T21a (worst
+  97.7 ps at queue 6's `level[3]`; T20c 12 pins, T17 23, T14r 64, T1 824)
+  and is within it in T23 (worst 59.1 ps) only through the clock fix. The
+  clock stage's leaf split takes the sinks beyond half the farthest one,
+  which can lie on both sides of the driver, and puts the clone at their
+  middle, on wire that the incremental route lays on M2.
 - A probe once reported packet data that disagreed with its own per-queue
   model in `test=directed`. The likely cause is the order in which
   `cmu_home_select` gives two home packets of one cycle their queues, which
@@ -311,7 +328,7 @@ yet closed.
   in the channels, which made T10b's east half up to 170 ps late; the tree
   is now balanced once more on a global route's parasitics (T14), which
   raises the mean by about 64 ps.
-- The hand-off views and their read-back ran on T21a's final database. The
+- The hand-off views and their read-back ran on T23's final database. The
   reset bounds of the constraints gained the mean clock arrival in c0eba29,
   and `make handoff` stopped on them until d659718; the read-back compares
   port slacks, so a wrong constant in those bounds shows only at the reset
