@@ -222,8 +222,9 @@ $(BUILD)/9_eco5.odb: $(BUILD)/9_trim.odb $(BUILD)/9_trim.spef scripts/eco.tcl sc
 	    ECO_SETUP_PASSES=$(ECO4_SETUP_PASSES) $(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # Clock fix on the fourth round's extraction (eco_clkfix.tcl): slow clock
-# pins moved to a neighbouring leaf and early port registers behind a delay
-# at their leaf, with no repair after it, for FINAL_INPUT = 9_clkfix.
+# pins moved to a neighbouring leaf or behind a buffer on their own net, and
+# a delay ahead of the leaf of the early port registers, with no repair
+# after it, for FINAL_INPUT = 9_clkfix.
 $(BUILD)/9_clkfix.odb: $(BUILD)/9_eco4.odb $(BUILD)/9_eco4.spef scripts/eco_clkfix.tcl scripts/eco_route.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/eco.vars $(BUILD)/clkfix.vars
 	$(call stage,9_clkfix,ECO_INPUT=9_eco4 ECO_OUTPUT=9_clkfix $(OPENROAD) $(SCRIPTS)/eco_clkfix.tcl)
 

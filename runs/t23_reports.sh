@@ -29,3 +29,5 @@ echo; echo "== T23 reports/clock_fast.txt"; cat $B/cmu/reports/clock_fast.txt
 echo; echo "== T23 make signoff: check lines and failures (cut at 200 characters)"
 grep -E "^(PASS|FAIL|OPEN|N/A) |^        fail |^SIGNOFF|^ok |^FAIL  |^make signoff|^SCAN" $N/signoff.log | cut -c1-200
 echo; echo "== T23 own checks"; grep -E "^(PASS|FAIL)  " $B/checks/summary.txt
+echo; echo "== T23r logs/times.txt (the ECO chain again from T20's route; byte comparison in record T23)"
+cat $N/t23r_times.txt

@@ -43,7 +43,8 @@ while it writes) and wrote `runs/signoff.csv`.
 
 The build folder held T21a's databases through the fourth round's
 extraction, copied and dated in stage order; the clock fix, the final stage
-and sign-off ran on them. Release 1.0 is the annotated tag `v1.0` on commit
+and sign-off ran on them. Run T23r repeated the ECO chain from T20's route
+and wrote the same databases, byte for byte (record T23). Release 1.0 is the annotated tag `v1.0` on commit
 d457450 (run T20c, not signed off).
 
 Met in T23's sign-off, in both modes: setup (func SS +0.36 ps, TT +178.3
@@ -68,9 +69,11 @@ Not met, with its best figure:
   ECO's clock stages after it (row `clock_trunk`).
 - Global route overflow of 27 on the first route and 17 on the fresh route
   (run T20); the detailed route is clean (row `grt_overflow`).
-- The signed-off database was not built from a clean checkout in one run:
-  the stages up to the fourth repair round are T20's and T21a's, whose
-  scripts 51dabe1 leaves unchanged.
+- The signed-off database was not built from a clean checkout in one run.
+  Run T23r built the ECO chain again from T20's route with the committed
+  flow (twelve threads), and every database that it wrote equals T21's,
+  T21a's and T23's byte for byte; T20 built the stages up to the route from
+  a clean checkout with scripts that have not changed since (record T23).
 
 The hand-off views of T23's final database were built by `make handoff`
 and read back, every line passing (Gaylord-CMU integration, section 1).
