@@ -121,11 +121,13 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # ============================================================================
 
 # The reset pins are asserted asynchronously and feed only two-flop
-# synchronizers (rst_cfg_n also one in clk_core), so each is held to one
-# period of its own clock with hold released. Their input delays count from
-# the mean clock arrival, as every port budget does, and the bound ignores
-# clock latency, so the mean arrival is added to it. Without it the bound
-# left the pin a negative share (T1 at SS: -116.8 ps on a path of two cells).
+# synchronizers: rst_core_n one in clk_core, rst_cfg_n one in clk_cfg and a
+# second one in clk_core for the reset of both domains. Each pin is held to one
+# period of its own clock with hold released, which is the bound of its
+# synchronizer on that clock. Their input delays count from the mean clock
+# arrival, as every port budget does, and the bounds ignore clock latency, so
+# the mean arrival is added to them; without it a pin would be left a negative
+# share.
 # With several corners loaded, as in the flow, the earliest mean is taken.
 proc earliest_mean_arrival {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -137,4 +139,17 @@ proc earliest_mean_arrival {clock} {
 }
 set_max_delay -ignore_clock_latency [expr {$core_period + [earliest_mean_arrival clk_core]}] -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency [expr {$cfg_period  + [earliest_mean_arrival clk_cfg]}]  -from [get_ports rst_cfg_n]
+
+# The copy of rst_cfg_n in clk_core is held to the share of a core period that
+# rst_core_n has behind its input delay, core_period - core_budget (565.8 ps),
+# so that the two pins' paths into their clk_core synchronizers differ by less
+# than the skew that resets 2 clk_core cycles apart allow (Gaylord-CMU
+# specification, section 8.3). The bound counts from clk_cfg, so it adds that
+# share to the pin's own input delay; the pin's bound above would allow 3 ns.
+set cfg_reset_core_sync [get_cells {u_cfg_reset_core_sync.meta*}]
+if {[llength $cfg_reset_core_sync] != 1} {
+    error "the first flop of u_cfg_reset_core_sync is not found once"
+}
+set cfg_reset_core_bound [expr {$cfg_budget + $core_period - $core_budget + [earliest_mean_arrival clk_cfg]}]
+set_max_delay -ignore_clock_latency $cfg_reset_core_bound -from [get_ports rst_cfg_n] -to $cfg_reset_core_sync
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

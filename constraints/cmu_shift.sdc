@@ -98,7 +98,12 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # ============================================================================
 
 # The reset pins are asserted asynchronously and feed only two-flop
-# synchronizers (rst_cfg_n also one in clk_core), so each is held to one
-# shift period with hold released.
+# synchronizers: rst_core_n one in clk_core, rst_cfg_n one in clk_cfg and a
+# second one in clk_core for the reset of both domains. Each pin is held to one
+# shift period with hold released. Behind the input delay of 40%, each path
+# from a pin into a clk_core synchronizer, the copy of rst_cfg_n included, is
+# so held under shift_period - budget (6 ns), well inside the skew that resets
+# 2 clk_core cycles of 10 ns apart allow (Gaylord-CMU specification, section
+# 8.3), and the copy needs no bound of its own here.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
