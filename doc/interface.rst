@@ -11,7 +11,10 @@ scan ports enter on the west edge. Every port is listed below. The budget is the
 external delay, counted from the mean clock arrival at the block's registers,
 with a minimum of 0 and the maximum listed. For an input it is the arrival after
 the clock edge, and for an output the time that the receiver takes before the
-next edge.
+next edge. The clock periods listed are the rated ones and the shortest. In
+``func`` mode either clock may run with a longer period; every rule of this
+document then holds in cycles of that clock, except the access time of section
+6.1, which holds at the rated periods.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +181,7 @@ discarded by the reset (section 7).
 The block transfers atoms at least 8 cycles apart. An atom is transferred no
 earlier than its fifth cycle on the port, counting the cycles with
 ``atom_valid`` high and no transfer. The first atom after a box-end atom is
-transferred no earlier than 24 cycles after it. With a source that is always
+transferred no earlier than 25 cycles after it (its E25). With a source that is always
 valid, no out-of-range atoms and credits that never limit, the block sustains at
 least 95% of one atom every 8 cycles on a uniformly filled box (Gaylord-CMU
 specification, section 13.3).
@@ -344,8 +347,8 @@ The register port runs a four-phase handshake on clk_cfg:
 
 A write takes effect before ``cfg_ack`` rises. A read returns the value sampled
 in the core in one cycle between the rise of ``cfg_req`` and the rise of
-``cfg_ack``. While the core is not in reset an access completes within 16
-cycles of clk_cfg. Bits [31:10] of ``cfg_wdata`` are never read, and
+``cfg_ack``. At the periods of section 1 an access completes within 16 cycles of
+clk_cfg while the core is not in reset. Bits [31:10] of ``cfg_wdata`` are never read, and
 ``cfg_rdata`` is valid only while ``cfg_ack`` is high after a read.
 
 6.2 Register map
@@ -375,13 +378,15 @@ The map is listed below. Unused bits read as 0.
      - W1
      - core
      - Write 1 to bit 0 to request a flush (section 4.4). Bit 0 reads 1 from
-       the write until the padding that it requests is issued.
+       the write until the padding that it requests is issued. Bits [9:1] are
+       ignored.
    * - 0x02
      - STATUS
      - R
      - live
      - Bit 0, atoms in flight, high from a transfer until the last
-       register-file write of the last atom, 23 cycles later. Bit 1, a flush or
+       register-file write of the last atom, 23 cycles later. A dropped atom
+       counts for the same 23 cycles. Bit 1, a flush or
        box-end padding is pending.
        Bit 2, every queue is empty. Bit 3, neither packet port carries a packet,
        sampled a cycle before bits 0 and 1.
@@ -570,8 +575,9 @@ below. Where the order is free, the testbench must accept either outcome.
        CREDIT_ERRORS rises by one.
    * - A credit return within one cycle of a packet to the same destination,
        with nothing else outstanding
-     - Free. The return may count against that packet or as an error. A router
-       never returns a credit for a packet it has not received.
+     - Counts against that packet, from a return in the cycle before the
+       packet is on its port onwards. A router never returns a credit for a
+       packet it has not received.
    * - A queue written and read in one cycle
      - The write goes first and the read waits. Nothing is seen at the ports
        beyond the order that is free already.

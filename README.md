@@ -200,9 +200,8 @@ yet closed.
   the case W3 (a reset of both
   domains of one cycle during a limit write) is reachable only in the unit
   bench, the output unit bench's timing changes pass on the old RTL too,
-  STATUS bit 3, PACKET_COUNT and CREDIT_ERRORS lag the ports by one more
-  cycle, and the drain's registered address and data load in every cycle
-  without a clock gate.
+  and the drain's registered address and data load in every cycle without a
+  clock gate.
 - The channels between SRAMs were the routing limit up to T10b (T4 kept
   18,659 violations after five passes, T10b 1,894 after four). With the
   unit columns in x order, T14 routed clean after eight passes, but the
