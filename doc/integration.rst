@@ -182,7 +182,13 @@ synchronizers, so each is bounded by one period of its own clock with hold
 released; the bound ignores clock latency and so adds the mean register
 arrival of its clock, which the hand-off constraints hold as the constants
 ``clk_core_mean`` and ``clk_cfg_mean`` of their corner (671.8 and 183.7 ps at
-SS in run T23). The crossings between clk_core and clk_cfg are bounded by one clk_core
+SS in run T23). ``rst_cfg_n`` also feeds a second synchronizer, in clk_core,
+for the reset of both domains; its path there has a bound of its own,
+565.8 ps from the pin (the share that ``rst_core_n`` has behind its input
+delay), counted from clk_cfg behind the pin's 2.0 ns input delay, so that the
+two pins' paths into their clk_core synchronizers differ by far less than
+resets 2 clk_core cycles apart at the pins allow (Gaylord-CMU specification,
+section 8.3). The crossings between clk_core and clk_cfg are bounded by one clk_core
 period and released from hold. In ``shift`` mode both clocks run at 10 ns and
 every port has 40% of it.
 
@@ -321,7 +327,10 @@ are met at SS, TT and FF in run T23 (hold at FF +3.0 ps, from the input
 Each clock domain has its own reset pin, active low, and each may be reset
 alone while the other runs. The effect of each reset at each port, the
 minimum pulse of 4 cycles of its own clock and the reset of both domains at
-power-up are specified in Gaylord-CMU interface, section 7. No port accepts a
+power-up are specified in Gaylord-CMU interface, section 7. Resets whose low
+periods are at least 2 clk_core cycles apart at the pins are resets of one
+domain each; the chip keeps that separation at the pins, and the block's
+constraints keep the skew of its own paths inside it. No port accepts a
 transfer while the logic behind it is in reset. In particular ``atom_ready`` is
 low from the first cycle of a core reset, and credit returns are still
 counted during it.

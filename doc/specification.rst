@@ -755,6 +755,35 @@ synchronized resets in clk_core. ``rst_core_n`` is not synchronized into
 clk_cfg. For a reset of both domains the two pins must be low together for at
 least 4 clk_cfg cycles (20 ns).
 
+Resets whose low periods are at least 2 clk_core cycles apart at the pins are
+resets of one domain each (Gaylord-CMU interface, section 7), so the two
+clk_core synchronizers, ``u_core_reset_sync`` and ``u_cfg_reset_core_sync``,
+must never take both pins low at one edge. Let one pin rise at t and the other
+fall at t + S, with S at least 2 x 943 = 1,886 ps. Each edge reaches the D pin
+of its first synchronizer flop after its path delay; counted against the clock
+arrival at each flop, the two edges are S - d apart there, where d is the
+rising pin's path delay less its flop's clock arrival, less the same for the
+falling pin. One clock edge takes both pins low only if it falls inside both
+flops' sampling windows, so only if S - d is less than the window w, the
+flop's setup time plus its hold time: at most 92.2 ps over the library's tables
+for the synchronizer flop (SDFHx1) at every corner and threshold voltage. A
+first flop that goes metastable resolves to either value at that same edge, so
+it adds nothing. The rule therefore allows the two paths a skew d of up to
+2 x 943 - 92.2 = 1,793.8 ps, either way.
+
+The constraints hold each path from its pin into its clk_core synchronizer to
+core_period - core_budget = 565.8 ps, less the flop's setup time: ``rst_core_n``
+by its pin bound of one core period behind its input delay of 40%, and
+``rst_cfg_n`` by a ``set_max_delay`` of its own to ``u_cfg_reset_core_sync``,
+which counts from clk_cfg and so adds the same 565.8 ps to the pin's input
+delay of 2.0 ns. The pin's own bound of one clk_cfg period, which keeps its
+clk_cfg synchronizer, would allow that path about 3 ns. Hold is released on
+both paths, so neither is taken as shorter than 0, and d is at most 565.8 ps
+plus the difference of the two flops' clock arrivals, which is at most the
+clk_core tree's skew. In shift, at 10 ns, each pin's bound of one shift period
+behind its input delay of 40% holds both paths under 6 ns against an allowed
+skew of 2 x 10,000 - 92.2 = 19,907.8 ps, and no bound of its own is needed.
+
 The effect of each reset is listed below.
 
 .. list-table::
