@@ -9,9 +9,9 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T23: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T24: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T23, the latest build
+The picture shows the routed and filled block of run T24, the latest build
 (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
@@ -23,40 +23,55 @@ the drain (yellow) at the east end.
 
 ## Status
 
-The design is **signed off** in run T23 (record T23, flow 51dabe1, RTL
-b0f0867): T20's route with the ECO chain of e7638b4 (two repair rounds, the
-late clock stage with useful skew, a third and a fourth round) and the clock
-fix of 51dabe1 after it, which moves or buffers the slow register clock pins
-at their leaves and delays the leaf of the early port registers. `make
-signoff` of 51dabe1 (twelve threads) ended:
+The design at this commit is **not signed off**. Its functional constraints
+now hold `rst_cfg_n` into its clk_core synchronizer to 565.8 ps from the pin
+(Gaylord-CMU specification, section 8.3), which changed the constraints of
+the design that run T23 had signed off (flow 51dabe1, `SIGNOFF PASS cmu: 29
+passed`). T23's build folder was lost with its machine, so the design was
+built again from clean checkouts (record T24), and neither synthesis nor the
+clock tree stage repeats from run to run: two clean checkouts wrote
+different netlists, and the tree stage, run twice on one input with the same
+constraints, mirrored 32,410 and 32,409 instances. A clean checkout therefore does not
+build T23's databases again, and the ECO chain, which closed T20's route,
+did not close T24's.
 
-    SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    ok    signoff     PASS     build/signoff/cmu/report.json
+Run T24 built the whole flow from a clean checkout of 4e6471a (T23's
+constraints; twelve threads) to the final stage; the final stage, its views
+and `make signoff` of bd10899 then ran with the new constraints (the layout databases
+dated after them; the stages that read them wrote the same bytes for global
+and detailed placement, record T24). `make signoff` ended:
+
+    SIGNOFF FAIL cmu (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  signoff     FAIL     build/signoff/cmu/report.json, exit status 1
     ok    scan        PASS     SCAN PASS 16 chains, 2145 shift cycles, exit status 0
     ok    own checks  PASS     7 checks, failed: none, exit status 0
-    make signoff accepted with SIGNOFF PASS
+    make signoff FAILED
 
-On the same database, `signoff run signoff/cmu.toml --release -j 6` ended
-`SIGNOFF PASS cmu: 29 passed`, and `signoff run signoff/cmu.toml --record
--j 6` ended `SIGNOFF PASS cmu: 28 passed` (the record check not applicable
-while it writes) and wrote `runs/signoff.csv`.
+- slack: setup func SS -26.1 ps at 2 endpoints (the enable of the split's
+  broadcast clock gate `u_split.g_dest[1].g_group[1].broadcast_gate`; TT
+  +160.2 ps, FF +233.7 ps, shift met), hold func FF -10.7 ps at 6 endpoints
+  and shift TT -3.5 ps, FF -19.6 ps at 8 (the input `crd0_valid` to
+  `u_drain.return0_valid`; func SS +5.2 ps, TT +7.4 ps).
+- record: the setup and hold figures against T23's record, and the new
+  exception (16 exceptions against 15, 229 excepted endpoints against 228,
+  the sum of the bounds 20.446 ns against 17.741 ns). `runs/signoff.csv` is
+  still T23's and was not recorded again from a failing database.
+- The new bound is met: `rst_cfg_n` to `u_cfg_reset_core_sync` +470.4 ps at
+  SS, +503.8 ps at TT and +520.5 ps at FF under bounds of 2,740.2, 2,692.1
+  and 2,665.8 ps, and the two clk_core synchronizer flops are clocked 2.4 ps
+  apart at SS (sign-off's timing tables, `runs/t24_reports.txt`).
+- Met in T24's sign-off: clocks (port registers within 39.7 ps of the mean at
+  SS, 42.4 ps at TT, 44.4 ps at FF; clock slew at most 56.3 ps at TT),
+  electrical (worst 307.3 ps at SS), routing, LVS (0 shorts, 0 of 102,600
+  nets open), DRC (nothing judged), IR drop 1.53% on VDD and 1.24% on VSS,
+  rtl, gatesim, equiv, bench, coverage, mutants, crossings, sdc,
+  exceptions, constrained, goals and the rest.
 
-The build folder held T21a's databases through the fourth round's
-extraction, copied and dated in stage order; the clock fix, the final stage
-and sign-off ran on them. Run T23r repeated the ECO chain from T20's route
-and wrote the same databases, byte for byte (record T23). Release 1.0 is the annotated tag `v1.0` on commit
-d457450 (run T20c, not signed off).
-
-Met in T23's sign-off, in both modes: setup (func SS +0.36 ps, TT +178.3
-ps, FF +253.0 ps; shift SS +734.2 ps), hold (func SS +5.9 ps, TT +5.8 ps, FF
-+3.6 ps; shift FF +3.0 ps), clocks (port registers within 39.8 ps of the
-mean at SS, 42.4 ps at TT and 44.5 ps at FF against 47.15 ps; clock slew at
-most 59.1 ps at TT against 60 ps), electrical (no pin over 320 ps),
-routing, LVS (0 shorts, 0 of 102,827 nets open), DRC (nothing judged in the
-114-window sample), static IR drop 1.39% on VDD and 1.15% on VSS, rtl (7 of
-7), gatesim (24 of 24), equiv, bench, coverage, mutants, crossings, goals
-and the rest. Several of these have little margin; they are listed under
-the known weaknesses.
+Run T24b, the whole flow from a clean checkout of this design's constraints,
+was stopped in its first ECO round (setup -318.5 ps on its route) to give
+T24's sign-off the machine. Release 1.0 is the annotated tag `v1.0` on commit
+d457450 (run T20c, not signed off). The figures of T23 below were measured
+under the earlier constraints; each row names its run.
 
 Not met, with its best figure:
 
@@ -68,15 +83,16 @@ Not met, with its best figure:
   built; the tree is the stock builder's with the balancing steps and the
   ECO's clock stages after it (row `clock_trunk`).
 - Global route overflow of 27 on the first route and 17 on the fresh route
-  (run T20); the detailed route is clean (row `grt_overflow`).
-- The signed-off database was not built from a clean checkout in one run.
-  Run T23r built the ECO chain again from T20's route with the committed
-  flow (twelve threads), and every database that it wrote equals T21's,
-  T21a's and T23's byte for byte; T20 built the stages up to the route from
-  a clean checkout with scripts that have not changed since (record T23).
+  (run T20; T24 30 and 35, T24b 17 and 16); the detailed route
+  is clean (row `grt_overflow`).
+- Setup and hold at this commit (run T24, above): the design is not signed
+  off. The last SIGNOFF PASS is T23's, under the earlier constraints.
+- The flow does not repeat from a clean checkout: synthesis and the clock
+  tree stage write different databases from run to run (record T24). Run
+  T23r's byte-for-byte repeat of the ECO chain holds from a given route only.
 
-The hand-off views of T23's final database were built by `make handoff`
-and read back, every line passing (Gaylord-CMU integration, section 1).
+The hand-off views of T24's final database were built by `make handoff`
+with the new constraints (Gaylord-CMU integration, section 1).
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see Gaylord-CMU runs, the run table).
@@ -98,8 +114,8 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T23, 51dabe1 | met | survivors and their reasons in `tb/notes.rst` |
 | Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T23, 51dabe1 | met | The unreachable lane saturation is left out with its proof. |
 | clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.4 ps at TT, 44.5 ps at FF (none of 418 beyond 47.15 ps, the latest the drain's packet registers); clock slew at TT at most 59.1 ps on 10,668 register pins (limit 60) | T23, 51dabe1 | met | the clock fix delayed leaf 17 (the register port and the reset synchronizers) by 23.4 ps at SS and moved or buffered 4 slow pins (record T23). Flow's report: mean insertion 671.8 ps, skew 165.9 ps at SS with the skew delays (427.1 and 114.6 ps at FF). T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +0.36 ps, TT +178.3 ps, FF +253.0 ps; shift met (SS +734.2 ps) | T23, 51dabe1 | met | useful skew at the capture clocks (late clock stage) and a fourth ECO round; the clock fix repairs nothing; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T14r -198.4 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.9 ps, TT +5.8 ps, FF +3.6 ps (scan input of `u_cfg.u_regs.box_count[8]`, behind the port delay); shift SS +5.9 ps, TT +5.8 ps, FF +3.0 ps (input `crd1_dest[1]`) | T23, 51dabe1 | met | hold repaired at each port's lighter load of the two modes; hold buffers: 4,671 in the hold stage, 1,203, 81, 657 and 15 in the four ECO rounds, none in the clock fix; T21a func FF +5.0 ps; T20c shift FF -6.1 ps; T14r -113.4 ps; T1 -130.0 ps after 15,728 |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -26.1 ps at 2 endpoints (a clock gate enable in the split), TT +160.2 ps, FF +233.7 ps; shift met (SS +794.5 ps) | T24, 4e6471a layout, bd10899 constraints | open | T23 (51dabe1, earlier constraints): func SS +0.36 ps, TT +178.3 ps, FF +253.0 ps, met; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.2 ps, TT +7.4 ps, FF -10.7 ps at 6 endpoints; shift TT -3.5 ps, FF -19.6 ps at 8 (input `crd0_valid` to `u_drain.return0_valid`) | T24, 4e6471a layout, bd10899 constraints | open | T23 (earlier constraints): func FF +3.6 ps, shift FF +3.0 ps, met; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
 | Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
 | Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's, the clock stage's and the clock fix's route 0 (T23: 77, 2, 4, 0); sign-off routing passes | T23, 51dabe1 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.39% on VDD, 1.15% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T23, 51dabe1 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T21a the same; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
@@ -108,7 +124,7 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,691 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,827 nets open | T23, 51dabe1 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T23, 51dabe1 | met | 3,151 of 11,118 differed in T1 |
 | Power, `test=workload` at TT | reported | 95.78 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T23, 51dabe1 | reported | T21a 95.79 mW; T20c 95.68 mW |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), `make signoff` with scan and every own check passing | T23, 51dabe1 | met | T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN (open: slack, clocks, electrical) |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: slack, record), `make signoff`; scan passes | T24, 4e6471a layout, bd10899 constraints | open | T23 (51dabe1, earlier constraints): SIGNOFF PASS (29 passed); T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN |
 
 `signoff run signoff/cmu.toml --release` on T23's final database ended
 SIGNOFF PASS (29 passed); on release 1.0 (run T20c) it had ended SIGNOFF
