@@ -14,10 +14,16 @@ west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
 The figures in this document come from run T23 (RTL b0f0867, flow
-51dabe1), the latest build, and each names it; release 1.0 (run T20c) is
-described in the run records. Run T23 is signed off: ``make signoff`` gave
-SIGNOFF PASS with the scan shift simulation and every own check passing
-(Gaylord-CMU specification, section 14). Figures that rest on the SRAM's
+51dabe1), and each names it; release 1.0 (run T20c) is described in the run
+records. Run T23 was signed off under the constraints of its commit:
+``make signoff`` gave SIGNOFF PASS with the scan shift simulation and every
+own check passing (Gaylord-CMU specification, section 14). Its databases
+are lost. The constraints now bound ``rst_cfg_n`` into its clk_core
+synchronizer (section 3), and the latest build, run T24, is not signed off:
+``make signoff`` with those constraints gave SIGNOFF FAIL on setup
+(-26.1 ps at SS) and hold (-19.6 ps at FF in shift), with the new bound met
+by +470.4 ps at SS (Gaylord-CMU runs, record T24). Views for the chip
+should wait for a signed-off build. Figures that rest on the SRAM's
 typical-only Liberty are marked as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,

@@ -92,7 +92,8 @@ Not met, with its best figure:
   T23r's byte-for-byte repeat of the ECO chain holds from a given route only.
 
 The hand-off views of T24's final database were built by `make handoff`
-with the new constraints (Gaylord-CMU integration, section 1).
+with the new constraints and read back, every line passing (Gaylord-CMU
+integration, section 1); the database is not signed off.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see Gaylord-CMU runs, the run table).
