@@ -102,6 +102,7 @@ SKEW_VARS      = ECO_SKEW ECO_CLOCK_NET_PATTERN ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_
                  ECO_SKEW_TARGET_PS ECO_SKEW_MARGIN_PS ECO_SKEW_HOLD_MARGIN_PS ECO_SKEW_LEVELS ECO_SKEW_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_STEP_FAST_PS ECO_SKEW_MAX_BUFFERS ECO_SKEW_MAX_CELLS
 ECO4_VARS      = ECO4_REPAIR_TNS_PCT ECO4_SETUP_PASSES
 CLKFIX_VARS    = ECO_FIX_SLEW_PS ECO_FIX_RADIUS_UM ECO_FIX_TARGET_SLEW_PS ECO_FIX_BUFFER ECO_FIX_BUFFER_PS ECO_FIX_CRPR_PS ECO_PORT_PULL_PS ECO_PORT_DELAY_BUFFER ECO_PORT_KEEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
+CLOSE_VARS     = ECO_CLOSE_SETUP_MARGIN ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_SETUP_PASSES ECO_CLOSE_GATE_DELAYS ECO_CLOSE_GATE_HOLD HOLD_CELLS HOLD_BUFFER_PCT
 TRIM_VARS      = ECO_CLOCK_SPLIT_SLEW_PS ECO_PORT_PULL_PS ECO_PORT_PULL_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
 ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 
@@ -230,6 +231,13 @@ $(BUILD)/9_clkfix.odb: $(BUILD)/9_eco4.odb $(BUILD)/9_eco4.spef scripts/eco_clkf
 
 $(BUILD)/9_clkfix.spef: $(BUILD)/9_clkfix.odb scripts/extract.tcl
 	$(call stage,9_clkfix_extract,EXTRACT_INPUT=9_clkfix $(OPENROAD) $(SCRIPTS)/extract.tcl)
+
+# Closing repair on the clock fix's extraction (eco_close.tcl), judged with
+# the constraints read on the extracted wires: clock gates whose enable
+# misses setup take another threshold and a delay ahead of their clock, then
+# setup by sizing and hold, for FINAL_INPUT = 9_close.
+$(BUILD)/9_close.odb: $(BUILD)/9_clkfix.odb $(BUILD)/9_clkfix.spef scripts/eco_close.tcl scripts/eco_route.tcl scripts/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/eco.vars $(BUILD)/close.vars
+	$(call stage,9_close,ECO_INPUT=9_clkfix ECO_OUTPUT=9_close $(OPENROAD) $(SCRIPTS)/eco_close.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT).odb scripts/final.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/final.vars
 	$(call stage,9_final,$(OPENROAD) $(SCRIPTS)/final.tcl)

@@ -266,9 +266,25 @@ export FILL_CELLS       = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_A
 # delay ahead of the leaf of the early port registers, with no repair after
 # it. FINAL_INPUT = 9_eco5 adds the clock trim (9_trim) and a fifth round
 # instead; in run T21b its route left setup at -4.0 ps (flow's extraction),
-# so it is not the default.
-export FINAL_INPUT        = 9_clkfix
+# so it is not the default. Since run T25 the closing repair (9_close)
+# follows the clock fix and the final stage reads it.
+export FINAL_INPUT        = 9_close
 export ECO_SLEW_MARGIN    = 10
+# The closing repair (9_close, eco_close.tcl) repairs setup within
+# ECO_CLOSE_SETUP_MARGIN at SS and hold within ECO_CLOSE_HOLD_MARGIN, with
+# the constraints read on the extracted wires. In run T24 the fourth
+# round's route took 7.2 ps from the setup that its session had left at the
+# clock gate's enable (-18.9 to -26.1 ps), hence the larger setup margin.
+export ECO_CLOSE_SETUP_MARGIN = 8
+export ECO_CLOSE_HOLD_MARGIN  = 5
+export ECO_CLOSE_SETUP_PASSES = 5
+# Delays that the closing repair may put ahead of a clock gate's clock pin,
+# and the hold slack that a gate's change may leave the registers behind it
+# before the hold repair (in run T25 every delay ahead of the split's
+# broadcast gates took 4 ps or more of hold from their registers at FF)
+export ECO_CLOSE_GATE_HOLD    = 2
+export ECO_CLOSE_GATE_DELAYS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                                HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
 # The fourth round (9_eco4) repairs setup at every failing endpoint: with 10%
 # the third round of run T21 worked on 1 of its 12 failing endpoints and
 # left 3 (-11.5 ps at SS in sign-off).

@@ -7,7 +7,6 @@ set stage_corners {slow fast}
 source $::env(SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 # ============================================================================
 # Hand-off
@@ -19,7 +18,6 @@ write_db      $::env(BUILD)/final.odb
 write_def     $::env(BUILD)/final.def
 write_verilog $::env(BUILD)/final.v
 write_verilog -include_pwr_gnd $::env(BUILD)/final_power.v
-write_sdc     $::env(BUILD)/final.sdc
 write_abstract_lef -bloat_occupied_layers $::env(BUILD)/cmu.lef
 
 # ============================================================================
@@ -31,6 +29,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
 read_spef -corner slow $::env(BUILD)/final.spef
 read_spef -corner fast $::env(BUILD)/final.spef
+
+# The constraints are read on the extracted wires, since the port budgets
+# count from the register nearest the mean clock arrival that they pick when
+# they are read, as in sign-off's sessions.
+read_constraints $::env(SDC_FUNC)
+write_sdc $::env(BUILD)/final.sdc
 
 # ============================================================================
 # Reports
