@@ -8,9 +8,12 @@ set stage_input [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) 
 source $::env(SCRIPTS)/setup.tcl
 
 if {$stage_input eq "final"} {
+    # The extraction first: the port budgets count from the register
+    # nearest the mean clock arrival that the constraints pick when they are
+    # read, as sign-off picks it on its extracted wires
     set ::clock_tree_built 1
-    read_constraints $::env(SDC_FUNC)
     read_spef $::env(BUILD)/final.spef
+    read_constraints $::env(SDC_FUNC)
 } else {
     read_constraints $::env(SDC_FUNC)
     estimate_parasitics -placement
