@@ -13,18 +13,15 @@ south edge, and its register port, clocks, resets and scan ports enter on the
 west edge. Ports, transfers and the register map are specified in Gaylord-CMU
 interface, and the design in Gaylord-CMU specification.
 
-The figures in this document come from run T23 (RTL b0f0867, flow
-51dabe1), and each names it; release 1.0 (run T20c) is described in the run
-records. Run T23 was signed off under the constraints of its commit:
-``make signoff`` gave SIGNOFF PASS with the scan shift simulation and every
-own check passing (Gaylord-CMU specification, section 14). Its databases
-are lost. The constraints now bound ``rst_cfg_n`` into its clk_core
-synchronizer (section 3), and the latest build, run T24, is not signed off:
-``make signoff`` with those constraints gave SIGNOFF FAIL on setup
-(-26.1 ps at SS) and hold (-19.6 ps at FF in shift), with the new bound met
-by +470.4 ps at SS (Gaylord-CMU runs, record T24). Views for the chip
-should wait for a signed-off build. Figures that rest on the SRAM's
-typical-only Liberty are marked as estimates.
+The figures in this document come from run T25, and each names it; release
+1.0 (run T20c) is described in the run records. Run T25 is the layout of
+run T24 (a clean checkout of 4e6471a, RTL as at b0f0867) with the closing
+repair of Gaylord-CMU specification, section 11.6 (flow 39d83a8), under
+the constraints that bound ``rst_cfg_n`` into its clk_core synchronizer
+(section 3). It is signed off: ``make signoff`` gave SIGNOFF PASS with the
+scan shift simulation and every own check passing (Gaylord-CMU
+specification, section 14, and Gaylord-CMU runs, record T25). Figures that
+rest on the SRAM's typical-only Liberty are marked as estimates.
 
 The hand-off views are built from the final database by ``make handoff``,
 which runs the flow's hand-off target, into ``build/cmu/handoff``. They are
@@ -45,11 +42,11 @@ File                   Contents
 ``pinmap.txt``         outline, pin map by edge and the M9 straps, from the final database
 ====================== ==============================================================
 
-The views of run T23, with their sizes in bytes: ``cmu.gds`` 176,707,330,
-``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,307, ``cmu_ff.lib`` 425,832,
-``cmu.v`` 24,395,109, ``cmu.spef`` 211,304,975, ``cmu_func_ss.sdc`` and
-``cmu_func_ff.sdc`` 7,386 each, ``cmu_shift_ss.sdc`` and
-``cmu_shift_ff.sdc`` 5,174 each. Every line of their read-back passed
+The views of run T25, with their sizes in bytes: ``cmu.gds`` 176,862,644,
+``cmu.lef`` 78,812, ``cmu_ss.lib`` 427,039, ``cmu_ff.lib`` 425,668,
+``cmu.v`` 24,391,099, ``cmu.spef`` 211,538,108, ``cmu_func_ss.sdc`` and
+``cmu_func_ff.sdc`` 8,328 each, ``cmu_shift_ss.sdc`` and
+``cmu_shift_ff.sdc`` 5,585 each. Every line of their read-back passed
 (section 9).
 
 The kit's SRAM has no layout, so the SRAM cell of the GDS is empty and DRC and
@@ -73,10 +70,10 @@ the SPEF with the ``shift`` constraints.
 -----------
 
 The outline, frozen with the RTL in run T1, is listed below as
-``pinmap.txt`` of run T23 gives it.
+``pinmap.txt`` of run T25 gives it.
 
 =================== ==========================================================
-Item                Value (run T23)
+Item                Value (run T25)
 =================== ==========================================================
 Die                 560.304 x 91.800 um, origin at the south-west corner
 Core                558.144 x 89.640 um, 1.08 um inside the die on every side
@@ -94,7 +91,7 @@ chip's rules for rows beside a macro.
 -----------
 
 Every signal pin is a rectangle of 0.024 by 0.240 um on the die edge. The pins
-of run T23 are listed below by edge, in order from west to east on the north
+of run T25 are listed below by edge, in order from west to east on the north
 and south edges and from north to south on the west edge. Coordinates are pin
 centers in um.
 
@@ -187,8 +184,8 @@ clocks by ``BUFx4_ASAP7_75t_R``, and output loads of 2 fF on the atom port,
 synchronizers, so each is bounded by one period of its own clock with hold
 released; the bound ignores clock latency and so adds the mean register
 arrival of its clock, which the hand-off constraints hold as the constants
-``clk_core_mean`` and ``clk_cfg_mean`` of their corner (671.8 and 183.7 ps at
-SS in run T23). ``rst_cfg_n`` also feeds a second synchronizer, in clk_core,
+``clk_core_mean`` and ``clk_cfg_mean`` of their corner (645.4 and 174.4 ps at
+SS in run T25). ``rst_cfg_n`` also feeds a second synchronizer, in clk_core,
 for the reset of both domains; its path there has a bound of its own,
 565.8 ps from the pin (the share that ``rst_core_n`` has behind its input
 delay), counted from clk_cfg behind the pin's 2.0 ns input delay, so that the
@@ -221,19 +218,19 @@ earliest port registers (the clock fix); the trunk and
 spine of Gaylord-CMU specification, section 11.5, are not built as
 structures of their own. clk_cfg serves only
 the port side of the register-port crossing. The insertion
-delay from the clock pin to the registers in the final database of run T23
+delay from the clock pin to the registers in the final database of run T25
 is listed below.
 
 ==================================== ============ ============ =====
 Figure                               SS           FF           Run
 ==================================== ============ ============ =====
-clk_core mean insertion              671.8        427.1        T23
-clk_core early and late mean         626.3, 717.2 399.5, 454.7  T23
-clk_core least and largest           617.4, 783.3 392.8, 507.4 T23
-clk_core skew                        165.9        114.6        T23
-SRAM clock pins, least and largest   350.0, 450.4 239.8, 288.9 T23
-clk_cfg mean insertion               183.7        106.0        T23
-clk_cfg early and late mean          169.4, 198.1 98.2, 113.8  T23
+clk_core mean insertion              645.4        407.8        T25
+clk_core early and late mean         601.9, 689.0 381.4, 434.3  T25
+clk_core least and largest           580.6, 729.3 369.0, 465.3  T25
+clk_core skew                        148.7        96.3         T25
+SRAM clock pins, least and largest   361.8, 472.6 236.5, 302.8  T25
+clk_cfg mean insertion               174.4        100.0        T25
+clk_cfg early and late mean          160.7, 188.1 92.7, 107.4   T25
 ==================================== ============ ============ =====
 
 Values are in ps. The mean is taken over the flops of the clock (10,591 on
@@ -250,11 +247,11 @@ arcs, so the chip's timing sees it, but a tree builder that does not read the
 models must be given the mean insertion as the insertion delay of the
 ``clk_core`` pin.
 The SRAM clock pins are set against the register tree inside the block and
-need nothing from the chip. In run T23 sign-off finds the port registers
-within 39.8 ps of the mean at SS, 42.4 ps at TT and 44.5 ps at FF (the
+need nothing from the chip. In run T25 sign-off finds the port registers
+within 39.8 ps of the mean at SS, 42.3 ps at TT and 44.3 ps at FF (the
 latest, the drain's packet registers, after the mean), against the 47.15 ps
 that it allows; a chip-level tree that moves the block's mean by more than
-2.6 ps at FF takes them beyond it. The register tree's skew of 165.9 ps at
+2.8 ps at FF takes them beyond it. The register tree's skew of 148.7 ps at
 SS is mostly the ECO's useful-skew delays, which stand behind registers
 that are not port registers (Gaylord-CMU specification, section 11.6).
 
@@ -262,7 +259,7 @@ that are not port registers (Gaylord-CMU specification, section 11.6).
 =========
 
 ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, across the full height of
-the block. In run T23 there are 55 VDD and 55 VSS straps, in pairs 2.6 um
+the block. In run T25 there are 55 VDD and 55 VSS straps, in pairs 2.6 um
 apart (VSS x = 4.320 to 552.952 um, VDD x = 6.920 to 555.552 um), with gaps of
 8.343 to 16.700 um between neighbouring straps of one rail. The chip joins them from above (V9 and Pad) or with M9 of its
 own that lines up with them. The straps stop about 1 um inside the north and
@@ -271,12 +268,13 @@ south die edges, so they cannot be joined by abutment.
 The specification allows a static drop of 2% per rail (12.6 mV at 0.63 V)
 inside the block, measured from its M9 supply pins, with each SRAM taken as
 3 mW. This is the block's own share of the chip's budget, because the drop of
-the chip's grid up to those pins adds to it. Run T23 measured 1.39% on VDD
-(9.74 mV, at a clock buffer at x = 411.0 um near the south edge) and 1.15%
-on VSS (8.03 mV, at queue 8's SRAM clock buffer near the north edge),
-static, with the supply applied at every M9 strap, so the block's share is
-met with 0.6 points to spare. Sign-off takes each SRAM at 6 mW, twice the
-specification's 3 mW. The sign-off power of run T23 is 95.78 mW at TT on
+the chip's grid up to those pins adds to it. Run T25 measured 1.53% on VDD
+(10.7 mV, at queue 7's SRAM clock buffer at x = 484.8 um near the north
+edge) and 1.24% on VSS (8.69 mV, at a clock buffer of the register tree at
+x = 192.7 um), static, with the supply applied at every M9 strap, so the
+block's share is met with 0.47 points to spare. Sign-off takes each SRAM at
+6 mW, twice the specification's 3 mW. The sign-off power of run T25 is
+95.97 mW at TT on
 ``test=workload`` (estimate, resting on the SRAM's typical model; 60.05 mW
 of it is the SRAMs as sign-off takes them).
 
@@ -304,11 +302,11 @@ its own, and the two share no signal inside the block.
 
 Every flop is a scan flop, and the SRAMs are not on the chains. In ``shift``
 mode ``scan_en`` is held at 1, which also opens every clock gate, and both
-clocks run at 100 MHz from the tester. The chains of run T23 are listed below
+clocks run at 100 MHz from the tester. The chains of run T25 are listed below
 (Gaylord-CMU specification, section 9.2).
 
 ====== ========= ============= ==========================================
-Chains Clock     Length (T23)  Region
+Chains Clock     Length (T25)  Region
 ====== ========= ============= ==========================================
 0-14   clk_core  706 to 707    along the strip, ordered along the clock tree
 15     clk_cfg   77            register port, clk_cfg side
@@ -323,9 +321,9 @@ inverted and the tester must expect that. In ``func`` mode ``scan_en`` must be
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 in ``shift`` mode the registers behind the clock gates are untimed there,
 under the block's own constraints and the hand-off ones alike (14,177
-endpoints in run T23). The sign-off run times them; shift setup and hold
-are met at SS, TT and FF in run T23 (hold at FF +3.0 ps, from the input
-``crd1_dest[1]``; Gaylord-CMU specification, section 14).
+endpoints in run T25). The sign-off run times them; shift setup and hold
+are met at SS, TT and FF in run T25 (hold at FF +3.2 ps, at a scan input
+of the split's broadcast copy; Gaylord-CMU specification, section 14).
 
 8. Resets and register port
 ===========================

@@ -1253,7 +1253,8 @@ route that stops on a pin without access point (DRT-1231) takes up that
 net's wires too and starts again. The chain is: two repair rounds on the
 route, each on the extraction of its input; a clock stage on the second
 round's extraction; a third and a fourth repair round; a clock fix on the
-fourth round's extraction; then the final stage. The fourth round repairs setup at every failing endpoint, the others
+fourth round's extraction; the closing repair on the clock fix's
+extraction; then the final stage. The fourth round repairs setup at every failing endpoint, the others
 at the worst 10% of the total negative slack. A clock trim on the fourth
 round's extraction and a fifth round can follow (``FINAL_INPUT`` of
 ``9_eco5``); in run T21b they left setup 4.0 ps short, so they are not part
@@ -1289,7 +1290,7 @@ its paths out have the time.
 
 The clock fix (``9_clkfix``, the default since run T23) mends the same two
 checks at the leaves only, so that no net above a leaf gains load and no
-leaf with far registers is routed again, and it repairs nothing after it:
+leaf with far registers is routed again, and it resizes no cell:
 
 a. A register clock pin over 75 ps of slew at SS (sign-off's 60 ps at TT
    was over at 83 to 101 ps in the flow on run T21a, and the next pins, at
@@ -1308,6 +1309,41 @@ b. A leaf with port registers more than 44 ps ahead of the mean at SS gets a
    if every register of the leaf keeps 3 ps of setup and hold slack, or what
    it had. In run T23 leaf 17 (the register port and the reset
    synchronizers) came 23.4 ps later at SS and 13.5 ps at FF.
+
+The closing repair (``9_close``, the default since run T25) follows the
+clock fix and mends the last setup and hold misses, judged as sign-off
+judges them. The port budgets count from the register nearest the mean
+clock arrival, which the constraints pick when they are read; the repair
+rounds, the clock stages and the clock fix read the constraints before
+their extraction and so pick it on clock latencies without wires. On T24's
+clock fix that put the register 15.5 ps later at FF, and the rounds saw
+hold from ``crd0_valid`` met with 5.0 ps where sign-off found -10.7 ps in
+func and -19.6 ps in shift. The closing repair, and the final stage, read
+the extraction first. Then:
+
+a. Each clock gate whose enable has less than 8 ps of setup slack tries
+   the three thresholds of its size, each alone and behind each of six
+   delays ahead of its clock pin (BUFx2 in three thresholds, BUFx4 RVT,
+   HB1 in two). The threshold sets the enable's setup time (about 54 ps
+   at SS for the RVT ICGx1 of the RTL and 20 ps less for the SLVT one) and
+   the gate's own delay, and the delay moves the gate's clock later, so
+   the enable gains both while the clock of the registers behind the gate
+   moves by their difference. A choice is kept only if those registers'
+   setup, in and out, stays at least the lesser of 8 ps and what it was,
+   and their hold and the enable's at least the lesser of 2 ps and what it
+   was (the hold repair then takes hold back to 5 ps); of those kept, the
+   one with the most setup slack at the least of the enable and the
+   registers' inputs and outputs is taken.
+b. Setup by sizing, threshold and pin swaps at every endpoint within 8 ps.
+c. Hold with a 5 ps margin, each port at the lighter of its two modes'
+   loads, as in the repair rounds.
+
+In run T25 the broadcast gate of destination 1, group 1, whose enable
+path runs from the sequencer across the split to a gate clocked 234 ps
+before the launching register at SS, went to SLVT behind a BUFx2 LVT
+(enable -26.1 to +12.1 ps in the session), that of destination 0, group 1,
+to SLVT behind a BUFx2 SLVT (-6.0 to +30.2 ps), and two gates within the
+margin changed too; 27 cells were resized and 49 hold buffers went in.
 
 The incremental global route takes the signal layers for a leaf that it
 routes again: in the first try of run T23 it laid leaf 17, 77 um on M4 in
@@ -1725,12 +1761,14 @@ of 53% is given in section 11.1: a die of 560.304 x 91.800 um (51,435.9 um2)
 around a core of 558.144 x 89.640 um, aspect 6.23. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-Run T23 (RTL b0f0867, flow 51dabe1, record T23) is signed off: ``make
-signoff`` ended SIGNOFF PASS with 29 checks passed in both modes, the scan
-shift simulation and all seven own checks passing, and ``signoff run
---release`` on the same database ended SIGNOFF PASS as well. Its route is
-run T20's, and its ECO chain is run T21a's with the clock fix of section
-11.6 after it. The rows left in ``signoff/pending`` are the project's own
+Run T25 (record T25) is signed off: ``make signoff`` ended SIGNOFF PASS
+with 29 checks passed in both modes, the scan shift simulation and all
+seven own checks passing. Its layout is run T24's, a clean checkout of
+4e6471a (RTL as at b0f0867) built through the clock fix, with the closing
+repair of section 11.6 (flow 39d83a8) after it, under the constraints that
+bound ``rst_cfg_n`` into its clk_core synchronizer (section 8.3). Run T23,
+under the earlier constraints, had been signed off as well; its databases
+were lost. The rows left in ``signoff/pending`` are the project's own
 (cell count, outline, global-route overflow, the trunk and spine of section
 11.5), which sign-off does not judge.
 
@@ -1742,16 +1780,16 @@ pending rows that no longer had a failure under them. The main figures of
 the run are listed below.
 
 ====================================== ========================== ========================== ==========================
-Item                                   Run T1                     Run T14r                   Run T23
+Item                                   Run T1                     Run T14r                   Run T25
 ====================================== ========================== ========================== ==========================
-Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -198.4 ps / met / met      +0.36 / +178.3 / +253.0 ps
-Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -92.7 / -107.9 / -113.4 ps +5.9 / +5.8 / +3.6 ps
-Port registers against the mean        up to 94.8 ps (FF)         up to 61.4 ps (SS)         up to 44.5 ps (FF)
-Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 136.6 ps, 64 pins    up to 59.1 ps, none over
+Setup, func, SS / TT / FF              -358.9 / -118.2 / -17.0 ps -198.4 ps / met / met      +2.8 / +160.1 / +233.5 ps
+Hold, func, SS / TT / FF               -118.8 / -114.4 / -130.0   -92.7 / -107.9 / -113.4 ps +4.3 / +7.5 / +3.2 ps
+Port registers against the mean        up to 94.8 ps (FF)         up to 61.4 ps (SS)         up to 44.3 ps (FF)
+Clock slew, limit 60 ps at TT          up to 421.0 ps, 824 pins   up to 136.6 ps, 64 pins    up to 56.3 ps, none over
 Router violations                      924 after four passes      none, after eight passes   none
 LVS                                    101 shorts                 clean                      clean
 DRC rules in the 114-window sample     13                         none beyond a stock block  none beyond a stock block
-Static IR drop, VDD / VSS              10.03% / 8.48%             1.35% / 1.37%              1.39% / 1.15%
+Static IR drop, VDD / VSS              10.03% / 8.48%             1.35% / 1.37%              1.53% / 1.24%
 ====================================== ========================== ========================== ==========================
 
 Run T14r is the route of run T14, the RTL of commit b0f0867 with the flow

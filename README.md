@@ -9,10 +9,10 @@ them into 128-bit packets in a flip-flop register file, queues them in ten
 It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 (1.06 GHz) at the SS corner (0.63 V, 100 C).
 
-![Routed cmu, run T24: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
+![Routed cmu, run T25: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T24, the latest build
-(see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
+The picture shows the routed and filled block of run T25, the signed-off
+build (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
 sequencer (blue), the split's broadcast copies (teal) beside the slices
@@ -23,55 +23,44 @@ the drain (yellow) at the east end.
 
 ## Status
 
-The design at this commit is **not signed off**. Its functional constraints
-now hold `rst_cfg_n` into its clk_core synchronizer to 565.8 ps from the pin
-(Gaylord-CMU specification, section 8.3), which changed the constraints of
-the design that run T23 had signed off (flow 51dabe1, `SIGNOFF PASS cmu: 29
-passed`). T23's build folder was lost with its machine, so the design was
-built again from clean checkouts (record T24), and neither synthesis nor the
-clock tree stage repeats from run to run: two clean checkouts wrote
-different netlists, and the tree stage, run twice on one input with the same
-constraints, mirrored 32,410 and 32,409 instances. A clean checkout therefore does not
-build T23's databases again, and the ECO chain, which closed T20's route,
-did not close T24's.
+The design at this commit is signed off by run T25 (record T25 in
+Gaylord-CMU runs): `make signoff` on T25's final database ended
 
-Run T24 built the whole flow from a clean checkout of 4e6471a (T23's
-constraints; twelve threads) to the final stage; the final stage, its views
-and `make signoff` of bd10899 then ran with the new constraints (the layout databases
-dated after them; the stages that read them wrote the same bytes for global
-and detailed placement, record T24). `make signoff` ended:
-
-    SIGNOFF FAIL cmu (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  signoff     FAIL     build/signoff/cmu/report.json, exit status 1
+    SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ok    signoff     PASS     build/signoff/cmu/report.json
     ok    scan        PASS     SCAN PASS 16 chains, 2145 shift cycles, exit status 0
     ok    own checks  PASS     7 checks, failed: none, exit status 0
-    make signoff FAILED
+    make signoff accepted with SIGNOFF PASS
 
-- slack: setup func SS -26.1 ps at 2 endpoints (the enable of the split's
-  broadcast clock gate `u_split.g_dest[1].g_group[1].broadcast_gate`; TT
-  +160.2 ps, FF +233.7 ps, shift met), hold func FF -10.7 ps at 6 endpoints
-  and shift TT -3.5 ps, FF -19.6 ps at 8 (the input `crd0_valid` to
-  `u_drain.return0_valid`; func SS +5.2 ps, TT +7.4 ps).
-- record: the setup and hold figures against T23's record, and the new
-  exception (16 exceptions against 15, 229 excepted endpoints against 228,
-  the sum of the bounds 20.446 ns against 17.741 ns). `runs/signoff.csv` is
-  still T23's and was not recorded again from a failing database.
-- The new bound is met: `rst_cfg_n` to `u_cfg_reset_core_sync` +470.4 ps at
-  SS, +503.8 ps at TT and +520.5 ps at FF under bounds of 2,740.2, 2,692.1
-  and 2,665.8 ps, and the two clk_core synchronizer flops are clocked 2.4 ps
-  apart at SS (sign-off's timing tables, `runs/t24_reports.txt`).
-- Met in T24's sign-off: clocks (port registers within 39.7 ps of the mean at
-  SS, 42.4 ps at TT, 44.4 ps at FF; clock slew at most 56.3 ps at TT),
-  electrical (worst 307.3 ps at SS), routing, LVS (0 shorts, 0 of 102,600
-  nets open), DRC (nothing judged), IR drop 1.53% on VDD and 1.24% on VSS,
-  rtl, gatesim, equiv, bench, coverage, mutants, crossings, sdc,
-  exceptions, constrained, goals and the rest.
+Run T25 is run T24's layout (a clean checkout of 4e6471a, built again
+because T23's build folder was lost with its machine) with the closing
+repair that follows the clock fix (Gaylord-CMU specification, section
+11.6), under the functional constraints that hold `rst_cfg_n` into its
+clk_core synchronizer to 565.8 ps from the pin (section 8.3). T24 had
+ended SIGNOFF FAIL with setup -26.1 ps at SS at a clock gate's enable and
+hold -19.6 ps at FF from the input `crd0_valid`. The closing repair judges
+timing as sign-off does, with the constraints read after the extraction,
+changes the threshold of four clock gates of the split and the slots and
+puts a delay ahead of three of them, resizes 27 cells and adds 49 hold
+buffers.
 
-Run T24b, the whole flow from a clean checkout of this design's constraints,
-was stopped in its first ECO round (setup -318.5 ps on its route) to give
-T24's sign-off the machine. Release 1.0 is the annotated tag `v1.0` on commit
-d457450 (run T20c, not signed off). The figures of T23 below were measured
-under the earlier constraints; each row names its run.
+- Setup: func SS +2.8 ps (queue 5's read select to the drain's packet
+  data), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps.
+- Hold: func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of the
+  split's broadcast copy); shift the same at each corner.
+- The reset bound: `rst_cfg_n` to `u_cfg_reset_core_sync` +470.4 ps at SS,
+  +503.8 ps at TT and +520.5 ps at FF under bounds of 2,740.2, 2,692.1 and
+  2,665.8 ps; `rst_core_n` to `u_core_reset_sync` +445.3 ps at SS and
+  +503.2 ps at FF; the two clk_core synchronizer flops are clocked 2.4 ps
+  apart at SS.
+- Clocks: port registers within 39.8 ps of the mean at SS, 42.3 ps at TT,
+  44.3 ps at FF (bound 47.15 ps); clock slew at most 56.3 ps at TT.
+  Electrical worst 307.3 ps at SS; IR drop 1.53% on VDD and 1.24% on VSS;
+  LVS 0 shorts, 0 of 102,652 nets open; DRC nothing judged; power
+  95.97 mW.
+
+Release 1.0 is the annotated tag `v1.0` on commit d457450 (run T20c, not
+signed off).
 
 Not met, with its best figure:
 
@@ -83,57 +72,57 @@ Not met, with its best figure:
   built; the tree is the stock builder's with the balancing steps and the
   ECO's clock stages after it (row `clock_trunk`).
 - Global route overflow of 27 on the first route and 17 on the fresh route
-  (run T20; T24 30 and 35, T24b 17 and 16); the detailed route
+  (run T20; T24 and so T25 30 and 35, T24b 17 and 16); the detailed route
   is clean (row `grt_overflow`).
-- Setup and hold at this commit (run T24, above): the design is not signed
-  off. The last SIGNOFF PASS is T23's, under the earlier constraints.
 - The flow does not repeat from a clean checkout: synthesis and the clock
   tree stage write different databases from run to run (record T24). Run
-  T23r's byte-for-byte repeat of the ECO chain holds from a given route only.
+  T23r's byte-for-byte repeat of the ECO chain holds from a given route
+  only, so a clean checkout of this commit builds a layout other than
+  T25's, which the closing repair may or may not close.
 
-The hand-off views of T24's final database were built by `make handoff`
-with the new constraints and read back, every line passing (Gaylord-CMU
-integration, section 1); the database is not signed off.
+The hand-off views of T25's final database were built by `make handoff`
+and read back, every line passing (Gaylord-CMU integration, section 1).
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 
 | Target | Limit | Measured | Run | State | Note |
 |---|---|---|---|---|---|
-| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T23, 51dabe1 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
-| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T23, 51dabe1 | met | |
-| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T23, 51dabe1 | met | Func mode only |
+| Throughput on a uniform box, no back-pressure | at least 95% (the bench fails below it) | 97.01% (sign-off bench, `test=workload`) | T25, 1eb72f5 | met | The reference model gives 97.10% on 2,000 atoms, seed 1. |
+| Acceptance to last register-file write | at most 24 cycles | 23, read exactly by every bench run (LATENCY_MAX); own check `latency`: 23 in 19 readings of 12 runs | T25, 1eb72f5 | met | |
+| Control outputs known after both resets (four-state) | never unknown | 6 of 6 atoms accepted, 96 packets, 0 unknown samples (own check `four_state`, on the final netlist and on the RTL) | T25, 1eb72f5 | met | Func mode only |
 | clk_core setup at SS, placed, ideal clocks | 943 ps, WNS no worse than -47 ps at placement | WNS -25.1 ps, TNS -0.9 ns at detailed placement | T16, 4a7a7ee | met | T11 -42.6 ps; T1 -138.9 ps with the units out of their regions |
-| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +30.7, to tails +19.3, to handoff +2.9, slots to handoff +519.5, tails to handoff +5.4, handoff to write stage +161.9, write stage to SRAM +152.4 ps (routed, flow's extraction at SS, own check `register_file`) | T23, 51dabe1 | met | T21a worst +2.7 ps; T20c +2.0 ps; T17: two groups below zero, worst -13.2 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
-| Register-file cell area | reported | 3,549.5 um2 (routed), 3,348 flip-flops, no latch, no memory | T23, 51dabe1 | reported | 3,550.1 um2 in T17, 3,550.3 um2 in T14r, 3,544.8 um2 in T1 |
-| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.42% at the end | T23, 51dabe1 | met | outline frozen with T1 |
+| Register-file slices, worst setup slack per port group | reported, no violation | broadcast to slots +23.8, to tails +39.5, to handoff +5.9, slots to handoff +489.8, tails to handoff +11.6, handoff to write stage +102.5, write stage to SRAM +218.0 ps (routed, flow's extraction at SS, own check `register_file`) | T25, 1eb72f5 | met | T23 worst +2.9 ps; T21a +2.7 ps; T20c +2.0 ps; T17: two groups below zero, worst -13.2 ps; T14r -40.7 ps; T10b -192.9 ps; T1 -358.9 ps |
+| Register-file cell area | reported | 3,550.2 um2 (routed), 3,348 flip-flops, no latch, no memory | T25, 1eb72f5 | reported | 3,549.5 um2 in T23, 3,550.1 um2 in T17, 3,544.8 um2 in T1 |
+| Starting utilization | 53% | 53.02% at the floorplan (own check `utilization`); 58.43% at the end | T25, 1eb72f5 | met | outline frozen with T1 |
 | Outline | strip of about 5:1, height set by the neighbouring blocks | core 558.144 x 89.640 um, aspect 6.23, die 51,435.9 um2 | T1 to T20 | open | The height is fixed, so the length follows the synthesized area, which is over its estimate. |
-| SLVT share | at most 32% of cells | 14.9% of the placed cells (15,248 of 102,089) | T23, 51dabe1 | met | The ECO's threshold swaps raised it from 7.2% (T2d) |
-| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 102,089 placed with buffers, ties and the clock tree | T23, 51dabe1 | reported | T6 85,652. Per unit, with causes, in the specification, section 3 |
-| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T23, 51dabe1 | met | ordered along the built tree in the scan stage |
-| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T23, 51dabe1 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T23, 51dabe1 | met | survivors and their reasons in `tb/notes.rst` |
-| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T23, 51dabe1 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.4 ps at TT, 44.5 ps at FF (none of 418 beyond 47.15 ps, the latest the drain's packet registers); clock slew at TT at most 59.1 ps on 10,668 register pins (limit 60) | T23, 51dabe1 | met | the clock fix delayed leaf 17 (the register port and the reset synchronizers) by 23.4 ps at SS and moved or buffered 4 slow pins (record T23). Flow's report: mean insertion 671.8 ps, skew 165.9 ps at SS with the skew delays (427.1 and 114.6 ps at FF). T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS -26.1 ps at 2 endpoints (a clock gate enable in the split), TT +160.2 ps, FF +233.7 ps; shift met (SS +794.5 ps) | T24, 4e6471a layout, bd10899 constraints | open | T23 (51dabe1, earlier constraints): func SS +0.36 ps, TT +178.3 ps, FF +253.0 ps, met; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +5.2 ps, TT +7.4 ps, FF -10.7 ps at 6 endpoints; shift TT -3.5 ps, FF -19.6 ps at 8 (input `crd0_valid` to `u_drain.return0_valid`) | T24, 4e6471a layout, bd10899 constraints | open | T23 (earlier constraints): func FF +3.6 ps, shift FF +3.0 ps, met; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
+| SLVT share | at most 32% of cells | 15.9% of the placed cells (16,211 of 101,914; own check `slvt_share`) | T25, 1eb72f5 | met | T23 14.9%; the ECO's threshold swaps raised it from 7.2% (T2d) |
+| Standard cells | about 50,000 (estimate) | 85,642 after synthesis (sign-off's size figure); 101,914 placed with buffers, ties and the clock tree | T25, 1eb72f5 | reported | T23 102,089 placed; T6 85,652. Per unit, with causes, in the specification, section 3 |
+| Scan chains | full scan, 16 chains, no chain across clocks | 16 chains of 10,668 flops (14 of 706 and one of 707 on clk_core, 77 on clk_cfg) | T25, 1eb72f5 | met | ordered along the built tree in the scan stage |
+| Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T25, 1eb72f5 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T25, 1eb72f5 | met | survivors and their reasons in `tb/notes.rst` |
+| Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T25, 1eb72f5 | met | The unreachable lane saturation is left out with its proof. |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.3 ps at TT, 44.3 ps at FF (none of 417 beyond 47.15 ps, the latest the drain's `pkt1_data[46]`); clock slew at TT at most 56.3 ps on 10,668 register pins (limit 60) | T25, 1eb72f5 | met | T24's clock fix changed nothing; the closing repair's gate delays move only the split's and a slot's gated registers. T23: 39.8, 42.4, 44.5 ps and 59.1 ps through the clock fix's moves; T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +2.8 ps (queue 5's read select to `u_drain.pkt1_data[2]`), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps | T25, 1eb72f5 | met | T24 -26.1 ps at a broadcast gate's enable, closed by the closing repair; T23 (earlier constraints) +0.36 ps; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of `u_split.bc_value[177]`); shift the same | T25, 1eb72f5 | met | T24 func FF -10.7 ps, shift FF -19.6 ps from `crd0_valid`, which the repair rounds saw met (record T25); T23 +3.6 and +3.0 ps; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
 | Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
-| Detailed route | no violation | 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0) in T20; each ECO round's, the clock stage's and the clock fix's route 0 (T23: 77, 2, 4, 0); sign-off routing passes | T23, 51dabe1 | met | T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
-| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.39% on VDD, 1.15% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T23, 51dabe1 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T21a the same; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
-| Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps (worst 317.8 ps at SS, the input of the tree's delay buffer `clkdelay11972`) and capacitance met in every mode and corner | T23, 51dabe1 | met | the SRAM clock feeds of queues 7 and 9 got a repeater in the late clock stage; T21a worst 318.2 ps; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
+| Detailed route | no violation | 0 in the route and in each ECO stage, the closing repair's included; sign-off routing passes (0 of 102,650 signal nets open, 0 shorts) | T25, 1eb72f5 | met | T20 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0); T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
+| Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.53% on VDD, 1.24% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T25, 1eb72f5 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T23 1.39% and 1.15%; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
+| Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps (worst 307.3 ps at SS, `g_queue[7].u_queue._636_/B`) and capacitance met in every mode and corner | T25, 1eb72f5 | met | T23 317.8 ps; T21a 318.2 ps; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
 | Antennas | no violation | none in the flow's check after the route (`reports/antenna.rpt`); sign-off: not applicable, the kit has no antenna rules | T20 | met, no rules | |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,691 markers in 18 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,827 nets open | T23, 51dabe1 | met | T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
-| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T23, 51dabe1 | met | 3,151 of 11,118 differed in T1 |
-| Power, `test=workload` at TT | reported | 95.78 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T23, 51dabe1 | reported | T21a 95.79 mW; T20c 95.68 mW |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: slack, record), `make signoff`; scan passes | T24, 4e6471a layout, bd10899 constraints | open | T23 (51dabe1, earlier constraints): SIGNOFF PASS (29 passed); T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,647 markers in 19 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,652 nets open | T25, 1eb72f5 | met | T23 48,691 markers in 18 rules; T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
+| RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T25, 1eb72f5 | met | 3,151 of 11,118 differed in T1 |
+| Power, `test=workload` at TT | reported | 95.97 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T25, 1eb72f5 | reported | T23 95.78 mW; T21a 95.79 mW; T20c 95.68 mW |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), `make signoff` with the scan shift simulation and all 7 own checks passing | T25, 1eb72f5 | met | T24: SIGNOFF FAIL (failed: slack, record); T23 (51dabe1, earlier constraints): SIGNOFF PASS (29 passed); T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN |
 
-`signoff run signoff/cmu.toml --release` on T23's final database ended
-SIGNOFF PASS (29 passed); on release 1.0 (run T20c) it had ended SIGNOFF
-FAIL (failed: slack, clocks, electrical). `runs/signoff.csv` was recorded
-from T23's final database by `signoff run signoff/cmu.toml --record`
-(verdict PASS, 28 passed). Report excerpts of run T23 and its tries are in
-`runs/t23_reports.txt`, and those of runs T21 to T21b in
-`runs/t21_reports.txt`.
+`runs/signoff.csv` was recorded from T25's final database by `signoff run
+signoff/cmu.toml --record` (verdict PASS, 28 passed; record not applicable
+while writing). On T23's final database
+`--release` had ended SIGNOFF PASS (29 passed), and on release 1.0 (run
+T20c) SIGNOFF FAIL (failed: slack, clocks, electrical). Report excerpts of
+run T25 are in `runs/t25_reports.txt`, those of runs T24 and T24b in
+`runs/t24_reports.txt`, of run T23 and its tries in `runs/t23_reports.txt`,
+and of runs T21 to T21b in `runs/t21_reports.txt`.
 
 ## Known weaknesses
 
@@ -159,9 +148,10 @@ yet closed.
   ps to -34.3 ps in three rounds (T20c), and the rest lay in wire-dominated
   paths across the strip. Since T21 a late clock stage delays the capture
   clocks of the setup misses where the registers behind the delay have the
-  time (useful skew), and a fourth round repairs every failing endpoint:
-  T23 meets setup at SS by 0.36 ps, which leaves no margin for a later
-  change of the routed database. The stage counts each BUFx4 as 30 ps at SS
+  time (useful skew), a fourth round repairs every failing endpoint, and
+  since T25 a closing repair mends the last misses (record T25): T25 meets
+  setup at SS by 2.8 ps, which leaves little margin for a later change of
+  the routed database. The stage counts each BUFx4 as 30 ps at SS
   and 20 ps at FF instead of timing it, and cannot delay a clock gate whose
   registers have short hold paths in (the broadcast gate
   `g_dest[0].g_group[1]`, 7.9 ps into `bc_index[40]`); that enable was met by
@@ -191,13 +181,29 @@ yet closed.
   Raising the signal layers for the clock fix's route stopped the detailed
   router (DRT-0255), so the clock fix routes no leaf with far registers
   again, and the clock stage's route is as it was (record T23).
-- Sign-off passes T23 with little to spare: clock slew 59.1 ps at TT
-  against 60 ps (queue 8's `level[6]` and `level[7]`, on a leaf that the
-  clock fix leaves), port registers 44.5 ps at FF against 47.15 ps, setup
-  +0.36 ps at SS, hold +3.0 ps (shift) and +3.6 ps (func) at FF, and a
-  slew of 317.8 ps against 320 ps at the input of the tree's delay buffer
-  `clkdelay11972`. A further change of the routed database can lose any of
-  them.
+- Sign-off passes T25 with little to spare: setup +2.8 ps at SS, hold
+  +3.2 ps at FF (both modes), port registers 44.3 ps at FF against
+  47.15 ps, clock slew 56.3 ps at TT against 60 ps. A further change of the
+  routed database can lose any of them.
+- The repair rounds, the ECO's clock stages, the clock fix and the stages
+  before the route read the constraints before their parasitics, so their
+  port budgets count from a reference register that the constraints pick
+  on clock latencies without wires; sign-off, the closing repair and the
+  final stage's reports pick it on the extracted wires. On T24's clock fix
+  the register so picked was 15.5 ps later at FF, and the rounds saw hold
+  from `crd0_valid` met with 5.0 ps where sign-off found -19.6 ps (record
+  T25). Only the closing repair judges port paths as sign-off does; the
+  earlier stages were left as they were, since changing them changes every
+  stage from the tree on, and that has not been run.
+- The RTL instantiates each clock gate as an RVT ICGx1. The closing repair
+  of T25 put four of them at SLVT (the broadcast gates of destination 0
+  and 1, group 1, and of destination 6, group 0, and slot 5's gate of slice
+  6), three behind a delay of their own ahead of the clock pin, so the
+  layout no longer has the RTL's cell there; equiv and rtl prove the gates
+  as enables. In T25's session its timing report right after these changes
+  read -1,207.6 ps of setup (TNS -78.0 ns), where the setup repair's own
+  timing, read at once after, started from +0.05 ps and the final stage's
+  extraction gave +2.84 ps; the cause was not traced.
 - The static IR drop meets the 2% limit at sign-off on T23 (1.39% on VDD,
   1.15% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
