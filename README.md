@@ -117,8 +117,9 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 
 `runs/signoff.csv` was recorded from T25's final database by `signoff run
 signoff/cmu.toml --record` (verdict PASS, 28 passed; record not applicable
-while writing). On T23's final database
-`--release` had ended SIGNOFF PASS (29 passed), and on release 1.0 (run
+while writing). `signoff run signoff/cmu.toml --release` on the same
+database ended SIGNOFF PASS (29 passed). On T23's final database
+`--release` had ended SIGNOFF PASS (29 passed) too, and on release 1.0 (run
 T20c) SIGNOFF FAIL (failed: slack, clocks, electrical). Report excerpts of
 run T25 are in `runs/t25_reports.txt`, those of runs T24 and T24b in
 `runs/t24_reports.txt`, of run T23 and its tries in `runs/t23_reports.txt`,
