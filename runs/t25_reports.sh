@@ -7,6 +7,9 @@ N=/var/cache/cmu-build/notes
 echo "Report excerpts of run T25 (record T25 in runs/runs.rst), cut from the logs and"
 echo "reports of its build folder by runs/t25_reports.sh, a script of grep, sed and"
 echo "head calls; lines are as the tools printed them."
+echo "Sign-off logs: signoff_T25a.log is make signoff of 39d83a8, signoff_T25_record.log"
+echo "signoff run --record, signoff_T25.log make signoff of 1eb72f5 and"
+echo "signoff_T25_release.log signoff run --release, all on T25's final database."
 echo; echo "== logs/times.txt, from the clock fix's extraction on (T25's stages: 9_close and 9_final of try 1, then of try 3; try 2 was stopped and left no line)"
 awk '/^9_clkfix_extract/{n=NR} {line[NR]=$0} END{for(i=n;i<=NR;i++) print line[i]}' $A/logs/times.txt
 echo; echo "== logs/9_close.log: reference registers, reports, clock gates, repairs"
