@@ -461,11 +461,12 @@ second or third rising edge of clk_cfg after ``rst_cfg_n`` falls, and leaves it
 at the second or third edge after the pin rises. The reset of both domains is
 formed in clk_core as the AND of the synchronized core reset and a second
 synchronized copy of ``rst_cfg_n``, and ``rst_core_n`` is never seen in clk_cfg.
-Both pins low together for at least 4 cycles of clk_cfg (20 ns) make a reset of
-both domains. Resets whose low periods are at least 2 cycles of clk_core apart
-are resets of one domain each. Between these two cases either outcome may
-occur. At power-up both pins must be low together for at least 4 cycles of
-clk_cfg with both clocks running.
+Both pins low together for at least 4 cycles of clk_cfg and 2 cycles of
+clk_core (20 ns at the rated periods) make a reset of both domains. Resets
+whose low periods are at least 2 cycles of clk_core apart are resets of one
+domain each. Between these two cases either outcome may occur. At power-up both
+pins must be low together for at least 4 cycles of clk_cfg and 2 cycles of
+clk_core with both clocks running.
 
 No port accepts a transfer while the logic behind it is in reset. The effect of
 each reset at each port is listed below.
@@ -500,7 +501,11 @@ each reset at each port is listed below.
      - A new access waits until the reset ends. An access already acknowledged
        completes with the data sampled before the reset.
      - ``cfg_ack`` is low and the handshake state is dropped. Registers are
-       kept.
+       kept. ``cfg_req`` must then stay low until 8 cycles of clk_core after
+       ``rst_cfg_n`` rises; a request raised sooner may be taken for an
+       access that the reset cut short, which returns that access's read data
+       and leaves the new access undone. At the rated periods the port takes
+       no request that soon.
      - Port idle, every register at its reset value.
 
 7.1 Bench tests of the resets

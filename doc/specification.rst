@@ -726,9 +726,13 @@ of both domains, as the limits are, so that a write met by a reset of both is
 never performed after it. The packet valids and the credit errors come from the
 drain and are registered beside ``u_cfg`` before PACKET_COUNT, CREDIT_ERRORS and
 STATUS bit 3 take them, a cycle after the ports. The port side forwards a new
-request only after the acknowledge of the previous one has fallen, so an
-acknowledge left over from a request cut short by a configuration reset is
-never taken for a new one. Each crossing path is bounded by
+request only after the acknowledge of the previous one has fallen. An
+acknowledge left over from a request cut short by a configuration reset falls
+within 7 clk_core cycles of the crossing request's fall, so at the rated periods
+it has fallen before the port side, out of its reset, samples a new request, and
+it is never taken for a new one; at a longer clk_core period the requester's wait
+after a configuration reset (Gaylord-CMU interface, section 7) gives the same.
+Each crossing path is bounded by
 ``set_max_delay -ignore_clock_latency`` of one clk_core period and released from
 hold with ``set_false_path -hold``. Clock groups are not used, so that every
 crossing stays timed.
@@ -753,7 +757,7 @@ rises. Every state that only a reset of both domains clears is in clk_core. ``rs
 synchronizer on clk_core, and the both-domain reset is the AND of the two
 synchronized resets in clk_core. ``rst_core_n`` is not synchronized into
 clk_cfg. For a reset of both domains the two pins must be low together for at
-least 4 clk_cfg cycles (20 ns).
+least 4 clk_cfg cycles and 2 clk_core cycles (20 ns at the rated periods).
 
 Resets whose low periods are at least 2 clk_core cycles apart at the pins are
 resets of one domain each (Gaylord-CMU interface, section 7), so the two

@@ -105,7 +105,7 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 | clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.3 ps at TT, 44.3 ps at FF (none of 417 beyond 47.15 ps, the latest the drain's `pkt1_data[46]`); clock slew at TT at most 56.3 ps on 10,668 register pins (limit 60) | T25, 1eb72f5 | met | T24's clock fix changed nothing; the closing repair's gate delays move only the split's and a slot's gated registers. T23: 39.8, 42.4, 44.5 ps and 59.1 ps through the clock fix's moves; T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
 | Setup, routed | no violation in either mode at SS and FF | sign-off func SS +2.8 ps (queue 5's read select to `u_drain.pkt1_data[2]`), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps | T25, 1eb72f5 | met | T24 -26.1 ps at a broadcast gate's enable, closed by the closing repair; T23 (earlier constraints) +0.36 ps; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
 | Hold, routed | no violation in either mode at SS and FF | sign-off func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of `u_split.bc_value[177]`); shift the same | T25, 1eb72f5 | met | T24 func FF -10.7 ps, shift FF -19.6 ps from `crd0_valid`, which the repair rounds saw met (record T25); T23 +3.6 and +3.0 ps; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
-| Global route | no overflow, signal on M2 to M7 | 27 on the first route (M6 24), 17 on the fresh route of the repaired placement | T20, 808aee2 | open | detailed route clean all the same; T16 15 and 19, T10b 87, T1 991 |
+| Global route | no overflow, signal on M2 to M7 | 30 on the first route (M6 20, M2 6, M4 4), 35 on the fresh route of the repaired placement (M6 20, M2 9, M4 6); the signed-off T25 keeps this route | T24, 4e6471a | open | detailed route clean all the same; best T16 15 and 19; T24b 17 and 16, T20 27 and 17, T10b 87, T1 991 |
 | Detailed route | no violation | 0 in the route and in each ECO stage, the closing repair's included; sign-off routing passes (0 of 102,650 signal nets open, 0 shorts) | T25, 1eb72f5 | met | T20 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0); T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.53% on VDD, 1.24% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T25, 1eb72f5 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T23 1.39% and 1.15%; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
 | Electrical | slew at most 320 ps, capacitance within Liberty | no pin over 320 ps (worst 307.3 ps at SS, `g_queue[7].u_queue._636_/B`) and capacitance met in every mode and corner | T25, 1eb72f5 | met | T23 317.8 ps; T21a 318.2 ps; T20c 1 pin (391.3 ps, queue 9's feed); T17 3 pins; T1 196 |
@@ -354,11 +354,19 @@ yet closed.
   in the channels, which made T10b's east half up to 170 ps late; the tree
   is now balanced once more on a global route's parasitics (T14), which
   raises the mean by about 64 ps.
-- The hand-off views and their read-back ran on T23's final database. The
+- The hand-off views and their read-back ran on T25's final database. The
   reset bounds of the constraints gained the mean clock arrival in c0eba29,
   and `make handoff` stopped on them until d659718; the read-back compares
   port slacks, so a wrong constant in those bounds shows only at the reset
   ports. The timing models cover the func mode only.
+- The bench runs clk_core at a longer period only in the flush section of
+  test `directed` (40 ns), with no reset. No test of the project runs a
+  reset at a longer period, so the two limits that the Gaylord-CMU
+  interface, section 7, sets for it (both pins low together for 2 cycles of
+  clk_core as well as 4 of clk_cfg; `cfg_req` low until 8 cycles of
+  clk_core after a configuration reset) rest on reasoning about the RTL's
+  synchronizers and handshake, and on simulations outside the project's
+  tests.
 
 ## Layout of the repository
 
