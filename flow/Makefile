@@ -128,17 +128,20 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb scripts/pdn.tcl scripts/grid_cut_ch
 $(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb scripts/global_place.tcl scripts/long_wires.tcl scripts/unit_regions.tcl scripts/scan_stitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/gpl.vars
 	$(call stage,4_gpl,$(OPENROAD) $(SCRIPTS)/global_place.tcl)
 
-$(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/setup.tcl $(BUILD)/dpl.vars
+$(BUILD)/5_dpl.odb: $(BUILD)/4_gpl.odb scripts/detail_place.tcl scripts/mirror.tcl scripts/setup.tcl $(BUILD)/dpl.vars
 	$(call stage,5_dpl,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)
+	$(call stage,5_dpl_mirror,MIRROR_INPUT=5_dpl_placed MIRROR_OUTPUT=5_dpl $(OPENROAD) $(SCRIPTS)/mirror.tcl)
 
-$(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/clock_balance.tcl scripts/sram_clock.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/tree.vars
+$(BUILD)/6_tree.odb: $(BUILD)/5_dpl.odb scripts/clock_tree.tcl scripts/mirror.tcl scripts/clock_balance.tcl scripts/sram_clock.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/tree.vars
 	$(call stage,6_tree,$(OPENROAD) $(SCRIPTS)/clock_tree.tcl)
+	$(call stage,6_tree_mirror,MIRROR_INPUT=6_tree_placed MIRROR_OUTPUT=6_tree $(OPENROAD) $(SCRIPTS)/mirror.tcl)
 
 $(BUILD)/6_scan.odb: $(BUILD)/6_tree.odb scripts/scan_restitch.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/scan_order.vars
 	$(call stage,6_scan,$(OPENROAD) $(SCRIPTS)/scan_restitch.tcl)
 
-$(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
+$(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/mirror.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts_repair.vars
 	$(call stage,6_cts_repair,$(OPENROAD) $(SCRIPTS)/cts_repair.tcl)
+	$(call stage,6_cts_mirror,MIRROR_INPUT=6_cts_setup_placed MIRROR_OUTPUT=6_cts_setup $(OPENROAD) $(SCRIPTS)/mirror.tcl)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)

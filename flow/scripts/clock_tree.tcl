@@ -187,10 +187,8 @@ read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-check_supplies
+# Mirroring follows in a session of its own (mirror.tcl).
 
 # ============================================================================
 # Reports and save
@@ -203,4 +201,4 @@ report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $::env(BUILD)/6_tree.odb
+write_db $::env(BUILD)/6_tree_placed.odb

@@ -37,10 +37,8 @@ source $::env(SCRIPTS)/long_wires.tcl
 thin_long_wires
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-check_supplies
+# Mirroring follows in a session of its own (mirror.tcl).
 
 # ============================================================================
 # Reports and save
@@ -53,4 +51,4 @@ report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $::env(BUILD)/6_cts_setup.odb
+write_db $::env(BUILD)/6_cts_setup_placed.odb

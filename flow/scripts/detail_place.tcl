@@ -19,10 +19,8 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAI
 # ============================================================================
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-check_supplies
+# Mirroring follows in a session of its own (mirror.tcl).
 
 # ============================================================================
 # Reports and save
@@ -33,4 +31,4 @@ report_design_area
 report_worst_slack -max
 report_tns
 
-write_db $::env(BUILD)/5_dpl.odb
+write_db $::env(BUILD)/5_dpl_placed.odb

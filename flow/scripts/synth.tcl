@@ -212,7 +212,15 @@ abc -D $::env(ABC_PERIOD_PS) -script $script -constr $constraints {*}$structural
 # Modules mapped above have no generic gates left, so ABC skips them here.
 abc -D $::env(ABC_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
+# splitnets leaves the single-bit wires that it makes in an order that
+# differs from run to run on one input: the design before it was
+# byte-identical in two runs, and after it and the clean-up the wires stood
+# in different orders, so the renumbering below named them differently
+# (runs Y5 and Y6; Gaylord-CMU runs, record G). sort puts the wires and cells
+# of every module in name order, and three runs then wrote the same netlist
+# (Y7 to Y9).
 splitnets
+sort
 opt_clean -purge
 hilomap -hicell {*}$::env(TIE_HI) H -locell {*}$::env(TIE_LO) L
 opt_clean -purge

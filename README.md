@@ -418,7 +418,7 @@ timing-driven and routability-driven global placement off.
 | `make own-checks ODB=... BENCH=...` | the project's own checks on one database and the logs of one bench run, with a summary in `build/checks/summary.txt` |
 | `make scan` | scan shift simulation of a stitched database (`SCAN_DB`, by default `build/cmu/5_dpl.odb`) |
 | `make -C flow tree cts grt route final` | the stages after placement: clock tree, scan chains ordered along the tree, setup repair on the tree and hold repair, the clock balanced again on a global route's parasitics, global route with repair on its parasitics and a fresh route of the repaired placement, detailed route and fill, then the final database with its netlist, SDC, LEF, extraction, GDS and Liberty at SS and FF |
-| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own: two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), each routed again incrementally; the final stage reads `9_eco2` (`FINAL_INPUT`). `ECO_CLOCK_STAGE=1` adds the clock stage ahead of them (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split), which is off since run T20; `FINAL_INPUT=9_eco3` adds a third repair round |
+| `make -C flow eco` | the ECO stages on the routed database, each on an extraction of its input made in a session of its own, each routed again incrementally: two repair rounds (`9_eco`, `9_eco2`: clock leaves sized, slew, hold, and setup by sizing and threshold swaps), the late clock stage (`9_skew`: useful skew at the setup misses left), a third and a fourth round (`9_eco3`, `9_eco4`), the clock fix (`9_clkfix`: slow clock pins to a neighbouring leaf, a delay ahead of the early port registers' leaf) and the closing repair (`9_close`: clock gates' threshold and clock delay, setup by sizing, hold), which the final stage reads (`FINAL_INPUT`). `ECO_CLOCK_STAGE=1` adds the clock stage ahead of the rounds (`9_clock`: a repeater on each clock net with a sink over 250 ps of slew, slow leaves at BUFx24 split), which is off since run T20; `FINAL_INPUT=9_eco5` takes the clock trim and a fifth round instead of the clock fix |
 | `make -C flow density` | use of each layer over the SRAM bank and a density map of each channel from the global route |
 | `make -C flow cuts` | nets across each cut of the bank (SRAM and channel middles) by layer and by bus, from the global route |
 | `make -C flow ir-estimate IR_DB=6_cts` | own static IR drop estimate of a placed database on sign-off's basis, with the vectorless and the workload's load shape (`IR_GRID=1` rebuilds the grid first), for comparing grids (not sign-off) |
