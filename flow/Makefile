@@ -143,8 +143,9 @@ $(BUILD)/6_cts_setup.odb: $(BUILD)/6_scan.odb scripts/cts_repair.tcl scripts/mir
 	$(call stage,6_cts_repair,$(OPENROAD) $(SCRIPTS)/cts_repair.tcl)
 	$(call stage,6_cts_mirror,MIRROR_INPUT=6_cts_setup_placed MIRROR_OUTPUT=6_cts_setup $(OPENROAD) $(SCRIPTS)/mirror.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts_setup.odb scripts/hold_repair.tcl scripts/mirror.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/cts.vars
 	$(call stage,6_hold,$(OPENROAD) $(SCRIPTS)/hold_repair.tcl)
+	$(call stage,6_hold_mirror,MIRROR_INPUT=6_cts_placed MIRROR_OUTPUT=6_cts $(OPENROAD) $(SCRIPTS)/mirror.tcl)
 
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb scripts/global_route.tcl scripts/clock_grt_balance.tcl scripts/clock_balance.tcl scripts/global_reroute.tcl scripts/long_wires.tcl scripts/setup.tcl $(SDC_FUNC) $(BUILD)/grt.vars
 	$(if $(filter 1,$(GRT_CLOCK_BALANCE)),$(call stage,7_grt_latency,GRT_BALANCE_STEP=measure $(OPENROAD) $(SCRIPTS)/clock_grt_balance.tcl))

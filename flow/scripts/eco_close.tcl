@@ -44,6 +44,13 @@ proc eco_report {label} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+    # The timer keeps the totals above incrementally, and the clock gate
+    # trials' cells and nets, made and destroyed through the database, leave
+    # them stale: in run J5 they read -1,207.55 ps and -77,966 ps of TNS after
+    # the trials, where every path group's worst path, timed afresh, read
+    # +0.05 ps at worst (Gaylord-CMU runs, record G). The worst path of each
+    # group is therefore reported too.
+    report_checks -path_delay min_max -group_path_count 1 -format end
 }
 eco_report "before, extracted at both corners"
 

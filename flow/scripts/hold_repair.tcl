@@ -25,10 +25,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-check_supplies
+# Mirroring follows in a session of its own (mirror.tcl).
 
 # ============================================================================
 # Reports and save
@@ -40,4 +38,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $::env(BUILD)/6_cts.odb
+write_db $::env(BUILD)/6_cts_placed.odb

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The stages that place cells (detailed placement, the clock tree, the setup
-# repair on the tree) write their legal placement, and this session reads it
+# and hold repairs on the tree) write their legal placement, and this session reads it
 # and mirrors cells to shorten their nets. Run in the placing session itself,
 # after the clock tree, optimize_mirroring mirrored 32,408 and 32,409
 # instances in two runs of one stage on one input at twelve threads, whose
