@@ -44,6 +44,13 @@ changes the threshold of four clock gates of the split and the slots and
 puts a delay ahead of three of them, resizes 27 cells and adds 49 hold
 buffers.
 
+T25 was built with the flow of 1eb72f5. The flow has changed since, so that
+it repeats on one input (record G): synthesis sorts each module's wires and
+cells before it numbers them, and each placing stage mirrors cells in a
+session of its own. At this commit the flow therefore synthesizes and
+places a layout other than T25's, and none has yet been built with it to
+sign-off; `make signoff` here rebuilds every stage.
+
 - Setup: func SS +2.8 ps (queue 5's read select to the drain's packet
   data), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps.
 - Hold: func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of the
@@ -74,11 +81,14 @@ Not met, with its best figure:
 - Global route overflow of 27 on the first route and 17 on the fresh route
   (run T20; T24 and so T25 30 and 35, T24b 17 and 16); the detailed route
   is clean (row `grt_overflow`).
-- The flow does not repeat from a clean checkout: synthesis and the clock
-  tree stage write different databases from run to run (record T24). Run
-  T23r's byte-for-byte repeat of the ECO chain holds from a given route
-  only, so a clean checkout of this commit builds a layout other than
-  T25's, which the closing repair may or may not close.
+- The flow repeats on one input at one thread count since 86d3040: two
+  clean checkouts wrote the same bytes in every database from synthesis
+  through the detailed route at seven threads (runs G9 to G12, record G),
+  and run T23r repeated the ECO chain byte for byte from a given route. A
+  different thread count gives a different layout. T25 was built before
+  these changes, so a clean checkout of this commit builds a layout other
+  than T25's, which the ECO chain and the closing repair may or may not
+  close; none has been built past the detailed route.
 
 The hand-off views of T25's final database were built by `make handoff`
 and read back, every line passing (Gaylord-CMU integration, section 1).
@@ -203,8 +213,14 @@ yet closed.
   layout no longer has the RTL's cell there; equiv and rtl prove the gates
   as enables. In T25's session its timing report right after these changes
   read -1,207.6 ps of setup (TNS -78.0 ns), where the setup repair's own
-  timing, read at once after, started from +0.05 ps and the final stage's
-  extraction gave +2.84 ps; the cause was not traced.
+  timing started from +0.05 ps. Probes on the same input (runs J1 to J6,
+  record G) found the timer's worst slack and TNS, which it keeps
+  incrementally, stale after the gate trials, which make and destroy cells
+  and nets through the database: each path group's worst path read
+  +0.05 ps at worst in the same session, and every trial's figures were
+  those of a session with a full report after each trial. The stage's
+  reports now add each group's worst path; the stale totals are the
+  tool's.
 - The static IR drop meets the 2% limit at sign-off on T23 (1.39% on VDD,
   1.15% on VSS), with each rail fed at its 55 M9 pin shapes as ideal
   supplies. The chip's own grid adds its drop to this, and the block has
