@@ -343,8 +343,9 @@ The register port runs a four-phase request and acknowledge handshake on
 clk_cfg, specified in Gaylord-CMU interface, section 6.1. The requester must
 hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` from the rise of ``cfg_req``
 until ``cfg_ack`` rises, and may start a new access only once ``cfg_ack`` has
-fallen and, after a configuration reset, no sooner than Gaylord-CMU interface,
-section 7, allows.
+fallen. At a clk_core period longer than the rated one, the requester also
+drops ``cfg_req`` when ``rst_cfg_n`` falls and raises it again no sooner than
+Gaylord-CMU interface, section 7, allows.
 
 9. Read-back
 ============

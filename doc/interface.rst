@@ -501,11 +501,11 @@ each reset at each port is listed below.
      - A new access waits until the reset ends. An access already acknowledged
        completes with the data sampled before the reset.
      - ``cfg_ack`` is low and the handshake state is dropped. Registers are
-       kept. ``cfg_req`` must then stay low until 8 cycles of clk_core after
-       ``rst_cfg_n`` rises; a request raised sooner may be taken for an
-       access that the reset cut short, which returns that access's read data
-       and leaves the new access undone. At the rated periods the port takes
-       no request that soon.
+       kept. At a clk_core period longer than the rated one, ``cfg_req`` must
+       be low from the fall of ``rst_cfg_n`` until 8 cycles of clk_core after
+       it rises; a request held or raised in that time may be answered with
+       the read data of the access that the reset cut short, or of a repeat
+       of it, and leave the new access undone.
      - Port idle, every register at its reset value.
 
 7.1 Bench tests of the resets
@@ -619,14 +619,17 @@ below. Where the order is free, the testbench must accept either outcome.
        not have taken effect, and a request held through the reset is served
        again after it. Every write in the map is harmless when repeated. A
        second CREDIT_LIMIT write sets the same limit, and a second flush pads
-       only what is partial at that time.
+       only what is partial at that time. At a clk_core period longer than the
+       rated one, the request must be dropped (section 7).
    * - An atom held on the port through a core reset, or offered in the first
        cycle after it
      - Transferred at the first edge at which ``atom_ready`` is high. The source
        must not rely on ``atom_ready`` being high or low in that cycle.
    * - A register access in the first cycle after a reset of either domain ends
      - Served normally. After a configuration reset no acknowledge left from an
-       earlier request is taken for it.
+       earlier request is taken for it. At a clk_core period longer than the
+       rated one, an access after a configuration reset starts no sooner than
+       section 7 allows.
    * - A credit return in the first cycle after a reset of both ends
      - Counted against an outstanding count of 0, so it is ignored and raises
        CREDIT_ERRORS.

@@ -730,8 +730,10 @@ request only after the acknowledge of the previous one has fallen. An
 acknowledge left over from a request cut short by a configuration reset falls
 within 7 clk_core cycles of the crossing request's fall, so at the rated periods
 it has fallen before the port side, out of its reset, samples a new request, and
-it is never taken for a new one; at a longer clk_core period the requester's wait
-after a configuration reset (Gaylord-CMU interface, section 7) gives the same.
+it is never taken for a new one. At a clk_core period longer than the rated one
+the same holds only if the requester keeps ``cfg_req`` low from the fall of
+``rst_cfg_n`` until 8 clk_core cycles after it rises (Gaylord-CMU interface,
+section 7).
 Each crossing path is bounded by
 ``set_max_delay -ignore_clock_latency`` of one clk_core period and released from
 hold with ``set_false_path -hold``. Clock groups are not used, so that every

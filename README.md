@@ -78,9 +78,9 @@ Not met, with its best figure:
 - The scripted trunk and spine of the specification, section 11.5, are not
   built; the tree is the stock builder's with the balancing steps and the
   ECO's clock stages after it (row `clock_trunk`).
-- Global route overflow of 27 on the first route and 17 on the fresh route
-  (run T20; T24 and so T25 30 and 35, T24b 17 and 16); the detailed route
-  is clean (row `grt_overflow`).
+- Global route overflow of 30 on the first route and 35 on the fresh route
+  (run T24, kept by the signed-off T25); best first route 15 (T16), best
+  fresh route 16 (T24b); the detailed route is clean (row `grt_overflow`).
 - The flow repeats on one input at one thread count since 86d3040: two
   clean checkouts wrote the same bytes in every database from synthesis
   through the detailed route at seven threads (runs G9 to G12, record G),
@@ -379,8 +379,9 @@ yet closed.
   test `directed` (40 ns), with no reset. No test of the project runs a
   reset at a longer period, so the two limits that the Gaylord-CMU
   interface, section 7, sets for it (both pins low together for 2 cycles of
-  clk_core as well as 4 of clk_cfg; `cfg_req` low until 8 cycles of
-  clk_core after a configuration reset) rest on reasoning about the RTL's
+  clk_core as well as 4 of clk_cfg; at a clk_core period longer than the
+  rated one, `cfg_req` low from the fall of `rst_cfg_n` until 8 cycles of
+  clk_core after it rises) rest on reasoning about the RTL's
   synchronizers and handshake, and on simulations outside the project's
   tests.
 
