@@ -252,9 +252,12 @@ eco_report "after the clock gates"
 # Setup
 # ============================================================================
 
-# Sizing, threshold and pin swaps only, so that the routed nets keep their
-# shape
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+# Sizing and threshold only, so that the routed nets keep their shape. No
+# pin swaps: the extraction read above gives each net's wire to the pins
+# that it reached before the swap, so a swapped pin is timed without its
+# wire (run T26: a swap on u_split._2063_ read +23.2 ps at a clock gate's
+# enable, -17.9 ps after its route and extraction)
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
     -repair_tns 100 -max_passes $::env(ECO_CLOSE_SETUP_PASSES)
 eco_report "after setup"
 
