@@ -1340,7 +1340,9 @@ a. Each clock gate whose enable has less than 8 ps of setup slack tries
    was (the hold repair then takes hold back to 5 ps); of those kept, the
    one with the most setup slack at the least of the enable and the
    registers' inputs and outputs is taken.
-b. Setup by sizing, threshold and pin swaps at every endpoint within 8 ps.
+b. Setup by sizing and threshold at every endpoint within 8 ps, without
+   pin swaps: the extraction that the repair reads gives a swapped pin no
+   wire.
 c. Hold with a 5 ps margin, each port at the lighter of its two modes'
    loads, as in the repair rounds.
 

@@ -18,8 +18,8 @@
 #     T24 the SLVT ICGx1 took 20.2 ps off the enable's setup miss at SS,
 #     but its own quicker clock took 13.0 ps from the setup of the
 #     registers behind it, which a delay ahead of it gives back).
-#  3. Setup by sizing, threshold and pin swaps only, as in the repair
-#     rounds, at every endpoint within ECO_CLOSE_SETUP_MARGIN.
+#  3. Setup by sizing and threshold only, without the repair rounds' pin
+#     swaps, at every endpoint within ECO_CLOSE_SETUP_MARGIN.
 #  4. Hold with ECO_CLOSE_HOLD_MARGIN, each port at the lighter of its two
 #     modes' loads, as in the repair rounds (eco.tcl).
 # Only the new and resized cells move, and only their nets are routed

@@ -48,8 +48,15 @@ T25 was built with the flow of 1eb72f5. The flow has changed since, so that
 it repeats on one input (record G): synthesis sorts each module's wires and
 cells before it numbers them, and each placing stage mirrors cells in a
 session of its own. At this commit the flow therefore synthesizes and
-places a layout other than T25's, and none has yet been built with it to
-sign-off; `make signoff` here rebuilds every stage.
+places a layout other than T25's; `make signoff` here rebuilds every stage.
+Taken to sign-off from a clean checkout at seven threads (run T26, record
+T26), that flow ended SIGNOFF FAIL: setup -17.9 ps at SS at the enable of
+the split's broadcast gate of destination 0 group 1, and clk_core port
+registers up to 48.4 ps from the mean at SS (bound 47.15 ps, 14 of 418
+over). The setup miss came largely from the closing repair's pin swaps,
+which it timed on an extraction that gives a swapped pin no wire; since
+e2e7d8d it sizes without them, and run T26b read -12.1 ps in the final
+stage (flow's extraction). Neither miss is closed at this commit.
 
 - Setup: func SS +2.8 ps (queue 5's read select to the drain's packet
   data), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps.
@@ -85,10 +92,11 @@ Not met, with its best figure:
   clean checkouts wrote the same bytes in every database from synthesis
   through the detailed route at seven threads (runs G9 to G12, record G),
   and run T23r repeated the ECO chain byte for byte from a given route. A
-  different thread count gives a different layout. T25 was built before
-  these changes, so a clean checkout of this commit builds a layout other
-  than T25's, which the ECO chain and the closing repair may or may not
-  close; none has been built past the detailed route.
+  different thread count gives a different layout. The ECO chain's first
+  three stages wrote the same bytes in two checkouts too (run T26). T25
+  was built before these changes, so a clean checkout of this commit builds
+  a layout other than T25's; the one built (T26, T26b) does not sign off
+  (setup -17.9 and -12.1 ps, port skew 48.4 ps in T26).
 
 The hand-off views of T25's final database were built by `make handoff`
 and read back, every line passing (Gaylord-CMU integration, section 1).
@@ -139,6 +147,14 @@ and of runs T21 to T21b in `runs/t21_reports.txt`.
 
 The following weaknesses were found by tests, probes or reasoning and are not
 yet closed.
+
+- The closing repair times its sized cells and hold buffers on the
+  extraction of its input, so the nets that it changes are timed with their
+  earlier wires until the final stage extracts them again: in run T26b it
+  read -3.5 ps and the final stage -12.1 ps (record T26). An ECO stage's
+  route also writes its database with the violations that it could not
+  clear (375 in T26's `9_eco3`, cleared by the next stage's route); only
+  sign-off's routing and DRC checks judge the end.
 
 - The clock gates of the broadcast copies and of the slots take their
   enables from decoded hits, and each gate is clocked a subtree ahead of its
