@@ -55,8 +55,9 @@ the split's broadcast gate of destination 0 group 1, and clk_core port
 registers up to 48.4 ps from the mean at SS (bound 47.15 ps, 14 of 418
 over). The setup miss came largely from the closing repair's pin swaps,
 which it timed on an extraction that gives a swapped pin no wire; since
-e2e7d8d it sizes without them, and run T26b read -12.1 ps in the final
-stage (flow's extraction). Neither miss is closed at this commit.
+e2e7d8d it sizes without them, and run T26b ended SIGNOFF FAIL with
+setup -12.1 ps at the same enable and the same port skew. Neither miss is
+closed at this commit.
 
 - Setup: func SS +2.8 ps (queue 5's read select to the drain's packet
   data), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps.
