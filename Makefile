@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/cmu.toml
-NUM_THREADS   ?= 8
+# The flow writes the same layout from one input at one thread count only:
+# the layouts of Gaylord-CMU runs since run G were built at seven.
+NUM_THREADS   ?= 7
 export NUM_THREADS
 
 .PHONY: ci ci-function ci-flow ci-early unit intake-check model own-checks scan place handoff signoff clean

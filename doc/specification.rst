@@ -1327,7 +1327,17 @@ hold from ``crd0_valid`` met with 5.0 ps where sign-off found -10.7 ps in
 func and -19.6 ps in shift. The closing repair, and the final stage, read
 the extraction first. Then:
 
-a. Each clock gate whose enable has less than 8 ps of setup slack tries
+a. Each leaf with port registers more than 40 ps ahead of the mean clock
+   arrival of clk_core's registers at SS or FF (midway between early and
+   late, as the port budgets count it; sign-off's bound is 47.15 ps) tries
+   five delays ahead of its driver (BUFx2 in three thresholds, BUFx4 LVT,
+   HB1 LVT) and takes the one that brings the leaf's port registers
+   nearest the mean at both corners, if the leaf's registers keep their
+   setup, in and out, at least the lesser of 8 ps and what it was, and
+   their hold at least the lesser of -5 ps and what it was. In run T26 the
+   clock fix, whose bound is 44 ps, put no delay in, and sign-off found the
+   drain's port registers up to 48.4 ps ahead of the mean at SS.
+b. Each clock gate whose enable has less than 8 ps of setup slack tries
    the three thresholds of its size, each alone and behind each of six
    delays ahead of its clock pin (BUFx2 in three thresholds, BUFx4 RVT,
    HB1 in two). The threshold sets the enable's setup time (about 54 ps
@@ -1339,11 +1349,18 @@ a. Each clock gate whose enable has less than 8 ps of setup slack tries
    and their hold and the enable's at least the lesser of 2 ps and what it
    was (the hold repair then takes hold back to 5 ps); of those kept, the
    one with the most setup slack at the least of the enable and the
-   registers' inputs and outputs is taken.
-b. Setup by sizing and threshold at every endpoint within 8 ps, without
+   registers' inputs and outputs is taken. Where none of those kept brings
+   that least slack to 8 ps, the choice with the most of it is taken among
+   those that keep the hold of the enable and the registers at least the
+   lesser of -5 ps and what it was, whatever the registers' setup: in run
+   T26 the broadcast gate of destination 0, group 1 (enable -24.1 ps)
+   refused every choice, among them SLVT behind a BUFx2 RVT, which gave the
+   enable +28.0 ps and the registers +2.2 ps of setup and -3.8 ps of hold,
+   and sign-off found -12.1 ps at its enable.
+c. Setup by sizing and threshold at every endpoint within 8 ps, without
    pin swaps: the extraction that the repair reads gives a swapped pin no
    wire.
-c. Hold with a 5 ps margin, each port at the lighter of its two modes'
+d. Hold with a 5 ps margin, each port at the lighter of its two modes'
    loads, as in the repair rounds.
 
 In run T25 the broadcast gate of destination 1, group 1, whose enable

@@ -11,7 +11,9 @@ export RTL_FILES     = $(sort $(wildcard $(ROOT)/rtl/*.sv))
 export SDC_FUNC      = $(ROOT)/constraints/cmu_func.sdc
 export SDC_SHIFT     = $(ROOT)/constraints/cmu_shift.sdc
 
-export NUM_THREADS  ?= 8
+# The same layout from one input at one thread count only (seven, as the
+# layouts of Gaylord-CMU runs since run G)
+export NUM_THREADS  ?= 7
 export CPUS         ?=
 
 # ============================================================================
@@ -283,6 +285,20 @@ export ECO_CLOSE_SETUP_PASSES = 5
 # before the hold repair (in run T25 every delay ahead of the split's
 # broadcast gates took 4 ps or more of hold from their registers at FF)
 export ECO_CLOSE_GATE_HOLD    = 2
+# Where no delay within those bounds brings the least setup slack of a
+# gate's enable and its registers to ECO_CLOSE_SETUP_MARGIN, the one with
+# the most of it is taken if hold stays at least this (run T26: the
+# broadcast gate of destination 0, group 1, refused SLVT behind a BUFx2
+# RVT at -3.8 ps of hold, which had given the enable +28.0 ps and the
+# registers +2.2 ps of setup, and ended at -12.1 ps in sign-off)
+export ECO_CLOSE_GATE_HOLD_MIN = -5
+# The closing repair puts the delay of ECO_CLOSE_PORT_DELAYS that brings
+# them nearest the mean ahead of each leaf with port registers more than
+# ECO_CLOSE_PORT_PS ahead of the mean at SS (sign-off's bound is 47.15 ps;
+# in run T26 the clock fix left them at up to 48.4 ps in sign-off)
+export ECO_CLOSE_PORT_PS      = 40
+export ECO_CLOSE_PORT_DELAYS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+                                HB1xp67_ASAP7_75t_L
 export ECO_CLOSE_GATE_DELAYS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
                                 HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
 # The fourth round (9_eco4) repairs setup at every failing endpoint: with 10%

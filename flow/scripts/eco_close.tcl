@@ -11,16 +11,27 @@
 #     clock latencies without wires. Run T24: the repair rounds saw hold
 #     from crd0_valid met with 5.0 ps at FF, where sign-off, which reads its
 #     extraction first, found -10.7 ps in func and -19.6 ps in shift.
-#  2. A clock gate whose enable has less than ECO_CLOSE_SETUP_MARGIN of
+#  2. A leaf with port registers more than ECO_CLOSE_PORT_PS ahead of the
+#     mean clock arrival of clk_core's registers at SS or FF, midway
+#     between early and late as the port budgets count it, takes the delay
+#     of ECO_CLOSE_PORT_DELAYS ahead of its driver that brings its port
+#     registers nearest the mean, if its registers keep their setup within
+#     the margin and their hold at least ECO_CLOSE_GATE_HOLD_MIN (sign-off
+#     holds port registers within 5% of the period of the mean, 47.15 ps).
+#  3. A clock gate whose enable has less than ECO_CLOSE_SETUP_MARGIN of
 #     setup slack takes the threshold of its size and the delay ahead of its
 #     clock pin that give its enable the most setup slack while the
 #     registers behind it keep theirs (the gates are RVT in the RTL; in run
 #     T24 the SLVT ICGx1 took 20.2 ps off the enable's setup miss at SS,
 #     but its own quicker clock took 13.0 ps from the setup of the
-#     registers behind it, which a delay ahead of it gives back).
-#  3. Setup by sizing and threshold only, without the repair rounds' pin
+#     registers behind it, which a delay ahead of it gives back). Where no
+#     such choice brings the least setup slack of the enable and the
+#     registers to the margin, the choice with the most of it is taken if
+#     their hold stays at least ECO_CLOSE_GATE_HOLD_MIN, and the hold repair
+#     takes hold back.
+#  4. Setup by sizing and threshold only, without the repair rounds' pin
 #     swaps, at every endpoint within ECO_CLOSE_SETUP_MARGIN.
-#  4. Hold with ECO_CLOSE_HOLD_MARGIN, each port at the lighter of its two
+#  5. Hold with ECO_CLOSE_HOLD_MARGIN, each port at the lighter of its two
 #     modes' loads, as in the repair rounds (eco.tcl).
 # Only the new and resized cells move, and only their nets are routed
 # again (eco_route.tcl).
@@ -130,13 +141,14 @@ proc register_worst {insts} {
     return $found
 }
 
-# A delay of the given master between a gate's clock net and its clock pin,
-# on a net of its own, placed at the gate; undone by remove_delay
-proc insert_delay {inst master} {
+# A delay of the given master between a cell's clock net and its clock
+# input (CLK of a clock gate, A of a buffer), on a net of its own, placed at
+# the cell; undone by remove_delay
+proc insert_delay {inst master {input CLK} {prefix eco_gatedelay}} {
     global block
-    set pin [$inst findITerm CLK]
+    set pin [$inst findITerm $input]
     set feed [$pin getNet]
-    set name "eco_gatedelay_[$inst getId]"
+    set name "${prefix}_[$inst getId]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set box [$inst getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
@@ -149,9 +161,9 @@ proc insert_delay {inst master} {
     $pin connect $output
     return [list $buffer $output $feed]
 }
-proc remove_delay {inst delay} {
+proc remove_delay {inst delay {input CLK}} {
     lassign $delay buffer output feed
-    set pin [$inst findITerm CLK]
+    set pin [$inst findITerm $input]
     $pin disconnect
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
@@ -159,6 +171,165 @@ proc remove_delay {inst delay} {
     odb::dbNet_destroy $output
     $pin connect $feed
 }
+
+# ============================================================================
+# Port registers: a delay ahead of the leaf of the early ones
+# ============================================================================
+
+# Port registers, as the port budgets count them: registers on a path from
+# an input other than the scan enable, or to an output
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne $::env(SCAN_ENABLE)} {
+        lappend data_inputs $port
+    }
+}
+set port_cells [dict create]
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
+    dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    dict set port_cells [get_full_name $cell] 1
+}
+
+# {cell {slow ps fast ps} ...}: the port registers of clk_core against the
+# mean clock arrival of its registers at each corner, midway between early
+# and late as the port budgets count it
+proc port_offsets {} {
+    global port_cells
+    set latencies [dict get [::clock_arrival::latencies $::env(SRAM_MASTER)] clk_core]
+    set offsets [dict create]
+    foreach corner {slow fast} {
+        set total 0.0
+        dict for {pin corners} $latencies {
+            set total [expr {$total + [dict get $corners $corner]}]
+        }
+        set mean [expr {$total / [dict size $latencies]}]
+        dict for {pin corners} $latencies {
+            set cell [get_full_name [$pin instance]]
+            if {[dict exists $port_cells $cell]} {
+                dict set offsets $cell $corner [expr {1e12 * ([dict get $corners $corner] - $mean)}]
+            }
+        }
+    }
+    return $offsets
+}
+
+# The registers on a leaf net (not its clock gates or SRAMs)
+proc leaf_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                && ![string match ICG* $master] && $master ne $::env(SRAM_MASTER)} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# The largest distance from the mean of the given port registers at either
+# corner, in ps
+proc worst_offset {offsets cells} {
+    set worst 0.0
+    foreach cell $cells {
+        if {[dict exists $offsets $cell]} {
+            dict for {corner offset} [dict get $offsets $cell] {
+                set worst [expr {max($worst, abs($offset))}]
+            }
+        }
+    }
+    return $worst
+}
+
+# A delay is kept if the leaf's registers keep their setup, in and out, at
+# least the lesser of the setup margin and what it was, and their hold at
+# least the lesser of ECO_CLOSE_GATE_HOLD_MIN and what it was; the hold
+# repair below takes hold back to its margin.
+set port_bound $::env(ECO_CLOSE_PORT_PS)
+set gate_hold_min $::env(ECO_CLOSE_GATE_HOLD_MIN)
+set offsets [port_offsets]
+set early_leaves [dict create]
+dict for {cell corners} $offsets {
+    set offset [tcl::mathfunc::min {*}[dict values $corners]]
+    if {$offset >= -$port_bound} {
+        continue
+    }
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $cell"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    puts [format "ECO: port register %s %.1f ps from the mean at SS, %.1f ps at FF, on %s" $cell \
+        [dict get $corners slow] [dict get $corners fast] [$net getName]]
+    dict set early_leaves [$net getName] 1
+}
+set port_delays 0
+foreach name [dict keys $early_leaves] {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set driver_master [[$driver getMaster] getName]
+    if {[string match ICG* $driver_master]} {
+        set input CLK
+    } elseif {[regexp {^(BUF|HB)} $driver_master]} {
+        set input A
+    } else {
+        puts "ECO: leaf $name is driven by $driver_master; no port delay"
+        continue
+    }
+    set registers [leaf_registers $net]
+    set cells [lmap inst $registers {get_full_name [[sta::find_pin [[$inst findITerm CLK] getName]] instance]}]
+    set was [register_worst $registers]
+    set enable_was [expr {$input eq "CLK" ? [pin_slack "[$driver getName]/ENA" slack_min] : Inf}]
+    set before [worst_offset $offsets $cells]
+    puts [format "ECO: leaf %s (%s, %d registers): port registers up to %.1f ps from the mean; registers %s" \
+        $name $driver_master [llength $registers] $before \
+        [join [dict values [dict map {k v} $was {format "%s %.1f" $k $v}]] ", "]]
+    set best [list {} $before]
+    foreach delay_master $::env(ECO_CLOSE_PORT_DELAYS) {
+        set delay [insert_delay $driver $delay_master $input eco_portdelay]
+        set now [register_worst $registers]
+        set after [worst_offset [port_offsets] $cells]
+        set keeps 1
+        if {$input eq "CLK" && [pin_slack "[$driver getName]/ENA" slack_min] < min($enable_was, $gate_hold_min)} {
+            set keeps 0
+        }
+        foreach kind {setup_in hold_in setup_out hold_out} {
+            set floor [expr {[string match setup* $kind] ? $setup_margin : $gate_hold_min}]
+            if {[dict get $now $kind] < min([dict get $was $kind], $floor)} {
+                set keeps 0
+            }
+        }
+        puts [format "ECO:   behind %s: port registers up to %.1f ps from the mean; registers %s%s" $delay_master $after \
+            [join [dict values [dict map {k v} $now {format "%.1f" $v}]] " "] [expr {$keeps ? "" : ", refused"}]]
+        if {$keeps && $after < [lindex $best 1]} {
+            set best [list $delay_master $after]
+        }
+        remove_delay $driver $delay $input
+    }
+    lassign $best delay_master after
+    if {$delay_master eq ""} {
+        puts "ECO: no port delay ahead of $name"
+        continue
+    }
+    set delay [insert_delay $driver $delay_master $input eco_portdelay]
+    lappend clock_nets_rerouted [lindex $delay 2]
+    incr port_delays
+    puts [format "ECO: leaf %s behind %s: port registers up to %.1f -> %.1f ps from the mean" $name $delay_master $before $after]
+}
+set offsets [port_offsets]
+foreach corner {slow fast} {
+    set values [lmap {cell corners} $offsets {dict get $corners $corner}]
+    puts [format "ECO: %d port delays; at %s, port registers from %.1f to %+.1f ps of the mean" $port_delays $corner \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ============================================================================
+# Clock gates: the trials
+# ============================================================================
 
 # Each clock gate whose enable misses the margin tries every threshold of
 # its size, each without and with each delay of ECO_CLOSE_GATE_DELAYS ahead
@@ -170,10 +341,17 @@ proc remove_delay {inst delay} {
 # the lesser of ECO_CLOSE_GATE_HOLD and what it was; the hold repair below
 # takes hold back to its margin. Of those kept, the one with the most setup
 # slack at the least of the enable and the registers' inputs and outputs is
-# taken. The session's timing of a changed cell's nets is an estimate: the
-# gate put back to its own threshold read 0.3 ps less at its enable in run
-# T25.
+# taken. Where none of those kept brings that least slack to the setup
+# margin, the choice with the most of it is taken among those that keep the
+# registers' and the enable's hold at least the lesser of
+# ECO_CLOSE_GATE_HOLD_MIN and what it was, whatever the registers' setup
+# (run T26: the broadcast gate of destination 0, group 1, enable -24.1 ps,
+# refused SLVT behind a BUFx2 RVT, which gave the enable +28.0 ps and its
+# registers +2.2 ps of setup and -3.8 ps of hold). The session's timing of a
+# changed cell's nets is an estimate: the gate put back to its own
+# threshold read 0.3 ps less at its enable in run T25.
 set gate_hold $::env(ECO_CLOSE_GATE_HOLD)
+set gate_hold_min $::env(ECO_CLOSE_GATE_HOLD_MIN)
 set swapped 0
 set delayed 0
 foreach inst [$block getInsts] {
@@ -194,6 +372,7 @@ foreach inst [$block getInsts] {
         $name $master $before $enable_hold [llength $registers] \
         [join [dict values [dict map {k v} $was {format "%s %.1f" $k $v}]] ", "]]
     set best [list $master {} $before [expr {min($before, [dict get $was setup_in], [dict get $was setup_out])}]]
+    set traded $best
     # The gate's own threshold first, before any cell of its nets changes
     foreach other [concat $flavour [lsearch -all -inline -not -exact {SL L R} $flavour]] {
         set candidate ${size}_ASAP7_75t_$other
@@ -211,18 +390,26 @@ foreach inst [$block getInsts] {
             set hold [pin_slack $enable slack_min]
             set now [register_worst $registers]
             set keeps [expr {$hold >= min($enable_hold, $gate_hold)}]
+            set trades [expr {$hold >= min($enable_hold, $gate_hold_min)}]
             foreach kind {setup_in hold_in setup_out hold_out} {
                 set floor [expr {[string match setup* $kind] ? $setup_margin : $gate_hold}]
                 if {[dict get $now $kind] < min([dict get $was $kind], $floor)} {
                     set keeps 0
                 }
+                if {[string match hold* $kind] && [dict get $now $kind] < min([dict get $was $kind], $gate_hold_min)} {
+                    set trades 0
+                }
             }
             puts [format "ECO:   %s%s: enable setup %.1f, hold %.1f ps; registers %s%s" $candidate \
                 [expr {$delay_master eq "" ? "" : " behind $delay_master"}] $slack $hold \
-                [join [dict values [dict map {k v} $now {format "%.1f" $v}]] " "] [expr {$keeps ? "" : ", refused"}]]
+                [join [dict values [dict map {k v} $now {format "%.1f" $v}]] " "] \
+                [expr {$keeps ? "" : ($trades ? ", refused but for the trade" : ", refused")}]]
             set score [expr {min($slack, [dict get $now setup_in], [dict get $now setup_out])}]
             if {$keeps && $score > [lindex $best 3]} {
                 set best [list $candidate $delay_master $slack $score]
+            }
+            if {$trades && $score > [lindex $traded 3]} {
+                set traded [list $candidate $delay_master $slack $score]
             }
             if {$delay_master ne ""} {
                 remove_delay $inst $delay
@@ -231,6 +418,11 @@ foreach inst [$block getInsts] {
     }
     if {[[$inst getMaster] getName] ne $master} {
         replace_cell $name $master
+    }
+    if {[lindex $best 3] < $setup_margin && [lindex $traded 3] > [lindex $best 3]} {
+        puts [format "ECO: clock gate %s: the least setup slack of the enable and its registers %.1f ps by the trade, %.1f ps without it" \
+            $name [lindex $traded 3] [lindex $best 3]]
+        set best $traded
     }
     lassign $best chosen delay_master slack score
     if {$chosen ne $master} {
@@ -247,6 +439,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $swapped clock gates changed threshold, $delayed delayed"
 eco_report "after the clock gates"
+if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
+    puts "ECO: plan only, nothing repaired or written"
+    exit
+}
 
 # ============================================================================
 # Setup
