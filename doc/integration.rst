@@ -214,7 +214,9 @@ parasitics and again on a global route's, and the ECO then sizes its
 leaves for slew, splits slow leaves and two SRAM feeds, delays the
 capture clocks of setup-critical registers (useful skew), and at the end
 moves or buffers the slowest register clock pins and delays the leaf of the
-earliest port registers (the clock fix); the trunk and
+earliest port registers (the clock fix), and the closing repair delays the
+leaf of any port registers still more than 40 ps ahead of the mean at SS or
+FF; the trunk and
 spine of Gaylord-CMU specification, section 11.5, are not built as
 structures of their own. clk_cfg serves only
 the port side of the register-port crossing. The insertion

@@ -1334,9 +1334,11 @@ a. Each leaf with port registers more than 40 ps ahead of the mean clock
    HB1 LVT) and takes the one that brings the leaf's port registers
    nearest the mean at both corners, if the leaf's registers keep their
    setup, in and out, at least the lesser of 8 ps and what it was, and
-   their hold at least the lesser of -5 ps and what it was. In run T26 the
-   clock fix, whose bound is 44 ps, put no delay in, and sign-off found the
-   drain's port registers up to 48.4 ps ahead of the mean at SS.
+   their hold at least the lesser of -25 ps and what it was (the paths in
+   gain the same delay of setup, and the hold repair takes hold back). In
+   run T26 the clock fix, whose bound is 44 ps and which keeps 3 ps of
+   hold, put no delay in, and sign-off found the drain's port registers up
+   to 48.4 ps ahead of the mean at SS.
 b. Each clock gate whose enable has less than 8 ps of setup slack tries
    the three thresholds of its size, each alone and behind each of six
    delays ahead of its clock pin (BUFx2 in three thresholds, BUFx4 RVT,

@@ -103,7 +103,7 @@ SKEW_VARS      = ECO_SKEW ECO_CLOCK_NET_PATTERN ECO_CLOCK_NET_SLEW_PS ECO_CLOCK_
 ECO4_VARS      = ECO4_REPAIR_TNS_PCT ECO4_SETUP_PASSES
 CLKFIX_VARS    = ECO_FIX_SLEW_PS ECO_FIX_RADIUS_UM ECO_FIX_TARGET_SLEW_PS ECO_FIX_BUFFER ECO_FIX_BUFFER_PS ECO_FIX_CRPR_PS ECO_PORT_PULL_PS ECO_PORT_DELAY_BUFFER ECO_PORT_KEEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
 CLOSE_VARS     = ECO_CLOSE_SETUP_MARGIN ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_SETUP_PASSES ECO_CLOSE_GATE_DELAYS ECO_CLOSE_GATE_HOLD ECO_CLOSE_GATE_HOLD_MIN \
-                 ECO_CLOSE_PORT_PS ECO_CLOSE_PORT_DELAYS HOLD_CELLS HOLD_BUFFER_PCT
+                 ECO_CLOSE_PORT_PS ECO_CLOSE_PORT_HOLD_MIN ECO_CLOSE_PORT_DELAYS HOLD_CELLS HOLD_BUFFER_PCT
 TRIM_VARS      = ECO_CLOCK_SPLIT_SLEW_PS ECO_PORT_PULL_PS ECO_PORT_PULL_BUFFER ECO_SKEW_STEP_PS ECO_SKEW_MARGIN_PS GRT_ITERATIONS
 ECO_VARS       = ECO_CLOCK_STAGE ECO_CLOCK_SLEW_PS ECO_ROUTE_TRIES GRT_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_REPAIR_TNS_PCT HOLD_CELLS HOLD_BUFFER_PCT ECO_SLEW_MARGIN DRT_END_ITER FILL_CELLS
 

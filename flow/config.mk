@@ -297,6 +297,12 @@ export ECO_CLOSE_GATE_HOLD_MIN = -5
 # ECO_CLOSE_PORT_PS ahead of the mean at SS (sign-off's bound is 47.15 ps;
 # in run T26 the clock fix left them at up to 48.4 ps in sign-off)
 export ECO_CLOSE_PORT_PS      = 40
+# The hold that a port delay may leave the leaf's registers before the hold
+# repair: the paths into them gain setup by the same delay (on this
+# commit's fourth round the clock fix's BUFx4 ahead of the drain's leaf 78
+# took pkt1_data[25] from 8.6 to -16.4 ps of hold and from 90.6 to 113.0 ps
+# of setup, and was refused at its 3 ps)
+export ECO_CLOSE_PORT_HOLD_MIN = -25
 export ECO_CLOSE_PORT_DELAYS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R \
                                 HB1xp67_ASAP7_75t_L
 export ECO_CLOSE_GATE_DELAYS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \

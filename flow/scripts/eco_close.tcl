@@ -16,7 +16,7 @@
 #     between early and late as the port budgets count it, takes the delay
 #     of ECO_CLOSE_PORT_DELAYS ahead of its driver that brings its port
 #     registers nearest the mean, if its registers keep their setup within
-#     the margin and their hold at least ECO_CLOSE_GATE_HOLD_MIN (sign-off
+#     the margin and their hold at least ECO_CLOSE_PORT_HOLD_MIN (sign-off
 #     holds port registers within 5% of the period of the mean, 47.15 ps).
 #  3. A clock gate whose enable has less than ECO_CLOSE_SETUP_MARGIN of
 #     setup slack takes the threshold of its size and the delay ahead of its
@@ -244,10 +244,10 @@ proc worst_offset {offsets cells} {
 
 # A delay is kept if the leaf's registers keep their setup, in and out, at
 # least the lesser of the setup margin and what it was, and their hold at
-# least the lesser of ECO_CLOSE_GATE_HOLD_MIN and what it was; the hold
+# least the lesser of ECO_CLOSE_PORT_HOLD_MIN and what it was; the hold
 # repair below takes hold back to its margin.
 set port_bound $::env(ECO_CLOSE_PORT_PS)
-set gate_hold_min $::env(ECO_CLOSE_GATE_HOLD_MIN)
+set port_hold_min $::env(ECO_CLOSE_PORT_HOLD_MIN)
 set offsets [port_offsets]
 set early_leaves [dict create]
 dict for {cell corners} $offsets {
@@ -294,11 +294,11 @@ foreach name [dict keys $early_leaves] {
         set now [register_worst $registers]
         set after [worst_offset [port_offsets] $cells]
         set keeps 1
-        if {$input eq "CLK" && [pin_slack "[$driver getName]/ENA" slack_min] < min($enable_was, $gate_hold_min)} {
+        if {$input eq "CLK" && [pin_slack "[$driver getName]/ENA" slack_min] < min($enable_was, $port_hold_min)} {
             set keeps 0
         }
         foreach kind {setup_in hold_in setup_out hold_out} {
-            set floor [expr {[string match setup* $kind] ? $setup_margin : $gate_hold_min}]
+            set floor [expr {[string match setup* $kind] ? $setup_margin : $port_hold_min}]
             if {[dict get $now $kind] < min([dict get $was $kind], $floor)} {
                 set keeps 0
             }
