@@ -23,8 +23,9 @@ the drain (yellow) at the east end.
 
 ## Status
 
-The design at this commit is signed off by run T25 (record T25 in
-Gaylord-CMU runs): `make signoff` on T25's final database ended
+The design at this commit is signed off by run T27 (record T27 in
+Gaylord-CMU runs): every stage built from one clean checkout at seven
+threads, the flow's default, and `make signoff` on its final database ended
 
     SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     ok    signoff     PASS     build/signoff/cmu/report.json
@@ -32,47 +33,28 @@ Gaylord-CMU runs): `make signoff` on T25's final database ended
     ok    own checks  PASS     7 checks, failed: none, exit status 0
     make signoff accepted with SIGNOFF PASS
 
-Run T25 is run T24's layout (a clean checkout of 4e6471a, built again
-because T23's build folder was lost with its machine) with the closing
-repair that follows the clock fix (Gaylord-CMU specification, section
-11.6), under the functional constraints that hold `rst_cfg_n` into its
-clk_core synchronizer to 565.8 ps from the pin (section 8.3). T24 had
-ended SIGNOFF FAIL with setup -26.1 ps at SS at a clock gate's enable and
-hold -19.6 ps at FF from the input `crd0_valid`. The closing repair judges
-timing as sign-off does, with the constraints read after the extraction,
-changes the threshold of four clock gates of the split and the slots and
-puts a delay ahead of three of them, resizes 27 cells and adds 49 hold
-buffers.
+T27's closing repair (Gaylord-CMU specification, section 11.6) put a BUFx2
+ahead of the drain's leaf whose port registers stood 48.7 ps ahead of the
+mean at SS, and took SLVT behind a BUFx2 for the split's broadcast gate of
+destination 0, group 1, trading its registers' setup and hold for its
+enable, then sized 34 cells and added 70 hold buffers. The same flow
+without these two changes had ended SIGNOFF FAIL on the same route (runs
+T26 and T26b: setup -17.9 and -12.1 ps at that gate's enable, port
+registers 48.4 ps from the mean at SS). The layout signed off before, run
+T25, was built with the flow of 1eb72f5, which a clean checkout no longer
+rebuilds; rows of the table below that name T25 give its figures and were
+not measured again on T27.
 
-T25 was built with the flow of 1eb72f5. The flow has changed since, so that
-it repeats on one input (record G): synthesis sorts each module's wires and
-cells before it numbers them, and each placing stage mirrors cells in a
-session of its own. At this commit the flow therefore synthesizes and
-places a layout other than T25's; `make signoff` here rebuilds every stage.
-Taken to sign-off from a clean checkout at seven threads (run T26, record
-T26), that flow ended SIGNOFF FAIL: setup -17.9 ps at SS at the enable of
-the split's broadcast gate of destination 0 group 1, and clk_core port
-registers up to 48.4 ps from the mean at SS (bound 47.15 ps, 14 of 418
-over). The setup miss came largely from the closing repair's pin swaps,
-which it timed on an extraction that gives a swapped pin no wire; since
-e2e7d8d it sizes without them, and run T26b ended SIGNOFF FAIL with
-setup -12.1 ps at the same enable and the same port skew. Neither miss is
-closed at this commit.
-
-- Setup: func SS +2.8 ps (queue 5's read select to the drain's packet
-  data), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps.
-- Hold: func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of the
-  split's broadcast copy); shift the same at each corner.
-- The reset bound: `rst_cfg_n` to `u_cfg_reset_core_sync` +470.4 ps at SS,
-  +503.8 ps at TT and +520.5 ps at FF under bounds of 2,740.2, 2,692.1 and
-  2,665.8 ps; `rst_core_n` to `u_core_reset_sync` +445.3 ps at SS and
-  +503.2 ps at FF; the two clk_core synchronizer flops are clocked 2.4 ps
-  apart at SS.
-- Clocks: port registers within 39.8 ps of the mean at SS, 42.3 ps at TT,
-  44.3 ps at FF (bound 47.15 ps); clock slew at most 56.3 ps at TT.
-  Electrical worst 307.3 ps at SS; IR drop 1.53% on VDD and 1.24% on VSS;
-  LVS 0 shorts, 0 of 102,652 nets open; DRC nothing judged; power
-  95.97 mW.
+- Setup: func SS +1.0 ps (queue 0's read select to `u_drain.pkt0_data[38]`),
+  TT +161.0 ps, FF +238.8 ps; shift SS +713.9 ps.
+- Hold: func SS +4.8 ps, TT +5.4 ps, FF +2.0 ps (a scan input of slice 6's
+  `half_slot[182]`); shift the same at each corner.
+- Clocks: port registers within 39.0 ps of the mean at SS, 28.7 ps at TT,
+  25.6 ps at FF (bound 47.15 ps, 0 of 418 over); clock slew at most
+  57.3 ps at TT.
+- Each of the 29 checks, DRC, LVS, IR drop, electrical and power among
+  them, passed in the same run; their figures are in T27's report and were
+  not copied here.
 
 Release 1.0 is the annotated tag `v1.0` on commit d457450 (run T20c, not
 signed off).
@@ -94,13 +76,14 @@ Not met, with its best figure:
   through the detailed route at seven threads (runs G9 to G12, record G),
   and run T23r repeated the ECO chain byte for byte from a given route. A
   different thread count gives a different layout. The ECO chain's first
-  three stages wrote the same bytes in two checkouts too (run T26). T25
-  was built before these changes, so a clean checkout of this commit builds
-  a layout other than T25's; the one built (T26, T26b) does not sign off
-  (setup -17.9 and -12.1 ps, port skew 48.4 ps in T26).
+  three stages wrote the same bytes in two checkouts too (run T26). T27
+  took a clean checkout from synthesis to sign-off at seven threads; its
+  route and its stages through the clock fix gave T26's figures (overflow,
+  route violations, the clock fix's input slack), which were not compared
+  byte for byte.
 
 The hand-off views of T25's final database were built by `make handoff`
-and read back, every line passing (Gaylord-CMU integration, section 1).
+and read back, every line passing (Gaylord-CMU integration, section 1). The views have not been built from T27's database.
 
 The table below compares each target with the latest measured figure, which
 names the run and commit that gave it (see Gaylord-CMU runs, the run table).
@@ -121,9 +104,9 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 | Scan shift through every chain | each chain shifts at its length | 16 of 16 chains, 2,145 shift cycles (`make scan` on the final database) | T25, 1eb72f5 | met | Zero-delay cell models: this proves the connections; hold in shift is met in sign-off. |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 93.3% of 30, 90.0% of 20 | T25, 1eb72f5 | met | survivors and their reasons in `tb/notes.rst` |
 | Line and branch coverage of the RTL | at least 90% each | 100% of 908 lines, 100% of 312 branches | T25, 1eb72f5 | met | The unreachable lane saturation is left out with its proof. |
-| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.8 ps at SS, 42.3 ps at TT, 44.3 ps at FF (none of 417 beyond 47.15 ps, the latest the drain's `pkt1_data[46]`); clock slew at TT at most 56.3 ps on 10,668 register pins (limit 60) | T25, 1eb72f5 | met | T24's clock fix changed nothing; the closing repair's gate delays move only the split's and a slot's gated registers. T23: 39.8, 42.4, 44.5 ps and 59.1 ps through the clock fix's moves; T21a: 47.7 ps (4 over), 97.7 ps at 4 pins; T20c: 44.3 ps, 12 pins; T1: 94.8 ps, 824 pins |
-| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +2.8 ps (queue 5's read select to `u_drain.pkt1_data[2]`), TT +160.1 ps, FF +233.5 ps; shift SS +794.5 ps | T25, 1eb72f5 | met | T24 -26.1 ps at a broadcast gate's enable, closed by the closing repair; T23 (earlier constraints) +0.36 ps; T21a +0.15 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
-| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +4.3 ps, TT +7.5 ps, FF +3.2 ps (a scan input of `u_split.bc_value[177]`); shift the same | T25, 1eb72f5 | met | T24 func FF -10.7 ps, shift FF -19.6 ps from `crd0_valid`, which the repair rounds saw met (record T25); T23 +3.6 and +3.0 ps; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
+| clk_core tree, port registers | within 47 ps of the mean latency | sign-off: up to 39.0 ps at SS (the drain's `pkt1_data[120]`), 28.7 ps at TT, 25.6 ps at FF (none of 418 beyond 47.15 ps); clock slew at TT at most 57.3 ps (limit 60) | T27, 94800f6 | met | The closing repair's BUFx2 ahead of the drain's leaf 78 (48.7 ps early by its count) gave this; T26: 48.4 ps at SS, 14 of 418 over, after the clock fix had refused its delay for hold. T25: 39.8, 42.3, 44.3 ps; T23: 39.8, 42.4, 44.5 ps; T21a: 47.7 ps (4 over); T20c: 44.3 ps; T1: 94.8 ps, 824 pins |
+| Setup, routed | no violation in either mode at SS and FF | sign-off func SS +1.0 ps (queue 0's read select to `u_drain.pkt0_data[38]`), TT +161.0 ps, FF +238.8 ps; shift SS +713.9 ps | T27, 94800f6 | met | T26 -17.9 ps and T26b -12.1 ps at the broadcast gate of destination 0 group 1, closed by the closing repair's trade; T25 +2.8 ps; T24 -26.1 ps; T23 (earlier constraints) +0.36 ps; T21 -11.5 ps; T20c -34.3 ps; T17 -51.8 ps; T1 -358.9 ps |
+| Hold, routed | no violation in either mode at SS and FF | sign-off func SS +4.8 ps, TT +5.4 ps, FF +2.0 ps (`g_slice[6]`'s `handoff_data[82]` to the scan input of `half_slot[182]`); shift the same | T27, 94800f6 | met | T25 +4.3, +7.5, +3.2 ps; T24 func FF -10.7 ps, shift FF -19.6 ps from `crd0_valid` (record T25); T23 +3.6 and +3.0 ps; T20c shift FF -6.1 ps; T1 -130.0 ps after 15,728 hold buffers |
 | Global route | no overflow, signal on M2 to M7 | 30 on the first route (M6 20, M2 6, M4 4), 35 on the fresh route of the repaired placement (M6 20, M2 9, M4 6); the signed-off T25 keeps this route | T24, 4e6471a | open | detailed route clean all the same; best T16 15 and 19; T24b 17 and 16, T20 27 and 17, T10b 87, T1 991 |
 | Detailed route | no violation | 0 in the route and in each ECO stage, the closing repair's included; sign-off routing passes (0 of 102,650 signal nets open, 0 shorts) | T25, 1eb72f5 | met | T20 0 after six passes (38,113, 10,039, 9,288, 438, 15, 0); T16 0 after eight; T10b 1,894 after four capped passes; T1 928 |
 | Static IR drop per rail | at most 2%, each SRAM taken as 3 mW | 1.53% on VDD, 1.24% on VSS (sign-off, static, 55 M9 pin shapes a rail) | T25, 1eb72f5 | met | Sign-off adds the locked limit's 3 mW to each SRAM's own 3.0 mW, so it takes 6 mW a SRAM where the specification says 3 mW; the grid meets the limit on that harder basis. T23 1.39% and 1.15%; T20c 1.38% and 1.21%; T1 10.03% and 8.48% |
@@ -132,7 +115,7 @@ names the run and commit that gave it (see Gaylord-CMU runs, the run table).
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: no judged marker in the 114-window sample (48,647 markers in 19 rules that stock blocks break too); LVS: 0 shorts, 0 of 102,652 nets open | T25, 1eb72f5 | met | T23 48,691 markers in 18 rules; T10b: 6 rules, 189 shorts; T1: 13 rules, 101 shorts |
 | RTL against the netlist (sign-off rtl) | every register's next state equal | 11,243 of 11,246 next states, every clock, reset and output proved; 3 compare points rest on random cycles, no difference in 64 runs | T25, 1eb72f5 | met | 3,151 of 11,118 differed in T1 |
 | Power, `test=workload` at TT | reported | 95.97 mW, of which 60.05 mW the SRAMs as sign-off takes them (estimate) | T25, 1eb72f5 | reported | T23 95.78 mW; T21a 95.79 mW; T20c 95.68 mW |
-| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), `make signoff` with the scan shift simulation and all 7 own checks passing | T25, 1eb72f5 | met | T24: SIGNOFF FAIL (failed: slack, record); T23 (51dabe1, earlier constraints): SIGNOFF PASS (29 passed); T21a: SIGNOFF OPEN (open: clocks); T20c: SIGNOFF OPEN |
+| Whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), `make signoff` of a layout built from a clean checkout, with the scan shift simulation (16 chains, 2,145 cycles) and all 7 own checks passing | T27, 94800f6 | met | T26, T26b: SIGNOFF FAIL (failed: slack, clocks); T25 (flow of 1eb72f5): SIGNOFF PASS (29 passed); T24: SIGNOFF FAIL (failed: slack, record); T23: SIGNOFF PASS; T21a, T20c: SIGNOFF OPEN |
 
 `runs/signoff.csv` was recorded from T25's final database by `signoff run
 signoff/cmu.toml --record` (verdict PASS, 28 passed; record not applicable
@@ -152,7 +135,8 @@ yet closed.
 - The closing repair times its sized cells and hold buffers on the
   extraction of its input, so the nets that it changes are timed with their
   earlier wires until the final stage extracts them again: in run T26b it
-  read -3.5 ps and the final stage -12.1 ps (record T26). An ECO stage's
+  read -3.5 ps and the final stage -12.1 ps (record T26), in T27 +5.1 ps
+  and +1.0 ps (record T27). An ECO stage's
   route also writes its database with the violations that it could not
   clear (375 in T26's `9_eco3`, cleared by the next stage's route); only
   sign-off's routing and DRC checks judge the end.
@@ -177,13 +161,14 @@ yet closed.
   paths across the strip. Since T21 a late clock stage delays the capture
   clocks of the setup misses where the registers behind the delay have the
   time (useful skew), a fourth round repairs every failing endpoint, and
-  since T25 a closing repair mends the last misses (record T25): T25 meets
-  setup at SS by 2.8 ps, which leaves little margin for a later change of
-  the routed database. The stage counts each BUFx4 as 30 ps at SS
-  and 20 ps at FF instead of timing it, and cannot delay a clock gate whose
-  registers have short hold paths in (the broadcast gate
-  `g_dest[0].g_group[1]`, 7.9 ps into `bc_index[40]`); that enable was met by
-  sizing in the fourth round. A net that changes in an ECO session has no
+  since T25 a closing repair mends the last misses (record T25): T27 meets
+  setup at SS by 1.0 ps, which leaves little margin for a later change of
+  the routed database. The late clock stage counts each BUFx4 as 30 ps at
+  SS and 20 ps at FF instead of timing it, and cannot delay a clock gate
+  whose registers have short hold paths in (the broadcast gate
+  `g_dest[0].g_group[1]`, 7.9 ps into `bc_index[40]`); in T27 the closing
+  repair delayed that gate, trading its registers' hold for the hold
+  repair to take back. A net that changes in an ECO session has no
   extracted parasitics there, so every change of the clock nets is planned
   before the first change and repaired in a round of its own. A split of an
   upper tree net (T20a) put the drain's port registers about 70 ps late;
@@ -199,9 +184,11 @@ yet closed.
   the late clock stage's delays (T21a: the mean 6.3 ps later, 4 of 418 port
   registers up to 0.5 ps beyond the 47.15 ps bound at SS) move them against
   it. The clock fix of T23 delays the early ones' leaf by 23.4 ps at SS
-  instead; the latest port registers, the drain's packet registers, stay
-  44.5 ps after the mean at FF, 2.6 ps inside the bound. The clock trim
-  stage of run T21b was not taken (record T21).
+  instead, but keeps 3 ps of hold at the leaf's registers, so in T26 and
+  T27 it refused the drain's leaf 78 (a register from 8.6 to -16.4 ps of
+  hold); the closing repair delays such a leaf down to -25 ps of hold and
+  repairs hold after it (T27: 48.7 to 25.0 ps by its count, 39.0 ps at SS in
+  sign-off). The clock trim stage of run T21b was not taken (record T21).
 - The ECO's incremental global route gives a leaf that it routes again the
   signal layers, so the clock stage's clones and any rerouted leaf go on M2
   (120 um of M2 under the clone that left queue 6's `level[3]` at 97.7 ps at
@@ -209,10 +196,10 @@ yet closed.
   Raising the signal layers for the clock fix's route stopped the detailed
   router (DRT-0255), so the clock fix routes no leaf with far registers
   again, and the clock stage's route is as it was (record T23).
-- Sign-off passes T25 with little to spare: setup +2.8 ps at SS, hold
-  +3.2 ps at FF (both modes), port registers 44.3 ps at FF against
-  47.15 ps, clock slew 56.3 ps at TT against 60 ps. A further change of the
-  routed database can lose any of them.
+- Sign-off passes T27 with little to spare: setup +1.0 ps at SS, hold
+  +2.0 ps at FF (both modes), clock slew 57.3 ps at TT against 60 ps. A
+  further change of the routed database, or the same flow at another
+  thread count, can lose any of them.
 - The repair rounds, the ECO's clock stages, the clock fix and the stages
   before the route read the constraints before their parasitics, so their
   port budgets count from a reference register that the constraints pick
@@ -223,12 +210,15 @@ yet closed.
   T25). Only the closing repair judges port paths as sign-off does; the
   earlier stages were left as they were, since changing them changes every
   stage from the tree on, and that has not been run.
-- The RTL instantiates each clock gate as an RVT ICGx1. The closing repair
-  of T25 put four of them at SLVT (the broadcast gates of destination 0
-  and 1, group 1, and of destination 6, group 0, and slot 5's gate of slice
-  6), three behind a delay of their own ahead of the clock pin, so the
-  layout no longer has the RTL's cell there; equiv and rtl prove the gates
-  as enables. In T25's session its timing report right after these changes
+- The RTL instantiates each clock gate as an RVT ICGx1. In T27 six of them
+  are SLVT (the broadcast gates of destination 0, 1 and 4, group 1, and of
+  destination 6, group 0, and slots 1 and 2 of slice 6; the repair rounds
+  had changed destination 6's and the closing repair the rest), four
+  behind a delay of their own ahead of the clock pin, so the layout no
+  longer has the RTL's cell there; equiv and rtl prove the gates as
+  enables. The closing repair's trade left the registers of destination
+  0, group 1, with +2.2 ps of setup and -3.8 ps of hold in its session
+  before its setup and hold repair. In T25's session its timing report right after these changes
   read -1,207.6 ps of setup (TNS -78.0 ns), where the setup repair's own
   timing started from +0.05 ps. Probes on the same input (runs J1 to J6,
   record G) found the timer's worst slack and TNS, which it keeps
