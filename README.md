@@ -11,8 +11,8 @@ It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 
 ![Routed cmu, run T25: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
-The picture shows the routed and filled block of run T25, the signed-off
-build (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
+The picture shows the routed and filled block of run T25, the build
+signed off before T27, (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
 sequencer (blue), the split's broadcast copies (teal) beside the slices
@@ -38,8 +38,8 @@ ahead of the drain's leaf whose port registers stood 48.7 ps ahead of the
 mean at SS, and took SLVT behind a BUFx2 for the split's broadcast gate of
 destination 0, group 1, trading its registers' setup and hold for its
 enable, then sized 34 cells and added 70 hold buffers. The same flow
-without these two changes had ended SIGNOFF FAIL on the same route (runs
-T26 and T26b: setup -17.9 and -12.1 ps at that gate's enable, port
+without these two changes had ended SIGNOFF FAIL on G11's route, whose
+figures T27's route repeated (runs T26 and T26b: setup -17.9 and -12.1 ps at that gate's enable, port
 registers 48.4 ps from the mean at SS). The layout signed off before, run
 T25, was built with the flow of 1eb72f5, which a clean checkout no longer
 rebuilds; rows of the table below that name T25 give its figures and were
