@@ -12,7 +12,7 @@ It is hardened on ASAP7 as one flat macro, level and top `cmu`, at 943 ps
 ![Routed cmu, run T25: filler and decap cells in grey, logic by unit, the ten queue SRAMs in orange](runs/cmu_routed.png)
 
 The picture shows the routed and filled block of run T25, the build
-signed off before T27, (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
+signed off before T27 (see Gaylord-CMU runs), drawn from its final DEF without wires. The placed
 block of run T8, with each unit in its region and the channels of 28 to 42
 um, is below: register port (magenta), spline unit (brown), lanes and
 sequencer (blue), the split's broadcast copies (teal) beside the slices
